@@ -28,7 +28,7 @@ export ABC_CLOCK_PS ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL CAND_COLS
 export SITE CORE_ASPECT CORE_UTIL DIE_AREA CORE_AREA CORE_MARGIN_X CORE_MARGIN_Y
 export MACRO_SPACING PIN_GAP_WIDTH MACRO_HALO PIN_LAYER_NS PIN_LAYER_EW SCAN_EXCLUDE
 export PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
-export PLACE_DENSITY ARRAY_PADDING ARRAY_PATTERNS DENSE_MASTERS SCAN_STITCH_TCL SETUP_REPAIR_SEQUENCE SETUP_REPAIR_FINISH
+export PLACE_TIMING_DRIVEN FLOW_MAX_SLEW REPAIR_DONT_USE REG_COLUMNS REG_COLUMN_PITCH PORT_BUFFER_PATTERN PLACE_DENSITY ARRAY_PADDING ARRAY_PATTERNS DENSE_MASTERS SCAN_STITCH_TCL SETUP_REPAIR_SEQUENCE SETUP_REPAIR_FINISH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 
 .PHONY: synth floorplan pdn place place-reports ci-flow check-setup check-floorplan clean-flow FORCE \
@@ -66,9 +66,9 @@ PDN_INPUTS = $(FLOW_DIR)/2_floorplan.odb flow/load.tcl flow/pdn.tcl
 PDN_SETTINGS = $(MACROS) $(MACRO_HALO) $(PDN_RAIL_WIDTH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH) \
   $(PDN_TM1_WIDTH) $(PDN_TM1_PITCH)
 
-PLACE_INPUTS = $(FLOW_DIR)/3_pdn.odb $(SDC_FILES) flow/load.tcl flow/place.tcl flow/timing_groups.tcl \
+PLACE_INPUTS = $(FLOW_DIR)/3_pdn.odb $(SDC_FILES) flow/load.tcl flow/place.tcl flow/timing_groups.tcl flow/margins.tcl \
   $(RC_SCRIPT) $(SCAN_STITCH_TCL)
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SETUP_REPAIR_SEQUENCE) $(SETUP_REPAIR_FINISH) $(ARRAY_PADDING) $(ARRAY_PATTERNS) $(DENSE_MASTERS) $(DONT_USE_CELLS) \
+PLACE_SETTINGS = $(PLACE_TIMING_DRIVEN) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(REG_COLUMNS) $(REG_COLUMN_PITCH) $(PORT_BUFFER_PATTERN) $(PLACE_DENSITY) $(SETUP_REPAIR_SEQUENCE) $(SETUP_REPAIR_FINISH) $(ARRAY_PADDING) $(ARRAY_PATTERNS) $(DENSE_MASTERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER)
 
 $(FLOW_DIR)/1_synth.inputs: FORCE
@@ -127,8 +127,12 @@ ci-flow: place check-setup check-floorplan
 # The whole build from a clean checkout to GDS and views, then the sign-off
 # command and the project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff check-latency
-signoff: finish views check-skew check-scan check-xprop check-latency
-	signoff run signoff/occlusion.toml
+# The sign-off command and every own check run even when one of them fails.
+OWN_CHECKS = check-skew check-scan check-xprop check-utilization check-latency
+
+signoff: finish views
+	status=0; signoff run signoff/occlusion.toml || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 check-latency:
 	tests/check_latency/run.sh

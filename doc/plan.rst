@@ -538,6 +538,26 @@ for the ECO beside the loop.
 The macro and pin placement are Python scripts on OpenDB that find the
 macros and ports by name pattern.
 
+Placement
+~~~~~~~~~
+
+The regions above are placement intent. Global placement runs on wire length
+and routability, with padding on the array's pin-dense cells, and three moves
+hold the parts that wire length alone gets wrong:
+
+- The ``reg_clk`` cells of the register port (84 flops and clock gates) are
+  set in columns at the east end and held firm through global placement.
+  Left free, the core side pulled them 3.4 mm west, and the read data crossed
+  the die to its pins.
+- After global placement every read capture flop is moved beside its band
+  macro's data pin, and every port buffer beside its pin. The port then sees
+  one strong cell, and the long net behind it is an inner net that the
+  repair buffers.
+- Every repair holds nets to a slew of 1.0 ns at the slow corner, well under
+  the Liberty limit of 2.51 ns. At the Liberty limit single gates drove
+  0.2 pF, and their delays moved by over a nanosecond between the
+  global-route estimate and the extracted wires.
+
 Clocking
 --------
 

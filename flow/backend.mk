@@ -42,6 +42,9 @@ ROUTE_HOLD_MARGIN    = 0.1
 ROUTE_HOLD_TARGET    = 0.01
 ROUTE_HOLD_CELL      = sg13g2_dlygate4sd1_1
 ROUTE_HOLD_SETUP_RESERVE = 0.5
+# Setup moves and passes of the repair on the routed database
+ROUTE_SETUP_SEQUENCE = sizeup,swap,buffer
+ROUTE_SETUP_PASSES   = 10
 HOLD_BUFFER_PERCENT  = 30
 
 # ROUTING
@@ -65,29 +68,30 @@ export CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SRAM_BUFFER CTS_SRAM_LEVELS 
 export CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_SPARE_PATTERNS CTS_SPARE_CLUSTER_SIZE
 export CTS_SETUP_MARGIN CTS_TNS_END_PERCENT CTS_REPAIR_PASSES GRT_TNS_END_PERCENT GRT_REPAIR_PASSES
 export GRT_SLEW_MARGIN GRT_CAP_MARGIN
+export ROUTE_SETUP_SEQUENCE ROUTE_SETUP_PASSES
 export HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_HOLD_TARGET ROUTE_HOLD_CELL ROUTE_HOLD_SETUP_RESERVE HOLD_BUFFER_PERCENT ANTENNA_CELL FILL_CELLS SPREAD_WINDOW SPREAD_PADDING
 export SKEW_LIMIT PORT_SKEW_LIMIT SKEW_CLOCK_PORTS VIEW_DIR
 
-.PHONY: cts route finish views check-skew check-scan check-xprop
+.PHONY: cts route finish views check-skew check-scan check-xprop check-utilization
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_3_repair.odb
 finish: $(FLOW_DIR)/6_final.gds
 views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(c).lib)
 
-CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl tools/report_skew.tcl
-CTS_SETTINGS = $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl flow/margins.tcl tools/report_skew.tcl
+CTS_SETTINGS = $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_BUFFER_DISTANCE) $(CTS_SRAM_BUFFER) $(CTS_SRAM_LEVELS) $(CTS_SRAM_EARLY) $(CTS_DELAY_BUFFER) \
   $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS) $(CTS_SPARE_PATTERNS) $(CTS_SPARE_CLUSTER_SIZE) \
   $(CTS_SETUP_MARGIN) $(CTS_TNS_END_PERCENT) $(CTS_REPAIR_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
 
-ROUTE_INPUTS = $(FLOW_DIR)/5_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/route.tcl flow/spread_markers.tcl \
+ROUTE_INPUTS = $(FLOW_DIR)/5_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/route.tcl flow/margins.tcl flow/spread_markers.tcl \
   flow/extract.tcl
-ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) \
+ROUTE_SETTINGS = $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) \
   $(GRT_TNS_END_PERCENT) $(GRT_REPAIR_PASSES) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(ROUTE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ANTENNA_CELL) \
   $(FILL_CELLS) $(SPREAD_WINDOW) $(SPREAD_PADDING)
 
-REPAIR_INPUTS = $(FLOW_DIR)/6_2_route.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/post_route_repair.tcl
+REPAIR_INPUTS = $(FLOW_DIR)/6_2_route.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/post_route_repair.tcl flow/margins.tcl
 
 FINISH_INPUTS = $(FLOW_DIR)/6_3_repair.odb $(SDC_FILE) flow/load_corners.tcl flow/finish.tcl flow/timing_groups.tcl \
   flow/extract.tcl
@@ -99,7 +103,7 @@ $(FLOW_DIR)/6_route.inputs: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call checksum,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/6_3_repair.inputs: $(FLOW_DIR)/6_2_route.odb FORCE
-	$(call checksum,$(REPAIR_INPUTS),$(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) \
+	$(call checksum,$(REPAIR_INPUTS),$(ROUTE_SETUP_SEQUENCE) $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) \
 	  $(ANTENNA_CELL) $(FILL_CELLS))
 
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_3_repair.odb FORCE
@@ -160,6 +164,10 @@ check-scan: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) tools/scan_shift_sim.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --liberty $(SC_LIB_TYP) --sram-models $(SRAM_MODELS) --build $(FLOW_DIR)/scan_sim --threads $(NUM_THREADS) \
 	  2>&1 | tee $(REPORT_DIR)/scan_shift.txt
+
+check-utilization: $(FLOW_DIR)/6_final.odb
+	$(OPENROAD_PYTHON) tools/check_floorplan.py $(FLOW_DIR)/6_final.odb flow/config.mk \
+	  --floorplan-db $(FLOW_DIR)/2_floorplan.odb 2>&1 | tee $(REPORT_DIR)/check_floorplan_final.txt
 
 check-xprop: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) tools/xprop_sim.py --netlist $(FLOW_DIR)/6_final.v --liberty $(SC_LIB_TYP) \

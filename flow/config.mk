@@ -57,8 +57,22 @@ PDN_M5_PITCH        = 30.24
 PDN_TM1_WIDTH       = 3.0
 PDN_TM1_PITCH       = 75.6
 
+# FLOW MARGINS
+# Slew limit (ns) of the flow's repairs, under Liberty's 2.51 ns (flow/margins.tcl)
+FLOW_MAX_SLEW  = 1.0
+# Cells that the flow's repairs leave out, beside DONT_USE_CELLS
+REPAIR_DONT_USE = sg13g2_buf_1
+
 # PLACEMENT
 PLACE_DENSITY  = 0.50
+# Timing-driven global placement weights the critical nets. Wire length alone
+# left the ranking result flops 1.5 mm from their select logic.
+PLACE_TIMING_DRIVEN = 1
+# Register port cells held at the east end during global placement, in
+# columns at this pitch (um) from the core's east edge
+REG_COLUMNS         = 3
+REG_COLUMN_PITCH    = 20
+PORT_BUFFER_PATTERN = sg13g2_buf_*
 # Setup repair moves at placement. Without buffering the array's fanout trees
 # stay on buf_1 and placed slack was 3 ns worse (runs/place_timing.rst).
 SETUP_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,clone

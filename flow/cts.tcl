@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/load_corners.tcl
 source $::env(FLOW_SCRIPTS)/timing_groups.tcl
 read_db $flow_dir/4_place.odb
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_SCRIPTS)/margins.tcl
 source $::env(RC_SCRIPT)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -308,6 +309,7 @@ detailed_placement
 # them are not timed here.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_SCRIPTS)/margins.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
@@ -317,6 +319,7 @@ repair_design
 report_corners 5_1_tree
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_END_PERCENT) \
   -max_passes $::env(CTS_REPAIR_PASSES)
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 optimize_mirroring

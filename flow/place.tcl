@@ -7,6 +7,7 @@ read_db $flow_dir/3_pdn.odb
 # paths would go untimed. Sign-off holds them by case analysis in each mode.
 set ::scan_enable_free 1
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_SCRIPTS)/margins.tcl
 source $::env(RC_SCRIPT)
 
 # Flow-only exception: scan_en is timed at 40 ns by the shift mode at sign-off
@@ -32,11 +33,67 @@ set array_flops [get_cells $::env(ARRAY_PATTERNS)]
 puts "padded array flops [llength $array_flops]"
 set_placement_padding -instances $array_flops -left $::env(ARRAY_PADDING) -right $::env(ARRAY_PADDING)
 
+# REGISTER PORT AT THE EAST END
+# The reg_clk side of the register port stays beside its pins at the east end.
+# Left free, the core side pulled it 3.4 mm west, and the read data crossed the
+# die to its pins. Its cells are set at the east end and held firm through
+# global placement, so that the logic between them follows by wire length.
+# The region constraint of global placement could not be used here, because it
+# counts the macros into a region's area and diverges (GPL-0304).
+set block [ord::get_db_block]
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lappend sinks $inst
+    if {[string match *gcp* [[$inst getMaster] getName]]} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return $sinks
+}
+set reg_pins_low 1e12
+set reg_pins_high 0
+foreach term [$block getBTerms] {
+  if {[string match reg_* [$term getName]] && [$term getName] ne "reg_clk"} {
+    set box [$term getBBox]
+    set reg_pins_low [expr {min($reg_pins_low, [$box yMin])}]
+    set reg_pins_high [expr {max($reg_pins_high, [$box yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set reg_cells [clock_sinks [[$block findBTerm reg_clk] getNet]]
+set column_pitch [ord::microns_to_dbu $::env(REG_COLUMN_PITCH)]
+set per_column [expr {int(ceil([llength $reg_cells] / double($::env(REG_COLUMNS))))}]
+set row_step [expr {($reg_pins_high - $reg_pins_low) / $per_column}]
+set index 0
+foreach inst $reg_cells {
+  set column [expr {$index / $per_column}]
+  set x [expr {[$core xMax] - ($column + 1) * $column_pitch}]
+  set y [expr {$reg_pins_low + ($index % $per_column) * $row_step}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts "register port cells set at the east end: $index"
+
 # GLOBAL PLACEMENT
-# Placement is driven by wire length and routability only. Timing-driven mode
-# is left off on this kit once scan flops are in, and timing is repaired after.
+# The pins are placed, so the placer sees them. With -skip_io it had left the
+# port logic up to 3.4 mm from its pins and ran neither the routability nor
+# the timing mode.
 buffer_ports
-global_placement -density $::env(PLACE_DENSITY) -skip_io -routability_driven
+set placement_modes [list -routability_driven]
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  lappend placement_modes -timing_driven
+}
+global_placement -density $::env(PLACE_DENSITY) {*}$placement_modes
+
+foreach inst $reg_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # READ CAPTURE FLOPS
 # A band SRAM's clock-to-output takes 6.9 ns of the cycle at the slow corner,
@@ -81,6 +138,35 @@ if {$moved == 0} {
   error "no read capture flop found beside a band SRAM"
 }
 
+# PORT BUFFERS AT THEIR PINS
+# Each port's buffer sits at its pin, so the port sees one strong cell and the
+# long net behind it is an inner net that repair_design buffers.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match $::env(PORT_BUFFER_PATTERN) [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [$term getBBox]
+  set master [$buffer getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  incr port_buffers
+}
+puts "port buffers moved to their pins: $port_buffers"
+
 write_db $flow_dir/4_1_global.odb
 set global_time [clock seconds]
 
@@ -96,6 +182,11 @@ repair_design
 
 # SETUP REPAIR
 repair_timing -setup -sequence $::env(SETUP_REPAIR_SEQUENCE) -verbose
+
+# The unbuffer and buffer moves can leave long nets over the slew limit (one
+# sg13g2_buf_4 was left driving eight gates over 2.6 mm), so the electrical
+# repair runs again.
+repair_design
 
 
 # DETAILED PLACEMENT

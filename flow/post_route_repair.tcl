@@ -3,6 +3,7 @@ source $::env(FLOW_SCRIPTS)/extract.tcl
 read_db $flow_dir/6_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_SCRIPTS)/margins.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 source $::env(RC_SCRIPT)
@@ -16,8 +17,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/6_2_route_$corner.spef
 }
 set target $::env(ROUTE_HOLD_TARGET)
-set paths [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1]
-puts "endpoints below the hold target of $target ns: [llength $paths]"
 
 # CONNECTIONS BEFORE
 proc net_pins {net} {
@@ -39,12 +38,33 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# REPAIR
-# A delay cell goes in front of each endpoint that misses the target, unless
-# its setup slack could not take the cell's delay. repair_timing on the routed
-# design did not finish one pass in 13 minutes here, while these endpoints
-# need at most a few tens of picoseconds.
+# REPAIR ON THE ROUTED WIRES
+# The global routes stay open, so that only the nets that the repair touches
+# get new guides and everything else keeps its detailed wires.
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+global_route -start_incremental
+
+# Slew and capacitance first: the extracted wires load some nets more than
+# the global-route estimate did.
+repair_design
+
+# Setup by sizing and buffering, on the extracted wires of the untouched nets.
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  repair_timing -setup -sequence $::env(ROUTE_SETUP_SEQUENCE) -setup_margin 0 \
+    -max_passes $::env(ROUTE_SETUP_PASSES)
+}
+
+# Hold: a delay cell goes in front of each endpoint below the target, unless
+# its setup slack could not take the cell's delay. repair_timing -hold on
+# the routed design did not finish one pass in 13 minutes, while these
+# endpoints need at most a few tens of picoseconds.
+set paths [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1]
+puts "endpoints below the hold target of $target ns: [llength $paths]"
 set endpoints {}
 foreach path $paths {
   lappend endpoints [get_property $path endpoint]
@@ -60,10 +80,6 @@ foreach pin $endpoints {
   incr delayed
 }
 puts "delay cells inserted: $delayed"
-
-# The extracted wires load some long nets well beyond the global-route
-# estimate, so slew and capacitance are repaired again on them.
-repair_design
 detailed_placement
 
 # Each net whose pins changed, or whose cells moved or changed size, loses its
@@ -94,15 +110,8 @@ if {$rerouted == 0} {
   exit
 }
 
-# GLOBAL ROUTE AGAIN
-# Global routing runs again in full, so that the nets without wires get new
-# guides.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
-global_route -congestion_report_file $report_dir/6_2_congestion_repair.rpt
+# GLOBAL ROUTE OF THE TOUCHED NETS
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_repair.rpt
 filler_placement $::env(FILL_CELLS)
 
 # ROUTE THE TOUCHED NETS

@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/load_corners.tcl
 read_db $flow_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_SCRIPTS)/margins.tcl
 
 # SCAN IN ONE MODE
 # scan_en and test_mode are left free, so that the shift paths get hold
@@ -53,6 +54,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) \
   -max_passes $::env(GRT_REPAIR_PASSES)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 
 # Hold repair estimates wires from placement. With global-route parasitics
 # every inserted delay buffer is routed again at once, and the repair of the

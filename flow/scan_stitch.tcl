@@ -10,7 +10,7 @@ set column_width [expr {round($::env(SCAN_COLUMN_WIDTH) * $dbu)}]
 # the input port. A chain must hold one clock and one edge.
 proc source_port {net} {
   set inverted 0
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1024 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [list [$bterm getName] $inverted]

@@ -2,10 +2,14 @@ include = "signoff/occlusion.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's output folder; -D flow=FOLDER judges another run of the flow.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # MODES
 

@@ -1,0 +1,12 @@
+# FLOW MARGINS
+# Sourced after each read_sdc of the stages that repair. Liberty's slew limit
+# of 2.51 ns let one sg13g2_nor2_1 drive 0.2 pF, and at such slews a small
+# change in load moves a stage by a nanosecond: the first route met its
+# global-route estimate within 0.45 ns and then missed by 2.55 ns once
+# extracted (runs/route_first.rst). The flow's repairs therefore hold every
+# net to FLOW_MAX_SLEW (ns). Sign-off keeps the Liberty and SDC limits.
+set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
+
+# sg13g2_buf_1 took 0.5 ns a level in the repairs' fanout trees at the slow
+# corner, so the repairs build them from stronger buffers.
+set_dont_use $::env(REPAIR_DONT_USE)
