@@ -68,6 +68,8 @@ PLACE_DENSITY  = 0.50
 # Timing-driven global placement weights the critical nets. Wire length alone
 # left the ranking result flops 1.5 mm from their select logic.
 PLACE_TIMING_DRIVEN = 1
+# Flops on the band SRAMs' read data (8 x 64), moved beside their pins
+READ_CAPTURE_FLOPS  = 512
 # Register port cells held at the east end during global placement, in
 # columns at this pitch (um) from the core's east edge
 REG_COLUMNS         = 3

@@ -100,7 +100,35 @@ foreach inst $reg_cells {
 # and global placement left its capture flops up to 1.2 mm from the pins.
 # Each flop that a read data pin drives is moved beside that pin, just
 # outside the halo, and detailed placement legalizes it.
+# Timing-driven placement may have buffered a data pin's net. Those buffers
+# are removed first, so that each flop moves with its whole net.
 set block [ord::get_db_block]
+set read_buffers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match "*u_band_*" [$macro getName]]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {$inst ne $macro && ![$sink isOutputSignal] && [string match $::env(PORT_BUFFER_PATTERN) [[$inst getMaster] getName]]} {
+          lappend read_buffers [$inst getName]
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+}
+puts "buffers removed from read data nets: [llength $read_buffers]"
+if {[llength $read_buffers] > 0} {
+  remove_buffers {*}$read_buffers
+}
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set moved 0
 foreach macro [$block getInsts] {
@@ -134,8 +162,8 @@ foreach macro [$block getInsts] {
   }
 }
 puts "read capture flops moved beside their pins: $moved"
-if {$moved == 0} {
-  error "no read capture flop found beside a band SRAM"
+if {$moved != $::env(READ_CAPTURE_FLOPS)} {
+  error "$moved read capture flops moved, $::env(READ_CAPTURE_FLOPS) expected"
 }
 
 # PORT BUFFERS AT THEIR PINS
