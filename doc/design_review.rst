@@ -10,7 +10,7 @@ note have been fixed for each one.
 
 A test named ``tests/test_model.py::NAME`` is a unit test of the reference
 model. ``+test=NAME`` is a run of the top-level testbench on the RTL and the
-netlists. Runs marked (planned) do not exist yet and will be recorded in
+netlists. Runs marked planned do not exist yet and will be recorded in
 ``runs/``.
 
 First review
@@ -60,9 +60,10 @@ First review
      - e[n] is its own stage, registered before the loop. P is read in
        cycle 5.
      - Equivalence proof of ``tracker_loop`` against ``tracker_loop_ref``
-       (``make -C formal prove-loop``); placed slow-corner timing, loop
-       slack 0.72 ns (run ``build/lead_try8``, Placed timing of the trial
-       netlist)
+       (``make -C formal prove-loop``); loop slack at the slow corner in
+       run ``build/s7``: +1.301 ns placed, +1.273 ns after the clock tree,
+       +0.553 ns at global route, and the routed figure in
+       ``runs/signoff_first.rst``
    * - R5
      - ``lab_ready`` registered at the pin: the word is taken twice when
        ready rises, or the rate halves to 1,920 cycles a row.
@@ -100,7 +101,8 @@ First review
      - serious
      - Array region sized from its cell area at about 45%.
      - Floorplan check of the array region's utilization
-       (``tools/check_floorplan.py`` in CI, run ``build/lead_try8``)
+       (``tools/check_floorplan.py`` in CI; 43.9% in run ``build/s7`` after
+       placement, and on its final database by ``make check-utilization``)
    * - R10
      - Core reset alone mid-frame while the history client goes on: every
        later frame's history is offset by the words already sent.
@@ -131,15 +133,18 @@ First review
      - minor
      - SRAM branch early within the 0.6 ns skew, delay cells on about 700
        pins.
-     - Hold at the slow and fast corners after clock tree synthesis (clock
-       tree run, planned)
+     - Hold at the slow and fast corners after clock tree synthesis: +0.022
+       and +0.031 ns in run ``build/s7`` (``runs/signoff_first.rst``), with the
+       ten SRAM clock pins on their own early branch; hold at sign-off in the
+       same record
    * - R14
      - The 9x13 multiply shared cycle 2 with 2 mm of transport and the ring
        select: 6.9 to 8.0 ns in 7.07 ns.
      - minor
      - Multiply moved to cycle 3.
-     - Placed slow-corner timing, projector group -0.011 ns (run
-       ``build/lead_try8``)
+     - Projector group at the slow corner in run ``build/s7``: +0.648 ns
+       placed, +0.647 ns after the clock tree, +0.114 ns at global route,
+       routed figure in ``runs/signoff_first.rst``
    * - R15
      - Binary tree nodes at 1.65 ns a level do not split into cycles with
        margin.
@@ -147,21 +152,26 @@ First review
      - Cycle 4 compares every pair of costs, and the foreground and
        background are then picked by one-hot selects. Foreground minimum,
        mask and background minimum take one cycle each.
-     - Placed slow-corner timing, tree group -0.155 ns (run
-       ``build/lead_try8``)
+     - Tree group at the slow corner in run ``build/s7``: -0.033 ns placed,
+       -0.021 ns after the clock tree, -0.703 ns at global route, routed
+       figure in ``runs/signoff_first.rst``. Not met: the mask step's
+       subtract and compare is about 40 gates deep
    * - R16
      - P and two band macros take 2,005.6 um, more than half the core, so
        the pin gaps cannot be at the centre.
      - minor
      - Gaps from x = 2,005.6 um in both rows.
      - Floorplan check of pin sides and macro positions
+       (``tools/check_floorplan.py``, in CI on the placed database and by
+       ``make check-utilization`` on the final one; run ``build/s7``)
    * - R17
      - Leaves of eight sinks meet the Liberty fanout limit of 8, so the
        ECO's flops cannot join them.
      - minor
      - Leaves near the register file and the tracker take at most six.
-     - Spare sinks in the clock tree report (clock tree run, planned), ECO
-       run (planned)
+     - Clock tree stage of run ``build/s7``: 67 leaves near the register
+       file and the tracker split to at most six sinks ("leaves split for
+       spare sinks" in its log). The ECO run is planned
    * - R18
      - With one band read per block the odd sub-block's latest read is a
        cycle older, so a 12-stage table gives it 13 cycles.
