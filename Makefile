@@ -130,12 +130,15 @@ ci-flow: place check-setup check-floorplan
 # The sign-off command and every own check run even when one of them fails.
 OWN_CHECKS = check-skew check-scan check-xprop check-utilization check-latency
 
-signoff: finish views
+signoff: finish views $(REPORT_DIR)/6_final.png
 	status=0; signoff run signoff/occlusion.toml || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 check-latency:
 	tests/check_latency/run.sh
+
+$(REPORT_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_DIR)/6_final.def $@ $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # CI
 # .ci/run asks for this list and runs each stage alone, so one failure hides no other.

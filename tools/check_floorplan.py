@@ -257,11 +257,22 @@ for term in block.getBTerms():
             for box in pin.getBoxes():
                 supply_pin_layers.add(box.getTechLayer().getName())
 report("supply pin layers", supply_pin_layers == {"TopMetal1"}, " ".join(sorted(supply_pin_layers)) or "none")
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer().getName())
+        opcode = decoder.next()
+    return layers
+
+
 upper_signal = [net.getName() for net in block.getNets()
                 if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None
-                and any(layer in ("TopMetal1", "TopMetal2") for layer in
-                        {shape.getTechLayer().getName() for shape in net.getWire().getShapes()
-                         if not shape.isVia()})]
+                and wire_layers(net.getWire()) & {"TopMetal1", "TopMetal2"}]
 report("no signal above Metal5", not upper_signal, " ".join(upper_signal[:5]) or "none")
 
 # SCAN
@@ -270,10 +281,29 @@ flops = [inst for inst in block.getInsts() if FLOP_MASTERS.fullmatch(inst.getMas
 first_stages = {inst.getName() for inst in flops
                 if any(fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern) for pattern in exclude)}
 synchronizers = set(first_stages)
+
+
+def driving_flop(net):
+    """The flop behind a net, through the buffers and delay cells that hold repair adds."""
+    for _ in range(16):
+        if net is None:
+            return None
+        drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0]
+        if FLOP_MASTERS.fullmatch(driver.getMaster().getName()):
+            return driver
+        inputs = [term for term in driver.getITerms() if term.isInputSignal()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
 for inst in flops:
-    net = inst.findITerm("D").getNet()
-    if net is not None and any(term.getInst().getName() in first_stages
-                               for term in net.getITerms() if term.isOutputSignal()):
+    source = driving_flop(inst.findITerm("D").getNet())
+    if source is not None and source.getName() in first_stages:
         synchronizers.add(inst.getName())
 plain = [inst.getName() for inst in flops
          if not SCAN_MASTERS.fullmatch(inst.getMaster().getName()) and inst.getName() not in synchronizers]
