@@ -42,6 +42,11 @@ ROUTE_HOLD_MARGIN    = 0.1
 ROUTE_HOLD_TARGET    = 0.01
 ROUTE_HOLD_CELL      = sg13g2_dlygate4sd1_1
 ROUTE_HOLD_SETUP_RESERVE = 0.5
+# The repair on the routed database (1) or none (0). In run build/s7 it took
+# setup from -0.898 to -0.370 ns, but left 201 clock nets in pieces, which
+# its input had not (runs/signoff_first.rst), so it is off until that is
+# mended.
+ROUTE_REPAIR         = 0
 # Setup moves and passes of the repair on the routed database
 ROUTE_SETUP_SEQUENCE = sizeup,swap,buffer
 ROUTE_SETUP_PASSES   = 10
@@ -103,7 +108,7 @@ $(FLOW_DIR)/6_route.inputs: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call checksum,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/6_3_repair.inputs: $(FLOW_DIR)/6_2_route.odb FORCE
-	$(call checksum,$(REPAIR_INPUTS),$(ROUTE_SETUP_SEQUENCE) $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) \
+	$(call checksum,$(REPAIR_INPUTS),$(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) \
 	  $(ANTENNA_CELL) $(FILL_CELLS))
 
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_3_repair.odb FORCE
@@ -117,7 +122,11 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
 
 $(FLOW_DIR)/6_3_repair.odb: $(FLOW_DIR)/6_3_repair.inputs
+ifeq ($(ROUTE_REPAIR),1)
 	$(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_3_repair.log
+else
+	cp $(FLOW_DIR)/6_2_route.odb $@
+endif
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log

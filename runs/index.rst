@@ -2,8 +2,10 @@ Runs
 ====
 
 Every run that decided something, in order. Stage is the last stage that the
-run reached. Slack is at the slow corner with 5% OCV and ideal clocks, TNS and
-hold in ns, overflow from a global route of the placed database. The records
+run reached. Slack is at the slow corner with 5% OCV, with ideal clocks up to
+placement and with the built tree after it, at the last stage reached; TNS and
+hold in ns (hold at the fast corner after the tree), overflow from global
+route. The records
 beside this table give the causes and fixes.
 
 .. list-table::
@@ -126,3 +128,48 @@ beside this table give the causes and fixes.
      - 0
      - 0 router markers
      - not read
+   * - ``build/s1``
+     - ``route_slew.rst``
+     - detailed route
+     - -1.162
+     - -81.0
+     - -0.037
+     - 0
+     - 0 router markers
+     - 2,455,424 after the clock tree
+   * - ``build/s2``
+     - ``place_io.rst``
+     - global route (stopped)
+     - -1.621
+     - -60.5
+     - -0.202
+     - 0
+     - not run
+     - not read
+   * - ``s4``
+     - ``place_io.rst``
+     - global route (stopped)
+     - -2.144
+     - -36.1
+     - -0.139
+     - 0
+     - not run
+     - not read
+   * - ``s6``
+     - ``place_io.rst``
+     - post-route repair (stopped)
+     - -0.943
+     - -39.4
+     - +0.021
+     - 0
+     - 0 router markers
+     - not read
+   * - ``build/s7``
+     - ``signoff_first.rst``
+     - sign-off
+     - -0.370
+     - -1.04
+     - -0.090
+     - 0
+     - see record
+     - 2,482,758 (final)
