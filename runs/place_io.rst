@@ -84,5 +84,14 @@ into a chain 108 buffers deep, deeper than the 64 levels through which the
 scan stitching traced a clock gate's test enable back to its port, so that
 limit is now 1,024. Placement took 346 s against 91 s.
 
+The timing-driven repair inside global placement also buffered 218 of the
+512 band read nets in ``s5``, so those capture flops were not moved beside
+their pins, and the read path missed by 0.136 ns after the clock tree. The
+placement stage now removes the buffers on those nets before the move and
+fails unless all 512 flops move. Run ``build/s7`` is ``s5`` with that fix:
+-0.034 ns placed (TNS -0.089 ns) and -0.021 ns after the clock tree, with the
+read path at +0.935 ns placed. Its routing and sign-off are in
+``signoff_first.rst``.
+
 The runs ``s3`` to ``s6`` were made under ``/var/cache/occlusion/runs`` from
 copies of the scripts.

@@ -6,35 +6,46 @@ picks a foreground and a background vector for every 4x4 sub-block, tracks how f
 between them grows, and labels each sub-block normal, covering or uncovering. It is built flat in
 IHP SG13G2 with ten single-port SRAMs and a 118.8 MHz core clock.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed database of run `build/lead_try8` (commit 2368d60): eight band
-SRAMs and the P and U history SRAMs in two rows along the long edges, the pin gaps in the middle
-of both rows, and the logic band between them.
+The picture is the final database of run `build/s8`: eight band SRAMs and the P and U history
+SRAMs in two rows along the long edges, the pin gaps in the middle of both rows, the register
+port at the east end, and the logic band between the rows, filled.
 
 ## Targets
 
-The design is **not signed off**. The current RTL has been taken to a routed database and a GDS
-with no router markers and no antenna violations, but routed setup misses by 2.96 ns at the slow
-corner and fast hold by 0.065 ns. A full `signoff` run is open, and every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The current RTL has been taken to a routed GDS (run `build/s8`,
+flow of 8deaec8) and judged by `signoff` in both modes at three corners, with every check but the
+DRC deck (runs/signoff_first.rst). Routing, LVS, equivalence, gate-level simulation, crossings,
+power (87.2 mW) and IR drop pass. Setup misses by 0.898 ns at the slow corner on 31 endpoints,
+hold by up to 0.019 ns on three SRAM inputs, and the four-state reset check found an RTL fault
+on `lab_sof`. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | -0.212 ns after the clock tree; -2.55 ns routed and extracted, -2.96 ns after post-route repair | `build/backend/full`, RTL of 2368d60; runs/route_first.rst |
-| Placed slack (trial netlist), slow corner, 5% OCV, ideal clocks | >= -0.42 ns | -0.128 ns (TNS -1.3 ns) with scan chains stitched; -0.155 ns before stitching | CI of b06f64a on a clean clone; `build/lead_try8`, 2368d60 |
-| Hold, slow and fast corners | >= 0 | +0.058 and +0.034 ns after the clock tree | `build/backend/full`, RTL of 2368d60; runs/clock_tree.rst |
-| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | in the SDC; `signoff --early` passes sdc, constrained, exceptions | CI, 2368d60 |
-| Starting utilization | 50% | 50.0% at the outline's freeze; 51.0% with today's RTL in that outline | `build/lead_try2`, 16e5b9b; `build/lead_try8`, 2368d60 |
-| Core skew | 0.6 ns | 0.454 ns after the clock tree, SRAM pins included | `build/backend/full`, RTL of 2368d60 |
-| Static IR drop | 3% per rail | not measured | open |
-| Throughput | a 960-sub-block row within 1,760 cycles | 962 cycles (`FIGURE row_cycles`) | bench `+test=workload`, 2368d60 |
-| Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `tests/check_latency/run.sh`, 2368d60 |
-| Size | about 31,000 cells | 44,225 cells without buffers and ties at CAND_COLS 2 (39,779 before the array's timing restructure) | `build/lead_try8`, 2368d60; runs/sizing.rst |
-| Bench | every run passes | 12 of 12 | `signoff --only bench`, 2368d60 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, 2368d60 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff --only coverage`, 2368d60 |
-| Tracker loop | restructured, proved equal to the first version | proved (Yosys equiv_induct); 0.72 ns of placed slack | `make -C formal prove-loop`, 2368d60 |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | -0.898 ns (TNS -5.54 ns) routed and extracted; -0.370 ns after the post-route repair, which broke clock nets | `build/s8`, `build/s7`; runs/signoff_first.rst |
+| Placed slack (trial netlist), slow corner, 5% OCV, ideal clocks | >= -0.42 ns | -0.034 ns (TNS -0.09 ns) | `build/s7`; runs/place_io.rst |
+| Hold, slow and fast corners | >= 0 | -0.009 and -0.019 ns routed (3 SRAM data inputs); +0.022 and +0.031 ns after the clock tree | `build/s8`, `build/s7` |
+| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/s8` |
+| Starting utilization | 50% | 50.0% at the outline's freeze; 59.6% final with cells, repair and tree | `build/lead_try2`, 16e5b9b; `build/s8` |
+| Die area at RTL freeze | | 4,102.69 x 1,043.56 um (4.28 mm2); RTL freeze not yet declared | `flow/config.mk` |
+| Core skew | 0.6 ns | 0.392 ns slow, 0.235 ns fast, SRAM pins included | `make check-skew` on `build/s8` |
+| Static IR drop | 3% per rail | 0.09% on VDD and on VSS, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/s8` |
+| Throughput | a 960-sub-block row within 1,760 cycles | 962 cycles (`FIGURE row_cycles`) | bench `+test=workload` |
+| Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `tests/check_latency/run.sh` |
+| Size | about 31,000 cells | 44,225 cells without buffers and ties at CAND_COLS 2 | `build/lead_try8`; runs/sizing.rst |
+| Bench | every run passes | 16 of 16 items | sign-off on `build/s8` |
+| Mutants | 26 of 30, 14 of 20 | passed | sign-off on `build/s8` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches, in CI | `signoff --only coverage` |
+| Tracker loop | restructured, 0.5 ns kept for the ECO | proved equal to the first version; 1.101 ns of routed slack | `make -C formal prove-loop`; `build/s7` |
+| Scan | eight chains that shift | all 8 chains, 0 mismatches | `make check-scan` on `build/s8` |
+| Four-state reset | no control output unknown after reset | fails: `lab_sof` unknown | `make check-xprop` on the RTL and `build/s8` |
+
+## RTL freeze
+
+RTL freeze is not declared. The four-state run calls for one RTL change: the label queue's
+head register must load only a valid entry (runs/signoff_first.rst). Freeze follows that change
+and a full rebuild. The RTL has not changed since 7a539d5.
 
 ## Layout of the repository
 
@@ -70,10 +81,17 @@ It runs `signoff run signoff/occlusion.toml --only lock,design,bench,coverage,mu
 unit tests, the loop proof, the flow through placement with its constraint and floorplan checks,
 and `signoff run --early` on the placed database.
 
+Only `SIGNOFF PASS` from the `signoff` command is signed off. The own checks cover what the
+command does not measure, and each that misses stands in `signoff/pending` under a key without a
+colon. `signoff run` takes the flow folder as `-D flow=FOLDER` (default `build/flow`).
+
 | Command | Result |
 |---|---|
 | `make synth floorplan pdn place` | The flow stages, databases in `build/flow/` |
+| `make cts route finish views` | Clock tree, routing, GDS and the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) |
+| `make signoff` | The whole build from a clean checkout, then `signoff run signoff/occlusion.toml` and every own check; hours, outside CI |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make check-skew check-scan check-xprop check-utilization check-latency` | The own checks on the final database: skew and port registers, scan shift through every chain, four-state reset, utilization and floorplan, band read to label |
 | `make -C formal prove-loop` | Equivalence proof of the tracker loop |
 | `make -C tests/unit/array test` | Array unit test against the model at CAND_COLS 2, 3 and 4 |
 | `python3 tests/gen_cases.py` | Regenerates the bench cases from the model |
