@@ -4,7 +4,8 @@ SHELL := /bin/bash
 
 FLOW_DIR    ?= build/flow
 SDC_FILE    ?= constraints/func.sdc
-NUM_THREADS := 8
+# Runs repeat exactly only at a fixed thread count; build/s7 and build/s8 were made at 7.
+NUM_THREADS := 7
 PYTHON      ?= python3
 PYTHON_EXE  ?= python3
 
