@@ -140,8 +140,13 @@ What failed and why
   register from an unwritten entry while the label queue is empty, so
   ``lab_sof`` and ``lab_data`` become unknown while ``lab_valid`` is 0.
   The RTL bench did not see it, because its checks sample only valid words.
-  The fix is to load the head register only with a valid entry. It changes
-  the RTL, so RTL freeze is not declared yet.
+  The fix is to load the head register only with a word that becomes
+  valid. Tried on the RTL, that fix passed the four-state run (546 samples),
+  the bench, coverage and the mutant bars, but one mutant on its new enable
+  survived in the history prefetch queue: the idle load stuck at 0, which
+  keeps a stale head when an emptied queue refills. No bench case refills
+  an emptied prefetch queue with a word unlike the old head, so the fix
+  waits for that case, and RTL freeze is not declared yet.
 - The remaining setup paths are logic depth: the mask step's subtract and
   compare runs about 40 gates, and the array entry path ends in the same
   comparator tree.
