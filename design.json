@@ -70,6 +70,7 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=history",
+      "+test=slow_client",
       "+test=stalls +seed=3"
     ]
   },

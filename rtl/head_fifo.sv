@@ -24,7 +24,6 @@ module head_fifo #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   stored;
   logic                    taking;
-  logic                    head_open;
   logic                    store_push;
   logic [WIDTH-1:0]        entry [STORE];
 
@@ -51,7 +50,6 @@ module head_fifo #(
   logic [POINTER_BITS:0]   take_stored;
 
   assign taking = pop && head_valid;
-  assign head_open = !head_valid || taking;
 
   assign write_next = (write_pointer == POINTER_BITS'(STORE - 1)) ? '0 : write_pointer + 1'b1;
   assign read_next = (read_pointer == POINTER_BITS'(STORE - 1)) ? '0 : read_pointer + 1'b1;
@@ -99,11 +97,17 @@ module head_fifo #(
 
   assign next_head = (stored != '0) ? entry[read_pointer] : push_data;
 
+  // The head loads only a word that becomes valid, so an empty queue keeps
+  // its last word and never takes an unwritten entry or an idle input.
+  logic head_load;
+
+  assign head_load = taking ? take_valid : (idle_from_store || idle_from_push);
+
   // The head is reset so that the marks beside valid are never unknown at the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_data <= '0;
-    end else if (head_open) begin
+    end else if (head_load) begin
       head_data <= next_head;
     end
   end

@@ -1193,6 +1193,14 @@ module occlusion_tb;
       run_case(1'b0);
       idle_check(3000);
 
+    end else if (test_name == "slow_client") begin
+      // Fewer history words than the one per two cycles that the issue uses, so
+      // the prefetch queue runs empty before most words and refills from idle.
+      // The label and hist_out queues then empty between words too.
+      in_gap_pct = 80;
+      run_case(1'b0);
+      idle_check(2000);
+
     end else if (test_name == "regs") begin
       register_walk();
       run_case(1'b1);
