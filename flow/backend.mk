@@ -28,6 +28,12 @@ CTS_BALANCE_TOLERANCE  = 0.1
 CTS_BALANCE_ROUNDS     = 8
 CTS_SPARE_PATTERNS     = u_reg_port.* u_boundary_tracker.*
 CTS_SPARE_CLUSTER_SIZE = 6
+# Fanout limit of tree nets (the Liberty limit) and the slow-corner slew that
+# a tree buffer's loads may see, for 150 ps at the typical corner
+CTS_MAX_FANOUT         = 8
+CTS_PIN_SLEW           = 0.18
+# Delay in front of the core reset synchronizer's reset pins
+RESET_DELAY_CELL       = sg13g2_dlygate4sd1_1
 
 # TIMING REPAIR
 CTS_SETUP_MARGIN     = 0.0
@@ -42,11 +48,8 @@ ROUTE_HOLD_MARGIN    = 0.1
 ROUTE_HOLD_TARGET    = 0.01
 ROUTE_HOLD_CELL      = sg13g2_dlygate4sd1_1
 ROUTE_HOLD_SETUP_RESERVE = 0.5
-# The repair on the routed database (1) or none (0). In run build/s7 it took
-# setup from -0.898 to -0.370 ns, but left 201 clock nets in pieces, which
-# its input had not (runs/signoff_first.rst), so it is off until that is
-# mended.
-ROUTE_REPAIR         = 0
+# The repair on the routed database (1) or none (0)
+ROUTE_REPAIR         = 1
 # Setup moves and passes of the repair on the routed database
 ROUTE_SETUP_SEQUENCE = sizeup,swap,buffer
 ROUTE_SETUP_PASSES   = 10
@@ -70,7 +73,7 @@ export SC_LIB_FAST MACRO_LIBS_FAST SC_LIB_TYP MACRO_LIBS_TYP RCX_RULES TOOLS_DIR
 export SCAN_CORE_CHAINS SCAN_COLUMN_WIDTH SCAN_PORT_BUFFER
 export CTS_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_PATTERN CTS_CLUSTER_SIZE
 export CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SRAM_BUFFER CTS_SRAM_LEVELS CTS_SRAM_EARLY
-export CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_SPARE_PATTERNS CTS_SPARE_CLUSTER_SIZE
+export CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_SPARE_PATTERNS CTS_SPARE_CLUSTER_SIZE CTS_MAX_FANOUT CTS_PIN_SLEW RESET_DELAY_CELL
 export CTS_SETUP_MARGIN CTS_TNS_END_PERCENT CTS_REPAIR_PASSES GRT_TNS_END_PERCENT GRT_REPAIR_PASSES
 export GRT_SLEW_MARGIN GRT_CAP_MARGIN
 export ROUTE_SETUP_SEQUENCE ROUTE_SETUP_PASSES
@@ -84,19 +87,19 @@ route: $(FLOW_DIR)/6_3_repair.odb
 finish: $(FLOW_DIR)/6_final.gds
 views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(c).lib)
 
-CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl flow/margins.tcl tools/report_skew.tcl
-CTS_SETTINGS = $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl flow/margins.tcl flow/wire_rc.tcl tools/report_skew.tcl
+CTS_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_BUFFER_DISTANCE) $(CTS_SRAM_BUFFER) $(CTS_SRAM_LEVELS) $(CTS_SRAM_EARLY) $(CTS_DELAY_BUFFER) \
-  $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS) $(CTS_SPARE_PATTERNS) $(CTS_SPARE_CLUSTER_SIZE) \
+  $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS) $(CTS_SPARE_PATTERNS) $(CTS_SPARE_CLUSTER_SIZE) $(CTS_MAX_FANOUT) $(CTS_PIN_SLEW) $(RESET_DELAY_CELL) \
   $(CTS_SETUP_MARGIN) $(CTS_TNS_END_PERCENT) $(CTS_REPAIR_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
 
 ROUTE_INPUTS = $(FLOW_DIR)/5_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/route.tcl flow/margins.tcl flow/spread_markers.tcl \
-  flow/extract.tcl
-ROUTE_SETTINGS = $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) \
+  flow/extract.tcl flow/wire_rc.tcl
+ROUTE_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) \
   $(GRT_TNS_END_PERCENT) $(GRT_REPAIR_PASSES) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(ROUTE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ANTENNA_CELL) \
   $(FILL_CELLS) $(SPREAD_WINDOW) $(SPREAD_PADDING)
 
-REPAIR_INPUTS = $(FLOW_DIR)/6_2_route.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/post_route_repair.tcl flow/margins.tcl
+REPAIR_INPUTS = $(FLOW_DIR)/6_2_route.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/post_route_repair.tcl flow/margins.tcl flow/wire_rc.tcl
 
 FINISH_INPUTS = $(FLOW_DIR)/6_3_repair.odb $(SDC_FILE) flow/load_corners.tcl flow/finish.tcl flow/timing_groups.tcl \
   flow/extract.tcl
@@ -108,7 +111,7 @@ $(FLOW_DIR)/6_route.inputs: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call checksum,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/6_3_repair.inputs: $(FLOW_DIR)/6_2_route.odb FORCE
-	$(call checksum,$(REPAIR_INPUTS),$(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) \
+	$(call checksum,$(REPAIR_INPUTS),$(WIRE_CAP_SCALE) $(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) \
 	  $(ANTENNA_CELL) $(FILL_CELLS))
 
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_3_repair.odb FORCE

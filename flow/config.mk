@@ -10,6 +10,8 @@ MACRO_LEFS    = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 MACRO_LIBS_SLOW = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 MACRO_LIBS_FAST = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 RC_SCRIPT     = $(PLATFORM_DIR)/setRC.tcl
+# Capacitance scale of the wire estimates by corner, as in the extraction
+WIRE_CAP_SCALE = slow 1.12 fast 0.88
 
 # Clock gates stay as instantiated, and the scan flops come only from the swap.
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
@@ -61,7 +63,7 @@ PDN_TM1_PITCH       = 75.6
 # Slew limit (ns) of the flow's repairs, under Liberty's 2.51 ns (flow/margins.tcl)
 FLOW_MAX_SLEW  = 1.0
 # Cells that the flow's repairs leave out, beside DONT_USE_CELLS
-REPAIR_DONT_USE = sg13g2_buf_1
+REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 
 # PLACEMENT
 PLACE_DENSITY  = 0.50

@@ -3,7 +3,7 @@ source $::env(FLOW_SCRIPTS)/timing_groups.tcl
 read_db $flow_dir/4_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/margins.tcl
-source $::env(RC_SCRIPT)
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +14,7 @@ set start_time [clock seconds]
 # crowded lower layers and the tree is estimated with those layers' RC.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(CTS_MIN_LAYER)
+set_clock_wire_layer $::env(CTS_MIN_LAYER)
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAMs on the clock gates' tree. They are
@@ -176,6 +176,54 @@ foreach net [$block getNets] {
 }
 puts "leaves split for spare sinks: $split_leaves"
 
+# FANOUT OF TREE NETS
+# The tree builder gives the root of a large gated branch up to 16 loads
+# (run build/s8: clkbuf_0_u_reg_port.commit_clk and three more), over the
+# Liberty fanout limit of 8. Such a net's loads are shared out by position
+# between its driver and copies of it on the driver's own input net, so every
+# sink keeps its depth in the tree.
+proc split_clock_net {net limit} {
+  set driver [net_driver $net]
+  set loads [load_count $net]
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"
+      || ![string match $::env(CTS_BUFFER_PATTERN) [[$driver getMaster] getName]]} {
+    puts "clock net [$net getName] keeps its $loads loads: its driver is no tree buffer"
+    return 0
+  }
+  set parent [[$driver findITerm A] getNet]
+  set groups [expr {($loads + $limit - 1) / $limit}]
+  if {[load_count $parent] + $groups - 1 > $limit} {
+    puts "clock net [$net getName] keeps its $loads loads: its parent has no room"
+    return 0
+  }
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend items [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  set items [lsort -integer -index 0 $items]
+  set size [expr {($loads + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set part [lrange $items [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set copy_net [add_clock_buffer "[$driver getName]_split_$group" [$driver getMaster] $parent [$driver getLocation]]
+    foreach item $part {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+  }
+  return 1
+}
+
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [load_count $net] > $::env(CTS_MAX_FANOUT)} {
+    incr split_nets [split_clock_net $net $::env(CTS_MAX_FANOUT)]
+  }
+}
+puts "tree nets split for fanout: $split_nets"
+
 # BRANCH BALANCE
 # The tree builder balances the branches behind clock gates only coarsely.
 # Each gated branch is brought within the tolerance of the ungated registers'
@@ -223,9 +271,70 @@ proc delay_branch {branch_pin name master} {
   return 1
 }
 
+set_propagated_clock [all_clocks]
+
+# CLOCK PIN SLEW
+# Sign-off holds clock-pin slew to 150 ps at the typical corner, which this
+# flow does not load. Sinks that see more than CTS_PIN_SLEW at the slow corner
+# move to a buffer of their own at their centre, fed from the driver's input
+# net where it has room, else from their net. Run build/s8 had three pins at
+# 218 ps slow (169 ps typical) at the far end of a buf_16 leaf.
+proc pin_slew {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+}
+
+estimate_parasitics -placement
+set slow_sinks 0
+set slew_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match $::env(CTS_BUFFER_PATTERN) [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[pin_slew $iterm] > $::env(CTS_PIN_SLEW)} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set location [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+  set source $net
+  if {[$driver findITerm A] ne "NULL" && [load_count [[$driver findITerm A] getNet]] < 8} {
+    set source [[$driver findITerm A] getNet]
+  }
+  set master [$driver getMaster]
+  if {![string match $::env(CTS_BUFFER_PATTERN) [$master getName]]} {
+    set master $sram_master
+  }
+  set branch [add_clock_buffer "[$driver getName]_near_$slew_buffers" $master $source $location]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  incr slow_sinks [llength $far]
+  incr slew_buffers
+}
+puts "clock sinks over $::env(CTS_PIN_SLEW) ns moved to $slew_buffers buffers: $slow_sinks"
+
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
-set_propagated_clock [all_clocks]
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   array unset total
@@ -321,6 +430,15 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(C
   -max_passes $::env(CTS_REPAIR_PASSES)
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# RESET SYNCHRONIZER REMOVAL
+# In shift mode core_rst_n is timed as data at the synchronizer's own flops,
+# whose leaf is late, and repair_timing mends no removal check (run build/s8:
+# -0.064 ns at the fast corner). A delay cell in front of their reset pins
+# covers it, and the assertion keeps its one-period bound in func.
+insert_buffer -buffer_cell $::env(RESET_DELAY_CELL) \
+  -load_pins [get_pins {u_core_reset_sync.stage*/RESET_B}] \
+  -buffer_name core_reset_delay -net_name core_reset_delay_net
 detailed_placement
 optimize_mirroring
 check_placement -verbose

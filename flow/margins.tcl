@@ -8,5 +8,7 @@
 set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 
 # sg13g2_buf_1 took 0.5 ns a level in the repairs' fanout trees at the slow
-# corner, so the repairs build them from stronger buffers.
+# corner, and sg13g2_buf_2 up to 0.6 ns on the routed critical path and 0.56 ns
+# of slew in front of an SRAM data input (run build/s9r), so the repairs build
+# them from stronger buffers.
 set_dont_use $::env(REPAIR_DONT_USE)

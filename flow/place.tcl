@@ -8,7 +8,7 @@ read_db $flow_dir/3_pdn.odb
 set ::scan_enable_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/margins.tcl
-source $::env(RC_SCRIPT)
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 
 # Flow-only exception: scan_en is timed at 40 ns by the shift mode at sign-off
 # and held at 0 in func, so its setup paths at the core period are not repaired.

@@ -6,8 +6,8 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/margins.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
-source $::env(RC_SCRIPT)
-set_wire_rc -clock -layer $::env(CTS_MIN_LAYER)
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
+set_clock_wire_layer $::env(CTS_MIN_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start_time [clock seconds]
@@ -115,6 +115,17 @@ global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion
 filler_placement $::env(FILL_CELLS)
 
 # ROUTE THE TOUCHED NETS
+# The clock nets' non-default rule comes off first. With it, the router's
+# repair passes re-routed clock nets that the repair had not touched and left
+# 201 of them in pieces (run build/s7). Their wide wires stay as drawn.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules taken off: $ndr_nets nets"
 # New wires can break antenna rules again, so diodes and another route follow
 # where they do.
 detailed_route -verbose 1 -output_drc $report_dir/6_3_repair_drc.rpt

@@ -10,7 +10,7 @@ source $::env(FLOW_SCRIPTS)/margins.tcl
 # mode, so paths from them are not timed here.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
-source $::env(RC_SCRIPT)
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start_time [clock seconds]
@@ -32,7 +32,7 @@ proc antenna_count {} {
 # ROUTING LAYERS AND CAPACITY
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(CTS_MIN_LAYER)
+set_clock_wire_layer $::env(CTS_MIN_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)

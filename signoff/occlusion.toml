@@ -71,6 +71,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched on the floorplan database, after synthesis"
 
+# LAYOUT DECKS
+
+[decks]
+# The kit's main rule tables run in full. Its extra rule sets are left out, as a
+# release run of a block over 10,000 cells leaves them out: the largest of them
+# ran 11,655 s alone on this 4.3 mm2 die. The command prints this on every run.
+extra_rules = false
+
 # POWER
 
 [power]
