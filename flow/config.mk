@@ -77,6 +77,7 @@ READ_CAPTURE_FLOPS  = 512
 REG_COLUMNS         = 3
 REG_COLUMN_PITCH    = 20
 PORT_BUFFER_PATTERN = sg13g2_buf_*
+PORT_BUFFER_CELL    = sg13g2_buf_4
 # Setup repair moves at placement. Without buffering the array's fanout trees
 # stay on buf_1 and placed slack was 3 ns worse (runs/place_timing.rst).
 SETUP_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,clone

@@ -84,7 +84,9 @@ puts "register port cells set at the east end: $index"
 # The pins are placed, so the placer sees them. With -skip_io it had left the
 # port logic up to 3.4 mm from its pins and ran neither the routability nor
 # the timing mode.
-buffer_ports
+# The port buffers are named, since with sg13g2_buf_1 and _2 kept out of
+# repair buffer_ports took the next smallest buffer, a delay cell of 0.9 ns.
+buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
 set placement_modes [list -routability_driven]
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend placement_modes -timing_driven
