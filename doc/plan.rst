@@ -567,6 +567,15 @@ width and spacing. Leaves take at most eight sinks, and at most six near the
 register file and the tracker, so that the ECO's flops can join them without
 reaching the Liberty fanout limit of 8.
 
+The fanout limit binds every tree net, the roots behind clock gates too, so a
+net over eight loads is shared between its driver and copies of it at the
+same depth. Sign-off holds clock-pin slew to 150 ps at the typical corner,
+about 190 ps at the slow one. Sinks that see more than 180 ps at the slow
+corner after the tree is built get a buffer of their own beside them. The
+double-width rule stays on the trunk through the first detailed route and is
+taken off before any later one, whose repair passes otherwise left
+re-routed clock nets open.
+
 The ten SRAM clock pins hang on their own branch, tuned to arrive about
 0.3 ns before the mean of the flop sinks. The core skew limit of 0.6 ns is
 measured over every ``core_clk`` sink, SRAM pins included, so the flop sinks

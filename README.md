@@ -28,7 +28,7 @@ on `lab_sof`. Every miss stands in `signoff/pending`.
 | Hold, slow and fast corners | >= 0 | -0.009 and -0.019 ns routed (3 SRAM data inputs); +0.022 and +0.031 ns after the clock tree | `build/s8`, `build/s7` |
 | Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/s8` |
 | Starting utilization | 50% | 50.0% at the outline's freeze; 59.6% final with cells, repair and tree | `build/lead_try2`, 16e5b9b; `build/s8` |
-| Die area at RTL freeze | | 4,102.69 x 1,043.56 um (4.28 mm2); RTL freeze not yet declared | `flow/config.mk` |
+| Die area at RTL freeze | | 4,102.69 x 1,043.56 um (4.28 mm2), RTL freeze at 5f5dcf4 | `flow/config.mk` |
 | Core skew | 0.6 ns | 0.392 ns slow, 0.235 ns fast, SRAM pins included | `make check-skew` on `build/s8` |
 | Static IR drop | 3% per rail | 0.09% on VDD and on VSS, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/s8` |
 | Throughput | a 960-sub-block row within 1,760 cycles | 962 cycles (`FIGURE row_cycles`) | bench `+test=workload` |
@@ -43,9 +43,13 @@ on `lab_sof`. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
-RTL freeze is not declared. The four-state run calls for one RTL change: the label queue's
-head register must load only a valid entry (runs/signoff_first.rst). Freeze follows that change
-and a full rebuild. The RTL has not changed since 7a539d5.
+RTL freeze is declared at commit 5f5dcf4, the last change to `rtl/`. That change came from the
+four-state reset run on run `build/s8`: the queues' head register loaded an idle input while
+empty, so `lab_sof` was unknown after reset (runs/signoff_first.rst). The die at freeze is
+4,102.69 x 1,043.56 um (4.28 mm2), with the core at 9.60, 11.34 to 4,092.96, 1,031.94 um.
+
+After freeze an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message, and it reruns the whole flow and sign-off.
 
 ## Layout of the repository
 
@@ -54,7 +58,7 @@ and a full rebuild. The RTL has not changed since 7a539d5.
 | `rtl/` | SystemVerilog RTL, one module per file; `design.json` lists them in order |
 | `model/` | Bit-exact reference model in Python |
 | `tests/` | Case generator and generated cases, model unit tests, unit benches, latency check |
-| `tb/` | Self-checking top-level testbench (twelve runs) |
+| `tb/` | Self-checking top-level testbench (thirteen runs) |
 | `formal/` | The plain tracker loop and the equivalence proof of the restructured one |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD and Yosys stages, Python on OpenDB for macros, pins and scan |
