@@ -70,7 +70,6 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=history",
-      "+test=slow_client",
       "+test=stalls +seed=3"
     ]
   },

@@ -1193,14 +1193,6 @@ module occlusion_tb;
       run_case(1'b0);
       idle_check(3000);
 
-    end else if (test_name == "slow_client") begin
-      // Fewer history words than the one per two cycles that the issue uses, so
-      // the prefetch queue runs empty before most words and refills from idle.
-      // The label and hist_out queues then empty between words too.
-      in_gap_pct = 80;
-      run_case(1'b0);
-      idle_check(2000);
-
     end else if (test_name == "regs") begin
       register_walk();
       run_case(1'b1);
@@ -1268,6 +1260,15 @@ module occlusion_tb;
       idle_check(2000);
       if (client_drained == 0)
         fault("the history client sent no words between the reset and its restart");
+
+      // A slow client: fewer history words than the one per two cycles that
+      // the issue uses, so the prefetch queue runs empty before most words and
+      // refills from idle. The label and hist_out queues then empty too.
+      next_case("workload");
+      client_keeps_sending = 1'b0;
+      in_gap_pct = 80;
+      run_case(1'b0);
+      idle_check(2000);
 
     end else
       fault($sformatf("unknown test %s", test_name));
