@@ -58,7 +58,7 @@ named in its commit message, and it reruns the whole flow and sign-off.
 | `rtl/` | SystemVerilog RTL, one module per file; `design.json` lists them in order |
 | `model/` | Bit-exact reference model in Python |
 | `tests/` | Case generator and generated cases, model unit tests, unit benches, latency check |
-| `tb/` | Self-checking top-level testbench (thirteen runs) |
+| `tb/` | Self-checking top-level testbench (twelve runs) |
 | `formal/` | The plain tracker loop and the equivalence proof of the restructured one |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD and Yosys stages, Python on OpenDB for macros, pins and scan |
