@@ -53,6 +53,8 @@ ROUTE_REPAIR         = 1
 # Setup moves and passes of the repair on the routed database
 ROUTE_SETUP_SEQUENCE = sizeup,swap,buffer
 ROUTE_SETUP_PASSES   = 10
+# Slew limit (ns) of the repair on the routed database
+ROUTE_MAX_SLEW       = 0.8
 HOLD_BUFFER_PERCENT  = 30
 
 # ROUTING
@@ -76,32 +78,34 @@ export CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SRAM_BUFFER CTS_SRAM_LEVELS 
 export CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_SPARE_PATTERNS CTS_SPARE_CLUSTER_SIZE CTS_MAX_FANOUT CTS_PIN_SLEW RESET_DELAY_CELL
 export CTS_SETUP_MARGIN CTS_TNS_END_PERCENT CTS_REPAIR_PASSES GRT_TNS_END_PERCENT GRT_REPAIR_PASSES
 export GRT_SLEW_MARGIN GRT_CAP_MARGIN
-export ROUTE_SETUP_SEQUENCE ROUTE_SETUP_PASSES
+export ROUTE_SETUP_SEQUENCE ROUTE_SETUP_PASSES ROUTE_MAX_SLEW
 export HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_HOLD_TARGET ROUTE_HOLD_CELL ROUTE_HOLD_SETUP_RESERVE HOLD_BUFFER_PERCENT ANTENNA_CELL FILL_CELLS SPREAD_WINDOW SPREAD_PADDING
 export SKEW_LIMIT PORT_SKEW_LIMIT SKEW_CLOCK_PORTS VIEW_DIR
 
 .PHONY: cts route finish views check-skew check-scan check-xprop check-utilization
 
 cts: $(FLOW_DIR)/5_cts.odb
-route: $(FLOW_DIR)/6_3_repair.odb
+route: $(FLOW_DIR)/6_5_mend.odb
 finish: $(FLOW_DIR)/6_final.gds
 views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(c).lib)
 
 CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl flow/margins.tcl flow/wire_rc.tcl tools/report_skew.tcl
-CTS_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+CTS_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_BUFFER_DISTANCE) $(CTS_SRAM_BUFFER) $(CTS_SRAM_LEVELS) $(CTS_SRAM_EARLY) $(CTS_DELAY_BUFFER) \
   $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS) $(CTS_SPARE_PATTERNS) $(CTS_SPARE_CLUSTER_SIZE) $(CTS_MAX_FANOUT) $(CTS_PIN_SLEW) $(RESET_DELAY_CELL) \
   $(CTS_SETUP_MARGIN) $(CTS_TNS_END_PERCENT) $(CTS_REPAIR_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
 
 ROUTE_INPUTS = $(FLOW_DIR)/5_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/route.tcl flow/margins.tcl flow/spread_markers.tcl \
   flow/extract.tcl flow/wire_rc.tcl
-ROUTE_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) \
+ROUTE_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) \
   $(GRT_TNS_END_PERCENT) $(GRT_REPAIR_PASSES) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(ROUTE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ANTENNA_CELL) \
   $(FILL_CELLS) $(SPREAD_WINDOW) $(SPREAD_PADDING)
 
-REPAIR_INPUTS = $(FLOW_DIR)/6_2_route.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/post_route_repair.tcl flow/margins.tcl flow/wire_rc.tcl
+REPAIR_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/post_route_repair.tcl flow/margins.tcl flow/wire_rc.tcl
+REPAIR_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ROUTE_MAX_SLEW) $(ECO_LOOP_RESERVE) $(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) \
+  $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) $(ANTENNA_CELL) $(FILL_CELLS)
 
-FINISH_INPUTS = $(FLOW_DIR)/6_3_repair.odb $(SDC_FILE) flow/load_corners.tcl flow/finish.tcl flow/timing_groups.tcl \
+FINISH_INPUTS = $(FLOW_DIR)/6_5_mend.odb $(SDC_FILE) flow/load_corners.tcl flow/finish.tcl flow/timing_groups.tcl \
   flow/extract.tcl
 
 $(FLOW_DIR)/5_cts.inputs: $(FLOW_DIR)/4_place.odb FORCE
@@ -111,10 +115,15 @@ $(FLOW_DIR)/6_route.inputs: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call checksum,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/6_3_repair.inputs: $(FLOW_DIR)/6_2_route.odb FORCE
-	$(call checksum,$(REPAIR_INPUTS),$(WIRE_CAP_SCALE) $(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) \
-	  $(ANTENNA_CELL) $(FILL_CELLS))
+	$(call checksum,$(FLOW_DIR)/6_2_route.odb $(REPAIR_INPUTS),$(REPAIR_SETTINGS))
 
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_3_repair.odb FORCE
+$(FLOW_DIR)/6_4_repair.inputs: $(FLOW_DIR)/6_3_repair.odb FORCE
+	$(call checksum,$(FLOW_DIR)/6_3_repair.odb $(REPAIR_INPUTS),$(REPAIR_SETTINGS))
+
+$(FLOW_DIR)/6_5_mend.inputs: $(FLOW_DIR)/6_4_repair.odb FORCE
+	$(call checksum,$(FLOW_DIR)/6_4_repair.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/mend_opens.tcl,$(ROUTE_REPAIR))
+
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_5_mend.odb FORCE
 	$(call checksum,$(FINISH_INPUTS),$(FILL_CELLS))
 
 # STAGES
@@ -124,11 +133,29 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.inputs
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
 
+# Two rounds of repair on the routed database. The second sees the extracted
+# wires of the nets that the first one routed again, whose estimates had
+# read 0.3 ns optimistic in build/s9.
 $(FLOW_DIR)/6_3_repair.odb: $(FLOW_DIR)/6_3_repair.inputs
 ifeq ($(ROUTE_REPAIR),1)
-	$(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_3_repair.log
+	REPAIR_FROM=6_2_route REPAIR_TO=6_3_repair $(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_3_repair.log
 else
 	cp $(FLOW_DIR)/6_2_route.odb $@
+endif
+
+$(FLOW_DIR)/6_4_repair.odb: $(FLOW_DIR)/6_4_repair.inputs
+ifeq ($(ROUTE_REPAIR),1)
+	REPAIR_FROM=6_3_repair REPAIR_TO=6_4_repair $(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_4_repair.log
+else
+	cp $(FLOW_DIR)/6_3_repair.odb $@
+endif
+
+# Nets that the repairs' routing left open are routed once more.
+$(FLOW_DIR)/6_5_mend.odb: $(FLOW_DIR)/6_5_mend.inputs
+ifeq ($(ROUTE_REPAIR),1)
+	$(OPENROAD) flow/mend_opens.tcl 2>&1 | tee $(LOG_DIR)/6_5_mend.log
+else
+	cp $(FLOW_DIR)/6_4_repair.odb $@
 endif
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs

@@ -62,6 +62,8 @@ PDN_TM1_PITCH       = 75.6
 # FLOW MARGINS
 # Slew limit (ns) of the flow's repairs, under Liberty's 2.51 ns (flow/margins.tcl)
 FLOW_MAX_SLEW  = 1.0
+# Setup slack (ns) kept free in the tracker loop for the ECO (flow/margins.tcl)
+ECO_LOOP_RESERVE = 0.5
 # Cells that the flow's repairs leave out, beside DONT_USE_CELLS
 REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 

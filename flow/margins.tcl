@@ -12,3 +12,12 @@ set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 # of slew in front of an SRAM data input (run build/s9r), so the repairs build
 # them from stronger buffers.
 set_dont_use $::env(REPAIR_DONT_USE)
+
+# ECO RESERVE
+# The functional ECO adds logic to the tracker loop, so the flow keeps 0.5 ns
+# of it free. Sign-off times the loop at the full period.
+set loop_registers [get_cells -quiet {tk_r*}]
+if {[llength $loop_registers] == 0} {
+  error "margins.tcl: no tracker loop registers tk_r*"
+}
+set_max_delay [expr {[get_property [get_clocks core_clk] period] - $::env(ECO_LOOP_RESERVE)}] -to $loop_registers

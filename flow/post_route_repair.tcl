@@ -1,9 +1,17 @@
 source $::env(FLOW_SCRIPTS)/load_corners.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
-read_db $flow_dir/6_2_route.odb
+source $::env(FLOW_SCRIPTS)/open_nets.tcl
+# One round of repair reads REPAIR_FROM and writes REPAIR_TO, both with the
+# extracted parasitics of each corner.
+set repair_from $::env(REPAIR_FROM)
+set repair_to $::env(REPAIR_TO)
+read_db $flow_dir/$repair_from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/margins.tcl
+# Routed nets are held to a lower slew than the flow's, since a slow last
+# stage ahead of a far flop cost 0.72 ns plus its setup time in build/s9.
+set_max_transition $::env(ROUTE_MAX_SLEW) [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl
@@ -14,8 +22,10 @@ set start_time [clock seconds]
 
 # TIMING ON THE ROUTED WIRES
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_2_route_$corner.spef
+  read_spef -corner $corner $flow_dir/${repair_from}_$corner.spef
 }
+set opened [open_nets]
+puts "open nets before the repair: [llength $opened] $opened"
 set target $::env(ROUTE_HOLD_TARGET)
 
 # CONNECTIONS BEFORE
@@ -90,7 +100,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set touched [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]}]
+  set touched [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]
+                     || [lsearch -exact $opened [$net getName]] >= 0}]
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     set place [list {*}[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]
@@ -106,12 +117,14 @@ foreach net [$block getNets] {
 puts "nets rerouted after the repair: $rerouted"
 if {$rerouted == 0} {
   filler_placement $::env(FILL_CELLS)
-  write_db $flow_dir/6_3_repair.odb
+  write_db $flow_dir/$repair_to.odb
+  read_extracted $repair_to
+  report_corners ${repair_to}_extracted
   exit
 }
 
 # GLOBAL ROUTE OF THE TOUCHED NETS
-global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${repair_to}_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 
 # ROUTE THE TOUCHED NETS
@@ -128,31 +141,31 @@ foreach net [$block getNets] {
 puts "non-default rules taken off: $ndr_nets nets"
 # New wires can break antenna rules again, so diodes and another route follow
 # where they do.
-detailed_route -verbose 1 -output_drc $report_dir/6_3_repair_drc.rpt
+detailed_route -verbose 1 -output_drc $report_dir/${repair_to}_drc.rpt
 set antenna_nets [check_antennas]
 for {set round 0} {$antenna_nets > 0 && $round < 2} {incr round} {
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 30
   filler_placement $::env(FILL_CELLS)
-  detailed_route -verbose 1 -output_drc $report_dir/6_3_repair_drc.rpt
+  detailed_route -verbose 1 -output_drc $report_dir/${repair_to}_drc.rpt
   set antenna_nets [check_antennas]
 }
 set markers 0
-if {[file exists $report_dir/6_3_repair_drc.rpt]} {
-  set handle [open $report_dir/6_3_repair_drc.rpt]
+if {[file exists $report_dir/${repair_to}_drc.rpt]} {
+  set handle [open $report_dir/${repair_to}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-set handle [open $report_dir/6_3_repair.txt w]
+set handle [open $report_dir/$repair_to.txt w]
 puts $handle "delay_cells $delayed"
 puts $handle "nets_rerouted $rerouted"
 puts $handle "markers $markers"
 puts $handle "antenna_nets $antenna_nets"
 puts $handle [format "repair_s %d" [expr {[clock seconds] - $start_time}]]
 close $handle
-puts [exec cat $report_dir/6_3_repair.txt]
+puts [exec cat $report_dir/$repair_to.txt]
 
 # The database is written before extraction, which drops the router's patches.
-write_db $flow_dir/6_3_repair.odb
-read_extracted 6_3_repair
-report_corners 6_3_repair_extracted
+write_db $flow_dir/$repair_to.odb
+read_extracted $repair_to
+report_corners ${repair_to}_extracted
