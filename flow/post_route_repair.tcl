@@ -48,6 +48,74 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# CLOCK PIN SLEW
+# Sinks far from their leaf buffer passed the tree stage's estimate and then
+# saw 0.30 ns at the slow corner once routed (253 ps typical, run build/s9).
+# Sinks over CTS_PIN_SLEW on the extracted wires get a buffer beside them, fed
+# from the leaf's input net where it has room, else from the leaf's own net.
+set_propagated_clock [all_clocks]
+set far_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {[string match $::env(CTS_BUFFER_PATTERN) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $::env(CTS_PIN_SLEW)} {
+      lappend far $iterm
+    }
+  }
+  if {$driver eq "" || [llength $far] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set source $net
+  if {[$driver findITerm A] ne "NULL"} {
+    set parent [[$driver findITerm A] getNet]
+    set parent_loads 0
+    foreach iterm [$parent getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr parent_loads
+      }
+    }
+    if {$parent_loads < 8} {
+      set source $parent
+    }
+  }
+  set master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+  set name "[$driver getName]_near_route_$far_nets"
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block "${name}_clk"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "clock sinks over $::env(CTS_PIN_SLEW) ns on [$net getName]: [llength $far], moved to $name"
+  incr far_nets
+}
+puts "clock nets with far sinks: $far_nets"
+
 # REPAIR ON THE ROUTED WIRES
 # The global routes stay open, so that only the nets that the repair touches
 # get new guides and everything else keeps its detailed wires.
