@@ -173,3 +173,30 @@ beside this table give the causes and fixes.
      - 0
      - see record
      - 2,482,758 (final)
+   * - ``build/s8``
+     - ``signoff_first.rst``
+     - sign-off
+     - -0.898
+     - -5.54
+     - -0.019
+     - 0
+     - 0 markers (main rules)
+     - see record
+   * - ``build/s9r``
+     - ``route_repair.rst``
+     - sign-off, part
+     - -0.394
+     - -1.39
+     - met
+     - 0
+     - not run
+     - not read
+   * - ``build/s9``
+     - ``signoff_second.rst``
+     - sign-off
+     - -0.362
+     - -0.521
+     - +0.024
+     - 0
+     - 0 markers (main rules)
+     - 1,191,700 standard cells
