@@ -20,12 +20,20 @@ if {[llength $opened] == 0} {
   write_db $flow_dir/6_5_mend.odb
   exit
 }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+global_route -start_incremental
 foreach name $opened {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
+  mark_for_routing $net
 }
+global_route -end_incremental
 detailed_route -verbose 1 -output_drc $report_dir/6_5_mend_drc.rpt
 puts $handle "antenna_nets [check_antennas]"
 

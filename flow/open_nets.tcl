@@ -21,11 +21,23 @@ proc open_nets {} {
       if {[llength $pin] == 0} {
         set pin [get_ports $driver]
       }
-      lappend nets [get_full_name [get_nets -of_objects $pin]]
+      lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
     }
   }
   if {!$found} {
     error "open_nets: no count of partially annotated drivers in report_parasitic_annotation"
   }
   return [lsort -unique $nets]
+}
+
+# An open net keeps its pins, so incremental global routing would not route
+# it again. Its driver is connected anew to mark it.
+proc mark_for_routing {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      return
+    }
+  }
 }

@@ -182,6 +182,9 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+foreach name $opened {
+  mark_for_routing [$block findNet $name]
+}
 puts "nets rerouted after the repair: $rerouted"
 if {$rerouted == 0} {
   filler_placement $::env(FILL_CELLS)
