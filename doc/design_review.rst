@@ -102,7 +102,8 @@ First review
      - Array region sized from its cell area at about 45%.
      - Floorplan check of the array region's utilization
        (``tools/check_floorplan.py`` in CI; 43.9% in run ``build/s7`` after
-       placement, and on its final database by ``make check-utilization``)
+       placement, and on the final database by ``make check-utilization``).
+       Not met in run ``build/s10``: 50.4% against 50% after the repairs
    * - R10
      - Core reset alone mid-frame while the history client goes on: every
        later frame's history is offset by the words already sent.
@@ -133,18 +134,18 @@ First review
      - minor
      - SRAM branch early within the 0.6 ns skew, delay cells on about 700
        pins.
-     - Hold at the slow and fast corners after clock tree synthesis: +0.022
-       and +0.031 ns in run ``build/s7`` (``runs/signoff_first.rst``), with the
-       ten SRAM clock pins on their own early branch; hold at sign-off in the
-       same record
+     - Hold at the slow and fast corners after clock tree synthesis: +0.082
+       and +0.035 ns in run ``build/s10`` (``runs/signoff_second.rst``), with
+       the ten SRAM clock pins on their own early branch. At sign-off one SRAM
+       data input misses hold by 0.041 ns at the fast corner (same record)
    * - R14
      - The 9x13 multiply shared cycle 2 with 2 mm of transport and the ring
        select: 6.9 to 8.0 ns in 7.07 ns.
      - minor
      - Multiply moved to cycle 3.
-     - Projector group at the slow corner in run ``build/s7``: +0.648 ns
-       placed, +0.647 ns after the clock tree, +0.114 ns at global route,
-       routed figure in ``runs/signoff_first.rst``
+     - Projector group at the slow corner: +0.396 ns routed and extracted
+       in run ``build/s10`` (``runs/signoff_second.rst``); +0.648 ns placed in
+       run ``build/s7``
    * - R15
      - Binary tree nodes at 1.65 ns a level do not split into cycles with
        margin.
@@ -152,10 +153,11 @@ First review
      - Cycle 4 compares every pair of costs, and the foreground and
        background are then picked by one-hot selects. Foreground minimum,
        mask and background minimum take one cycle each.
-     - Tree group at the slow corner in run ``build/s7``: -0.033 ns placed,
-       -0.021 ns after the clock tree, -0.703 ns at global route, routed
-       figure in ``runs/signoff_first.rst``. Not met: the mask step's
-       subtract and compare is about 40 gates deep
+     - Tree group at the slow corner: +0.034 ns routed and extracted in run
+       ``build/s10`` after two repair rounds on the routed database
+       (``runs/signoff_second.rst``); -0.362 ns in run ``build/s9`` with one
+       round. The mask step's subtract and compare is about 40 gates deep and
+       holds the worst path
    * - R16
      - P and two band macros take 2,005.6 um, more than half the core, so
        the pin gaps cannot be at the centre.
@@ -163,15 +165,17 @@ First review
      - Gaps from x = 2,005.6 um in both rows.
      - Floorplan check of pin sides and macro positions
        (``tools/check_floorplan.py``, in CI on the placed database and by
-       ``make check-utilization`` on the final one; run ``build/s7``)
+       ``make check-utilization`` on the final one; runs ``build/s7`` and
+       ``build/s10``)
    * - R17
      - Leaves of eight sinks meet the Liberty fanout limit of 8, so the
        ECO's flops cannot join them.
      - minor
      - Leaves near the register file and the tracker take at most six.
-     - Clock tree stage of run ``build/s7``: 67 leaves near the register
+     - Clock tree stage of run ``build/s10``: 70 leaves near the register
        file and the tracker split to at most six sinks ("leaves split for
-       spare sinks" in its log). The ECO run is planned
+       spare sinks" in its log); every tree net within the fanout limit of 8
+       at sign-off (``electrical``). The ECO run is planned
    * - R18
      - With one band read per block the odd sub-block's latest read is a
        cycle older, so a 12-stage table gives it 13 cycles.

@@ -200,3 +200,12 @@ beside this table give the causes and fixes.
      - 0
      - 0 markers (main rules)
      - 1,191,700 standard cells
+   * - ``build/s10``
+     - ``signoff_second.rst``
+     - sign-off
+     - +0.034
+     - 0
+     - -0.041
+     - 0
+     - 0 markers (main rules)
+     - 1,188,600 standard cells

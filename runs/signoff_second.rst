@@ -109,3 +109,89 @@ place. The run was stopped before its detailed route; the routed and final
 databases that sign-off read are untouched, but the earlier databases and
 ``scan_chains.txt`` in ``build/s9`` are no longer those of the signed-off
 design. The own checks are reported on ``build/s10`` instead.
+
+Run build/s10
+-------------
+
+Run ``build/s10`` took the same RTL through the flow of 2f44f02 from
+synthesis, with 41507ca and 7b5bfcc applied before its repair stages. The
+first pass of its second repair round stopped in the router (DRT-0206) on an
+open clock net whose escaped name the repair had not matched; 7b5bfcc mended
+that, and the round ran again from the first round's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``build/s10``
+     - Setup WNS / TNS (ns)
+     - Hold slow / fast (ns)
+     - Other
+   * - Placement
+     - -0.046 / -0.135
+     - not repaired
+     - port buffers ``sg13g2_buf_4``
+   * - Clock tree
+     - -0.172 / -0.763
+     - +0.082 / +0.035
+     - 70 leaves split for spare sinks, 4 nets split for fanout, 28 sinks
+       moved to 9 buffers for slew
+   * - Global route, after repair
+     - -0.556 / -8.42
+     - -0.066 / -0.049
+     - overflow 0
+   * - Detailed route, extracted
+     - -0.294 / -0.687
+     - -0.063 / -0.056
+     - 0 markers, 0 antenna nets after one round; route stage 3,593 s
+   * - First repair round, extracted
+     - -0.028 / -0.028
+     - +0.083 / +0.016
+     - 3 delay cells, 2 far clock sinks moved, 489 nets routed again,
+       0 markers; it left 2 clock nets open
+   * - Second repair round, extracted
+     - +0.034 / 0
+     - +0.084 / -0.041
+     - the 2 open nets and 34 more routed again, 0 markers
+   * - Mend stage
+     - unchanged
+     - unchanged
+     - 0 open nets found
+
+Sign-off, in full with ``--record`` (``runs/signoff_s10.txt``): 26 checks
+pass, routing, LVS, DRC, parasitics and clocks among them. Setup is met
+(+0.034 ns). Open:
+
+- ``slack``: hold -0.041 ns at the fast corner on
+  ``u_band_buffer.slot_write_data[61]`` to ``u_band_2`` ``A_DIN[61]``. The
+  second round repaired hold before it routed the two open clock nets
+  again, and their new wires moved this path.
+- ``electrical``: ``u_band_2`` ``A_DIN[24]`` at 0.749 ns and ``A_DIN[8]`` at
+  0.704 ns of slew against 0.595 ns at the slow corner (and ``A_DIN[24]``
+  over its typical and fast limits). The write data fans out to all eight
+  band SRAMs, and the repairs held these nets to 0.8 ns, not to the pins'
+  own limit.
+
+The clocks row of the pending list was stale for this run and has been
+removed; the run reported it as a failure for that reason alone.
+
+Own checks on ``build/s10`` (``runs/own_checks_s10.txt``): core skew
+0.527 ns slow and 0.294 ns fast, port registers within 0.211 ns of the mean;
+scan shift passes on all 8 chains; the four-state reset run passes (546
+samples); band read to label passes at 12 cycles; the floorplan check fails
+on one item, the array region's density of 50.4% against 50%, after the
+repairs built their trees from ``sg13g2_buf_4`` and larger.
+
+Known weaknesses:
+
+- The mutant draw leaves one survivor, ``u_issue_ctrl.preloading`` never
+  reset. Every use of ``preloading`` is qualified by ``frame_active``, which
+  resets to 0, and ``load_frame`` sets ``preloading`` before
+  ``frame_active`` rises, so by reasoning no test can tell it apart. This was
+  not proved.
+- The head register mutant that the new ``+test=history`` phase kills was
+  applied by hand to ``u_prefetch`` alone; the sign-off draw did not pick it.
+- Coverage misses ``rtl/head_fifo.sv`` lines 68 and 78, where the head is
+  empty while the store holds words, which the queues' fill order may not
+  reach. This was not proved either.
+- The hold miss and the two slews above need a third repair round, or delay
+  cells and stronger drivers placed by script, which this run did not try.

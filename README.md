@@ -8,38 +8,49 @@ IHP SG13G2 with ten single-port SRAMs and a 118.8 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run `build/s8`: eight band SRAMs and the P and U history
+The picture is the final database of run `build/s10`: eight band SRAMs and the P and U history
 SRAMs in two rows along the long edges, the pin gaps in the middle of both rows, the register
 port at the east end, and the logic band between the rows, filled.
 
 ## Targets
 
-The design is **not signed off**. The current RTL has been taken to a routed GDS (run `build/s8`,
-flow of 8deaec8) and judged by `signoff` in both modes at three corners, with every check but the
-DRC deck (runs/signoff_first.rst). Routing, LVS, equivalence, gate-level simulation, crossings,
-power (87.2 mW) and IR drop pass. Setup misses by 0.898 ns at the slow corner on 31 endpoints,
-hold by up to 0.019 ns on three SRAM inputs, and the four-state reset check found an RTL fault
-on `lab_sof`. Every miss stands in `signoff/pending`.
+The design is **not signed off**. The frozen RTL (5f5dcf4) has been taken to a routed GDS by the
+flow of 7b5bfcc (run `build/s10`) and judged by `signoff` in full, modes `func` and `shift` at
+the slow, typical and fast corners, DRC included (runs/signoff_second.rst, excerpt in
+runs/signoff_s10.txt). 26 checks pass, among them routing, DRC, LVS, equivalence, gate-level
+simulation, crossings, clocks, power and IR drop, and setup is met at every corner. Two remain
+open: hold misses by 0.041 ns at the fast corner on one SRAM data input, and two SRAM data
+inputs exceed their slew limit. The own checks pass except the array region's density (50.4%
+against 50%). Every miss stands in `signoff/pending`.
+
+The DRC runs the kit's main rule tables. Its extra rule sets are left out, as a release run of
+a block over 10,000 cells leaves them out (`[decks] extra_rules = false`); the largest of them
+ran over three hours alone on this die. Density is not checked, since the block has no metal
+fill and the top level fills.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | -0.898 ns (TNS -5.54 ns) routed and extracted; -0.370 ns after the post-route repair, which broke clock nets | `build/s8`, `build/s7`; runs/signoff_first.rst |
-| Placed slack (trial netlist), slow corner, 5% OCV, ideal clocks | >= -0.42 ns | -0.034 ns (TNS -0.09 ns) | `build/s7`; runs/place_io.rst |
-| Hold, slow and fast corners | >= 0 | -0.009 and -0.019 ns routed (3 SRAM data inputs); +0.022 and +0.031 ns after the clock tree | `build/s8`, `build/s7` |
-| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/s8` |
-| Starting utilization | 50% | 50.0% at the outline's freeze; 59.6% final with cells, repair and tree | `build/lead_try2`, 16e5b9b; `build/s8` |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.034 ns routed and extracted, both modes | `build/s10`; runs/signoff_second.rst |
+| Hold, every corner | >= 0 | -0.041 ns at the fast corner on one SRAM data input; met at slow and typical | `build/s10` |
+| Placed slack, slow corner, 5% OCV, ideal clocks | >= -0.42 ns | -0.046 ns (TNS -0.14 ns) | `build/s10` |
+| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/s10` |
+| Electrical | Liberty and SDC limits | two SRAM data inputs over their slew limit (0.749 ns against 0.595 ns slow) | `build/s10` |
+| Clock-pin slew, typical | 150 ps | met (sign-off `clocks`) | `build/s10` |
+| Starting utilization | 50% | 50.0% at the outline's freeze; 61.2% final with cells, repair and tree | `build/lead_try2`, 16e5b9b; `build/s10` |
+| Array region density | at most 50% | 50.4% final | `make check-utilization` on `build/s10` |
 | Die area at RTL freeze | | 4,102.69 x 1,043.56 um (4.28 mm2), RTL freeze at 5f5dcf4 | `flow/config.mk` |
-| Core skew | 0.6 ns | 0.392 ns slow, 0.235 ns fast, SRAM pins included | `make check-skew` on `build/s8` |
-| Static IR drop | 3% per rail | 0.09% on VDD and on VSS, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/s8` |
+| Core skew | 0.6 ns | 0.527 ns slow, 0.294 ns fast, SRAM pins included; port registers within 0.211 ns of the mean | `make check-skew` on `build/s10` |
+| Static IR drop | 3% per rail | 0.081% on VDD, 0.087% on VSS, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/s10` |
+| Power | | 88.3 mW, typical corner, `+test=workload` (sign-off `power`) | `build/s10` |
 | Throughput | a 960-sub-block row within 1,760 cycles | 962 cycles (`FIGURE row_cycles`) | bench `+test=workload` |
 | Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `tests/check_latency/run.sh` |
 | Size | about 31,000 cells | 44,225 cells without buffers and ties at CAND_COLS 2 | `build/lead_try8`; runs/sizing.rst |
-| Bench | every run passes | 16 of 16 items | sign-off on `build/s8` |
-| Mutants | 26 of 30, 14 of 20 | passed | sign-off on `build/s8` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches, in CI | `signoff --only coverage` |
-| Tracker loop | restructured, 0.5 ns kept for the ECO | proved equal to the first version; 1.101 ns of routed slack | `make -C formal prove-loop`; `build/s7` |
-| Scan | eight chains that shift | all 8 chains, 0 mismatches | `make check-scan` on `build/s8` |
-| Four-state reset | no control output unknown after reset | fails: `lab_sof` unknown | `make check-xprop` on the RTL and `build/s8` |
+| Bench | every run passes | 16 of 16 items | sign-off on `build/s10` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor: `preloading` never reset) | sign-off on `build/s10` |
+| Coverage | 90% of lines and branches | 99.73% of lines, 98.96% of branches, in CI | `signoff --only coverage` |
+| Tracker loop | restructured, 0.5 ns kept for the ECO | proved equal to the first version; 1.449 ns of routed slack | `make -C formal prove-loop`; `build/s10` |
+| Scan | eight chains that shift | all 8 chains, 0 mismatches | `make check-scan` on `build/s10` |
+| Four-state reset | no control output unknown after reset | passes, 546 samples, on the RTL and the final netlist | `make check-xprop` on `build/s10` |
 
 ## RTL freeze
 
