@@ -16,6 +16,7 @@ DESIGN_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 include flow/config.mk
 include flow/backend.mk
+include flow/eco.mk
 
 OPENROAD        = openroad -no_init -exit -threads $(NUM_THREADS)
 OPENROAD_PYTHON = openroad -no_init -exit -python
@@ -29,7 +30,7 @@ export ABC_CLOCK_PS ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL CAND_COLS
 export SITE CORE_ASPECT CORE_UTIL DIE_AREA CORE_AREA CORE_MARGIN_X CORE_MARGIN_Y
 export MACRO_SPACING PIN_GAP_WIDTH MACRO_HALO PIN_LAYER_NS PIN_LAYER_EW SCAN_EXCLUDE
 export PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
-export READ_CAPTURE_FLOPS PLACE_TIMING_DRIVEN FLOW_MAX_SLEW ECO_LOOP_RESERVE REPAIR_DONT_USE REG_COLUMNS REG_COLUMN_PITCH PORT_BUFFER_PATTERN PORT_BUFFER_CELL PLACE_DENSITY ARRAY_PADDING ARRAY_PATTERNS DENSE_MASTERS SCAN_STITCH_TCL SETUP_REPAIR_SEQUENCE SETUP_REPAIR_FINISH
+export READ_CAPTURE_FLOPS SRAM_BUFFERED_PINS SRAM_INPUT_BUFFER SRAM_INPUT_BUFFERS PLACE_TIMING_DRIVEN FLOW_MAX_SLEW ECO_LOOP_RESERVE REPAIR_DONT_USE REG_COLUMNS REG_COLUMN_PITCH PORT_BUFFER_PATTERN PORT_BUFFER_CELL PLACE_DENSITY ARRAY_PADDING ARRAY_PATTERNS DENSE_MASTERS SCAN_STITCH_TCL SETUP_REPAIR_SEQUENCE SETUP_REPAIR_FINISH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER
 
 .PHONY: synth floorplan pdn place place-reports ci-flow check-setup check-floorplan clean-flow FORCE \
@@ -69,7 +70,7 @@ PDN_SETTINGS = $(MACROS) $(MACRO_HALO) $(PDN_RAIL_WIDTH) $(PDN_M5_WIDTH) $(PDN_M
 
 PLACE_INPUTS = $(FLOW_DIR)/3_pdn.odb $(SDC_FILES) flow/load.tcl flow/place.tcl flow/timing_groups.tcl flow/margins.tcl \
   $(RC_SCRIPT) flow/wire_rc.tcl $(SCAN_STITCH_TCL)
-PLACE_SETTINGS = $(WIRE_CAP_SCALE) $(READ_CAPTURE_FLOPS) $(PLACE_TIMING_DRIVEN) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(REG_COLUMNS) $(REG_COLUMN_PITCH) $(PORT_BUFFER_PATTERN) $(PORT_BUFFER_CELL) $(PLACE_DENSITY) $(SETUP_REPAIR_SEQUENCE) $(SETUP_REPAIR_FINISH) $(ARRAY_PADDING) $(ARRAY_PATTERNS) $(DENSE_MASTERS) $(DONT_USE_CELLS) \
+PLACE_SETTINGS = $(WIRE_CAP_SCALE) $(READ_CAPTURE_FLOPS) $(SRAM_BUFFERED_PINS) $(SRAM_INPUT_BUFFER) $(SRAM_INPUT_BUFFERS) $(PLACE_TIMING_DRIVEN) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(REG_COLUMNS) $(REG_COLUMN_PITCH) $(PORT_BUFFER_PATTERN) $(PORT_BUFFER_CELL) $(PLACE_DENSITY) $(SETUP_REPAIR_SEQUENCE) $(SETUP_REPAIR_FINISH) $(ARRAY_PADDING) $(ARRAY_PATTERNS) $(DENSE_MASTERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER)
 
 $(FLOW_DIR)/1_synth.inputs: FORCE
@@ -129,10 +130,12 @@ ci-flow: place check-setup check-floorplan
 # command and the project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff check-latency
 # The sign-off command and every own check run even when one of them fails.
-OWN_CHECKS = check-skew check-scan check-xprop check-utilization check-latency
+OWN_CHECKS = check-skew check-scan check-xprop check-utilization check-latency check-sram-inputs
+# --record for the release run, which writes runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: finish views $(REPORT_DIR)/6_final.png
-	status=0; signoff run signoff/occlusion.toml || status=1; \
+	status=0; signoff run signoff/occlusion.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 check-latency:
@@ -162,3 +165,4 @@ ci-early: $(FLOW_DIR)/4_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+

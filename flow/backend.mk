@@ -16,6 +16,7 @@ RCX_RULES       = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 CTS_MIN_LAYER          = Metal4
 CTS_ROOT_BUFFER        = sg13g2_buf_16
 CTS_BUFFERS            = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_SINK_BUFFER        = sg13g2_buf_8
 CTS_BUFFER_PATTERN     = sg13g2_buf_*
 CTS_CLUSTER_SIZE       = 8
 CTS_CLUSTER_DIAMETER   = 60
@@ -26,7 +27,9 @@ CTS_SRAM_EARLY         = 0.15
 CTS_DELAY_BUFFER       = sg13g2_buf_2
 CTS_BALANCE_TOLERANCE  = 0.1
 CTS_BALANCE_ROUNDS     = 8
-CTS_SPARE_PATTERNS     = u_reg_port.* u_boundary_tracker.*
+# Sinks whose leaves keep two places free for the ECO's flops: the register
+# file, the tracker, and the settings path through the ingest notch
+CTS_SPARE_PATTERNS     = u_reg_port.* u_boundary_tracker.* u_vec_ingest.frame_copy* u_frame_queue.* committed_set* cur_set*
 CTS_SPARE_CLUSTER_SIZE = 6
 # Fanout limit of tree nets (the Liberty limit) and the slow-corner slew that
 # a tree buffer's loads may see, for 150 ps at the typical corner
@@ -56,6 +59,13 @@ ROUTE_SETUP_PASSES   = 10
 # Slew limit (ns) of the repair on the routed database
 ROUTE_MAX_SLEW       = 0.8
 HOLD_BUFFER_PERCENT  = 30
+# Timing ECO on the routed database, after the last reroute of the repairs:
+# hold target at the fast corner (ns), and SRAM inputs above this fraction of
+# the SRAM views' slow-corner slew limit (ns) get a buffer of this cell
+ECO_HOLD_TARGET      = 0.05
+ECO_SRAM_SLEW_LIMIT  = 0.5952
+ECO_SLEW_FRACTION    = 0.8
+ECO_SRAM_BUFFER      = sg13g2_buf_4
 
 # ROUTING
 ANTENNA_CELL   = sg13g2_antennanp
@@ -73,24 +83,24 @@ TOOLS_DIR         = tools
 
 export SC_LIB_FAST MACRO_LIBS_FAST SC_LIB_TYP MACRO_LIBS_TYP RCX_RULES TOOLS_DIR
 export SCAN_CORE_CHAINS SCAN_COLUMN_WIDTH SCAN_PORT_BUFFER
-export CTS_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_PATTERN CTS_CLUSTER_SIZE
+export CTS_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER CTS_BUFFER_PATTERN CTS_CLUSTER_SIZE
 export CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_SRAM_BUFFER CTS_SRAM_LEVELS CTS_SRAM_EARLY
 export CTS_DELAY_BUFFER CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_SPARE_PATTERNS CTS_SPARE_CLUSTER_SIZE CTS_MAX_FANOUT CTS_PIN_SLEW RESET_DELAY_CELL
 export CTS_SETUP_MARGIN CTS_TNS_END_PERCENT CTS_REPAIR_PASSES GRT_TNS_END_PERCENT GRT_REPAIR_PASSES
 export GRT_SLEW_MARGIN GRT_CAP_MARGIN
 export ROUTE_SETUP_SEQUENCE ROUTE_SETUP_PASSES ROUTE_MAX_SLEW
+export ECO_HOLD_TARGET ECO_SRAM_SLEW_LIMIT ECO_SLEW_FRACTION ECO_SRAM_BUFFER
 export HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_HOLD_TARGET ROUTE_HOLD_CELL ROUTE_HOLD_SETUP_RESERVE HOLD_BUFFER_PERCENT ANTENNA_CELL FILL_CELLS SPREAD_WINDOW SPREAD_PADDING
 export SKEW_LIMIT PORT_SKEW_LIMIT SKEW_CLOCK_PORTS VIEW_DIR
 
-.PHONY: cts route finish views check-skew check-scan check-xprop check-utilization
+.PHONY: cts route finish views check-skew check-scan check-xprop check-utilization check-sram-inputs
 
 cts: $(FLOW_DIR)/5_cts.odb
-route: $(FLOW_DIR)/6_5_mend.odb
+route: $(FLOW_DIR)/6_6_timing_eco.odb
 finish: $(FLOW_DIR)/6_final.gds
-views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(c).lib)
 
 CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl flow/margins.tcl flow/wire_rc.tcl tools/report_skew.tcl
-CTS_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+CTS_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SINK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_BUFFER_DISTANCE) $(CTS_SRAM_BUFFER) $(CTS_SRAM_LEVELS) $(CTS_SRAM_EARLY) $(CTS_DELAY_BUFFER) \
   $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS) $(CTS_SPARE_PATTERNS) $(CTS_SPARE_CLUSTER_SIZE) $(CTS_MAX_FANOUT) $(CTS_PIN_SLEW) $(RESET_DELAY_CELL) \
   $(CTS_SETUP_MARGIN) $(CTS_TNS_END_PERCENT) $(CTS_REPAIR_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
@@ -105,7 +115,11 @@ REPAIR_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_net
 REPAIR_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ROUTE_MAX_SLEW) $(CTS_PIN_SLEW) $(CTS_SRAM_BUFFER) $(ECO_LOOP_RESERVE) $(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) \
   $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) $(ANTENNA_CELL) $(FILL_CELLS)
 
-FINISH_INPUTS = $(FLOW_DIR)/6_5_mend.odb $(SDC_FILE) flow/load_corners.tcl flow/finish.tcl flow/timing_groups.tcl \
+ECO_INPUTS = $(FLOW_DIR)/6_5_mend.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/margins.tcl flow/timing_eco.tcl
+ECO_SETTINGS = $(ECO_LOOP_RESERVE) $(ECO_HOLD_TARGET) $(ECO_SRAM_SLEW_LIMIT) $(ECO_SLEW_FRACTION) $(ECO_SRAM_BUFFER) $(MACRO_HALO) \
+  $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) $(ANTENNA_CELL) $(FILL_CELLS)
+
+FINISH_INPUTS = $(FLOW_DIR)/6_6_timing_eco.odb $(SDC_FILE) flow/load_corners.tcl flow/finish.tcl flow/timing_groups.tcl \
   flow/extract.tcl
 
 $(FLOW_DIR)/5_cts.inputs: $(FLOW_DIR)/4_place.odb FORCE
@@ -123,7 +137,10 @@ $(FLOW_DIR)/6_4_repair.inputs: $(FLOW_DIR)/6_3_repair.odb FORCE
 $(FLOW_DIR)/6_5_mend.inputs: $(FLOW_DIR)/6_4_repair.odb FORCE
 	$(call checksum,$(FLOW_DIR)/6_4_repair.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/mend_opens.tcl,$(ROUTE_REPAIR))
 
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_5_mend.odb FORCE
+$(FLOW_DIR)/6_6_timing_eco.inputs: $(FLOW_DIR)/6_5_mend.odb FORCE
+	$(call checksum,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/6_6_timing_eco.odb FORCE
 	$(call checksum,$(FINISH_INPUTS),$(FILL_CELLS))
 
 # STAGES
@@ -158,6 +175,10 @@ else
 	cp $(FLOW_DIR)/6_4_repair.odb $@
 endif
 
+# The last hold and SRAM slew fixes come after every reroute of the repairs.
+$(FLOW_DIR)/6_6_timing_eco.odb: $(FLOW_DIR)/6_6_timing_eco.inputs
+	$(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(LOG_DIR)/6_6_timing_eco.log
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 
@@ -170,14 +191,59 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/def2gds.py
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session of its own, with only its corner
-# loaded, so that no corner's clock-to-output leaks into another's view.
-$(VIEW_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/6_final.odb
-	@mkdir -p $(VIEW_DIR)
-	cp $(FLOW_DIR)/6_final.lef $@
+# loaded, so that no corner's clock-to-output leaks into another's view. The
+# models read the functional constraints without the ports' driving cell.
+# The ECO revision keeps the cell name of the base.
+VIEW_MODES      = func shift
+VIEW_SDC        = constraints/views/func.sdc
+VIEW_ECO_DESIGN = $(DESIGN_TOP)
+ECO_DIR        ?= build/eco
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb flow/timing_model.tcl
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/6_view_$*.log
+.PHONY: views-eco
+
+# Views of the run folder $(1) for the cell $(2)
+view_files = $(addprefix $(1)/views/$(2),.gds .lef .v \
+  $(foreach c,$(VIEW_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(VIEW_MODES),_$(m).sdc))
+
+define view_rules
+$(1)/views/$(2).gds: $(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/views/$(2).lef: $(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.lef $$@
+
+$(1)/views/$(2).v: $(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.v $$@
+
+$(1)/views/$(2)_typ.spef: $(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.spef $$@
+
+$(1)/views/$(2)_%.spef: $(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(1)/6_final_$$*.spef $$@
+
+$(1)/views/$(2)_%.lib: $(1)/views/$(2)_%.spef $(1)/6_final.odb flow/timing_model.tcl $(VIEW_SDC) $(wildcard constraints/*.sdc)
+	@mkdir -p $(1)/logs
+	FLOW_DIR=$(1) VIEW_DIR=$(1)/views VIEW_DESIGN=$(2) VIEW_CORNER=$$* VIEW_SDC=$(VIEW_SDC) \
+	  $$(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(1)/logs/6_view_$$*.log
+
+$(1)/views/$(2)_%.sdc: $(1)/6_final.odb flow/timing_model.tcl flow/load_corners.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(1)/logs $$(@D)
+	FLOW_DIR=$(1) VIEW_DIR=$(1)/views VIEW_DESIGN=$(2) VIEW_MODE=$$* \
+	  $$(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(1)/logs/6_view_$$*.log
+endef
+
+$(eval $(call view_rules,$(FLOW_DIR),$(DESIGN_TOP)))
+ifneq ($(abspath $(ECO_DIR)),$(abspath $(FLOW_DIR)))
+$(eval $(call view_rules,$(ECO_DIR),$(VIEW_ECO_DESIGN)))
+endif
+
+views: $(call view_files,$(FLOW_DIR),$(DESIGN_TOP))
+views-eco: $(call view_files,$(ECO_DIR),$(VIEW_ECO_DESIGN))
 
 # OWN CHECKS
 # check-skew reads the tree at placement estimates after the tree stage
@@ -203,6 +269,16 @@ check-scan: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) tools/scan_shift_sim.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --liberty $(SC_LIB_TYP) --sram-models $(SRAM_MODELS) --build $(FLOW_DIR)/scan_sim --threads $(NUM_THREADS) \
 	  2>&1 | tee $(REPORT_DIR)/scan_shift.txt
+
+# Worst slew and slack on every SRAM input group, one corner a session, on the
+# views' extracted parasitics
+check-sram-inputs: views
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  SRAM_CORNER=$$corner SRAM_DB=$(FLOW_DIR)/6_final.odb SRAM_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	  SRAM_REPORT=$(REPORT_DIR)/sram_inputs_$$corner.txt $(OPENROAD) tools/report_sram_inputs.tcl \
+	  > $(LOG_DIR)/sram_inputs_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORT_DIR)/sram_inputs_$$corner.txt || status=1; \
+	done; exit $$status
 
 check-utilization: $(FLOW_DIR)/6_final.odb
 	$(OPENROAD_PYTHON) tools/check_floorplan.py $(FLOW_DIR)/6_final.odb flow/config.mk \

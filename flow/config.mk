@@ -78,6 +78,11 @@ READ_CAPTURE_FLOPS  = 512
 # columns at this pitch (um) from the core's east edge
 REG_COLUMNS         = 3
 REG_COLUMN_PITCH    = 20
+# SRAM inputs that get a buffer of their own in front of the pin, its cell,
+# and their count over the ten SRAMs (8 x 73 + 2 x 41)
+SRAM_BUFFERED_PINS  = A_DIN* A_ADDR*
+SRAM_INPUT_BUFFER   = sg13g2_buf_2
+SRAM_INPUT_BUFFERS  = 666
 PORT_BUFFER_PATTERN = sg13g2_buf_*
 PORT_BUFFER_CELL    = sg13g2_buf_4
 # Setup repair moves at placement. Without buffering the array's fanout trees

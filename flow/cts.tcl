@@ -36,11 +36,14 @@ foreach inst [$block getInsts] {
 
 # TREES
 # The cluster size and buffer distance are repeated here as flags because the
-# Liberty fanout limit of 8 binds clock nets too.
+# Liberty fanout limit of 8 binds clock nets too. The leaves are named: left
+# to choose, the builder took sg13g2_buf_16 for every leaf, 35,500 um2 of
+# the array region in build/s10.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -126,8 +129,8 @@ foreach clock_pin $sram_pins {
 }
 
 # SPARE LEAF CAPACITY
-# Leaves that clock the register file or the tracker keep two sinks free for
-# the functional ECO. A fuller leaf gives part of its sinks to a copy of its
+# Leaves that clock the register file, the tracker or the settings copies
+# keep two sinks free for the functional ECO. A fuller leaf gives part of its sinks to a copy of its
 # buffer on the same parent net, or below itself where the parent already
 # drives eight loads.
 proc is_spare_sink {inst} {

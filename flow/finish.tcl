@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/load_corners.tcl
 source $::env(FLOW_SCRIPTS)/timing_groups.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
-read_db $flow_dir/6_5_mend.odb
+read_db $flow_dir/6_6_timing_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_SCRIPT)

@@ -18,6 +18,7 @@ puts $handle "open_before [llength $opened]"
 if {[llength $opened] == 0} {
   close $handle
   write_db $flow_dir/6_5_mend.odb
+  read_extracted 6_5_mend
   exit
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -168,6 +168,62 @@ if {$moved != $::env(READ_CAPTURE_FLOPS)} {
   error "$moved read capture flops moved, $::env(READ_CAPTURE_FLOPS) expected"
 }
 
+# SRAM INPUT BUFFERS
+# The 64-bit write data reaches all eight band SRAMs along 3.4 mm, and the
+# repair trees left two data pins at 0.749 ns against their 0.595 ns limit in
+# build/s10. Each data and address pin of every SRAM gets a buffer of its own,
+# placed just outside the halo in front of the pin, so the pin sees a short
+# wire and the long nets end on cell inputs with Liberty's limit of 2.51 ns.
+# They are left free of dont_touch, since hold repair could not put its delay
+# cells in front of the SRAM pins behind such a buffer (RSZ-3009, tree stage).
+set input_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set wanted 0
+    foreach pattern $::env(SRAM_BUFFERED_PINS) {
+      if {[string match $pattern $pin_name]} {
+        set wanted 1
+      }
+    }
+    if {$net eq "NULL" || !$wanted} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set name "[$macro getName]_in_$input_buffers"
+    insert_buffer -buffer_cell $::env(SRAM_INPUT_BUFFER) -load_pins [get_pins "[$macro getName]/$pin_name"] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer may add a suffix to the name, so the buffer is found as
+    # the pin's new driver.
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set master [$buffer getMaster]
+    if {[$master getName] ne $::env(SRAM_INPUT_BUFFER)} {
+      error "no buffer in front of [$macro getName]/$pin_name"
+    }
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    if {[$macro getOrient] eq "R0"} {
+      set y [expr {[$macro_box yMin] - $halo - [$master getHeight]}]
+    } else {
+      set y [expr {[$macro_box yMax] + $halo}]
+    }
+    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    incr input_buffers
+  }
+}
+puts "SRAM input buffers placed in front of their pins: $input_buffers"
+if {$input_buffers != $::env(SRAM_INPUT_BUFFERS)} {
+  error "$input_buffers SRAM input buffers placed, $::env(SRAM_INPUT_BUFFERS) expected"
+}
+
 # PORT BUFFERS AT THEIR PINS
 # Each port's buffer sits at its pin, so the port sees one strong cell and the
 # long net behind it is an inner net that repair_design buffers.

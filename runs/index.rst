@@ -38,7 +38,7 @@ beside this table give the causes and fixes.
      - 0
      - not run
      - 2,480,431
-   * - ``build/lead_try1``
+   * - ``build/place_try1``
      - ``place_timing.rst``
      - placement
      - -7.64
@@ -47,7 +47,7 @@ beside this table give the causes and fixes.
      - 0
      - not run
      - 2,441,268
-   * - ``build/lead_try2``
+   * - ``build/place_try2``
      - ``place_timing.rst``
      - placement
      - -5.08
@@ -65,7 +65,7 @@ beside this table give the causes and fixes.
      - 0
      - not run
      - 2,293,913
-   * - ``build/lead_try3``
+   * - ``build/place_try3``
      - ``place_timing.rst``
      - placement
      - -3.91
@@ -74,7 +74,7 @@ beside this table give the causes and fixes.
      - 0
      - not run
      - 2,301,448
-   * - ``build/lead_try4``
+   * - ``build/place_try4``
      - ``place_timing.rst``
      - placement
      - -0.97
@@ -83,7 +83,7 @@ beside this table give the causes and fixes.
      - 0
      - not run
      - 2,307,223
-   * - ``build/lead_try5``
+   * - ``build/place_try5``
      - ``place_timing.rst``
      - placement
      - -1.43
@@ -92,7 +92,7 @@ beside this table give the causes and fixes.
      - 0
      - not run
      - 2,296,422
-   * - ``build/lead_try6``
+   * - ``build/place_try6``
      - ``place_timing.rst``
      - placement
      - -2.20
@@ -101,7 +101,7 @@ beside this table give the causes and fixes.
      - 0
      - not run
      - 2,296,620
-   * - ``build/lead_try8``
+   * - ``build/place_try8``
      - ``place_timing.rst``
      - placement
      - -0.155

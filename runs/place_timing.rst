@@ -28,7 +28,7 @@ Causes and fixes
 ----------------
 
 - Setup repair was added to the placement stage. The first repair strung
-  40 ``rebuffer`` cells in series on one tree path (run ``build/lead_try1``).
+  40 ``rebuffer`` cells in series on one tree path (run ``build/place_try1``).
 - ``CAND_COLS`` went to 2, as the sizing record explains (``sizing.rst``).
 - The trees became an all-pairs cost comparison in cycle 4 with one-hot
   selects in cycles 5 and 7, and the projector's phase digits are loaded
@@ -61,13 +61,13 @@ Results
      - -5,678
      - 0
      - 2,480,431 (with macros)
-   * - ``build/lead_try1``
+   * - ``build/place_try1``
      - setup repair, CAND_COLS 3
      - -7.64
      - -3,753
      - 0
      - 2,441,268
-   * - ``build/lead_try2``
+   * - ``build/place_try2``
      - CAND_COLS 2, repair without buffering
      - -5.08
      - -692
@@ -79,13 +79,13 @@ Results
      - -34
      - 0
      - 2,293,913
-   * - ``build/lead_try3``
+   * - ``build/place_try3``
      - Han-Carlson adders, repair without buffering
      - -3.91
      - -654
      - 0
      - 2,301,448
-   * - ``build/lead_try4``
+   * - ``build/place_try4``
      - Han-Carlson adders, repair with buffering
      - -0.97
      - -145
@@ -102,17 +102,17 @@ The next runs, on the RTL with the rebuilt output queues, gave:
      - WNS (ns)
      - TNS (ns)
      - Worst group
-   * - ``build/lead_try5``
+   * - ``build/place_try5``
      - capture flops beside the SRAM pins
      - -1.43
      - -54
      - projector; SRAM read now +0.96
-   * - ``build/lead_try6`` (first)
+   * - ``build/place_try6`` (first)
      - single-load rebuffer chains removed after repair
      - -2.03
      - -12
      - projector
-   * - ``build/lead_try6`` (second)
+   * - ``build/place_try6`` (second)
      - chains kept, a sizing-only repair after legalization
      - -2.20
      - -6
@@ -137,7 +137,7 @@ are settled a full cycle before any column uses them. An assertion in
 ``cand_window`` holds the design to that in every bench run (it fired at
 once when inverted), and the constraints give the digits' paths two cycles.
 
-With that exception (run ``build/lead_try8``) the placed design meets the
+With that exception (run ``build/place_try8``) the placed design meets the
 trial netlist's target::
 
     worst slack max -0.155

@@ -71,3 +71,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_row_cycles"
 max = 1760
+
+[[goal]]
+figure = "die_area_um2"
+max = 4281500

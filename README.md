@@ -36,7 +36,7 @@ fill and the top level fills.
 | Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/s10` |
 | Electrical | Liberty and SDC limits | two SRAM data inputs over their slew limit (0.749 ns against 0.595 ns slow) | `build/s10` |
 | Clock-pin slew, typical | 150 ps | met (sign-off `clocks`) | `build/s10` |
-| Starting utilization | 50% | 50.0% at the outline's freeze; 61.2% final with cells, repair and tree | `build/lead_try2`, 16e5b9b; `build/s10` |
+| Starting utilization | 50% | 50.0% at the outline's freeze; 61.2% final with cells, repair and tree | `build/place_try2`, 16e5b9b; `build/s10` |
 | Array region density | at most 50% | 50.4% final | `make check-utilization` on `build/s10` |
 | Die area at RTL freeze | | 4,102.69 x 1,043.56 um (4.28 mm2), RTL freeze at 5f5dcf4 | `flow/config.mk` |
 | Core skew | 0.6 ns | 0.527 ns slow, 0.294 ns fast, SRAM pins included; port registers within 0.211 ns of the mean | `make check-skew` on `build/s10` |
@@ -44,7 +44,7 @@ fill and the top level fills.
 | Power | | 88.3 mW, typical corner, `+test=workload` (sign-off `power`) | `build/s10` |
 | Throughput | a 960-sub-block row within 1,760 cycles | 962 cycles (`FIGURE row_cycles`) | bench `+test=workload` |
 | Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `tests/check_latency/run.sh` |
-| Size | about 31,000 cells | 44,225 cells without buffers and ties at CAND_COLS 2 | `build/lead_try8`; runs/sizing.rst |
+| Size | about 31,000 cells | 44,225 cells without buffers and ties at CAND_COLS 2 | `build/place_try8`; runs/sizing.rst |
 | Bench | every run passes | 16 of 16 items | sign-off on `build/s10` |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor: `preloading` never reset) | sign-off on `build/s10` |
 | Coverage | 90% of lines and branches | 99.73% of lines, 98.96% of branches, in CI | `signoff --only coverage` |
