@@ -432,19 +432,60 @@ writes. Addresses not listed read 0 and ignore writes.
      - 270
      - read, write. Stored as written. 0 and values above 270 act as 270.
    * - 6
-     - reserved
+     - CONF_THR
      - 5:0
-     - ``conf_thr`` of the ECO revision
+     - ``conf_thr``, ECO revision only
      - 0
-     - Reads 0 and ignores writes in the base revision
+     - read, write in the ECO revision. Reads 0 and ignores writes in the
+       base revision.
 
 The reset values read as CTRL 0x0, PHASE 0x80, GAIN 0x22, THRESH
-0x0100_1008 and FRAME 0x10E.
+0x0100_1008, FRAME 0x10E and CONF_THR 0x0.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision ``occlusion_eco`` has the same ports, streams and word
+formats as the base revision and differs only at register address 6. Its
+``conf_thr`` holds the tracked velocity of a sub-block whose foreground or
+background confidence is below it (plan, section Functional ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Address 6
+     - Base revision
+     - ECO revision
+   * - Name
+     - reserved
+     - CONF_THR
+   * - Write
+     - ignored
+     - bits 5:0 go to the staging set, bits 31:6 are ignored
+   * - Read
+     - 0
+     - the staging set's ``conf_thr`` in bits 5:0, bits 31:6 read 0
+   * - Reset
+     - 0
+     - 0 in every register set
+   * - Takes effect
+     - never
+     - with the next frame copy after a commit, as the other settings
+   * - Effect of 0
+     -
+     - nothing is held, labels and history equal the base revision's
+
+A write of CONF_THR in mid-frame changes only the staging set. Like every
+setting, it reaches a frame only through a commit and the next frame start,
+and the frames already started keep their own value to their last label and
+history word.
 
 Register sets
 ~~~~~~~~~~~~~
 
-The algorithm settings exist three times:
+The algorithm settings, CONF_THR included in the ECO revision, exist three
+times:
 
 - The *staging* set is what the port reads and writes.
 - The *committed* set is loaded from the whole staging set by a write of

@@ -683,19 +683,135 @@ The SRAM input hold is short by up to 0.53 ns on direct flop-to-SRAM paths.
 Delay cells repair it on about 700 pins: address, data and enables of the
 eight band macros (76 each) and of P and U (44 each), with the bit masks tied.
 
-ECO provisions
+Functional ECO
 --------------
 
-The ECO holds r[n] = r[n-1] when either selected vector's confidence is below
-a new 6-bit CONF_THR. The row seed wins at n = 0. Without a background only
-the foreground's confidence counts, and without a foreground nothing is
-held. The base design prepares it:
+The ECO revision ``occlusion_eco`` stops the row filter from following
+vectors that the motion estimator itself doubts. When either selected
+vector's confidence is below a new 6-bit setting CONF_THR, the tracked
+velocity is held:
 
-- Address 6 is reserved for CONF_THR and reads 0.
-- Both confidences travel with the ranking result to the tracker, so the
-  hold condition can be formed and registered in the e stage, and only a
-  16-bit 2:1 multiplexer lands in the loop.
-- The loop keeps 0.5 ns of slack for that multiplexer.
+.. code-block:: text
+
+   hold[n] = has_fg and (fg.conf < CONF_THR or (has_bg and bg.conf < CONF_THR))
+   r[0]    = e[0]
+   r[n]    = hold[n] ? r[n-1] : r[n-1] + rsh(e[n] - r[n-1], K_ROW)
+
+for n = 1 to 959 of every sub-block row. The rest of section Function is
+unchanged, e[n] included. The held r is what the sub-block reports
+everywhere: its class, the label's velocity field and its ``hist_out``
+value, so the next frame's h[n] is the held value too. The special cases
+follow from the rule:
+
+- The row seed wins. r[0] = e[0] whatever the confidences are.
+- Without a background only the foreground's confidence counts.
+- Without a foreground nothing is held, although both confidences then
+  read 0.
+- CONF_THR = 0 never holds, so at its reset value the ECO revision gives
+  exactly the labels and history of the base revision.
+- CONF_THR = 63 holds every sub-block with a foreground, except where the
+  foreground and, if there is one, the background both have confidence 63.
+
+Settings
+~~~~~~~~
+
+CONF_THR is a frame setting at register address 6 (interface note, section
+ECO revision). A write goes to the staging set, CTRL.commit copies it into
+the committed set with the others, and the ingest takes it into the frame
+copy at the next frame start. A write in mid-frame therefore changes nothing
+in the frame under way or in any frame already started, and a commit in
+mid-frame takes effect with the next ``vec_sof``, exactly as for GAIN and
+THRESH. The frame copy grows from 59 to 65 bits, with ``conf_thr`` in bits
+64:59 above the fields of section Register staging, and travels through
+``frame_queue`` and the issue point like the rest. Units that do not use it
+see only bits 58:0.
+
+After a core reset CONF_THR is 0 in the staging set, the committed set, the
+frame copy and the tracker's own copy, so nothing is held until software
+commits another value.
+
+Hold in the pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The hold is decided in the e stage (cycle 8) and only applied in the loop
+(cycle 9):
+
+- The tracker copies ``conf_thr`` from the frame's settings when the
+  frame-start mark passes the e stage, as it does ``k_frame`` and
+  ``k_row``. Unlike those two it uses only the copy, never the settings
+  of the mark's own cycle, because a frame starts with a row start, which
+  never holds.
+- Cycle 8 compares both confidences with the copy, qualifies them with
+  the foreground's presence, ``has_bg`` and the row-start mark, and
+  registers the result as ``e_hold`` beside e[n]. A row start never sets
+  ``e_hold``.
+- The foreground's presence is taken from its index, which is 63 exactly
+  when there is none. The base synthesis removed the flops of ``has_fg``
+  because nothing used them, and the index avoids adding them back in the
+  ranking array.
+- In cycle 9 the loop register loads only when ``e_valid`` is set and
+  ``e_hold`` is clear.
+
+The loop register already loads only with a valid sub-block, so the hold
+uses the 16-bit 2:1 multiplexer that keeps r, and the path from r back to
+r gains no logic. The select of that multiplexer now comes from two flops
+instead of one. The loop module itself is unchanged and its equivalence
+proof still applies.
+
+``e_hold`` has no reset, like the other data flops of the e stage, because
+the loop uses it only together with ``e_valid``, which does.
+
+.. list-table:: New flops of the ECO revision
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - Module
+     - Register
+     - Bits
+     - Reset
+   * - ``reg_port``
+     - ``stage_conf_thr``
+     - 6
+     - 0, asynchronous
+   * - ``reg_port``
+     - ``committed_set[64:59]``
+     - 6
+     - 0, asynchronous
+   * - ``vec_ingest``
+     - ``frame_copy[64:59]``
+     - 6
+     - 0, asynchronous
+   * - ``frame_queue``
+     - ``set_q[64:59]`` of both entries
+     - 12
+     - none, like the entries
+   * - ``issue_ctrl``
+     - ``cur_set[64:59]``
+     - 6
+     - 0, asynchronous
+   * - ``boundary_tracker``
+     - ``conf_thr_copy``
+     - 6
+     - 0, asynchronous
+   * - ``boundary_tracker``
+     - ``e_hold``
+     - 1
+     - none, like ``e_value``
+
+That is 43 flops and one clock gate (``u_conf_thr_gate``, the write enable
+of ``stage_conf_thr``). The RTL of the revision is the base RTL with the
+patch ``eco/occlusion_eco.patch`` applied (``make eco-rtl``), and
+``design_eco.json`` lists its files.
+
+Base provisions
+~~~~~~~~~~~~~~~
+
+The base design was built so that the ECO can be made on its routed
+database:
+
+- Address 6 is reserved and reads 0 in the base revision.
+- Both confidences travel with the ranking result to the tracker.
+- The loop keeps 0.5 ns of setup slack in the flow.
 - Clock leaves near the register file and the tracker take at most six
   sinks, and the tracker region keeps white space for the new cells.
 - The ECO is a script on the base routed database. Macros, grid and clock
@@ -712,6 +828,16 @@ directed situations of the design review actually occur in them.
 cases. The testbench is written from this specification and the interface
 note, and its runs are listed in the design review note (Occlusion
 classifier design review) against the faults they cover.
+
+The model and the generator take the revision as an option (``revision``
+"base" or "eco", ``--revision eco``), and the base revision ignores
+``conf_thr``. The generator writes the ECO revision's cases into
+``tests/cases_eco/``. Their ``.cfg`` files hold six register values per
+frame, CONF_THR after FRAME. While writing them it checks that each part of
+the hold rule changes r somewhere in the case: a hold with and without a
+background, the row seed, a sub-block without a foreground or without a
+background that is not held, a confidence equal to CONF_THR, and every
+frame's own threshold against the one of the frame before.
 
 Routability
 -----------

@@ -3,6 +3,7 @@ SUB_COLS = 2 * BLOCK_COLS
 MAX_ROWS = 270
 WINDOW_ROWS = 5
 NO_INDEX = 63
+REVISIONS = ("base", "eco")
 
 
 # FIELD HELPERS
@@ -75,9 +76,12 @@ def decode_history(word):
     return signed(word, 16), signed(word >> 16, 16)
 
 
-def setting_fields(ctrl, phase, gain, thresh, frame):
-    """Settings dict from the five register values of a case file."""
-    return {
+def setting_fields(ctrl, phase, gain, thresh, frame, conf_thr=None):
+    """Settings dict from the register values of a case file.
+
+    conf_thr is the CONF_THR register of the ECO revision's case files.
+    """
+    fields = {
         "hist_en": ctrl & 1,
         "phase": phase & 0x1FF,
         "k_frame": gain & 0xF,
@@ -87,11 +91,16 @@ def setting_fields(ctrl, phase, gain, thresh, frame):
         "t_uncover": (thresh >> 20) & 0xFFF,
         "rows": frame & 0x1FF,
     }
+    if conf_thr is not None:
+        fields["conf_thr"] = conf_thr & 0x3F
+    return fields
 
 
-def register_values(setting):
-    """CTRL, PHASE, GAIN, THRESH and FRAME for a settings dict."""
-    return (
+def register_values(setting, revision="base"):
+    """CTRL, PHASE, GAIN, THRESH and FRAME for a settings dict, and CONF_THR
+    after them for the ECO revision."""
+    check_revision(revision)
+    values = (
         setting["hist_en"] & 1,
         setting["phase"] & 0x1FF,
         (setting["k_frame"] & 0xF) | (setting["k_row"] & 0xF) << 4,
@@ -100,6 +109,14 @@ def register_values(setting):
          | (setting["t_uncover"] & 0xFFF) << 20),
         setting["rows"] & 0x1FF,
     )
+    if revision == "eco":
+        values += (setting.get("conf_thr", 0) & 0x3F,)
+    return values
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError("revision %r is not one of %s" % (revision, ", ".join(REVISIONS)))
 
 
 # ARITHMETIC
@@ -238,17 +255,19 @@ def frame_ranks(beats, setting, cand_cols=3):
 
 # TRACKER
 
-def track_frame(ranks, history, setting):
+def track_frame(ranks, history, setting, revision="base"):
     """Run the tracker over one frame.
 
     history is the list of h values in raster order, or None when the frame
-    does not use history. Returns the labels and the r values.
+    does not use history. Returns the labels and the r values. The base
+    revision ignores the setting conf_thr.
     """
+    check_revision(revision)
     k_frame = setting["k_frame"] & 0xF
     k_row = setting["k_row"] & 0xF
     t_cover = setting["t_cover"] & 0xFFF
     t_uncover = setting["t_uncover"] & 0xFFF
-    conf_thr = setting.get("conf_thr", 0) & 0x3F
+    conf_thr = setting.get("conf_thr", 0) & 0x3F if revision == "eco" else 0
 
     labels = []
     r_values = []
@@ -269,7 +288,7 @@ def track_frame(ranks, history, setting):
 
 
 def _hold(result, conf_thr):
-    # ECO revision only: CONF_THR = 0 never holds
+    # CONF_THR = 0 never holds
     if not result["has_fg"]:
         return False
     if result["fg_conf"] < conf_thr:
@@ -291,13 +310,15 @@ def unpack_history(words):
 
 # FRAME SEQUENCE
 
-def run_frames(frames, settings, cand_cols=3):
+def run_frames(frames, settings, cand_cols=3, revision="base"):
     """Labels and hist_out words of a frame sequence that starts after reset.
 
     A frame with hist_en takes h from the hist_out words of the frame before
-    it. Frame 0 never uses history. A settings dict may also carry conf_thr,
-    the threshold of the ECO revision's hold (0, the default, never holds).
+    it. Frame 0 never uses history. On the ECO revision a settings dict may
+    also carry conf_thr, the threshold of the hold (0, the default, never
+    holds).
     """
+    check_revision(revision)
     assert len(frames) == len(settings)
     all_labels = []
     all_history = []
@@ -313,7 +334,7 @@ def run_frames(frames, settings, cand_cols=3):
                     "%d words, %d needed" % (index, len(previous_words), needed))
             history = unpack_history(previous_words[:needed])
         ranks = frame_ranks(beats, setting, cand_cols)
-        labels, r_values = track_frame(ranks, history, setting)
+        labels, r_values = track_frame(ranks, history, setting, revision)
         words = history_words(r_values)
         all_labels.append(labels)
         all_history.append(words)

@@ -1,4 +1,5 @@
 import os
+import random
 import sys
 
 import pytest
@@ -238,32 +239,126 @@ def sub_block(growth, fg_conf=63, bg_conf=63, has_fg=1, has_bg=1):
             "bg_conf": bg_conf if has_bg else 0, "growth": growth}
 
 
+def eco_track(ranks, history=None, **fields):
+    _, r_values = model.track_frame(ranks, history, settings(**fields), revision="eco")
+    return r_values
+
+
 def test_eco_hold_keeps_previous_value():
-    setting = settings(k_frame=0, k_row=0, conf_thr=20)
     ranks = [sub_block(40), sub_block(-40, bg_conf=19), sub_block(-40, fg_conf=19),
              sub_block(-40, bg_conf=20)] + [sub_block(0)] * 956
-    _, r_values = model.track_frame(ranks, None, setting)
-    assert r_values[:4] == [40, 40, 40, -40]
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=20)[:4] == [40, 40, 40, -40]
+
+
+def test_eco_threshold_crossed_within_row():
+    # confidence falls below 30 and recovers, and growth moves meanwhile
+    confs = [63, 45, 31, 30, 29, 12, 0, 29, 30, 50]
+    growth = [64, 32, 16, 8, -8, -16, -32, -64, -48, 24]
+    ranks = [sub_block(g, fg_conf=c) for g, c in zip(growth, confs)]
+    ranks += [sub_block(g, bg_conf=c) for g, c in ((50, 40), (10, 29), (-30, 30))]
+    ranks += [sub_block(0)] * (960 - len(ranks))
+    r_values = eco_track(ranks, k_frame=0, k_row=1, conf_thr=30)
+    assert r_values[:13] == [64, 48, 32, 20, 20, 20, 20, 20, -14, 5, 28, 28, -1]
+    free = eco_track(ranks, k_frame=0, k_row=1, conf_thr=0)
+    assert free[:5] == [64, 48, 32, 20, 6]
 
 
 def test_eco_row_seed_wins():
-    setting = settings(k_frame=0, k_row=0, conf_thr=63)
-    ranks = [sub_block(0)] * 959 + [sub_block(0)] + [sub_block(25, fg_conf=1)] * 960
-    _, r_values = model.track_frame(ranks, None, setting)
-    assert r_values[960] == 25
-    assert r_values[961] == 25
+    # every sub-block would hold, yet each row still starts from its own e
+    ranks = [sub_block(17 + n % 7, fg_conf=1) for n in range(1920)]
+    r_values = eco_track(ranks, k_frame=0, k_row=0, conf_thr=63)
+    assert r_values[0] == 17
+    assert set(r_values[:960]) == {17}
+    assert r_values[960] == 17 + 960 % 7
+    assert set(r_values[960:]) == {17 + 960 % 7}
+
+
+def test_eco_row_seed_wins_with_history():
+    history = [n % 50 for n in range(1920)]
+    ranks = [sub_block(100, fg_conf=3, bg_conf=3)] * 1920
+    r_values = eco_track(ranks, history, k_frame=1, k_row=2, conf_thr=10)
+    for start in (0, 960):
+        assert r_values[start] == model.e_stage(history[start], 100, 1)
+        assert r_values[start + 1:start + 960] == [r_values[start]] * 959
 
 
 def test_eco_hold_without_background_counts_foreground_only():
-    setting = settings(k_frame=0, k_row=0, conf_thr=30)
     ranks = [sub_block(9), sub_block(0, has_bg=0), sub_block(0, has_bg=0, fg_conf=29),
              sub_block(0, has_fg=0, has_bg=0)] + [sub_block(0)] * 956
-    _, r_values = model.track_frame(ranks, None, setting)
-    assert r_values[:4] == [9, 0, 0, 0]
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:4] == [9, 0, 0, 0]
     ranks[1] = sub_block(5, has_bg=1)
     ranks[2] = sub_block(7, has_bg=0, fg_conf=29)
-    _, r_values = model.track_frame(ranks, None, setting)
-    assert r_values[:3] == [9, 5, 5]
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:3] == [9, 5, 5]
+
+    # the absent background's confidence reads 0 and must not hold
+    ranks = [sub_block(9), sub_block(3, has_bg=0, fg_conf=30)] + [sub_block(0)] * 958
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:2] == [9, 3]
+
+
+def test_eco_no_foreground_never_holds():
+    # without a foreground g is 0, so e comes from history alone
+    history = [0, 20, 40] + [0] * 957
+    ranks = [sub_block(40), sub_block(0, has_fg=0, has_bg=0),
+             sub_block(0, has_fg=0, has_bg=0)] + [sub_block(0)] * 957
+    r_values = eco_track(ranks, history, k_frame=1, k_row=0, conf_thr=63)
+    assert r_values[:3] == [20, 10, 20]
+
+
+def test_eco_threshold_63():
+    ranks = [sub_block(40), sub_block(-8), sub_block(-16, bg_conf=62),
+             sub_block(-24, fg_conf=62), sub_block(-32, has_bg=0),
+             sub_block(-40, has_bg=0, fg_conf=62), sub_block(0, has_fg=0, has_bg=0)]
+    ranks += [sub_block(0)] * (960 - len(ranks))
+    r_values = eco_track(ranks, k_frame=0, k_row=0, conf_thr=63)
+    assert r_values[:7] == [40, -8, -8, -8, -32, -32, 0]
+
+
+def test_eco_threshold_zero_is_the_base_revision():
+    rng = random.Random(61)
+    ranks = []
+    for _ in range(1920):
+        has_fg = int(rng.random() < 0.9)
+        has_bg = has_fg and int(rng.random() < 0.6)
+        ranks.append(sub_block(rng.randint(-300, 300) if has_bg else 0, rng.randint(0, 63),
+                               rng.randint(0, 63), has_fg, has_bg))
+    history = [rng.randint(-500, 500) for _ in range(1920)]
+    setting = settings(k_frame=1, k_row=2, rows=1, conf_thr=0)
+    base = model.track_frame(ranks, history, setting)
+    assert model.track_frame(ranks, history, setting, revision="eco") == base
+    held = model.track_frame(ranks, history, dict(setting, conf_thr=32), revision="eco")
+    assert held[1] != base[1]
+
+
+def test_base_revision_ignores_conf_thr():
+    ranks = [sub_block(40), sub_block(-40, fg_conf=1)] + [sub_block(0)] * 958
+    base = model.track_frame(ranks, None, settings(k_frame=0, k_row=0, conf_thr=63))
+    assert base[1][:2] == [40, -40]
+    assert base == model.track_frame(ranks, None, settings(k_frame=0, k_row=0))
+
+
+def test_eco_frames_match_base_at_zero_and_carry_held_history():
+    frames = [moving_frame(2, 0), moving_frame(2, -4), moving_frame(2, -8)]
+    plain = [settings(rows=2, hist_en=1)] * 3
+    base = model.run_frames(frames, plain)
+    assert model.run_frames(frames, [dict(s, conf_thr=0) for s in plain], revision="eco") == base
+    assert model.run_frames(frames, [dict(s, conf_thr=63) for s in plain]) == base
+
+    # a threshold in the second frame only; the third frame's history is the held r
+    thresholds = [dict(s, conf_thr=t) for s, t in zip(plain, (0, 61, 0))]
+    labels, words = model.run_frames(frames, thresholds, revision="eco")
+    assert labels[0] == base[0][0] and words[0] == base[1][0]
+    assert words[1] != base[1][1]
+    ranks = model.frame_ranks(frames[1], plain[1])
+    _, held = model.track_frame(ranks, model.unpack_history(words[0]), thresholds[1], "eco")
+    assert words[1] == model.history_words(held)
+    expected, _ = model.track_frame(model.frame_ranks(frames[2], plain[2]),
+                                    model.unpack_history(words[1]), plain[2])
+    assert labels[2] == expected
+
+
+def test_revision_is_checked():
+    with pytest.raises(ValueError):
+        model.track_frame([sub_block(0)] * 960, None, settings(), revision="occlusion_eco")
 
 
 # CLASSIFICATION AND REGISTERS
@@ -286,6 +381,9 @@ def test_register_round_trip():
     setting = settings(hist_en=1, phase=300, k_frame=3, k_row=9, diff_thr=200,
                        t_cover=4095, t_uncover=17, rows=5)
     assert model.setting_fields(*model.register_values(setting)) == setting
+    eco = dict(setting, conf_thr=45)
+    assert model.register_values(eco, "eco") == model.register_values(setting) + (45,)
+    assert model.setting_fields(*model.register_values(eco, "eco")) == eco
     assert model.register_values(settings(hist_en=0, phase=128, k_frame=2, k_row=2,
                                           diff_thr=8, t_cover=16, t_uncover=16,
                                           rows=270)) == (0, 128, 0x22, 0x01001008, 270)
@@ -340,14 +438,15 @@ def test_row_seed_restarts_each_row():
 
 # CASE FILES
 
-def test_cases_are_current(tmp_path):
+@pytest.mark.parametrize("revision, folder", [("base", "cases"), ("eco", "cases_eco")])
+def test_cases_are_current(tmp_path, revision, folder):
     import subprocess
     tests = os.path.dirname(os.path.abspath(__file__))
-    subprocess.run([sys.executable, os.path.join(tests, "gen_cases.py"), "--out", str(tmp_path)],
-                   check=True, stdout=subprocess.DEVNULL)
+    subprocess.run([sys.executable, os.path.join(tests, "gen_cases.py"), "--revision", revision,
+                    "--out", str(tmp_path)], check=True, stdout=subprocess.DEVNULL)
     names = sorted(os.listdir(tmp_path))
-    assert names == sorted(n for n in os.listdir(os.path.join(tests, "cases"))
+    assert names == sorted(n for n in os.listdir(os.path.join(tests, folder))
                            if n.split(".")[-1] in ("cfg", "vec", "lab", "hist"))
     for name in names:
-        with open(tmp_path / name) as fresh, open(os.path.join(tests, "cases", name)) as kept:
+        with open(tmp_path / name) as fresh, open(os.path.join(tests, folder, name)) as kept:
             assert fresh.read() == kept.read(), name
