@@ -95,3 +95,13 @@ reason = "test_mode is held at 0 in the functional mode, so the reset bypass act
 module = "issue_ctrl"
 text = ["if (preload_index == 2'(LAST_PRELOAD)) begin"]
 reason = "at CAND_COLS 2 a row preloads a single column, so the first preload entry is always the last and the count never continues"
+
+[[coverage.exclude]]
+module = "head_fifo"
+text = ["assign idle_read_pointer = idle_from_store ? read_next : read_pointer;", ": (idle_from_store && !idle_push) ? stored_down"]
+reason = "a word enters the store only behind a valid head, and the head empties only when nothing is stored, so the idle case never loads the head from the store; make -C formal prove-head-fifo proves both arms unreachable from reset at every depth in use"
+
+[[coverage.exclude]]
+module = "head_fifo"
+text = ["assign take_stored = (take_push && !take_from_store) ? stored_up"]
+reason = "take_push is a push while words are stored and take_from_store is true whenever words are stored, so the condition is false for every state and input; make -C formal prove-head-fifo proves it"
