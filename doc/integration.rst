@@ -9,43 +9,135 @@ level needs from it and what it must give back. The ports, word formats and
 registers are specified in the interface note (Occlusion classifier
 interface).
 
-Views
------
+Revisions
+---------
 
-``make views`` writes the hand-off views of the base revision into
-``build/flow/views/``.
+We deliver two revisions of the same cell ``occlusion``. The ECO revision
+``occlusion_eco`` is made from the base revision's routed database by the
+functional ECO of the plan (section Functional ECO). Outline, pins, supplies,
+clocks and port budgets are the same in both, and at the ports the two differ
+only in register address 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 22 18 38
 
-   * - View
+   * - Revision
+     - Run folder
+     - Views
+     - Address 6 (CONF_THR)
+   * - ``occlusion``
+     - ``FLOW_DIR`` (``build/flow``)
+     - ``make views``
+     - Reads 0 and ignores writes
+   * - ``occlusion_eco``
+     - ``ECO_DIR`` (``build/eco``)
+     - ``make views-eco``
+     - ``conf_thr`` in bits 5:0, reset value 0
+
+With CONF_THR at its reset value the ECO revision sends exactly the labels
+and history of the base revision, so software written for the base revision
+runs on both. Software can tell the revisions apart by writing a nonzero
+CONF_THR and reading it back, since the base revision reads 0, and must then
+write 0 again before the next commit. Both revisions keep the cell name, and
+their Liberty libraries have the same names, so a timing session at the top
+level loads the views of one revision only.
+
+Views
+-----
+
+``make views`` writes the views of the base revision into
+``$(FLOW_DIR)/views/``, and ``make views-eco`` writes those of the ECO
+revision into ``$(ECO_DIR)/views/`` with the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
      - Contents
-   * - GDS
-     - Final layout with fill, streamed by KLayout from the routed database
-   * - LEF
-     - Abstract with pins on Metal2 and Metal3, supply pins on TopMetal1,
-       and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - Timing model at the slow, typical and fast corners, each written in a
-       session of its own
-   * - Netlist
-     - Final Verilog netlist with scan chains and the clock tree
-   * - SPEF
-     - Extracted parasitics at the slow and fast corners
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, which the
-       block was signed off with
+   * - ``occlusion.gds``
+     - Final layout with fill, streamed by KLayout from the routed database,
+       with the kit's SRAM layouts merged in
+   * - ``occlusion.lef``
+     - Abstract with signal pins on Metal2 and Metal3, supply pins on
+       TopMetal1, and obstructions over the whole outline on Metal1 to
+       TopMetal1
+   * - ``occlusion_slow.lib``, ``occlusion_typ.lib``, ``occlusion_fast.lib``
+     - Timing models of the functional mode at 1.08 V and 125 C, 1.20 V and
+       25 C, and 1.32 V and -40 C
+   * - ``occlusion.v``
+     - Final netlist with scan chains and the clock tree, without fill cells
+   * - ``occlusion_slow.spef``, ``occlusion_typ.spef``,
+       ``occlusion_fast.spef``
+     - Extracted parasitics. The typical file comes from the kit's
+       extraction rules, and the slow and fast files scale its capacitance by
+       1.12 and 0.88, as sign-off does.
+   * - ``occlusion_func.sdc``, ``occlusion_shift.sdc``
+     - The sign-off constraints of each mode, written by the timer from the
+       final database, for flat timing with the netlist and SPEF
+
+The timing models are written by ``write_timing_model`` in OpenROAD:
+
+- Each model comes from a session with only its own corner loaded. With
+  several corners in one session the fast model gets the slow corner's
+  clock-to-output, which hides hold misses at the top level.
+- The models read the functional constraints through
+  ``constraints/views/func.sdc``, which leaves out ``set_driving_cell``. The
+  timer counts a port's driving cell into every arc from that port, so the
+  sign-off driver would be counted again behind the top level's own driver.
+  In build/s10 it had made every ``core_clk`` clock-to-output 0.21 ns longer
+  at the slow corner and 0.06 ns longer at the fast corner (0.14 ns and
+  0.05 ns for ``reg_clk``).
+- The timer sets the port delays, output loads and derates of the SDC aside
+  while it writes a model. The models therefore hold no on-chip variation,
+  and the top level applies its own 5% derate.
+- A clock-to-output arc is the latest arrival at its corner, and every setup
+  and hold value is a single number for the corner.
+- The models cover the functional mode (``scan_en`` and ``test_mode`` at 0).
+  Shift timing is checked with the netlist, the SPEF and
+  ``occlusion_shift.sdc``.
+
+The mode SDCs give the port delays with a ``-reference_pin`` on the port
+register nearest the mean clock arrival, chosen on the extracted wires of
+both corners. That pin exists only in the netlist, so these files serve flat
+timing and not a run on the Liberty models.
 
 Placement and pins
 ------------------
 
-The outline is 4,102.69 x 1,043.56 um. The vector pins and ``core_clk``
-stand in the north pin gap, about x = 2,006 to 2,206 um, and the label pins
-in the south gap at the same x. The history ports are on the west edge, the
-register port and ``reg_clk`` on the east edge, and the scan ports on the
-south edge outside the label gap. The block is placed in its R0 orientation
-so that these sides face their partners.
+The outline is 4,102.69 x 1,043.56 um, and the block is placed in its R0
+orientation so that each port group faces its partner. Pins are 0.2 um wide
+and reach 1 um into the block. Positions are from the LEF of build/s10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``vec_*``, ``core_clk``, ``core_rst_n``
+     - north
+     - Metal2
+     - x = 2,026 to 2,205
+   * - ``lab_*``
+     - south
+     - Metal2
+     - x = 2,027 to 2,204
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - south
+     - Metal2
+     - x = 3,813 to 4,076
+   * - ``hist_out_*``, ``hist_in_*``
+     - west
+     - Metal3
+     - y = 216 to 827
+   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - east
+     - Metal3
+     - y = 216 to 827
 
 Signals use Metal1 to Metal5 inside the block. TopMetal2 is free for the top
 level over the whole block.
@@ -53,15 +145,19 @@ level over the whole block.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, which run north to south.
-The top level joins them from TopMetal2 straps that cross them. ``VDD`` feeds
-the cells and the SRAM arrays (``VDDARRAY!`` is joined to ``VDD`` inside).
-The static IR-drop limit of 3% per rail covers the block from its TopMetal1
-pins down. Drops add across levels, so the top level's grid must keep its own
-drop to the TopMetal1 pins within the chip budget less the block's 3%.
+The block's supply pins are its TopMetal1 straps, 54 for ``VDD`` and 54 for
+``VSS``, 3 um wide and running north to south over the full height at a pitch
+of 75.6 um for each net. The top level joins them from TopMetal2 straps that
+cross them. ``VDD`` feeds the cells and the SRAM arrays (``VDDARRAY!`` is
+joined to ``VDD`` inside).
 
-Clocks and resets
------------------
+The static IR-drop limit of 3% per rail covers the block from its TopMetal1
+pins down. Sign-off of build/s10 read 0.087% (1.0 mV) with ideal supplies at
+those pins. Drops add across levels, so the top level's grid must keep its
+own drop to the TopMetal1 pins within the chip budget less the block's 3%.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +175,46 @@ Clocks and resets
      - Asynchronous to ``core_clk``. The register port is synchronous to it.
 
 In scan shift both clocks run at 40 ns. Port delays are budgeted against the
-mean clock arrival at the port registers, so the top level must deliver each
-clock to its pin with the latency that its own registers see, within the
-skew of its tree.
+mean clock arrival at the block's port registers. The top level must
+therefore clock its own registers on these paths at that arrival, within the
+skew of its tree, which means it drives the block's clock pin early by the
+block's insertion delay. The models give that delay and the pin load:
+
+.. list-table:: Clock pins in the timing models of build/s10
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` insertion to its sinks, rising edge (ns)
+     - 2.53 to 3.03
+     - 1.64 to 1.99
+     - 1.15 to 1.43
+   * - ``reg_clk`` insertion to its sinks, rising edge (ns)
+     - 0.78 to 0.81
+     - 0.51 to 0.52
+     - 0.36 to 0.37
+   * - ``core_clk`` pin capacitance (pF)
+     - 0.112
+     - 0.106
+     - 0.100
+   * - ``reg_clk`` pin capacitance (pF)
+     - 0.064
+     - 0.063
+     - 0.062
+
+Resets
+------
 
 Each reset is asserted asynchronously and released through two flops of its
-own clock. Each must be held low for at least 200 ns with both clocks
-running. ``test_mode`` bypasses the release flops.
+own clock, so the top level needs no synchronizer of its own. Each must be
+held low for at least 200 ns with both clocks running. Assertion is timed to
+the synchronizer flops within one period of its clock (8.42 ns for
+``core_rst_n``, 20 ns for ``reg_rst_n``) and has no hold check. With
+``test_mode`` at 1 the release flops are bypassed, and the tester times each
+reset pin as an input of its own clock.
 
 Port budgets
 ------------
@@ -115,8 +244,46 @@ Port budgets
 
 Every output comes from a flop. ``lab_ready`` and ``hist_out_ready`` drive
 the output registers' advance directly, so the top level must meet their
-3.4 ns and 4.6 ns input budgets. Inputs are modelled as driven by
-``sg13g2_buf_4`` and outputs as loaded with 20 fF.
+3.4 ns and 4.6 ns input budgets. The block was signed off with
+``sg13g2_buf_4`` driving every input, the clock pins included, and with 20 fF
+on every output. A weaker driver or a larger load must be timed with the
+views.
+
+.. list-table:: Port timing in the models of build/s10, outputs at 20 fF (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc, from the clock pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` to ``vec_ready``, ``lab_*``, ``hist_*`` outputs
+     - 3.31 to 4.38
+     - 2.13 to 2.79
+     - 1.49 to 1.94
+   * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
+     - 1.30 to 1.67
+     - 0.83 to 1.05
+     - 0.57 to 0.69
+   * - Setup of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
+     - -1.94 to 1.08
+     - -1.31 to 0.54
+     - -0.95 to 0.20
+   * - Hold of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
+     - 1.20 to 2.06
+     - 0.83 to 1.38
+     - 0.65 to 1.00
+   * - Setup of ``reg_*`` inputs
+     - -0.28 to 0.34
+     - -0.20 to 0.19
+     - -0.16 to 0.10
+   * - Hold of ``reg_*`` inputs
+     - -0.25 to 0.39
+     - -0.13 to 0.26
+     - -0.08 to 0.20
+
+The largest setup value on ``core_clk`` belongs to ``lab_ready``, which
+drives the output register's enable logic.
 
 Test
 ----
@@ -126,3 +293,37 @@ chain 7 the ``reg_clk`` flops. ``scan_in[n]`` and ``scan_out[n]`` are the
 ends of chain n. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
 With ``test_mode`` at 1 the SRAM enables are held low and the reset
 synchronizers are bypassed.
+
+Models and estimates
+--------------------
+
+The kit characterizes both SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_512x32_c2_bm_bist``) at the slow, typical and fast corners,
+so no timing model rests on a typical-only SRAM view. The SRAMs are
+abstracts everywhere else, and the figures that depend on them are
+estimates:
+
+- The fast SRAM view is characterized at -55 C while the standard cells'
+  fast view is at -40 C. The fast model mixes the two, so its SRAM paths are
+  an estimate.
+- The SPEF holds the wires up to the SRAM pins. Coupling to the SRAMs'
+  inner layout is not extracted, because extraction sees only their LEF.
+- DRC and LVS treat the SRAMs as black boxes, and the GDS holds the kit's
+  layouts unchanged.
+
+Not checked
+-----------
+
+- No top-level run has read the views. The Liberty models have not been
+  compared with flat timing of the netlist and SPEF.
+- The LEF has not served a top-level route or a power grid. Its TopMetal1
+  obstruction covers the whole outline, the supply pins included, and the
+  connection from TopMetal2 was not tried.
+- The Liberty models declare ``VDD`` and ``VSS`` as ordinary input pins with
+  no capacitance, and carry no ``pg_pin`` groups and no slew or capacitance
+  limits on their pins.
+- Build/s10 is not signed off. Hold misses by 0.041 ns at the fast corner on
+  one SRAM data input, and two SRAM data inputs exceed their slew limit
+  (``signoff/pending``). Both lie inside the block and are not visible in the
+  models.
+- The views of the ECO revision have not been built yet.
