@@ -382,8 +382,11 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 }
 
 # TRUNK RULE
-# Nets that drive only clock buffers form the trunk. They get double width and
-# double spacing on every routing layer.
+# Nets that drive only clock buffers and span at least CTS_TRUNK_MIN_SPAN
+# form the trunk. They get double width and double spacing on every routing
+# layer. Short nets between neighbouring buffers gain nothing from the rule,
+# and one of them beside the band SRAMs' pin row stopped the global router's
+# antenna repair with GRT-0183 (heap underflow) in build/release1.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -405,7 +408,9 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$trunk} {
+  set box [$net getTermBBox]
+  set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($dbu)}]
+  if {$trunk && $span >= $::env(CTS_TRUNK_MIN_SPAN)} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
