@@ -447,8 +447,23 @@ ECO revision
 
 The ECO revision ``occlusion_eco`` has the same ports, streams and word
 formats as the base revision and differs only at register address 6. Its
-``conf_thr`` holds the tracked velocity of a sub-block whose foreground or
-background confidence is below it (plan, section Functional ECO).
+``conf_thr`` holds the tracked velocity ``r`` of a sub-block, which then
+takes the ``r`` of its left neighbour instead of filtering its own, under
+this rule (plan, section Functional ECO):
+
+- A sub-block is held when it has a foreground and the foreground's
+  confidence is strictly below ``conf_thr``, or when it also has a
+  background whose confidence is strictly below ``conf_thr``.
+- A sub-block without a foreground is never held, although both of its
+  confidence fields read 0.
+- Without a background only the foreground's confidence counts.
+- The first sub-block of every row is never held, because it starts the
+  row's filter afresh.
+
+A held sub-block still gives its label and its ``hist_out`` word, and both
+carry the held velocity, so the next frame's history uses it too. The
+confidence fields of the label are those of the ranking, whether or not
+the sub-block is held.
 
 .. list-table::
    :header-rows: 1

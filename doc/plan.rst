@@ -562,10 +562,12 @@ Clocking
 --------
 
 ``core_clk`` enters in the north gap. The root buffer sits at the core's
-centre and a balanced trunk runs east and west on Metal4 and Metal5 at double
-width and spacing. Leaves take at most eight sinks, and at most six near the
-register file and the tracker, so that the ECO's flops can join them without
-reaching the Liberty fanout limit of 8.
+centre and a balanced trunk runs east and west on Metal4 and Metal5. Trunk
+nets that span 200 um or more get double width and spacing; the short nets
+between neighbouring buffers keep the default rule. Leaves are
+``sg13g2_buf_8`` and take at most eight sinks, and at most six for the
+register file, the tracker and the settings copies, so that the ECO's flops
+can join them without reaching the Liberty fanout limit of 8.
 
 The fanout limit binds every tree net, the roots behind clock gates too, so a
 net over eight loads is shared between its driver and copies of it at the
@@ -654,7 +656,8 @@ timing.
      - subtract, rounded shift, add 4.5 ns (est.)
      - 2.5 ns
    * - Tracker loop (cycle 9)
-     - 6.52 ns (0.5 ns kept for the ECO's hold mux)
+     - 6.52 ns (0.5 ns kept as margin for the ECO's moves and resizing at
+       the loop register's load select)
      - 4.5 ns (est.)
      - 2.0 ns
    * - ``vec``, ``lab`` inputs
@@ -709,8 +712,9 @@ follow from the rule:
   read 0.
 - CONF_THR = 0 never holds, so at its reset value the ECO revision gives
   exactly the labels and history of the base revision.
-- CONF_THR = 63 holds every sub-block with a foreground, except where the
-  foreground and, if there is one, the background both have confidence 63.
+- CONF_THR = 63 holds every sub-block with a foreground except row starts
+  and the sub-blocks whose foreground and, if there is one, background both
+  have confidence 63.
 
 Settings
 ~~~~~~~~
@@ -738,9 +742,10 @@ The hold is decided in the e stage (cycle 8) and only applied in the loop
 
 - The tracker copies ``conf_thr`` from the frame's settings when the
   frame-start mark passes the e stage, as it does ``k_frame`` and
-  ``k_row``. Unlike those two it uses only the copy, never the settings
-  of the mark's own cycle, because a frame starts with a row start, which
-  never holds.
+  ``k_row``. Of the three, only ``k_frame`` must also be taken from the
+  settings of the mark's own cycle, because e[0] of the frame uses it. The
+  mark's sub-block is a row start, where r[0] = e[0] needs no ``k_row`` and
+  nothing is held, so ``conf_thr`` is used from the copy alone.
 - Cycle 8 compares both confidences with the copy, qualifies them with
   the foreground's presence, ``has_bg`` and the row-start mark, and
   registers the result as ``e_hold`` beside e[n]. A row start never sets
@@ -752,55 +757,109 @@ The hold is decided in the e stage (cycle 8) and only applied in the loop
 - In cycle 9 the loop register loads only when ``e_valid`` is set and
   ``e_hold`` is clear.
 
+The hold acts only on the load select of the loop register, which drives
+the 16 2:1 multiplexers that keep r. The rest of cycle 9 follows
+``e_valid`` alone: the stage-9 valid ``tk_valid``, the label fields that
+travel with it and the write of each pair's word into U. Every held
+sub-block therefore still gives its label and its history word, both with
+the held r.
+
 The loop register already loads only with a valid sub-block, so the hold
-uses the 16-bit 2:1 multiplexer that keeps r, and the path from r back to
-r gains no logic. The select of that multiplexer now comes from two flops
+reuses the multiplexers that keep r, and the path from r back to r gains no
+logic. Their select now comes from two flops (``e_valid`` and ``e_hold``)
 instead of one. The loop module itself is unchanged and its equivalence
 proof still applies.
 
 ``e_hold`` has no reset, like the other data flops of the e stage, because
 the loop uses it only together with ``e_valid``, which does.
 
+New flops and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision adds 43 flops and no clock gate, so the clock tree keeps
+exactly the nets of the base. The new bits of the committed set, the frame
+copy, the queue entries and ``cur_set`` sit behind the base clock gates
+that already load the rest of those registers. The tracker's two new
+registers are on ``core_clk`` with a load enable, like the registers beside
+them. The staging register file gates each of addresses 0 to 4 on a write
+to that address only, and no base gate is enabled by a write to address 6.
+``stage_conf_thr`` is therefore clocked by the ungated ``core_clk`` and
+loads through a 2:1 recirculation multiplexer whose select is a write to
+address 6.
+
 .. list-table:: New flops of the ECO revision
    :header-rows: 1
-   :widths: 30 40 10 20
+   :widths: 18 24 7 18 33
 
    * - Module
      - Register
      - Bits
      - Reset
+     - Clock net
    * - ``reg_port``
      - ``stage_conf_thr``
      - 6
      - 0, asynchronous
+     - ``core_clk``, load enable
    * - ``reg_port``
      - ``committed_set[64:59]``
      - 6
      - 0, asynchronous
+     - ``u_reg_port.commit_clk``
    * - ``vec_ingest``
      - ``frame_copy[64:59]``
      - 6
      - 0, asynchronous
+     - ``u_vec_ingest.copy_clk``
    * - ``frame_queue``
-     - ``set_q[64:59]`` of both entries
-     - 12
+     - ``conf_thr_q`` of entry 0
+     - 6
      - none, like the entries
+     - ``u_frame_queue.g_entry[0].entry_clk``
+   * - ``frame_queue``
+     - ``conf_thr_q`` of entry 1
+     - 6
+     - none, like the entries
+     - ``u_frame_queue.g_entry[1].entry_clk``
    * - ``issue_ctrl``
      - ``cur_set[64:59]``
      - 6
      - 0, asynchronous
+     - ``u_issue_ctrl.set_clk``
    * - ``boundary_tracker``
      - ``conf_thr_copy``
      - 6
      - 0, asynchronous
+     - ``core_clk``, load enable
    * - ``boundary_tracker``
      - ``e_hold``
      - 1
      - none, like ``e_value``
+     - ``core_clk``, load enable
 
-That is 43 flops and one clock gate (``u_conf_thr_gate``, the write enable
-of ``stage_conf_thr``). The RTL of the revision is the base RTL with the
-patch ``eco/occlusion_eco.patch`` applied (``make eco-rtl``), and
+``frame_queue`` keeps ``conf_thr`` in an array of its own beside the 59-bit
+entries, so that every flop of the base keeps its name in the synthesized
+netlist and the new ones are found by name.
+
+Each new flop joins an existing leaf of its own clock net beside its group.
+The groups need these free leaf places:
+
+- East register file: 12, six on the register port's ``core_clk`` leaves
+  and six on ``commit_clk``.
+- Ingest notch: 24, six each on ``copy_clk``, the two entry clocks of
+  ``frame_queue`` and ``set_clk``.
+- Tracker region: 7, all on ``core_clk``.
+
+The tree keeps two places free on every leaf that clocks the register port,
+the tracker, ``frame_copy``, ``frame_queue``, ``committed_set`` or
+``cur_set``, so none of these leaves has more than six sinks. In run
+``build/s10`` the two ungated ``core_clk`` leaves of the register port held
+1 and 2 sinks, ``commit_clk``, ``copy_clk``, ``set_clk`` and each entry
+clock had 16 leaves of 3 or 4 sinks, and the 140 ``core_clk`` leaves with
+tracker sinks had 522 places free below the fanout limit of 8.
+
+The RTL of the revision is the base RTL with the patch
+``eco/occlusion_eco.patch`` applied (``make eco-rtl``), and
 ``design_eco.json`` lists its files.
 
 Base provisions
@@ -811,9 +870,12 @@ database:
 
 - Address 6 is reserved and reads 0 in the base revision.
 - Both confidences travel with the ranking result to the tracker.
-- The loop keeps 0.5 ns of setup slack in the flow.
-- Clock leaves near the register file and the tracker take at most six
-  sinks, and the tracker region keeps white space for the new cells.
+- The loop keeps 0.5 ns of setup slack in the flow, as margin for the
+  ECO's moves and resizing at the loop register's load select. The ECO adds
+  no logic on the path from r back to r.
+- Clock leaves of the register file, the tracker and the settings copies
+  take at most six sinks, and the tracker region keeps white space for the
+  new cells.
 - The ECO is a script on the base routed database. Macros, grid and clock
   tree are frozen, new flops join existing leaves and scan chains, and at
   most 400 existing instances move or resize.

@@ -80,7 +80,7 @@
    always_ff @(posedge clk) begin
      if (rk_valid) begin
        e_value <= e_next;
-@@ -345,14 +366,19 @@
+@@ -345,14 +366,21 @@
        e_bg_index <= rk_bg_index;
        e_fg_conf <= rk_fg_conf;
        e_bg_conf <= rk_bg_conf;
@@ -90,6 +90,8 @@
  
    // ROW LOOP, CYCLE 9
  
++  // Only the loop register sees the hold. A held sub-block still gives its label and its
++  // history word, which follow e_valid alone.
 +  logic loop_load;
 +
 +  assign loop_load = e_valid && !e_hold;
@@ -122,24 +124,45 @@
    input  logic        hw_take
  );
  
-@@ -21,7 +21,7 @@
-   logic [1:0]  write_pointer;
+@@ -22,6 +22,7 @@
    logic [1:0]  issue_pointer;
    logic [1:0]  hw_pointer;
--  logic [58:0] entry [2];
-+  logic [64:0] entry [2];
+   logic [58:0] entry [2];
++  logic [5:0]  entry_conf_thr [2];
    logic [1:0]  issue_count;
    logic [1:0]  hw_count;
  
-@@ -66,7 +66,7 @@
+@@ -30,9 +31,9 @@
+ 
+   assign full = (issue_count == 2'd2) || (hw_count == 2'd2);
+   assign issue_valid = (issue_count != 2'd0);
+-  assign issue_set = entry[issue_pointer[0]];
++  assign issue_set = {entry_conf_thr[issue_pointer[0]], entry[issue_pointer[0]]};
+   assign hw_valid = (hw_count != 2'd0);
+-  assign hw_set = entry[hw_pointer[0]];
++  assign hw_set = {entry_conf_thr[hw_pointer[0]], entry[hw_pointer[0]]};
+ 
+   // POINTERS
+ 
+@@ -66,13 +67,17 @@
        .gated_clk (entry_clk)
      );
  
--    logic [58:0] set_q;
-+    logic [64:0] set_q;
++    // CONF_THR has its own flops beside the entry, so the base flops keep their names.
+     logic [58:0] set_q;
++    logic [5:0]  conf_thr_q;
  
      always_ff @(posedge entry_clk) begin
-       set_q <= push_set;
+-      set_q <= push_set;
++      set_q <= push_set[58:0];
++      conf_thr_q <= push_set[64:59];
+     end
+ 
+     assign entry[n] = set_q;
++    assign entry_conf_thr[n] = conf_thr_q;
+   end
+ 
+ endmodule
 --- a/rtl/issue_ctrl.sv
 +++ b/rtl/issue_ctrl.sv
 @@ -7,7 +7,7 @@
@@ -265,27 +288,20 @@
    logic [4:0]  stage_write;
    logic [4:0]  stage_clk;
  
-@@ -219,6 +221,27 @@
+@@ -219,6 +221,20 @@
      end
    end
  
-+  // CONF_THR has a gate of its own, so addresses 5 and 7 get none.
++  // CONF_THR has no clock gate. Its flops sit on the ungated core clock and load through an
++  // enable, because the clock tree of the revision keeps the base's nets.
 +  logic conf_thr_write;
-+  logic conf_thr_clk;
 +
 +  assign conf_thr_write = write_access && (hold_addr[2:0] == ADDR_CONF_THR);
 +
-+  clock_gate u_conf_thr_gate (
-+    .clk       (core_clk),
-+    .enable    (conf_thr_write),
-+    .scan_en   (scan_en),
-+    .gated_clk (conf_thr_clk)
-+  );
-+
-+  always_ff @(posedge conf_thr_clk or negedge core_rst_n) begin
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      stage_conf_thr <= 6'd0;
-+    end else begin
++    end else if (conf_thr_write) begin
 +      stage_conf_thr <= hold_wdata[5:0];
 +    end
 +  end
@@ -293,7 +309,7 @@
    // COMMITTED SET
  
    // A commit copies the staging set with the hist_en of the same write.
-@@ -236,10 +259,10 @@
+@@ -236,10 +252,10 @@
  
    always_ff @(posedge commit_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
@@ -307,7 +323,7 @@
      end
    end
  
-@@ -266,6 +289,7 @@
+@@ -266,6 +282,7 @@
        6'd2: read_value = {24'd0, stage_gain};
        6'd3: read_value = stage_thresh;
        6'd4: read_value = {23'd0, stage_rows};

@@ -250,6 +250,17 @@ def test_eco_hold_keeps_previous_value():
     assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=20)[:4] == [40, 40, 40, -40]
 
 
+def test_eco_held_sub_block_keeps_its_label_and_history_word():
+    ranks = [sub_block(40), sub_block(-40, fg_conf=5, bg_conf=9)] + [sub_block(0)] * 958
+    labels, r_values = model.track_frame(ranks, None, settings(k_frame=0, k_row=0, conf_thr=20),
+                                         revision="eco")
+    assert len(labels) == 960
+    held = model.decode_label(labels[1])
+    assert held["r"] == 40 and held["class"] == 1
+    assert (held["fg_index"], held["bg_index"], held["fg_conf"], held["bg_conf"]) == (7, 22, 5, 9)
+    assert model.history_words(r_values)[0] == model.history_word(40, 40)
+
+
 def test_eco_threshold_crossed_within_row():
     # confidence falls below 30 and recovers, and growth moves meanwhile
     confs = [63, 45, 31, 30, 29, 12, 0, 29, 30, 50]
