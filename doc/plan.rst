@@ -62,7 +62,15 @@ Candidates
 ``CAND_COLS`` (CC) is the top-level parameter that sizes the design: planned
 3, accepted 2 to 4. The whole design synthesized to 39,779 cells at 2, 48,130
 at 3 and 56,800 at 4 (buffers and ties left out), so it is built with 2, the
-value nearest the 31,000-cell estimate. With CL = (CC - 1) / 2 in integer division, candidate i
+smallest accepted value and the one nearest the 31,000-cell estimate.
+
+The corrected size is therefore about 44,000 cells, not 31,000. The frozen
+RTL synthesizes to 43,867 cells without buffers and ties at CC = 2 (6,904
+flops, run ``build/release2``); an earlier RTL gave 44,225 (run
+``build/place_try8``). The estimate counted three columns of candidates, but
+the window and the array alone came to 27,317 cells at CC = 2, mainly from the
+20 projector multipliers (about 10,000 cells) and the per-candidate mask and
+growth logic (Sizing by CAND_COLS run record). With CL = (CC - 1) / 2 in integer division, candidate i
 of sub-block (sx, sy) has field f (0 for t-1, 1 for t-2), window row j (0 to
 4) and window column k (0 to CC - 1):
 
