@@ -437,6 +437,7 @@ report_corners 5_1_tree
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_END_PERCENT) \
   -max_passes $::env(CTS_REPAIR_PASSES)
 repair_design
+unset_dont_use $::env(REPAIR_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # RESET SYNCHRONIZER REMOVAL

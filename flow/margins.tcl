@@ -13,9 +13,15 @@ set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 # them from stronger buffers.
 set_dont_use $::env(REPAIR_DONT_USE)
 
+# The delay cells are kept for hold. Left free, repair_design took
+# sg13g2_dlygate4sd3_1 as its smallest buffer for fanout repair, and one such
+# cell drove eight gates at 1.18 ns of slew and 1.45 ns of delay on the
+# routed critical path of build/release2. Each hold repair frees them first.
+set_dont_use $::env(REPAIR_DELAY_CELLS)
+
 # ECO RESERVE
-# The functional ECO adds logic to the tracker loop, so the flow keeps 0.5 ns
-# of it free. Sign-off times the loop at the full period.
+# The functional ECO changes the load select of the tracker loop register and
+# may move or resize cells there, so the flow keeps 0.5 ns of the loop free. Sign-off times the loop at the full period.
 set loop_registers [get_cells -quiet {tk_r*}]
 if {[llength $loop_registers] == 0} {
   error "margins.tcl: no tracker loop registers tk_r*"

@@ -148,6 +148,7 @@ foreach path $paths {
   lappend endpoints [get_property $path endpoint]
 }
 set delayed 0
+unset_dont_use $::env(REPAIR_DELAY_CELLS)
 foreach pin $endpoints {
   if {[get_property $pin slack_max] < $::env(ROUTE_HOLD_SETUP_RESERVE)} {
     puts "no delay cell at [get_full_name $pin]: too little setup slack"

@@ -64,6 +64,7 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MA
 # crashes on the new nets when the placer moves their cells.
 global_route -start_incremental
 estimate_parasitics -placement
+unset_dont_use $::env(REPAIR_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_timing.rpt

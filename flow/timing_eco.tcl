@@ -73,11 +73,20 @@ foreach net [$block getNets] {
   }
 }
 remove_fillers
-set unchanged {}
+set cells_before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
+    dict set cells_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
+}
+
+# SETUP BY SIZING
+# Only if the last reroute left a setup miss. Sizing and pin swaps keep the
+# netlist's shape, and every net of a resized cell is routed again below.
+set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
+puts $report [format "setup_wns_before_ns %.3f" [expr {1e9 * $setup_before}]]
+if {$setup_before < 0} {
+  repair_timing -setup -sequence sizeup,swap -setup_margin 0 -max_passes $::env(ROUTE_SETUP_PASSES)
 }
 
 # BUFFERS IN FRONT OF SLOW SRAM PINS
@@ -121,6 +130,7 @@ foreach path $paths {
 }
 set delayed 0
 set skipped 0
+unset_dont_use $::env(REPAIR_DELAY_CELLS)
 foreach pin $endpoints {
   if {[get_property $pin slack_max] < $::env(ROUTE_HOLD_SETUP_RESERVE)} {
     puts "no delay cell at [get_full_name $pin]: too little setup slack"
@@ -135,9 +145,15 @@ puts $report "delay_cells $delayed"
 puts $report "hold_endpoints_skipped $skipped"
 
 # PLACEMENT OF THE NEW CELLS
-# Cells that were placed stay locked, so only the new cells move.
-foreach inst $unchanged {
-  $inst setPlacementStatus LOCKED
+# Cells that were placed and kept their size stay locked, so only new and
+# resized cells move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+    lappend unchanged $inst
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst $unchanged {
@@ -160,7 +176,16 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  if {[dict exists $before [$net getName]] && [dict get $before [$net getName]] eq [lsort $pins]} {
+  set touched [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [lsort $pins]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {!$touched && (![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]])} {
+      set touched 1
+    }
+  }
+  if {!$touched} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
