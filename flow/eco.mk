@@ -20,8 +20,8 @@ $(ECO_DIR)/rtl/patched.stamp: $(ECO_PATCH) $(wildcard rtl/*.sv)
 	touch $@
 
 # ECO REVISION BENCH
-# The base bench with its own patch, beside the patched RTL, as design_eco.json
-# names it. The same checks as for the RTL apply.
+# The base bench with a patch of its own, written beside the patched RTL where
+# design_eco.json names it, and checked in the same way.
 ECO_TB_PATCH := eco/occlusion_eco_tb.patch
 
 .PHONY: eco-tb

@@ -547,6 +547,11 @@ def put_block(beats, col, row, first, second):
     beats[row * COLS + col] = model.beat(first, second)
 
 
+def set_confidence(beats, col, row, conf):
+    mask = 0x3F << 25 | 0x3F << 57
+    beats[row * COLS + col] = beats[row * COLS + col] & ~mask | conf << 25 | conf << 57
+
+
 def hold_effects(ranks, history, setting):
     """Count the sub-blocks at which each part of the hold rule changes r.
 
@@ -572,6 +577,10 @@ def hold_effects(ranks, history, setting):
             counts["held"] += 1
             if not result["has_bg"]:
                 counts["held without background"] += 1
+            elif result["fg_conf"] >= conf_thr:
+                counts["held by the background"] += 1
+            elif result["bg_conf"] >= conf_thr:
+                counts["held by the foreground"] += 1
         else:
             r = step
             if not result["has_fg"]:
@@ -581,6 +590,23 @@ def hold_effects(ranks, history, setting):
             if result["fg_conf"] == conf_thr or (result["has_bg"] and result["bg_conf"] == conf_thr):
                 counts["free at the threshold"] += 1
     return counts
+
+
+def track_mixed(ranks, history, setting, thresholds):
+    """Labels of one frame on the ECO revision with a threshold for every sub-block."""
+    labels = []
+    r = 0
+    for n, result in enumerate(ranks):
+        h = history[n] if history is not None else 0
+        e = model.e_stage(h, result["growth"], setting["k_frame"])
+        if n % SUB_COLS == 0:
+            r = e
+        elif not model._hold(result, thresholds[n]):
+            r = model.loop_step(r, e, setting["k_row"])
+        klass = model.classify(result["has_bg"], r, setting["t_cover"], setting["t_uncover"])
+        labels.append(model.label_word(klass, result["fg_index"], result["bg_index"],
+                                       result["fg_conf"], result["bg_conf"], r))
+    return labels
 
 
 def hold(cand_cols):
@@ -593,6 +619,7 @@ def hold(cand_cols):
         settings(2, hist_en=1, k_frame=0, k_row=1, t_cover=6, t_uncover=10, conf_thr=63),
         settings(2, hist_en=1, k_frame=2, k_row=0, t_cover=8, t_uncover=8, conf_thr=45),
     ]
+    thresholds = [setting["conf_thr"] for setting in setting_list]
     frames = []
     for time in range(len(setting_list)):
         beats = scene.frame(time)
@@ -607,6 +634,15 @@ def hold(cand_cols):
             # no valid block at all, so no foreground
             for col in range(300, 304):
                 put_block(beats, col, row, 0, 0)
+
+        # Frame edges: confidences that hold under one of two neighbouring frames'
+        # thresholds only, so a threshold that switches a sub-block early or late shows.
+        if time > 0:
+            head = min(thresholds[time - 1], thresholds[time])
+            put_block(beats, 0, 0, model.vector_word(0, 0, head), model.vector_word(-12, 0, head))
+        if time + 1 < len(setting_list):
+            tail = min(thresholds[time], thresholds[time + 1])
+            put_block(beats, COLS - 1, 1, model.vector_word(-30, 4, tail), model.vector_word(0, 0, tail))
         frames.append(beats)
     labels, words = model.run_frames(frames, setting_list, cand_cols, "eco")
 
@@ -615,10 +651,26 @@ def hold(cand_cols):
     for index, (beats, setting) in enumerate(zip(frames, setting_list)):
         ranks = model.frame_ranks(beats, setting, cand_cols)
         effects.update(hold_effects(ranks, history, setting))
+
+        # the next frame's threshold on the last sub-block, or the previous frame's on the
+        # first two, must change the labels
+        own = [thresholds[index]] * len(ranks)
+        require(track_mixed(ranks, history, setting, own) == labels[index],
+                "hold case: track_mixed differs from the model")
+        if index + 1 < len(frames):
+            ahead = own[:-1] + [thresholds[index + 1]]
+            require(track_mixed(ranks, history, setting, ahead) != labels[index],
+                    "hold case: the last sub-block of frame %d does not depend on its CONF_THR" % index)
+        if index > 0:
+            behind = [thresholds[index - 1]] * 2 + own[2:]
+            require(track_mixed(ranks, history, setting, behind) != labels[index],
+                    "hold case: the first sub-blocks of frame %d do not depend on its CONF_THR" % index)
+
         following = setting_list[index + 1:index + 2]
         history = model.unpack_history(words[index]) if following and following[0]["hist_en"] else None
-    for name in ("held", "row seed", "held without background", "free without background",
-                 "free without foreground", "free at the threshold"):
+    for name in ("held", "row seed", "held without background", "held by the background",
+                 "held by the foreground", "free without background", "free without foreground",
+                 "free at the threshold"):
         require(effects[name] > 0, "hold case: no sub-block where %s matters" % name)
     print("  hold effects: %s" % dict(sorted(effects.items())))
 
@@ -633,6 +685,21 @@ def hold(cand_cols):
     # the base revision ignores CONF_THR and must differ
     base_labels, _ = model.run_frames(frames, setting_list, cand_cols)
     require(base_labels[1:] != labels[1:], "hold case: labels equal the base revision's")
+    return frames, setting_list, labels, words
+
+
+def tall(cand_cols):
+    # 33 block rows, so the frame's row count passes 32
+    rng = random.Random(1207)
+    scene = Scene(rng, rows=33, objects=60)
+    setting_list = [settings(33, k_frame=1, k_row=1, t_cover=8, t_uncover=8, conf_thr=40)]
+    frames = [scene.frame(0)]
+    labels, words = model.run_frames(frames, setting_list, cand_cols, "eco")
+
+    ranks = model.frame_ranks(frames[0], setting_list[0], cand_cols)
+    last_rows = ranks[-2 * SUB_COLS:]
+    effects = hold_effects(last_rows, None, setting_list[0])
+    require(effects["held"] > 0, "tall case: no hold in the last block row")
     return frames, setting_list, labels, words
 
 
@@ -665,7 +732,7 @@ def write_case(directory, name, frames, setting_list, labels, words, revision="b
 CASES = {
     "base": (("workload", workload), ("directed", directed), ("regs", regs), ("short", short),
              ("random", random_frames), ("rounding", rounding)),
-    "eco": (("hold", hold),),
+    "eco": (("hold", hold), ("tall", tall)),
 }
 FOLDERS = {"base": "cases", "eco": "cases_eco"}
 
