@@ -118,8 +118,8 @@ First review
      - The row seed wins at n = 0. Without a background only the
        foreground's confidence counts.
      - ``::test_eco_row_seed_wins``,
-       ``::test_eco_hold_without_background_counts_foreground_only``, ECO
-       bench run (planned)
+       ``::test_eco_hold_without_background_counts_foreground_only``,
+       ``ECO +test=directed`` (hold case)
    * - R12
      - At the video rate the span between first labels alternates 980 and
        2,540 cycles, so ``row_cycles`` would exceed 1,760 while each row
@@ -255,3 +255,94 @@ fixed in the specification and the interface note.
        counts without a background.
      - ``::test_uniform_motion_has_no_background``,
        ``::test_no_background_keeps_normal_class``, ``+test=directed``
+
+ECO review
+----------
+
+The functional ECO's plan (section Functional ECO of the specification and
+the CONF_THR entry of the interface note) was reviewed in the same way, by a
+reviewer with no part in it, on the cases n = 0 with the row seed, no
+background, no foreground, CONF_THR 0 and 63, a write in mid-frame and a
+core reset in mid-row. No case gave wrong labels or history. These faults
+are fixed in the plan, the interface note and the patch. ``ECO +test=NAME``
+is a run of the ECO revision's testbench (the base bench with its patch) on
+the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The staged CONF_THR hung on a new clock gate, a new clock net, while
+       the ECO's tree is frozen and new flops must join existing leaves. A
+       gate delay of 0.2 to 0.4 ns would put its six flops at the edge of
+       the 0.6 ns skew target.
+     - medium
+     - No new gate. The six flops run on ``core_clk`` with a load enable.
+       Every new flop sits on a clock net that already clocks base flops.
+     - Synthesis of the patched RTL: 49 clock gates and the same 51 clock
+       nets as the base, 43 new flops; the ECO run's clock check (planned)
+   * - E2
+     - 24 of the 43 new flops lie on the settings path through the ingest
+       notch, where leaves could carry eight sinks, so none could join a
+       leaf beside it.
+     - medium
+     - The leaves of the settings copies (``frame_copy``, ``u_frame_queue``,
+       ``committed_set``, ``cur_set``) keep two places free, like those of
+       the register file and the tracker.
+     - Tree stage of the clean-checkout run ("leaves split for spare
+       sinks"); the ECO run (planned)
+   * - E3
+     - The interface note said a sub-block is held when its foreground or
+       background confidence is below CONF_THR. With CONF_THR = 1 that holds
+       a sub-block without a foreground, one without a background, and the
+       row start at 63, all of which the plan does not hold.
+     - medium
+     - The interface note gives the whole rule: a foreground is needed, the
+       background counts only when present, strictly below, never at a row
+       start.
+     - ``ECO +test=directed`` (hold case: no foreground, no background, row
+       seed, confidence equal to the threshold),
+       ``::test_eco_hold_without_background_counts_foreground_only``,
+       ``::test_eco_row_seed_wins``
+   * - E4
+     - The plan did not say that only r's load select sees the hold. Gating
+       the stage-9 valid too would drop every held sub-block's label and U
+       word at CONF_THR = 63, and issue would stop on the label credit.
+     - medium
+     - The hold acts on the 16 load selects of r. The valid, the label and
+       the U write follow ``e_valid`` alone.
+     - ``::test_eco_held_sub_block_keeps_its_label_and_history_word``,
+       ``ECO +test=directed`` (every label and history word checked against
+       the model at CONF_THR 63)
+   * - E5
+     - Several claims had no run: CONF_THR = 0 gives the base labels, address
+       6 reads 0 on the base and reads back on the ECO revision, the edge of
+       63 against 63.
+     - medium
+     - Runs added.
+     - All twelve ECO runs carry their base cases at CONF_THR = 0;
+       ``ECO +test=regs`` (read-back, writes in mid-frame, address aliases);
+       ``ECO +test=reset_core``, ``reset_reg``, ``reset_both`` (CONF_THR
+       after each reset); base ``+test=regs`` (address 6 reads 0)
+   * - E6
+     - The CONF_THR = 63 rule left out row starts, and the plan implied that
+       ``k_row`` takes the mark cycle's settings, while the old frame's last
+       sub-block still needs the old ``k_row``.
+     - low
+     - Both sentences corrected. Only ``k_frame`` uses the mark cycle's
+       settings.
+     - ``ECO +test=directed`` and ``+test=regs`` (thresholds changing at
+       frame boundaries, first and last sub-blocks of a frame)
+   * - E7
+     - The loop budget kept 0.5 ns for a hold multiplexer that the ECO never
+       adds on the path from r back to r.
+     - low
+     - The reserve is margin for the ECO's moves and resizing at r's load
+       select. The flow keeps it (``ECO_LOOP_RESERVE``).
+     - Tracker loop slack of the clean-checkout run
