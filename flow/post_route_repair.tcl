@@ -78,6 +78,20 @@ foreach net [$block getNets] {
   if {$driver eq "" || [llength $far] == 0} {
     continue
   }
+
+  # A net whose every sink is far keeps them: moving them all would leave its
+  # driver without a load, which the router cannot guide (DRT-0222 on the
+  # second round's buffer behind the first one's in build/release2).
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {[llength $far] == $loads} {
+    puts "clock sinks over $::env(CTS_PIN_SLEW) ns on [$net getName]: all [llength $far] loads, left in place"
+    continue
+  }
   set x 0
   set y 0
   foreach iterm $far {
