@@ -117,8 +117,8 @@ REPAIR_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_net
 REPAIR_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(REPAIR_DELAY_CELLS) $(ROUTE_MAX_SLEW) $(CTS_PIN_SLEW) $(CTS_SRAM_BUFFER) $(ECO_LOOP_RESERVE) $(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) \
   $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) $(ANTENNA_CELL) $(FILL_CELLS)
 
-ECO_INPUTS = $(FLOW_DIR)/6_5_mend.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/margins.tcl flow/timing_eco.tcl
-ECO_SETTINGS = $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(REPAIR_DELAY_CELLS) $(ROUTE_SETUP_PASSES) $(ECO_HOLD_TARGET) $(ECO_SRAM_SLEW_LIMIT) $(ECO_SLEW_FRACTION) $(ECO_SRAM_BUFFER) $(MACRO_HALO) \
+ECO_INPUTS = $(FLOW_DIR)/6_5_mend.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/margins.tcl flow/timing_eco.tcl flow/wire_rc.tcl
+ECO_SETTINGS = $(WIRE_CAP_SCALE) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(REPAIR_DELAY_CELLS) $(ROUTE_SETUP_PASSES) $(ECO_HOLD_TARGET) $(ECO_SRAM_SLEW_LIMIT) $(ECO_SLEW_FRACTION) $(ECO_SRAM_BUFFER) $(MACRO_HALO) \
   $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) $(ANTENNA_CELL) $(FILL_CELLS)
 
 FINISH_INPUTS = $(FLOW_DIR)/6_6_timing_eco.odb $(SDC_FILE) flow/load_corners.tcl flow/finish.tcl flow/timing_groups.tcl \

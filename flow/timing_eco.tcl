@@ -5,6 +5,7 @@ read_db $flow_dir/6_5_mend.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/margins.tcl
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 foreach corner {slow fast} {
