@@ -81,6 +81,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The global routes stay open through the edits, as in the repair rounds:
+# without them the resizer crashed on the first sizing pass (build/eco_t2).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+global_route -start_incremental
+
 # SETUP BY SIZING
 # Only if the last reroute left a setup miss. Sizing and pin swaps keep the
 # netlist's shape, and every net of a resized cell is routed again below.
@@ -162,12 +171,6 @@ foreach inst $unchanged {
 }
 
 # ROUTING OF THE TOUCHED NETS
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
-global_route -start_incremental
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
