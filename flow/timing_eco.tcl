@@ -59,6 +59,8 @@ proc sram_pins_over {fraction} {
 }
 
 hold_histogram before
+set opened [open_nets]
+puts $report "open_nets_before [llength $opened] $opened"
 set slow_sram [sram_pins_over $::env(ECO_SLEW_FRACTION)]
 puts $report "sram_pins_over_fraction_before [llength $slow_sram]"
 
@@ -75,9 +77,11 @@ foreach net [$block getNets] {
 }
 remove_fillers
 set cells_before [dict create]
+set placed_before [dict create]
 foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set cells_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set placed_before [$inst getName] 1
   }
 }
 
@@ -93,10 +97,12 @@ global_route -start_incremental
 # SETUP BY SIZING
 # Only if the last reroute left a setup miss. Sizing and pin swaps keep the
 # netlist's shape, and every net of a resized cell is routed again below.
+# The margin covers the extraction of the new routes: sizing to +0.018 ns
+# read -0.044 ns once extracted in build/eco_t2.
 set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 puts $report [format "setup_wns_before_ns %.3f" [expr {1e9 * $setup_before}]]
 if {$setup_before < 0} {
-  repair_timing -setup -sequence sizeup,swap -setup_margin 0 -max_passes $::env(ROUTE_SETUP_PASSES)
+  repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ROUTE_SETUP_PASSES)
 }
 
 # BUFFERS IN FRONT OF SLOW SRAM PINS
@@ -160,7 +166,7 @@ puts $report "hold_endpoints_skipped $skipped"
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+  if {[dict exists $placed_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
     lappend unchanged $inst
     $inst setPlacementStatus LOCKED
   }
@@ -180,7 +186,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set touched [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [lsort $pins]}]
+  set touched [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [lsort $pins]
+                     || [lsearch -exact $opened [$net getName]] >= 0}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
@@ -196,6 +203,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
   incr rerouted
+}
+foreach name $opened {
+  mark_for_routing [$block findNet $name]
 }
 puts $report "nets_rerouted $rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/6_6_timing_eco_congestion.rpt

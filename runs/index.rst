@@ -209,3 +209,39 @@ beside this table give the causes and fixes.
      - 0
      - 0 markers (main rules)
      - 1,188,600 standard cells
+   * - ``build/eco_t1``
+     - ``closure_stages.rst``
+     - timing ECO on ``build/s10``
+     - +0.035
+     - 0
+     - +0.034
+     - -
+     - 0 router markers
+     - not read
+   * - ``build/place_p1``
+     - ``closure_stages.rst``
+     - clock tree
+     - -0.242
+     - -1.08
+     - +0.038
+     - not run
+     - not run
+     - not read
+   * - ``build/release1``
+     - ``signoff_third.rst``
+     - global route (stopped, GRT-0183)
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - not read
+   * - ``build/release2``
+     - ``signoff_third.rst``
+     - first repair round (second stopped, DRT-0222)
+     - -0.275
+     - -0.349
+     - +0.008
+     - 0
+     - 0 router markers
+     - not read
