@@ -103,7 +103,8 @@ First review
      - Floorplan check of the array region's utilization
        (``tools/check_floorplan.py`` in CI; 43.9% in run ``build/s7`` after
        placement, and on the final database by ``make check-utilization``).
-       Not met in run ``build/s10``: 50.4% against 50% after the repairs
+       Not met in run ``build/s10`` (50.4%) nor in run ``build/release3``
+       (57.2%, ``runs/signoff_third.rst``)
    * - R10
      - Core reset alone mid-frame while the history client goes on: every
        later frame's history is offset by the words already sent.
@@ -136,8 +137,9 @@ First review
        pins.
      - Hold at the slow and fast corners after clock tree synthesis: +0.082
        and +0.035 ns in run ``build/s10`` (``runs/signoff_second.rst``), with
-       the ten SRAM clock pins on their own early branch. At sign-off one SRAM
-       data input misses hold by 0.041 ns at the fast corner (same record)
+       the ten SRAM clock pins on their own early branch. Hold met at
+       sign-off in run ``build/release3`` (+0.004 ns, fast corner), after the
+       timing ECO stage (``runs/signoff_third.rst``)
    * - R14
      - The 9x13 multiply shared cycle 2 with 2 mm of transport and the ring
        select: 6.9 to 8.0 ns in 7.07 ns.
@@ -171,11 +173,12 @@ First review
      - Leaves of eight sinks meet the Liberty fanout limit of 8, so the
        ECO's flops cannot join them.
      - minor
-     - Leaves near the register file and the tracker take at most six.
-     - Clock tree stage of run ``build/s10``: 70 leaves near the register
-       file and the tracker split to at most six sinks ("leaves split for
-       spare sinks" in its log); every tree net within the fanout limit of 8
-       at sign-off (``electrical``). The ECO run is planned
+     - Leaves of the register file, the tracker and the settings copies
+       take at most six.
+     - Clock tree stage of run ``build/release3``: 72 leaves split to at most
+       six sinks ("leaves split for spare sinks" in its log); every tree net
+       within the fanout limit of 8 at sign-off (``electrical``). The ECO
+       run on the routed database is not done yet
    * - R18
      - With one band read per block the odd sub-block's latest read is a
        cycle older, so a 12-stage table gives it 13 cycles.
@@ -286,7 +289,8 @@ the patched RTL.
      - No new gate. The six flops run on ``core_clk`` with a load enable.
        Every new flop sits on a clock net that already clocks base flops.
      - Synthesis of the patched RTL: 49 clock gates and the same 51 clock
-       nets as the base, 43 new flops; the ECO run's clock check (planned)
+       nets as the base, 43 new flops; the ECO run's clock check is not done
+       yet
    * - E2
      - 24 of the 43 new flops lie on the settings path through the ingest
        notch, where leaves could carry eight sinks, so none could join a
@@ -295,8 +299,8 @@ the patched RTL.
      - The leaves of the settings copies (``frame_copy``, ``u_frame_queue``,
        ``committed_set``, ``cur_set``) keep two places free, like those of
        the register file and the tracker.
-     - Tree stage of the clean-checkout run ("leaves split for spare
-       sinks"); the ECO run (planned)
+     - Tree stage of run ``build/release3`` (72 "leaves split for spare
+       sinks"); the ECO run on the routed database is not done yet
    * - E3
      - The interface note said a sub-block is held when its foreground or
        background confidence is below CONF_THR. With CONF_THR = 1 that holds
@@ -345,4 +349,4 @@ the patched RTL.
      - low
      - The reserve is margin for the ECO's moves and resizing at r's load
        select. The flow keeps it (``ECO_LOOP_RESERVE``).
-     - Tracker loop slack of the clean-checkout run
+     - Tracker loop slack of run ``build/release3``: 1.086 ns (flow figure)

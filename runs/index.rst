@@ -245,3 +245,30 @@ beside this table give the causes and fixes.
      - 0
      - 0 router markers
      - not read
+   * - ``build/eco_t2``
+     - ``signoff_third.rst``
+     - timing ECO on ``build/release2``
+     - -0.044
+     - -0.044
+     - +0.036
+     - -
+     - 0 router markers
+     - not read
+   * - ``build/release3``
+     - ``signoff_third.rst``
+     - sign-off, SIGNOFF PASS
+     - +0.009
+     - 0
+     - +0.004
+     - 0
+     - 0 markers (main rules)
+     - 1,211,400 standard cells
+   * - ``build/place_p2``
+     - ``signoff_third.rst``
+     - clock tree
+     - -0.242
+     - -1.00
+     - not read
+     - not run
+     - not run
+     - not read

@@ -8,49 +8,67 @@ IHP SG13G2 with ten single-port SRAMs and a 118.8 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run `build/s10`: eight band SRAMs and the P and U history
-SRAMs in two rows along the long edges, the pin gaps in the middle of both rows, the register
-port at the east end, and the logic band between the rows, filled.
+The picture is the final database of run `build/release3`: eight band SRAMs and the P and U
+history SRAMs in two rows along the long edges, the pin gaps in the middle of both rows, the
+register port at the east end, and the logic band between the rows, filled.
 
 ## Targets
 
-The design is **not signed off**. The frozen RTL (5f5dcf4) has been taken to a routed GDS by the
-flow of 7b5bfcc (run `build/s10`) and judged by `signoff` in full, modes `func` and `shift` at
-the slow, typical and fast corners, DRC included (runs/signoff_second.rst, excerpt in
-runs/signoff_s10.txt). 26 checks pass, among them routing, DRC, LVS, equivalence, gate-level
-simulation, crossings, clocks, power and IR drop, and setup is met at every corner. Two remain
-open: hold misses by 0.041 ns at the fast corner on one SRAM data input, and two SRAM data
-inputs exceed their slew limit. The own checks pass except the array region's density (50.4%
-against 50%). Every miss stands in `signoff/pending`.
+**`signoff` gives SIGNOFF PASS for `occlusion`** on run `build/release3`: one `make signoff
+SIGNOFF_ARGS=--record` in a clean clone, modes `func` and `shift` at the slow, typical and fast
+corners, DRC and LVS included, 28 checks passed (runs/signoff_third.rst, excerpt in
+runs/signoff_release3.txt, figures in runs/signoff.csv). The clone was of a3902ea; its first
+sign-off found 36 nets of the timing ECO stage open, and the clone was brought to f65c651, whose
+only changes to the flow's inputs are that stage's fixes. make reran that stage and everything
+after it. The figures below are of that run at f65c651.
+
+One own check misses, so the design as a whole is **not yet signed off**: the array region's
+density is 57.2% against its 50% limit (pending key `utilization`, with its cause). A fix is on
+branch `density-swap`, judged through the clock tree only (45.5% placed, 48.7% after the tree,
+run `build/place_p2`).
 
 The DRC runs the kit's main rule tables. Its extra rule sets are left out, as a release run of
 a block over 10,000 cells leaves them out (`[decks] extra_rules = false`); the largest of them
 ran over three hours alone on this die. Density is not checked, since the block has no metal
-fill and the top level fills.
+fill and the top level fills. Flow figures (placed slack, loop slack) come from the flow's own
+timing, the rest from `signoff` or the own checks named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.034 ns routed and extracted, both modes | `build/s10`; runs/signoff_second.rst |
-| Hold, every corner | >= 0 | -0.041 ns at the fast corner on one SRAM data input; met at slow and typical | `build/s10` |
-| Placed slack, slow corner, 5% OCV, ideal clocks | >= -0.42 ns | -0.046 ns (TNS -0.14 ns) | `build/s10` |
-| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/s10` |
-| Electrical | Liberty and SDC limits | two SRAM data inputs over their slew limit (0.749 ns against 0.595 ns slow) | `build/s10` |
-| Clock-pin slew, typical | 150 ps | met (sign-off `clocks`) | `build/s10` |
-| Starting utilization | 50% | 50.0% at the outline's freeze; 61.2% final with cells, repair and tree | `build/place_try2`, 16e5b9b; `build/s10` |
-| Array region density | at most 50% | 50.4% final | `make check-utilization` on `build/s10` |
-| Die area at RTL freeze | | 4,102.69 x 1,043.56 um (4.28 mm2), RTL freeze at 5f5dcf4 | `flow/config.mk` |
-| Core skew | 0.6 ns | 0.527 ns slow, 0.294 ns fast, SRAM pins included; port registers within 0.211 ns of the mean | `make check-skew` on `build/s10` |
-| Static IR drop | 3% per rail | 0.081% on VDD, 0.087% on VSS, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/s10` |
-| Power | | 88.3 mW, typical corner, `+test=workload` (sign-off `power`) | `build/s10` |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.009 ns routed and extracted, both modes (sign-off `slack`) | `build/release3`, f65c651 |
+| Hold, every corner | >= 0 | +0.004 ns, fast corner (sign-off `slack`) | `build/release3`, f65c651 |
+| Placed slack, slow corner, 5% OCV, ideal clocks (flow figure) | >= -0.42 ns | -0.134 ns | `build/release3`, a3902ea |
+| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/release3`, f65c651 |
+| Electrical | Liberty and SDC limits | met (sign-off `electrical`); SRAM data inputs 0.112 ns against 0.595 ns slow, every SRAM input group within its limit at each corner (runs/sram_inputs_release3.txt) | `build/release3`, f65c651 |
+| Clock-pin slew, typical | 150 ps | met (sign-off `clocks`) | `build/release3`, f65c651 |
+| Starting utilization | 50% | 50.0% at the outline's freeze; 61.7% placed at the end with cells, buffers, repair and tree | `build/place_try2`, 16e5b9b; `build/release3` |
+| Array region density | at most 50% | **57.2%** final, missed (53.0% placed) | `make check-utilization` on `build/release3`, f65c651 |
+| Die area at RTL freeze | at most 4,281,500 um2 (lock goal) | 4,102.69 x 1,043.56 um (4.28 mm2), sign-off `goals` passes | `build/release3`, f65c651 |
+| Core skew | 0.6 ns | 0.583 ns slow, 0.272 ns fast over 6,832 sinks, SRAM pins included; port registers within 0.250 ns of the mean | `make check-skew` on `build/release3` |
+| Static IR drop | 3% per rail | 0.11% and 0.09% on the two rails, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/release3`, f65c651 |
+| Power | | 82.1 mW, typical corner, `+test=workload` (sign-off `power`) | `build/release3`, f65c651 |
 | Throughput | a 960-sub-block row within 1,760 cycles | 962 cycles (`FIGURE row_cycles`) | bench `+test=workload` |
-| Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `tests/check_latency/run.sh` |
-| Size | about 31,000 cells | 44,225 cells without buffers and ties at CAND_COLS 2 | `build/place_try8`; runs/sizing.rst |
-| Bench | every run passes | 16 of 16 items | sign-off on `build/s10` |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 (survivor: `preloading` never reset) | sign-off on `build/s10` |
-| Coverage | 90% of lines and branches | 99.73% of lines, 98.96% of branches, in CI | `signoff --only coverage` |
-| Tracker loop | restructured, 0.5 ns kept for the ECO | proved equal to the first version; 1.449 ns of routed slack | `make -C formal prove-loop`; `build/s10` |
-| Scan | eight chains that shift | all 8 chains, 0 mismatches | `make check-scan` on `build/s10` |
-| Four-state reset | no control output unknown after reset | passes, 546 samples, on the RTL and the final netlist | `make check-xprop` on `build/s10` |
+| Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `make check-latency` on `build/release3` |
+| Size | about 31,000 cells (estimate) | 43,867 cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | `build/release3`; runs/sizing.rst |
+| Bench | every run passes | 16 of 16 items | sign-off on `build/release3` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off on `build/release3` |
+| Coverage | 90% of lines and branches | 100% of lines (738) and branches (282), with the exclusions of signoff/occlusion.toml, three of them proved by `make -C formal prove-head-fifo` | sign-off on `build/release3` |
+| Tracker loop | restructured, 0.5 ns kept for the ECO | proved equal to the first version; 1.086 ns of routed slack (flow figure) | `make -C formal prove-loop`; `build/release3` |
+| Scan | eight chains that shift | all 8 chains, 0 mismatches | `make check-scan` on `build/release3` |
+| Four-state reset | no control output unknown after reset | passes, 546 samples, on the final netlist | `make check-xprop` on `build/release3` |
+
+## Functional ECO
+
+The ECO revision `occlusion_eco` (CONF_THR at address 6) is specified (doc/plan.rst, section
+Functional ECO; doc/interface.rst), reviewed (doc/design_review.rst, ECO review), and written as
+an RTL patch (`eco/occlusion_eco.patch`, applied by `make eco-rtl` to a copy) with its testbench
+patch (`eco/occlusion_eco_tb.patch`) and cases (`tests/cases_eco/`). On the patched RTL the twelve
+ECO runs pass, coverage is 100% of lines and branches, and mutants are 30 of 30 and 19 of 20
+(same survivor), from `signoff run --only bench,coverage,mutants` with a temporary
+configuration pointing at the patched files, which is not committed. The physical
+ECO script on the routed database, its sign-off configuration and the hand-off views of the ECO
+revision are not on main yet, so the ECO revision is not signed off and release 1.0 is not
+declared.
 
 ## RTL freeze
 
@@ -70,7 +88,8 @@ named in its commit message, and it reruns the whole flow and sign-off.
 | `model/` | Bit-exact reference model in Python |
 | `tests/` | Case generator and generated cases, model unit tests, unit benches, latency check |
 | `tb/` | Self-checking top-level testbench (twelve runs) |
-| `formal/` | The plain tracker loop and the equivalence proof of the restructured one |
+| `formal/` | The plain tracker loop and its equivalence proof; the proofs behind mutant 92 and the head_fifo coverage exclusions |
+| `eco/` | The ECO revision's RTL and testbench patches, applied by `make eco-rtl` to copies under `build/eco/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD and Yosys stages, Python on OpenDB for macros, pins and scan |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
@@ -103,10 +122,12 @@ colon. `signoff run` takes the flow folder as `-D flow=FOLDER` (default `build/f
 | Command | Result |
 |---|---|
 | `make synth floorplan pdn place` | The flow stages, databases in `build/flow/` |
-| `make cts route finish views` | Clock tree, routing, GDS and the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) |
-| `make signoff` | The whole build from a clean checkout, then `signoff run signoff/occlusion.toml` and every own check; hours, outside CI |
+| `make cts route finish views` | Clock tree, routing with two repair rounds, a mend and a timing ECO stage, GDS and the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode) |
+| `make signoff` | The whole build from a clean checkout, then `signoff run signoff/occlusion.toml` and every own check; hours, outside CI (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
-| `make check-skew check-scan check-xprop check-utilization check-latency` | The own checks on the final database: skew and port registers, scan shift through every chain, four-state reset, utilization and floorplan, band read to label |
+| `make check-skew check-scan check-xprop check-utilization check-latency check-sram-inputs` | The own checks on the final database: skew and port registers, scan shift through every chain, four-state reset, utilization and floorplan, band read to label, slew and slack on every SRAM input at each corner |
 | `make -C formal prove-loop` | Equivalence proof of the tracker loop |
+| `make -C formal prove-preloading prove-head-fifo` | Proofs that mutant 92 is unobservable and that three head_fifo branches are unreachable |
+| `make eco-rtl` | The ECO revision's RTL and testbench under `build/eco/` |
 | `make -C tests/unit/array test` | Array unit test against the model at CAND_COLS 2, 3 and 4 |
 | `python3 tests/gen_cases.py` | Regenerates the bench cases from the model |
