@@ -66,8 +66,10 @@ FLOW_MAX_SLEW  = 1.0
 ECO_LOOP_RESERVE = 0.5
 # Cells that the flow's repairs leave out, beside DONT_USE_CELLS
 REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
-# Delay cells, which only the hold repairs use (flow/margins.tcl)
+# Delay cells, and the buffer that replaces one in a repair's fanout tree
+# (flow/margins.tcl)
 REPAIR_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+REPAIR_DELAY_SWAP  = sg13g2_buf_4
 
 # PLACEMENT
 PLACE_DENSITY  = 0.50

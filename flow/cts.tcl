@@ -433,11 +433,12 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
+swap_delay_buffers
 report_corners 5_1_tree
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_END_PERCENT) \
   -max_passes $::env(CTS_REPAIR_PASSES)
 repair_design
-unset_dont_use $::env(REPAIR_DELAY_CELLS)
+swap_delay_buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # RESET SYNCHRONIZER REMOVAL

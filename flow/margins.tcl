@@ -13,11 +13,28 @@ set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 # them from stronger buffers.
 set_dont_use $::env(REPAIR_DONT_USE)
 
-# The delay cells are kept for hold. Left free, repair_design took
-# sg13g2_dlygate4sd3_1 as its smallest buffer for fanout repair, and one such
-# cell drove eight gates at 1.18 ns of slew and 1.45 ns of delay on the
-# routed critical path of build/release2. Each hold repair frees them first.
-set_dont_use $::env(REPAIR_DELAY_CELLS)
+# DELAY CELLS IN FANOUT TREES
+# repair_design takes sg13g2_dlygate4sd3_1 as its smallest buffer for fanout
+# repair, and one such cell drove eight gates at 1.18 ns of slew and 1.45 ns
+# of delay on the routed critical path of build/release2. Kept out of the
+# repairs altogether, the delay cells made repair_design buffer with
+# sg13g2_buf_8 throughout, and the array region rose from 45.5% to 53.0% at
+# placement (build/release3). So the delay cells stay usable, and each one
+# that a repair put in a fanout tree is swapped for REPAIR_DELAY_SWAP after it.
+# Hold cells keep their names (hold*, eco_hold*, core_reset_delay).
+proc swap_delay_buffers {} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $::env(REPAIR_DELAY_CELLS) [[$inst getMaster] getName]] < 0
+        || [string match "hold*" $name] || [string match "eco_hold*" $name] || [string match "core_reset_delay*" $name]} {
+      continue
+    }
+    replace_cell [get_cells $name] $::env(REPAIR_DELAY_SWAP)
+    incr swapped
+  }
+  puts "delay cells in fanout trees swapped for $::env(REPAIR_DELAY_SWAP): $swapped"
+}
 
 # ECO RESERVE
 # The functional ECO changes the load select of the tracker loop register and

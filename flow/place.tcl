@@ -265,6 +265,7 @@ if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+swap_delay_buffers
 
 # SETUP REPAIR
 repair_timing -setup -sequence $::env(SETUP_REPAIR_SEQUENCE) -verbose
@@ -273,6 +274,7 @@ repair_timing -setup -sequence $::env(SETUP_REPAIR_SEQUENCE) -verbose
 # sg13g2_buf_4 was left driving eight gates over 2.6 mm), so the electrical
 # repair runs again.
 repair_design
+swap_delay_buffers
 
 
 # DETAILED PLACEMENT

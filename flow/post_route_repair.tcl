@@ -144,6 +144,7 @@ global_route -start_incremental
 # Slew and capacitance first: the extracted wires load some nets more than
 # the global-route estimate did.
 repair_design
+swap_delay_buffers
 
 # Setup by sizing and buffering, on the extracted wires of the untouched nets.
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
@@ -162,7 +163,6 @@ foreach path $paths {
   lappend endpoints [get_property $path endpoint]
 }
 set delayed 0
-unset_dont_use $::env(REPAIR_DELAY_CELLS)
 foreach pin $endpoints {
   if {[get_property $pin slack_max] < $::env(ROUTE_HOLD_SETUP_RESERVE)} {
     puts "no delay cell at [get_full_name $pin]: too little setup slack"

@@ -47,6 +47,7 @@ report_corners 6_1_grt_before_repair
 # The extracted wires load long nets more than the global-route estimate, so
 # slew and capacitance keep a margin here.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+swap_delay_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_design.rpt
@@ -55,6 +56,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) \
   -max_passes $::env(GRT_REPAIR_PASSES)
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+swap_delay_buffers
 
 # Hold repair estimates wires from placement. With global-route parasitics
 # every inserted delay buffer is routed again at once, and the repair of the
@@ -64,7 +66,6 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MA
 # crashes on the new nets when the placer moves their cells.
 global_route -start_incremental
 estimate_parasitics -placement
-unset_dont_use $::env(REPAIR_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_timing.rpt

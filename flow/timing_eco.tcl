@@ -146,7 +146,6 @@ foreach path $paths {
 }
 set delayed 0
 set skipped 0
-unset_dont_use $::env(REPAIR_DELAY_CELLS)
 foreach pin $endpoints {
   if {[get_property $pin slack_max] < $::env(ROUTE_HOLD_SETUP_RESERVE)} {
     puts "no delay cell at [get_full_name $pin]: too little setup slack"
