@@ -175,13 +175,15 @@ sizing added 46,000 um2 of logic there.
 build/place_p2
 --------------
 
-The next attempt on the density, on branch ``density-swap`` and not on main:
-the delay cells stay usable, and each one that ``repair_design`` puts in a
+The next attempt on the density, on main since 4b1641a: the delay cells stay
+usable, and each one that ``repair_design`` puts in a
 fanout tree is swapped for ``sg13g2_buf_4`` after it. Placed from the power
 grid of ``build/release3`` at 4 threads, it swapped 20 cells and gave 45.5%
 at placement and 48.7% after the tree, with placed slack -0.025 ns and -0.242
-ns after the tree. It has not been routed, so main keeps the flow that was
-signed off.
+ns after the tree. It has not been routed. It went onto main because CI's
+floorplan check on the placed database failed at 53.0% with the flow of
+``build/release3``; the signed-off result is therefore rebuilt from f65c651,
+not from main.
 
 Not run
 -------

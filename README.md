@@ -23,9 +23,12 @@ only changes to the flow's inputs are that stage's fixes. make reran that stage 
 after it. The figures below are of that run at f65c651.
 
 One own check misses, so the design as a whole is **not yet signed off**: the array region's
-density is 57.2% against its 50% limit (pending key `utilization`, with its cause). A fix is on
-branch `density-swap`, judged through the clock tree only (45.5% placed, 48.7% after the tree,
-run `build/place_p2`).
+density is 57.2% against its 50% limit (pending key `utilization`, with its cause). The flow on
+main since 4b1641a carries the fix for that cause: delay cells stay usable and each one that a
+repair puts in a fanout tree is swapped for `sg13g2_buf_4`. It was judged through the clock tree
+only (45.5% placed, 48.7% after the tree, run `build/place_p2`), so the flow on main is not the
+flow that was signed off: `make signoff` at main has not been run, and the signed-off result is
+rebuilt from commit f65c651.
 
 The DRC runs the kit's main rule tables. Its extra rule sets are left out, as a release run of
 a block over 10,000 cells leaves them out (`[decks] extra_rules = false`); the largest of them
