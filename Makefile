@@ -165,4 +165,4 @@ ci-early: $(FLOW_DIR)/4_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
-
+include flow/eco_flow.mk

@@ -1,0 +1,137 @@
+include = "signoff/occlusion.limits.toml"
+design = "design_eco.json"
+patience = 4
+
+# The base run's folder and the ECO's, which make eco builds from it;
+# -D base=FOLDER -D eco=FOLDER judges other runs.
+[vars]
+base = "build/flow"
+eco = "build/eco"
+
+[files]
+synth = "$eco/1_synth.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# FROZEN
+# The revision keeps the base's clock tree, pins, pin order and outline.
+# Macros and the power grid are held by make check-eco-disturbance, which
+# also counts the moved and resized cells.
+
+[frozen]
+start = "$base/6_final.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = [
+  "u_reg_port.stage_conf_thr*",
+  "committed_set[59]*", "committed_set[60]*", "committed_set[61]*",
+  "committed_set[62]*", "committed_set[63]*", "committed_set[64]*",
+  "u_vec_ingest.frame_copy[59]*", "u_vec_ingest.frame_copy[60]*", "u_vec_ingest.frame_copy[61]*",
+  "u_vec_ingest.frame_copy[62]*", "u_vec_ingest.frame_copy[63]*", "u_vec_ingest.frame_copy[64]*",
+  "u_frame_queue.entry_conf_thr*",
+  "cur_set[59]*", "cur_set[60]*", "cur_set[61]*", "cur_set[62]*", "cur_set[63]*", "cur_set[64]*",
+  "u_boundary_tracker.conf_thr_copy*",
+  "u_boundary_tracker.e_hold*",
+]
+reason = "the flops of CONF_THR and its frame copies, and the registered hold, are new and join existing clock leaves"
+
+# TARGETS
+
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_moved + cells_resized"
+max = 400
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives each reset as an input timed against its own shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_hold"]
+reason = "the register request level enters core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_core"]
+reason = "the core acknowledge level returns to reg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "the holding flops load only while the register side is idle and are read by the core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold"]
+reason = "the read-data hold loads with the core acknowledge and is sampled in reg_clk only after the synchronized acknowledge rises"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched on the base floorplan database, after synthesis; the ECO swaps its new flops and stitches them on the routed database"
+
+# LAYOUT DECKS
+
+[decks]
+# The kit's main rule tables run in full. Its extra rule sets are left out, as a
+# release run of a block over 10,000 cells leaves them out: the largest of them
+# ran 11,655 s alone on this 4.3 mm2 die. The command prints this on every run.
+extra_rules = false
+
+# POWER
+
+[power]
+workload = "test=workload"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_n_out = test_mode ? rst_n_in : stage2_q;"]
+reason = "test_mode is held at 0 in the functional mode, so the reset bypass acts only in scan test, which the functional bench does not run"
+
+[[coverage.exclude]]
+module = "issue_ctrl"
+text = ["if (preload_index == 2'(LAST_PRELOAD)) begin"]
+reason = "at CAND_COLS 2 a row preloads a single column, so the first preload entry is always the last and the count never continues"
+
+[[coverage.exclude]]
+module = "head_fifo"
+text = ["assign idle_read_pointer = idle_from_store ? read_next : read_pointer;", ": (idle_from_store && !idle_push) ? stored_down"]
+reason = "a word enters the store only behind a valid head, and the head empties only when nothing is stored, so the idle case never loads the head from the store; make -C formal prove-head-fifo proves both arms unreachable from reset at every depth in use"
+
+[[coverage.exclude]]
+module = "head_fifo"
+text = ["assign take_stored = (take_push && !take_from_store) ? stored_up"]
+reason = "take_push is a push while words are stored and take_from_store is true whenever words are stored, so the condition is false for every state and input; make -C formal prove-head-fifo proves it"

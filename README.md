@@ -68,10 +68,12 @@ an RTL patch (`eco/occlusion_eco.patch`, applied by `make eco-rtl` to a copy) wi
 patch (`eco/occlusion_eco_tb.patch`) and cases (`tests/cases_eco/`). On the patched RTL the twelve
 ECO runs pass, coverage is 100% of lines and branches, and mutants are 30 of 30 and 19 of 20
 (same survivor), from `signoff run --only bench,coverage,mutants` with a temporary
-configuration pointing at the patched files, which is not committed. The physical
-ECO script on the routed database, its sign-off configuration and the hand-off views of the ECO
-revision are not on main yet, so the ECO revision is not signed off and release 1.0 is not
-declared.
+configuration pointing at the patched files, which is not committed. The ECO script on the
+routed database (`make eco`, flow/eco/), its sign-off configuration (signoff/occlusion_eco.toml)
+and the disturbance check (`make check-eco-disturbance`) were run on a copy of `build/s10`
+only (runs/eco_s10.rst): 29 cells moved or resized against 400, and every sign-off check but
+DRC and LVS passed except `record`. The ECO of the signed-off base, its views and release 1.0
+are not done, so the ECO revision is not signed off.
 
 ## RTL freeze
 
