@@ -283,9 +283,12 @@ check-sram-inputs: views
 	  cat $(REPORT_DIR)/sram_inputs_$$corner.txt || status=1; \
 	done; exit $$status
 
+# The starting utilization is read at the floorplan, which the ECO revision
+# shares with its base.
+FLOORPLAN_DB ?= $(FLOW_DIR)/2_floorplan.odb
 check-utilization: $(FLOW_DIR)/6_final.odb
 	$(OPENROAD_PYTHON) tools/check_floorplan.py $(FLOW_DIR)/6_final.odb flow/config.mk \
-	  --floorplan-db $(FLOW_DIR)/2_floorplan.odb 2>&1 | tee $(REPORT_DIR)/check_floorplan_final.txt
+	  --floorplan-db $(FLOORPLAN_DB) 2>&1 | tee $(REPORT_DIR)/check_floorplan_final.txt
 
 check-xprop: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) tools/xprop_sim.py --netlist $(FLOW_DIR)/6_final.v --liberty $(SC_LIB_TYP) \

@@ -22,7 +22,7 @@ ECO_SCRIPTS      = flow/eco/eco_netlist.py
 
 export ECO_FILL_WINDOW
 
-.PHONY: eco eco-synth check-eco-disturbance check-eco-scan
+.PHONY: eco eco-synth check-eco-disturbance check-eco-scan check-eco-latency signoff-eco release
 
 eco: $(ECO_DIR)/6_final.gds
 eco-synth: $(ECO_DIR)/1_synth.v
@@ -139,3 +139,28 @@ check-eco-scan:
 	$(PYTHON) tools/scan_shift_sim.py --netlist $(ECO_DIR)/6_final.v --chains $(ECO_DIR)/scan_chains.txt \
 	  --liberty $(SC_LIB_TYP) --sram-models $(SRAM_MODELS) --build $(ECO_DIR)/scan_sim --threads $(ECO_THREADS) \
 	  2>&1 | tee $(ECO_REPORT_DIR)/scan_shift.txt
+
+check-eco-latency: eco-rtl
+	LATENCY_DESIGN=$(ECO_DESIGN) LATENCY_BUILD=$(ECO_DIR)/check_latency tests/check_latency/run.sh
+
+# SIGN-OFF OF THE ECO REVISION
+# The ECO from the base run's routed database, its views, the sign-off command
+# and the own checks. The base flow's checks judge the ECO folder as their
+# flow folder; -o keeps make from building the base flow's stages there.
+ECO_AS_CHECKED = $(ECO_AS_FLOW) FLOORPLAN_DB=$(ECO_BASE)/2_floorplan.odb -o $(ECO_DIR)/6_final.odb
+ECO_OWN_CHECKS = check-eco-disturbance check-eco-scan check-eco-latency
+
+$(ECO_REPORT_DIR)/6_final.png: $(ECO_DIR)/6_final.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(ECO_DIR)/6_final.def $@ $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+signoff-eco: eco views-eco $(ECO_REPORT_DIR)/6_final.png
+	status=0; signoff run signoff/occlusion_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(ECO_AS_CHECKED) check-skew check-xprop check-utilization check-sram-inputs || status=1; \
+	exit $$status
+
+# RELEASE
+# The release bars on both revisions as built; nothing may stand open.
+release:
+	status=0; signoff run signoff/occlusion.toml --release || status=1; \
+	signoff run signoff/occlusion_eco.toml --release || status=1; exit $$status

@@ -4,12 +4,15 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 limit=${1:-12}
-work=$root/build/check_latency
+# LATENCY_DESIGN names another design file (the ECO revision's), LATENCY_BUILD
+# its own build folder.
+design=${LATENCY_DESIGN:-design.json}
+work=$root/${LATENCY_BUILD:-build/check_latency}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 cd "$root"
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 # The clock gate cell comes from the kit as a UDP, which Verilator does not
 # read, so the harness carries its own latch model.
