@@ -128,13 +128,17 @@ ci-flow: place check-setup check-floorplan
 # SIGN-OFF
 # The whole build from a clean checkout to GDS and views, then the sign-off
 # command and the project's own checks. It takes hours and runs outside CI.
-.PHONY: signoff check-latency
+.PHONY: signoff signoff-base check-latency
 # The sign-off command and every own check run even when one of them fails.
 OWN_CHECKS = check-skew check-scan check-xprop check-utilization check-latency check-sram-inputs
 # --record for the release run, which writes runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: finish views $(REPORT_DIR)/6_final.png
+# Both revisions: the base, then the ECO revision from its routed database.
+signoff:
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-eco || status=1; exit $$status
+
+signoff-base: finish views $(REPORT_DIR)/6_final.png
 	status=0; signoff run signoff/occlusion.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 

@@ -38,7 +38,8 @@ $(ECO_DIR)/1_synth.inputs: FORCE | eco-rtl
 	@test -f $(ECO_DESIGN) || { echo "$(ECO_DESIGN) is missing"; exit 1; }
 	$(call eco_checksum,$(ECO_DESIGN) $(ECO_DESIGN_FILES) flow/synth.tcl flow/abc.script $(SC_LIB_SLOW) $(MACRO_LIBS_SLOW),$(SYNTH_SETTINGS))
 
-$(ECO_DIR)/1_cones.inputs: $(ECO_DIR)/1_synth.v FORCE
+# The base's routed database is built first when the base is this checkout's.
+$(ECO_DIR)/1_cones.inputs: $(ECO_DIR)/1_synth.v FORCE | $(ECO_BASE)/6_final.odb
 	$(call eco_checksum,$(ECO_BASE)/6_final.odb $(ECO_DIR)/1_synth.v flow/eco/cones.py $(ECO_SCRIPTS) $(SC_LIB_SLOW),$(TIEHI_CELL) $(TIELO_CELL))
 
 $(ECO_DIR)/2_scan.inputs: $(ECO_DIR)/1_cones.odb FORCE
