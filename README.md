@@ -128,7 +128,10 @@ colon. `signoff run` takes the flow folder as `-D flow=FOLDER` (default `build/f
 |---|---|
 | `make synth floorplan pdn place` | The flow stages, databases in `build/flow/` |
 | `make cts route finish views` | Clock tree, routing with two repair rounds, a mend and a timing ECO stage, GDS and the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode) |
-| `make signoff` | The whole build from a clean checkout, then `signoff run signoff/occlusion.toml` and every own check; hours, outside CI (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
+| `make signoff` | Both revisions from a clean checkout: `make signoff-base`, then `make signoff-eco`; hours, outside CI (`SIGNOFF_ARGS=--record` writes their rows of runs/signoff.csv) |
+| `make signoff-base` | The base build to GDS and views, `signoff run signoff/occlusion.toml` and every own check |
+| `make signoff-eco` | The ECO revision from the base's routed database (`make eco`), its views, `signoff run signoff/occlusion_eco.toml`, and the own checks on it: disturbance, scan shift, latency of the patched RTL, skew, four-state reset, utilization, SRAM inputs |
+| `make release` | `signoff run --release` on both revisions as built |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make check-skew check-scan check-xprop check-utilization check-latency check-sram-inputs` | The own checks on the final database: skew and port registers, scan shift through every chain, four-state reset, utilization and floorplan, band read to label, slew and slack on every SRAM input at each corner |
 | `make -C formal prove-loop` | Equivalence proof of the tracker loop |
