@@ -29,6 +29,10 @@ ABC_DRIVER_CELL = sg13g2_buf_4
 ABC_LOAD_FF     = 6.0
 TIEHI_CELL      = sg13g2_tiehi L_HI
 TIELO_CELL      = sg13g2_tielo L_LO
+# Ties whose loads lie in one square of this side (um) share a cell, up to
+# Liberty's default fanout limit (flow/share_ties.tcl)
+TIE_SHARE_SPAN   = 40
+TIE_SHARE_FANOUT = 8
 
 # FLOORPLAN
 SITE          = CoreSite

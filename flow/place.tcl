@@ -261,6 +261,7 @@ set global_time [clock seconds]
 if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }
+source $::env(FLOW_SCRIPTS)/share_ties.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
