@@ -104,7 +104,8 @@ First review
        (``tools/check_floorplan.py`` in CI; 43.9% in run ``build/s7`` after
        placement, and on the final database by ``make check-utilization``).
        Not met in run ``build/s10`` (50.4%) nor in run ``build/release3``
-       (57.2%, ``runs/signoff_third.rst``)
+       (57.2%, ``runs/signoff_third.rst``); met in run ``build/rel6``, 47.7%
+       final with the tie cells shared (``runs/signoff_fourth.rst``)
    * - R10
      - Core reset alone mid-frame while the history client goes on: every
        later frame's history is offset by the words already sent.

@@ -272,3 +272,30 @@ beside this table give the causes and fixes.
      - not run
      - not run
      - not read
+   * - ``build/rel4``
+     - ``signoff_fourth.rst``
+     - final database (stopped in the views)
+     - +0.013
+     - 0
+     - +0.049
+     - 0
+     - 0 router markers
+     - not read
+   * - ``build/tie1``
+     - ``signoff_fourth.rst``
+     - placement
+     - -0.018
+     - -0.049
+     - not run
+     - not run
+     - not run
+     - not read
+   * - ``build/rel6``
+     - ``signoff_fourth.rst``
+     - sign-off, SIGNOFF PASS, every own check passes
+     - +0.068
+     - 0
+     - +0.018 (sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,131,070 standard cells

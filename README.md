@@ -8,27 +8,19 @@ IHP SG13G2 with ten single-port SRAMs and a 118.8 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run `build/release3`: eight band SRAMs and the P and U
+The picture is the final database of run `build/rel6`: eight band SRAMs and the P and U
 history SRAMs in two rows along the long edges, the pin gaps in the middle of both rows, the
 register port at the east end, and the logic band between the rows, filled.
 
 ## Targets
 
-**`signoff` gives SIGNOFF PASS for `occlusion`** on run `build/release3`: one `make signoff
-SIGNOFF_ARGS=--record` in a clean clone, modes `func` and `shift` at the slow, typical and fast
-corners, DRC and LVS included, 28 checks passed (runs/signoff_third.rst, excerpt in
-runs/signoff_release3.txt, figures in runs/signoff.csv). The clone was of a3902ea; its first
-sign-off found 36 nets of the timing ECO stage open, and the clone was brought to f65c651, whose
-only changes to the flow's inputs are that stage's fixes. make reran that stage and everything
-after it. The figures below are of that run at f65c651.
-
-One own check misses, so the design as a whole is **not yet signed off**: the array region's
-density is 57.2% against its 50% limit (pending key `utilization`, with its cause). The flow on
-main since 4b1641a carries the fix for that cause: delay cells stay usable and each one that a
-repair puts in a fanout tree is swapped for `sg13g2_buf_4`. It was judged through the clock tree
-only (45.5% placed, 48.7% after the tree, run `build/place_p2`), so the flow on main is not the
-flow that was signed off: `make signoff` at main has not been run, and the signed-off result is
-rebuilt from commit f65c651.
+**The base revision `occlusion` is signed off**: `signoff` gives SIGNOFF PASS for it on run
+`build/rel6`, one `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit b5f954f at 7
+threads, modes `func` and `shift` at the slow, typical and fast corners, DRC and LVS included,
+28 checks passed, and every own check passes (runs/signoff_fourth.rst; excerpts in
+runs/signoff_rel6.txt and runs/own_checks_rel6.txt; figures in runs/signoff.csv). The signoff/pending
+list is empty. The figures below are of that run. The flow on main is the flow of that run: the
+commits after b5f954f change no input of a flow stage.
 
 The DRC runs the kit's main rule tables. Its extra rule sets are left out, as a release run of
 a block over 10,000 cells leaves them out (`[decks] extra_rules = false`); the largest of them
@@ -38,27 +30,27 @@ timing, the rest from `signoff` or the own checks named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.009 ns routed and extracted, both modes (sign-off `slack`) | `build/release3`, f65c651 |
-| Hold, every corner | >= 0 | +0.004 ns, fast corner (sign-off `slack`) | `build/release3`, f65c651 |
-| Placed slack, slow corner, 5% OCV, ideal clocks (flow figure) | >= -0.42 ns | -0.134 ns | `build/release3`, a3902ea |
-| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/release3`, f65c651 |
-| Electrical | Liberty and SDC limits | met (sign-off `electrical`); SRAM data inputs 0.112 ns against 0.595 ns slow, every SRAM input group within its limit at each corner (runs/sram_inputs_release3.txt) | `build/release3`, f65c651 |
-| Clock-pin slew, typical | 150 ps | met (sign-off `clocks`) | `build/release3`, f65c651 |
-| Starting utilization | 50% | 50.0% at the outline's freeze; 61.7% placed at the end with cells, buffers, repair and tree | `build/place_try2`, 16e5b9b; `build/release3` |
-| Array region density | at most 50% | **57.2%** final, missed (53.0% placed) | `make check-utilization` on `build/release3`, f65c651 |
-| Die area at RTL freeze | at most 4,281,500 um2 (lock goal) | 4,102.69 x 1,043.56 um (4.28 mm2), sign-off `goals` passes | `build/release3`, f65c651 |
-| Core skew | 0.6 ns | 0.583 ns slow, 0.272 ns fast over 6,832 sinks, SRAM pins included; port registers within 0.250 ns of the mean | `make check-skew` on `build/release3` |
-| Static IR drop | 3% per rail | 0.11% and 0.09% on the two rails, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/release3`, f65c651 |
-| Power | | 82.1 mW, typical corner, `+test=workload` (sign-off `power`) | `build/release3`, f65c651 |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.068 ns routed and extracted, both modes (sign-off `slack`) | `build/rel6`, b5f954f |
+| Hold, every corner | >= 0 | +0.018 ns, fast corner (sign-off `slack`) | `build/rel6`, b5f954f |
+| Placed slack, slow corner, 5% OCV, ideal clocks (flow figure) | >= -0.42 ns | -0.018 ns | `build/rel6`, b5f954f |
+| Port budgets | vec, lab 3.4 ns; hist 4.6 ns; reg 9.0 ns | met in `func` at every corner (sign-off `slack`, `sdc`) | `build/rel6`, b5f954f |
+| Electrical | Liberty and SDC limits | met (sign-off `electrical`); SRAM data inputs at most 0.199 ns against 0.595 ns slow, every SRAM input group within its limit at each corner (runs/sram_inputs_rel6.txt) | `build/rel6`, b5f954f |
+| Clock-pin slew, typical | 150 ps | met (sign-off `clocks`) | `build/rel6`, b5f954f |
+| Starting utilization | 50% | 50.0% at the outline's freeze; 59.8% placed at the end with cells, buffers, repair and tree | `build/place_try2`, 16e5b9b; `build/rel6` |
+| Array region density | at most 50% | 47.7% final (43.9% placed) | `make check-utilization` on `build/rel6`, b5f954f |
+| Die area at RTL freeze | at most 4,281,500 um2 (lock goal) | 4,102.69 x 1,043.56 um (4.28 mm2), sign-off `goals` passes | `build/rel6`, b5f954f |
+| Core skew | 0.6 ns | 0.494 ns slow, 0.268 ns fast over 6,832 sinks, SRAM pins included; port registers within 0.226 ns of the mean | `make check-skew` on `build/rel6` |
+| Static IR drop | 3% per rail | 0.077% and 0.078% on the two rails, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/rel6`, b5f954f |
+| Power | | 81.1 mW, typical corner, `+test=workload` (sign-off `power`) | `build/rel6`, b5f954f |
 | Throughput | a 960-sub-block row within 1,760 cycles | 962 cycles (`FIGURE row_cycles`) | bench `+test=workload` |
-| Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `make check-latency` on `build/release3` |
-| Size | about 31,000 cells (estimate) | 43,867 cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | `build/release3`; runs/sizing.rst |
-| Bench | every run passes | 16 of 16 items | sign-off on `build/release3` |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off on `build/release3` |
-| Coverage | 90% of lines and branches | 100% of lines (738) and branches (282), with the exclusions of signoff/occlusion.toml, three of them proved by `make -C formal prove-head-fifo` | sign-off on `build/release3` |
-| Tracker loop | restructured, 0.5 ns kept for the ECO | proved equal to the first version; 1.086 ns of routed slack (flow figure) | `make -C formal prove-loop`; `build/release3` |
-| Scan | eight chains that shift | all 8 chains, 0 mismatches | `make check-scan` on `build/release3` |
-| Four-state reset | no control output unknown after reset | passes, 546 samples, on the final netlist | `make check-xprop` on `build/release3` |
+| Band read to label | at most 12 cycles | 12 at the last block of a row, 10 elsewhere | `make check-latency` on `build/rel6` |
+| Size | about 31,000 cells (estimate) | 43,867 cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | `build/rel6` (synthesis unchanged since `build/release3`); runs/sizing.rst |
+| Bench | every run passes | 16 of 16 items | sign-off on `build/rel6` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off on `build/rel6` |
+| Coverage | 90% of lines and branches | 100% of lines (738) and branches (282), with the exclusions of signoff/occlusion.toml, three of them proved by `make -C formal prove-head-fifo` | sign-off on `build/rel6` |
+| Tracker loop | restructured, 0.5 ns kept for the ECO | proved equal to the first version; 1.455 ns of routed slack (flow figure) | `make -C formal prove-loop`; `build/rel6` |
+| Scan | eight chains that shift | all 8 chains, 0 mismatches | `make check-scan` on `build/rel6` |
+| Four-state reset | no control output unknown after reset | passes, 546 samples, on the final netlist | `make check-xprop` on `build/rel6` |
 
 ## Functional ECO
 
