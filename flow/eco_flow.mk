@@ -59,7 +59,7 @@ $(ECO_DIR)/5_route.inputs: $(ECO_DIR)/4_size.odb FORCE
 	  $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl,$(ROUTE_SETTINGS))
 
 $(ECO_DIR)/6_4_repair.inputs: $(ECO_DIR)/5_route.odb FORCE
-	$(call eco_checksum,$(ECO_DIR)/5_route.odb $(REPAIR_INPUTS),$(REPAIR_SETTINGS))
+	$(call eco_checksum,$(ECO_DIR)/5_route.odb $(REPAIR_INPUTS),$(REPAIR_SETTINGS) lock_unchanged)
 
 $(ECO_DIR)/6_5_mend.inputs: $(ECO_DIR)/6_4_repair.odb FORCE
 	$(call eco_checksum,$(ECO_DIR)/6_4_repair.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/mend_opens.tcl,$(ROUTE_REPAIR))
@@ -110,7 +110,7 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.inputs
 # REPAIR, OPEN NETS, TIMING FIXES AND FINISH
 # The base flow's own stages, on the ECO folder
 $(ECO_DIR)/6_4_repair.odb: $(ECO_DIR)/6_4_repair.inputs
-	$(ECO_AS_FLOW) REPAIR_FROM=5_route REPAIR_TO=6_4_repair \
+	$(ECO_AS_FLOW) REPAIR_FROM=5_route REPAIR_TO=6_4_repair REPAIR_LOCK_UNCHANGED=1 \
 	  $(OPENROAD_ECO) flow/post_route_repair.tcl 2>&1 | tee $(ECO_LOG_DIR)/6_4_repair.log
 
 $(ECO_DIR)/6_5_mend.odb: $(ECO_DIR)/6_5_mend.inputs

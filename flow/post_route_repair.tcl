@@ -173,7 +173,26 @@ foreach pin $endpoints {
   incr delayed
 }
 puts "delay cells inserted: $delayed"
+# On the ECO revision (REPAIR_LOCK_UNCHANGED = 1) every cell that was placed
+# before this round and kept its size stays locked, so that only new and
+# resized cells move: unlocked, this legalization moved a clock tree buffer
+# of the base, which sign-off's frozen clock tree rejects (build/eco4).
+set unchanged {}
+if {[info exists ::env(REPAIR_LOCK_UNCHANGED)] && $::env(REPAIR_LOCK_UNCHANGED)} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name]
+        && [lindex [dict get $locations $name] 2] eq [[$inst getMaster] getName]} {
+      lappend unchanged $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "cells locked through legalization: [llength $unchanged]"
+}
 detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
 
 # Each net whose pins changed, or whose cells moved or changed size, loses its
 # detailed wires, so that the router connects it again on its new global
