@@ -56,3 +56,36 @@ Disturbance by ``make check-eco-disturbance`` (``tools/eco_disturbance.py``):
 10 moved and 1 resized against the limit of 400, 372 added, 92 removed,
 macros and power grid unchanged. Scan shift on the ECO netlist: chains 0 to
 6 hold 980 or 981 flops (974 in the base).
+
+Sign-off of the ECO revision, ``signoff run signoff/occlusion_eco.toml
+--record`` with ``-D base`` at ``build/rel6``, every check but DRC, LVS and
+``record`` (excerpt in ``signoff_eco4.txt``)::
+
+   SIGNOFF FAIL occlusion_eco (not signed off): 26 passed; failed: frozen; not applicable: lock, rebuilt, levels, faults, record; not run: drc, lvs
+
+   FAIL  frozen       4 of 5 items passed
+        fail clock_tree: 1 changes: u_reg_port.g_stage_gate[1].u_stage_gate.u_cell_delay_0 (was sg13g2_buf_2 on delaybuf_5_core_clk.X at 3988.8 570.78 R0, is sg13g2_buf_2 on delaybuf_5_core_clk.X at 3980.64 567.0 MX)
+
+Setup +0.042 ns and hold +0.020 ns by sign-off's extraction, power 81.2 mW,
+sign-off's disturbance figure 11, equivalence to the patched RTL (``equiv``,
+``rtl``) and every timing, electrical, routing and grid check passed. The
+figures are recorded under ``occlusion_eco`` in ``runs/signoff.csv``. DRC and
+LVS ran only in the release run beside it (``release_eco4.txt``).
+
+The moved buffer sits in the base's clock tree on the register port's stage
+gate. Reading the ECO's databases stage by stage, it kept its place through
+the ECO route (``5_route.odb``) and moved in the repair round
+(``6_4_repair.odb``), whose ``detailed_placement`` is the base flow's and
+legalizes every cell. The base flow's repair rounds now lock every cell that
+was placed before the round and kept its size when ``REPAIR_LOCK_UNCHANGED``
+is 1, which only the ECO flow sets (23d020c), as the timing ECO stage already
+did. A rerun from the ECO's routed database with that fix (``build/eco5``)
+locked 60,918 cells and legalized the new ones; it had not finished its
+repair round when this record was written.
+
+Not run
+-------
+
+The ECO revision's views were written (``make views-eco``) but, as for the
+base, not compared with committed ones (no ``[[rebuilt]]``). No ``--release``
+of the ECO revision can pass while ``frozen`` fails, so release 1.0 is not made.

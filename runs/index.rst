@@ -299,3 +299,12 @@ beside this table give the causes and fixes.
      - 0
      - 0 markers (main rules)
      - 1,131,070 standard cells
+   * - ``build/eco4``
+     - ``eco_rel6.rst``
+     - ECO revision on ``build/rel6``, sign-off (frozen fails)
+     - +0.042
+     - 0
+     - +0.020 (sign-off)
+     - -
+     - in the release run
+     - 1,139,020 standard cells

@@ -19,8 +19,10 @@ register port at the east end, and the logic band between the rows, filled.
 threads, modes `func` and `shift` at the slow, typical and fast corners, DRC and LVS included,
 28 checks passed, and every own check passes (runs/signoff_fourth.rst; excerpts in
 runs/signoff_rel6.txt and runs/own_checks_rel6.txt; figures in runs/signoff.csv). The signoff/pending
-list is empty. The figures below are of that run. The flow on main is the flow of that run: the
-commits after b5f954f change no input of a flow stage.
+list holds no row of the base. The figures below are of that run. The commits after b5f954f
+change one input of the base flow: flow/post_route_repair.tcl gained a step (23d020c) that only
+the ECO flow switches on (`REPAIR_LOCK_UNCHANGED`), so a clean rebuild at main reruns the base
+from its first repair round along the same code path; that rebuild has not been run.
 
 The DRC runs the kit's main rule tables. Its extra rule sets are left out, as a release run of
 a block over 10,000 cells leaves them out (`[decks] extra_rules = false`); the largest of them
@@ -57,15 +59,31 @@ timing, the rest from `signoff` or the own checks named.
 The ECO revision `occlusion_eco` (CONF_THR at address 6) is specified (doc/plan.rst, section
 Functional ECO; doc/interface.rst), reviewed (doc/design_review.rst, ECO review), and written as
 an RTL patch (`eco/occlusion_eco.patch`, applied by `make eco-rtl` to a copy) with its testbench
-patch (`eco/occlusion_eco_tb.patch`) and cases (`tests/cases_eco/`). On the patched RTL the twelve
-ECO runs pass, coverage is 100% of lines and branches, and mutants are 30 of 30 and 19 of 20
-(same survivor), from `signoff run --only bench,coverage,mutants` with a temporary
-configuration pointing at the patched files, which is not committed. The ECO script on the
-routed database (`make eco`, flow/eco/), its sign-off configuration (signoff/occlusion_eco.toml)
-and the disturbance check (`make check-eco-disturbance`) were run on a copy of `build/s10`
-only (runs/eco_s10.rst): 29 cells moved or resized against 400, and every sign-off check but
-DRC and LVS passed except `record`. The ECO of the signed-off base, its views and release 1.0
-are not done, so the ECO revision is not signed off.
+patch (`eco/occlusion_eco_tb.patch`) and cases (`tests/cases_eco/`). It is built as a script on
+the signed-off base's routed database (`make eco`, flow/eco/): no macro, grid shape or clock
+tree buffer is added or moved by design, the 43 new flops join existing clock leaves and scan
+chains, and the patched logic's cones are copied in by register name.
+
+**The ECO revision is not signed off.** Run `build/eco4` (runs/eco_rel6.rst), built from
+`build/rel6` in a second clean clone of b5f954f, passes every sign-off check it ran but one:
+`frozen` fails on `clock_tree`, since the flow's repair round legalized with the base's cells
+free and moved one clock tree buffer by 8.2 um. Its other figures, from `signoff run
+signoff/occlusion_eco.toml --record` without DRC and LVS (runs/signoff_eco4.txt) and from the
+release run beside it (runs/release_eco4.txt):
+
+| Target | Specification | Measured on `build/eco4` |
+|---|---|---|
+| Setup and hold | >= 0 | +0.042 ns and +0.020 ns (sign-off `slack`) |
+| Disturbance | at most 400 existing instances moved or resized | 11: 10 moved, 1 resized (`make check-eco-disturbance`; sign-off goal `eco_disturbance` 11) |
+| Equivalence | the patched RTL | `equiv` and `rtl` pass |
+| Frozen macros, grid, clock tree, pins | unchanged | macros and grid unchanged; **clock tree: 1 buffer moved** (sign-off `frozen`) |
+| Own checks | as for the base | all pass (runs/own_checks_eco4.txt): scan shift on all 8 chains, latency 12 cycles, skew 0.543 ns, four-state reset, array region 48.0%, SRAM inputs |
+
+The cause is fixed on main since 23d020c: the ECO's repair round keeps every unchanged cell
+locked through legalization (`REPAIR_LOCK_UNCHANGED`, which the base flow leaves off). The
+rerun from the ECO's routed stage has not finished, so `build/eco4` is the ECO revision's best
+database, and release 1.0 of both revisions is not made: `signoff run --release` passes on the
+base (runs/release_rel6.txt) and not on the ECO revision.
 
 ## RTL freeze
 
