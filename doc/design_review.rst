@@ -290,8 +290,10 @@ the patched RTL.
      - No new gate. The six flops run on ``core_clk`` with a load enable.
        Every new flop sits on a clock net that already clocks base flops.
      - Synthesis of the patched RTL: 49 clock gates and the same 51 clock
-       nets as the base, 43 new flops; the ECO run's clock check is not done
-       yet
+       nets as the base, 43 new flops. Run ``build/eco4``: all 43 on
+       existing leaves, skew 0.543 ns (``runs/eco_rel6.rst``); sign-off's
+       frozen clock tree failed there on one base buffer that the repair
+       round moved, fixed in the flow and not yet rerun
    * - E2
      - 24 of the 43 new flops lie on the settings path through the ingest
        notch, where leaves could carry eight sinks, so none could join a
@@ -301,7 +303,8 @@ the patched RTL.
        ``committed_set``, ``cur_set``) keep two places free, like those of
        the register file and the tracker.
      - Tree stage of run ``build/release3`` (72 "leaves split for spare
-       sinks"); the ECO run on the routed database is not done yet
+       sinks"); run ``build/eco4`` put every new flop on an existing leaf
+       within the fanout limit (sign-off ``electrical``, ``runs/eco_rel6.rst``)
    * - E3
      - The interface note said a sub-block is held when its foreground or
        background confidence is below CONF_THR. With CONF_THR = 1 that holds
@@ -350,4 +353,6 @@ the patched RTL.
      - low
      - The reserve is margin for the ECO's moves and resizing at r's load
        select. The flow keeps it (``ECO_LOOP_RESERVE``).
-     - Tracker loop slack of run ``build/release3``: 1.086 ns (flow figure)
+     - Tracker loop slack of run ``build/release3``: 1.086 ns; 1.455 ns in
+       run ``build/rel6`` and 1.496 ns on its ECO revision ``build/eco4``
+       (flow figures)
