@@ -70,7 +70,13 @@ Setup +0.042 ns and hold +0.020 ns by sign-off's extraction, power 81.2 mW,
 sign-off's disturbance figure 11, equivalence to the patched RTL (``equiv``,
 ``rtl``) and every timing, electrical, routing and grid check passed. The
 figures are recorded under ``occlusion_eco`` in ``runs/signoff.csv``. DRC and
-LVS ran only in the release run beside it (``release_eco4.txt``).
+LVS ran in the release run beside it (``release_eco4.txt``), ``signoff run
+--release`` after the record was written::
+
+   SIGNOFF FAIL occlusion_eco (not signed off): 29 passed; failed: frozen; not applicable: lock, rebuilt, levels, faults
+
+DRC (main rules), LVS and ``record`` passed there; ``frozen`` failed on the
+same buffer.
 
 The moved buffer sits in the base's clock tree on the register port's stage
 gate. Reading the ECO's databases stage by stage, it kept its place through
@@ -87,5 +93,6 @@ Not run
 -------
 
 The ECO revision's views were written (``make views-eco``) but, as for the
-base, not compared with committed ones (no ``[[rebuilt]]``). No ``--release``
-of the ECO revision can pass while ``frozen`` fails, so release 1.0 is not made.
+base, not compared with committed ones (no ``[[rebuilt]]``). The
+``--release`` of the ECO revision fails while ``frozen`` fails, so release 1.0
+is not made.

@@ -306,5 +306,5 @@ beside this table give the causes and fixes.
      - 0
      - +0.020 (sign-off)
      - -
-     - in the release run
+     - 0 markers (main rules, release run)
      - 1,139,020 standard cells

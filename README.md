@@ -69,13 +69,15 @@ chains, and the patched logic's cones are copied in by register name.
 `frozen` fails on `clock_tree`, since the flow's repair round legalized with the base's cells
 free and moved one clock tree buffer by 8.2 um. Its other figures, from `signoff run
 signoff/occlusion_eco.toml --record` without DRC and LVS (runs/signoff_eco4.txt) and from the
-release run beside it (runs/release_eco4.txt):
+release run beside it, which passed 29 checks with DRC, LVS and `record` and failed only `frozen`
+(runs/release_eco4.txt):
 
 | Target | Specification | Measured on `build/eco4` |
 |---|---|---|
 | Setup and hold | >= 0 | +0.042 ns and +0.020 ns (sign-off `slack`) |
 | Disturbance | at most 400 existing instances moved or resized | 11: 10 moved, 1 resized (`make check-eco-disturbance`; sign-off goal `eco_disturbance` 11) |
 | Equivalence | the patched RTL | `equiv` and `rtl` pass |
+| DRC and LVS | clean | pass, in the release run (`drc`, `lvs`) |
 | Frozen macros, grid, clock tree, pins | unchanged | macros and grid unchanged; **clock tree: 1 buffer moved** (sign-off `frozen`) |
 | Own checks | as for the base | all pass (runs/own_checks_eco4.txt): scan shift on all 8 chains, latency 12 cycles, skew 0.543 ns, four-state reset, array region 48.0%, SRAM inputs |
 
