@@ -19,7 +19,8 @@ register port at the east end, and the logic band between the rows, filled.
 threads, modes `func` and `shift` at the slow, typical and fast corners, DRC and LVS included,
 28 checks passed, and every own check passes (runs/signoff_fourth.rst; excerpts in
 runs/signoff_rel6.txt and runs/own_checks_rel6.txt; figures in runs/signoff.csv). The signoff/pending
-list holds no row of the base. The figures below are of that run. The commits after b5f954f
+list holds no row of the base, and `signoff run --release` on the same run gives SIGNOFF PASS
+too, 29 checks with `record` (runs/release_rel6.txt). The figures below are of that run. The commits after b5f954f
 change one input of the base flow: flow/post_route_repair.tcl gained a step (23d020c) that only
 the ECO flow switches on (`REPAIR_LOCK_UNCHANGED`), so a clean rebuild at main reruns the base
 from its first repair round along the same code path; that rebuild has not been run.
