@@ -159,7 +159,7 @@ ci-signoff:
 	signoff run signoff/occlusion.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff
 
 ci-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_view_figures.py
 
 ci-loop:
 	$(MAKE) -C formal prove-loop

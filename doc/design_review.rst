@@ -293,7 +293,9 @@ the patched RTL.
        nets as the base, 43 new flops. Run ``build/eco4``: all 43 on
        existing leaves, skew 0.543 ns (``runs/eco_rel6.rst``); sign-off's
        frozen clock tree failed there on one base buffer that the repair
-       round moved, fixed in the flow and not yet rerun
+       round moved. Run ``build/eco5``, with that round's unchanged cells
+       locked: sign-off ``frozen`` passes (clock tree unchanged but the 43
+       excepted flops), skew 0.543 ns, release run SIGNOFF PASS
    * - E2
      - 24 of the 43 new flops lie on the settings path through the ingest
        notch, where leaves could carry eight sinks, so none could join a

@@ -12,7 +12,7 @@ interface).
 Revisions
 ---------
 
-We deliver two revisions of the same cell ``occlusion``. The ECO revision
+Two revisions of the same cell ``occlusion`` are delivered. The ECO revision
 ``occlusion_eco`` is made from the base revision's routed database by the
 functional ECO of the plan (section Functional ECO). Outline, pins, supplies,
 clocks and port budgets are the same in both, and at the ports the two differ
@@ -108,7 +108,8 @@ Placement and pins
 
 The outline is 4,102.69 x 1,043.56 um, and the block is placed in its R0
 orientation so that each port group faces its partner. Pins are 0.2 um wide
-and reach 1 um into the block. Positions are from the LEF of build/s10.
+and reach 1 um into the block. Positions are from the LEF of build/rel6; the LEF of the ECO revision
+(build/eco5) has the same pins, which sign-off's frozen check keeps.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +153,8 @@ cross them. ``VDD`` feeds the cells and the SRAM arrays (``VDDARRAY!`` is
 joined to ``VDD`` inside).
 
 The static IR-drop limit of 3% per rail covers the block from its TopMetal1
-pins down. Sign-off of build/s10 read 0.087% (1.0 mV) with ideal supplies at
-those pins. Drops add across levels, so the top level's grid must keep its
+pins down. Sign-off of build/rel6 read 0.078% (0.93 mV) with ideal supplies
+at those pins, and the release run of build/eco5 the same. Drops add across levels, so the top level's grid must keep its
 own drop to the TopMetal1 pins within the chip budget less the block's 3%.
 
 Clocks
@@ -180,7 +181,10 @@ therefore clock its own registers on these paths at that arrival, within the
 skew of its tree, which means it drives the block's clock pin early by the
 block's insertion delay. The models give that delay and the pin load:
 
-.. list-table:: Clock pins in the timing models of build/s10
+.. The tables below are generated: make view-figures (tools/view_figures.py)
+   prints them from the Liberty views of each revision.
+
+.. list-table:: Clock pins in the timing models of build/rel6 (base)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -189,21 +193,46 @@ block's insertion delay. The models give that delay and the pin load:
      - Typical
      - Fast
    * - ``core_clk`` insertion to its sinks, rising edge (ns)
-     - 2.53 to 3.03
-     - 1.64 to 1.99
-     - 1.15 to 1.43
+     - 2.74 to 3.21
+     - 1.77 to 2.09
+     - 1.23 to 1.48
    * - ``reg_clk`` insertion to its sinks, rising edge (ns)
-     - 0.78 to 0.81
+     - 0.79 to 0.81
      - 0.51 to 0.52
      - 0.36 to 0.37
    * - ``core_clk`` pin capacitance (pF)
-     - 0.112
-     - 0.106
-     - 0.100
+     - 0.105
+     - 0.099
+     - 0.094
    * - ``reg_clk`` pin capacitance (pF)
-     - 0.064
      - 0.063
      - 0.062
+     - 0.061
+
+.. list-table:: Clock pins in the timing models of build/eco5 (ECO)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` insertion to its sinks, rising edge (ns)
+     - 2.74 to 3.26
+     - 1.78 to 2.13
+     - 1.23 to 1.48
+   * - ``reg_clk`` insertion to its sinks, rising edge (ns)
+     - 0.79 to 0.81
+     - 0.51 to 0.53
+     - 0.36 to 0.37
+   * - ``core_clk`` pin capacitance (pF)
+     - 0.105
+     - 0.100
+     - 0.094
+   * - ``reg_clk`` pin capacitance (pF)
+     - 0.063
+     - 0.062
+     - 0.061
 
 Resets
 ------
@@ -249,7 +278,7 @@ the output registers' advance directly, so the top level must meet their
 on every output. A weaker driver or a larger load must be timed with the
 views.
 
-.. list-table:: Port timing in the models of build/s10, outputs at 20 fF (ns)
+.. list-table:: Port timing in the models of build/rel6 (base), outputs at 20 fF (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -258,29 +287,62 @@ views.
      - Typical
      - Fast
    * - ``core_clk`` to ``vec_ready``, ``lab_*``, ``hist_*`` outputs
-     - 3.31 to 4.38
-     - 2.13 to 2.79
-     - 1.49 to 1.94
+     - 3.47 to 4.50
+     - 2.23 to 2.88
+     - 1.56 to 1.99
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.30 to 1.67
-     - 0.83 to 1.05
-     - 0.57 to 0.69
+     - 1.30 to 1.77
+     - 0.83 to 1.10
+     - 0.57 to 0.73
    * - Setup of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - -1.94 to 1.08
-     - -1.31 to 0.54
-     - -0.95 to 0.20
+     - -2.14 to 1.01
+     - -1.39 to 0.48
+     - -0.96 to 0.16
    * - Hold of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - 1.20 to 2.06
-     - 0.83 to 1.38
-     - 0.65 to 1.00
+     - 1.40 to 2.24
+     - 0.99 to 1.45
+     - 0.77 to 1.06
    * - Setup of ``reg_*`` inputs
-     - -0.28 to 0.34
-     - -0.20 to 0.19
+     - -0.27 to 0.34
+     - -0.20 to 0.18
      - -0.16 to 0.10
    * - Hold of ``reg_*`` inputs
-     - -0.25 to 0.39
-     - -0.13 to 0.26
-     - -0.08 to 0.20
+     - -0.24 to 0.38
+     - -0.12 to 0.26
+     - -0.07 to 0.20
+
+.. list-table:: Port timing in the models of build/eco5 (ECO), outputs at 20 fF (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc, from the clock pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` to ``vec_ready``, ``lab_*``, ``hist_*`` outputs
+     - 3.47 to 4.50
+     - 2.23 to 2.88
+     - 1.56 to 1.99
+   * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
+     - 1.30 to 1.77
+     - 0.83 to 1.10
+     - 0.57 to 0.73
+   * - Setup of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
+     - -2.18 to 1.00
+     - -1.40 to 0.48
+     - -0.97 to 0.16
+   * - Hold of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
+     - 1.40 to 2.27
+     - 0.99 to 1.46
+     - 0.77 to 1.06
+   * - Setup of ``reg_*`` inputs
+     - -0.27 to 0.34
+     - -0.20 to 0.18
+     - -0.16 to 0.10
+   * - Hold of ``reg_*`` inputs
+     - -0.24 to 0.38
+     - -0.12 to 0.26
+     - -0.07 to 0.20
 
 The largest setup value on ``core_clk`` belongs to ``lab_ready``, which
 drives the output register's enable logic.
@@ -322,8 +384,10 @@ Not checked
 - The Liberty models declare ``VDD`` and ``VSS`` as ordinary input pins with
   no capacitance, and carry no ``pg_pin`` groups and no slew or capacitance
   limits on their pins.
-- Build/s10 is not signed off. Hold misses by 0.041 ns at the fast corner on
-  one SRAM data input, and two SRAM data inputs exceed their slew limit
-  (``signoff/pending``). Both lie inside the block and are not visible in the
-  models.
-- The views of the ECO revision have not been built yet.
+- The views of both revisions were built (build/rel6 and build/eco5) and
+  not compared with committed views: none are committed, and sign-off lists
+  no ``[[rebuilt]]`` view.
+- The ECO revision's models differ from the base's by up to 0.05 ns in
+  ``core_clk`` insertion and 0.04 ns in input setup and hold (tables above).
+  A top level closed on one revision's views has not been timed with the
+  other's.

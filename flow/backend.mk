@@ -248,6 +248,13 @@ endif
 views: $(call view_files,$(FLOW_DIR),$(DESIGN_TOP))
 views-eco: $(call view_files,$(ECO_DIR),$(VIEW_ECO_DESIGN))
 
+# The clock and port tables of doc/integration.rst, from each revision's
+# Liberty views (tools/view_figures.py)
+.PHONY: view-figures
+view-figures: views views-eco
+	$(PYTHON) tools/view_figures.py $(FLOW_DIR)/views $(DESIGN_TOP)
+	$(PYTHON) tools/view_figures.py $(ECO_DIR)/views $(VIEW_ECO_DESIGN)
+
 # OWN CHECKS
 # check-skew reads the tree at placement estimates after the tree stage
 # (SKEW_STAGE=5_cts) and with the extracted parasitics of each corner on the

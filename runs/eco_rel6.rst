@@ -85,14 +85,80 @@ the ECO route (``5_route.odb``) and moved in the repair round
 legalizes every cell. The base flow's repair rounds now lock every cell that
 was placed before the round and kept its size when ``REPAIR_LOCK_UNCHANGED``
 is 1, which only the ECO flow sets (23d020c), as the timing ECO stage already
-did. A rerun from the ECO's routed database with that fix (``build/eco5``)
-locked 60,918 cells and legalized the new ones; it had not finished its
-repair round when this record was written.
+did. A rerun from the ECO's routed database with that fix is run ``build/eco5``,
+below.
+
+Run build/eco5: the repair round with unchanged cells locked
+------------------------------------------------------------
+
+Run ``build/eco5`` is a clean clone of 23d020c, moved to eb57cc4 (records
+and README only) before its run, with ``ECO_BASE`` at ``build/rel6`` and the
+pinned 4 threads. Its stages up to the ECO route (``5_route.odb``) were
+copied from ``build/eco4``, whose inputs they share byte for byte (the
+checksums of ``make`` matched, so it started at the repair round); ``make
+signoff-eco`` then ran the repair round, mend, timing ECO, finish, views,
+sign-off and own checks.
+
+The repair round locked 60,918 cells through legalization and moved none of
+them. It inserted 6 buffers on 8 nets and resized 3 cells (``repair_design``,
+7 slew and 1 fanout misses; one of the 3 is a base cell, below), added 2
+delay cells, swapped 17 delay cells in fanout trees for ``sg13g2_buf_4``
+(none of them a base cell, by the disturbance count), and routed
+43 nets again with 0 markers (2 diodes by antenna repair). The timing ECO
+stage added 6 delay cells and routed 12 nets again, as in ``build/eco4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Tracker loop (ns)
+   * - ECO, repair round (flow extraction)
+     - +0.042
+     - +0.015
+     - -
+   * - ECO, timing ECO stage (flow extraction)
+     - +0.042
+     - +0.051
+     - 1.496 (flow)
+   * - ECO, sign-off
+     - +0.042
+     - +0.020
+     - -
+
+The clock tree buffer that moved in ``build/eco4`` keeps its place and
+orientation (3988.80, 570.78, R0), read from ``6_5_mend.odb``. The one base
+cell that changed is ``_114746_``, a ``sg13g2_nor3_1`` of the register port's
+address decode, which the repair round sized up to ``sg13g2_nor3_2`` (the
+decode of address 6 adds a load to its output) and legalization moved by 3.8
+um and mirrored. ``make check-eco-disturbance`` therefore counts one
+instance (moved and resized), and sign-off's figure ``eco_disturbance``,
+cells moved plus cells resized, is 2; both against the limit of 400. The
+own checks all pass (``own_checks_eco5.txt``): scan shift on all 8 chains,
+latency 12 cycles, skew 0.543 ns slow and 0.263 ns fast, four-state reset,
+array region 48.0%, SRAM inputs.
+
+The sign-off run inside ``make signoff-eco`` (DRC and LVS included) passed
+28 checks and failed two, both on records rather than the layout:
+``frozen`` passed every item and failed only because the pending row of
+``build/eco4`` no longer had a miss under it, and ``record`` failed on
+``eco_disturbance`` (2 against the 11 recorded for ``build/eco4``). With the
+row removed, a record run (``--record --only``, every check but DRC, LVS and
+``record``) passed 27 checks, ``frozen`` 5 of 5 (``signoff_eco5.txt``), and
+the release run on the same database after it gave::
+
+   SIGNOFF PASS occlusion_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with DRC (main rules), LVS, ``frozen`` and ``record`` among the 30
+(``release_eco5.txt``). The figures are the ``occlusion_eco`` rows of
+``runs/signoff.csv``.
 
 Not run
 -------
 
 The ECO revision's views were written (``make views-eco``) but, as for the
-base, not compared with committed ones (no ``[[rebuilt]]``). The
-``--release`` of the ECO revision fails while ``frozen`` fails, so release 1.0
-is not made.
+base, not compared with committed ones (no ``[[rebuilt]]``). ``build/eco5``
+was started from ``build/eco4``'s routed stage, not from an empty folder;
+the run from an empty folder is the clean-checkout ``make signoff``, recorded
+separately.

@@ -308,3 +308,12 @@ beside this table give the causes and fixes.
      - -
      - 0 markers (main rules, release run)
      - 1,139,020 standard cells
+   * - ``build/eco5``
+     - ``eco_rel6.rst``
+     - ECO revision on ``build/rel6``, release run SIGNOFF PASS, every own check passes
+     - +0.042
+     - 0
+     - +0.020 (sign-off)
+     - -
+     - 0 markers (main rules)
+     - 1,139,020 standard cells

@@ -22,8 +22,9 @@ runs/signoff_rel6.txt and runs/own_checks_rel6.txt; figures in runs/signoff.csv)
 list holds no row of the base, and `signoff run --release` on the same run gives SIGNOFF PASS
 too, 29 checks with `record` (runs/release_rel6.txt). The figures below are of that run. The commits after b5f954f
 change one input of the base flow: flow/post_route_repair.tcl gained a step (23d020c) that only
-the ECO flow switches on (`REPAIR_LOCK_UNCHANGED`), so a clean rebuild at main reruns the base
-from its first repair round along the same code path; that rebuild has not been run.
+the ECO flow switches on (`REPAIR_LOCK_UNCHANGED`). A clean clone of eb57cc4 (run `build/rel7`,
+`make signoff SIGNOFF_ARGS=--record` at 7 threads) rebuilt the base to a final database
+byte-identical to that of `build/rel6` (`cmp` of the two `6_final.odb`).
 
 The DRC runs the kit's main rule tables. Its extra rule sets are left out, as a release run of
 a block over 10,000 cells leaves them out (`[decks] extra_rules = false`); the largest of them
@@ -65,28 +66,42 @@ the signed-off base's routed database (`make eco`, flow/eco/): no macro, grid sh
 tree buffer is added or moved by design, the 43 new flops join existing clock leaves and scan
 chains, and the patched logic's cones are copied in by register name.
 
-**The ECO revision is not signed off.** Run `build/eco4` (runs/eco_rel6.rst), built from
-`build/rel6` in a second clean clone of b5f954f, passes every sign-off check it ran but one:
-`frozen` fails on `clock_tree`, since the flow's repair round legalized with the base's cells
-free and moved one clock tree buffer by 8.2 um. Its other figures, from `signoff run
-signoff/occlusion_eco.toml --record` without DRC and LVS (runs/signoff_eco4.txt) and from the
-release run beside it, which passed 29 checks with DRC, LVS and `record` and failed only `frozen`
-(runs/release_eco4.txt):
+**The ECO revision `occlusion_eco` is signed off**: `signoff run signoff/occlusion_eco.toml
+--release` gives SIGNOFF PASS on run `build/eco5`, 30 checks passed with DRC, LVS, `frozen`
+and `record` (runs/release_eco5.txt). `build/eco5` is the ECO script run from `build/rel6` at
+the flow of eb57cc4 (unchanged for the build since 23d020c), at the pinned 4 threads of the ECO
+stages, started from the routed ECO stage of `build/eco4`, whose inputs it shares
+(runs/eco_rel6.rst). The earlier run `build/eco4` failed `frozen` on one clock tree buffer that
+the flow's repair round moved; since 23d020c that round keeps every unchanged cell locked
+(`REPAIR_LOCK_UNCHANGED`, set only by the ECO flow), and in `build/eco5` no base cell of the
+clock tree moved.
 
-| Target | Specification | Measured on `build/eco4` |
+| Target | Specification | Measured on `build/eco5` |
 |---|---|---|
 | Setup and hold | >= 0 | +0.042 ns and +0.020 ns (sign-off `slack`) |
-| Disturbance | at most 400 existing instances moved or resized | 11: 10 moved, 1 resized (`make check-eco-disturbance`; sign-off goal `eco_disturbance` 11) |
+| Disturbance | at most 400 existing instances moved or resized | 2 by sign-off's goal `eco_disturbance` (cells moved plus cells resized); 1 instance by `make check-eco-disturbance`, the register port's decode gate `_114746_`, sized up and moved 3.8 um; 372 added, 92 removed |
 | Equivalence | the patched RTL | `equiv` and `rtl` pass |
-| DRC and LVS | clean | pass, in the release run (`drc`, `lvs`) |
-| Frozen macros, grid, clock tree, pins | unchanged | macros and grid unchanged; **clock tree: 1 buffer moved** (sign-off `frozen`) |
-| Own checks | as for the base | all pass (runs/own_checks_eco4.txt): scan shift on all 8 chains, latency 12 cycles, skew 0.543 ns, four-state reset, array region 48.0%, SRAM inputs |
+| DRC and LVS | clean | pass (`drc`, `lvs`), in the release run and in the run of `make signoff-eco` |
+| Frozen macros, grid, clock tree, pins | unchanged, new flops excepted | pass, 43 new flops under `except` (sign-off `frozen`) |
+| Power | | 81.2 mW, typical corner (sign-off `power`) |
+| Own checks | as for the base | all pass (runs/own_checks_eco5.txt): scan shift on all 8 chains, latency 12 cycles, skew 0.543 ns slow and 0.263 ns fast, four-state reset, array region 48.0%, SRAM inputs |
 
-The cause is fixed on main since 23d020c: the ECO's repair round keeps every unchanged cell
-locked through legalization (`REPAIR_LOCK_UNCHANGED`, which the base flow leaves off). The
-rerun from the ECO's routed stage has not finished, so `build/eco4` is the ECO revision's best
-database, and release 1.0 of both revisions is not made: `signoff run --release` passes on the
-base (runs/release_rel6.txt) and not on the ECO revision.
+The picture of the ECO revision is runs/layout_eco.png (run `build/eco5`). The sign-off run
+inside `make signoff-eco` on `build/eco5` passed 28 checks with DRC and LVS and failed two on
+records only: `frozen` on the then stale pending row of `build/eco4` (no miss left under it), and
+`record` on the disturbance recorded for `build/eco4` (11). The row was removed and the record
+renewed (5db1374) before the release run (runs/signoff_eco5.txt).
+
+## Release 1.0
+
+Release 1.0 is not declared yet. Both revisions pass the release bars: `signoff run --release`
+gives SIGNOFF PASS on the base (`build/rel6`, runs/release_rel6.txt) and on the ECO revision
+(`build/eco5`, runs/release_eco5.txt). What is still running is the single clean-checkout
+`make signoff` that builds and signs off both revisions in one invocation: run `build/rel7`, a
+clean clone of eb57cc4 whose checkout was moved to 5db1374 (records and the pending list only)
+before its first sign-off step, so that its build inputs are those of every commit since
+23d020c. Its base database equals `build/rel6`'s byte for byte; its ECO part and the sign-off of
+both had not finished when this was written.
 
 ## RTL freeze
 
@@ -113,7 +128,7 @@ named in its commit message, and it reruns the whole flow and sign-off.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | Run records and the layout picture |
-| `tools/` | Own checks (floorplan, scan shift, four-state reset, skew) and the CI installer |
+| `tools/` | Own checks (floorplan, scan shift, four-state reset, skew, ECO disturbance), the view figures of the integration notes, and the CI installer |
 
 ## Tools
 
@@ -145,6 +160,7 @@ colon. `signoff run` takes the flow folder as `-D flow=FOLDER` (default `build/f
 | `make signoff-base` | The base build to GDS and views, `signoff run signoff/occlusion.toml` and every own check |
 | `make signoff-eco` | The ECO revision from the base's routed database (`make eco`), its views, `signoff run signoff/occlusion_eco.toml`, and the own checks on it: disturbance, scan shift, latency of the patched RTL, skew, four-state reset, utilization, SRAM inputs |
 | `make release` | `signoff run --release` on both revisions as built |
+| `make view-figures` | The clock and port tables of doc/integration.rst, printed from both revisions' Liberty views (tools/view_figures.py) |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make check-skew check-scan check-xprop check-utilization check-latency check-sram-inputs` | The own checks on the final database: skew and port registers, scan shift through every chain, four-state reset, utilization and floorplan, band read to label, slew and slack on every SRAM input at each corner |
 | `make -C formal prove-loop` | Equivalence proof of the tracker loop |
