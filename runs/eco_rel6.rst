@@ -160,5 +160,8 @@ Not run
 The ECO revision's views were written (``make views-eco``) but, as for the
 base, not compared with committed ones (no ``[[rebuilt]]``). ``build/eco5``
 was started from ``build/eco4``'s routed stage, not from an empty folder;
-the run from an empty folder is the clean-checkout ``make signoff``, recorded
-separately.
+the run from an empty folder is the clean-checkout ``make signoff`` of run
+``build/rel7`` (``signoff_rel7.txt``), whose ECO stage databases equal those of
+``build/eco5`` byte for byte and whose sign-off of the ECO revision gave SIGNOFF
+PASS (29 checks with DRC and LVS). Its ECO database had no ``--release`` run of
+its own.

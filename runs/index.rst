@@ -317,3 +317,12 @@ beside this table give the causes and fixes.
      - -
      - 0 markers (main rules)
      - 1,139,020 standard cells
+   * - ``build/rel7``
+     - ``signoff_rel7.txt``
+     - clean-checkout ``make signoff`` of both revisions, SIGNOFF PASS on both, every own check passes; databases equal to ``build/rel6`` and ``build/eco5``
+     - +0.068 / +0.042
+     - 0
+     - +0.018 / +0.020 (sign-off)
+     - -
+     - 0 markers (main rules)
+     - 1,131,070 / 1,139,020 standard cells

@@ -94,14 +94,21 @@ renewed (5db1374) before the release run (runs/signoff_eco5.txt).
 
 ## Release 1.0
 
-Release 1.0 is not declared yet. Both revisions pass the release bars: `signoff run --release`
-gives SIGNOFF PASS on the base (`build/rel6`, runs/release_rel6.txt) and on the ECO revision
-(`build/eco5`, runs/release_eco5.txt). What is still running is the single clean-checkout
-`make signoff` that builds and signs off both revisions in one invocation: run `build/rel7`, a
-clean clone of eb57cc4 whose checkout was moved to 5db1374 (records and the pending list only)
-before its first sign-off step, so that its build inputs are those of every commit since
-23d020c. Its base database equals `build/rel6`'s byte for byte; its ECO part and the sign-off of
-both had not finished when this was written.
+**Release 1.0 is commit 5db1374.** One `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout (run `build/rel7`: a clone of eb57cc4 whose checkout was moved to 5db1374, records and
+the pending list only, before its first sign-off step) rebuilt both revisions to GDS and views
+and gave SIGNOFF PASS on both: `occlusion` 28 checks, `occlusion_eco` 29 checks, DRC and LVS
+included in each, with every own check passing on both (runs/signoff_rel7.txt). Its databases
+are byte-identical to those of the runs that the targets above name: the base's `6_final.odb`
+to `build/rel6`'s, and every ECO stage database through `6_final.odb` to `build/eco5`'s (the
+GDS files differ from those runs' at byte 18, in the header's time of writing, and were not
+compared further). The
+release bars, `signoff run --release`, give SIGNOFF PASS on both revisions: on the base of
+`build/rel7` (29 checks) and of `build/rel6` (runs/release_rel6.txt), and on the ECO revision
+of `build/eco5` (30 checks, runs/release_eco5.txt). The ECO revision's disturbance is 2 by
+sign-off's goal (cells moved plus cells resized) and 1 instance by the own check, against 400.
+The commits after 5db1374 change records, documentation, the view-figures report and its test,
+and no input of the build.
 
 ## RTL freeze
 
