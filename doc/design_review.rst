@@ -482,7 +482,8 @@ with spare flops, shift hold into and out of a spare, the array density
        and clock trunks, so "every other net's wiring held" does not follow
        from a plain incremental route.
      - minor
-     - The metal-only route holds the other nets' wiring, or reports the
-       base nets whose wiring changed.
+     - The metal-only route reports the base nets whose wiring changed
+       (``nets_moved_by_router`` in its route report); a route with the
+       other nets held as special wiring was tried and did not converge.
      - ``nets_rerouted`` of sign-off ``frozen``, ``make check-skew`` on the
        ECO revision

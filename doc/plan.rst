@@ -1056,8 +1056,14 @@ The metal-only ECO is a script on the base routed database:
   names, and ``spare_map.txt`` pairs each with its new cell.
 - Gates that the patch no longer needs stay in place with their inputs
   tied, as new spares, and are listed in ``spare_map.txt``.
-- The changed nets are routed with every other net's wiring held. Antennas
-  are repaired by routing or by spare diodes, and the fill stays.
+- The changed nets lose their wires and are routed again in the database,
+  among the base's wiring. No cell moves and the fill stays, so only metal
+  and via layers change. The detailed router may move a neighbouring net's
+  wires to make room; such nets are counted as ``nets_moved_by_router`` and
+  fall under sign-off's ``nets_rerouted``. A route with every other net held
+  as special wiring, in a session of its own, did not converge on the 1.1
+  base and is not used. Antennas are repaired by routing or by spare
+  diodes.
 - Setup and hold close with spares and routing only.
 
 Sign-off's ``frozen`` check holds the revision to the base's final database

@@ -62,10 +62,7 @@ ECO_DONT_USE     := $(filter-out $(ECO_SYNTH_CELLS),$(ECO_LIB_CELLS))
 # span reaches every other column of the sprinkle (340 um apart).
 ECO_BUFFER_SPAN    = 750
 ECO_SPARE_SETTINGS = $(ECO_BUFFER_SPAN) $(ECO_HOLD_TARGET) $(ROUTE_HOLD_SETUP_RESERVE) $(ECO_LOOP_RESERVE) $(CTS_MIN_LAYER)
-# Detailed-route iterations on the changed nets. Markers against held wires
-# stay through any number of further iterations, which only cost time.
-ECO_ROUTE_ITERATIONS = 6
-export ECO_BUFFER_SPAN ECO_THREADS ECO_ROUTE_ITERATIONS
+export ECO_BUFFER_SPAN ECO_THREADS
 
 # INPUT CHECKSUMS
 $(ECO_DIR)/1_synth.inputs: FORCE | eco-rtl
@@ -83,8 +80,8 @@ $(ECO_DIR)/4_timing.inputs: $(ECO_DIR)/3_spares.odb FORCE
 	$(call eco_checksum,$(ECO_DIR)/3_spares.odb $(ECO_DIR)/3_spare_map.txt flow/eco/spare_timing.tcl $(SDC_FILE) flow/load_corners.tcl flow/wire_rc.tcl $(RC_SCRIPT),$(WIRE_CAP_SCALE) $(ECO_SPARE_SETTINGS))
 
 $(ECO_DIR)/5_route.inputs: $(ECO_DIR)/4_timing.odb FORCE
-	$(call eco_checksum,$(ECO_DIR)/4_timing.odb $(ECO_DIR)/4_spare_map.txt $(ECO_BASE)/6_final.odb flow/eco/held_route.py $(ECO_SCRIPTS) \
-	  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_MIN_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) $(ECO_ROUTE_ITERATIONS))
+	$(call eco_checksum,$(ECO_DIR)/4_timing.odb $(ECO_DIR)/4_spare_map.txt $(ECO_BASE)/6_final.odb flow/eco/spare_route.py $(ECO_SCRIPTS),\
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_MIN_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) $(ECO_THREADS))
 
 $(ECO_DIR)/6_final.inputs: $(ECO_DIR)/5_route.odb FORCE
 	$(call eco_checksum,$(ECO_DIR)/5_route.odb $(filter-out $(FLOW_DIR)/%,$(FINISH_INPUTS)),$(FILL_CELLS))
@@ -113,20 +110,11 @@ $(ECO_DIR)/4_timing.odb: $(ECO_DIR)/4_timing.inputs
 	$(ECO_AS_FLOW) $(OPENROAD_ECO) flow/eco/spare_timing.tcl 2>&1 | tee $(ECO_LOG_DIR)/4_timing.log
 
 # ROUTING
-# The changed nets are routed in a session of their own from the DEF, with
-# every other net held, and their wires are copied into the database. The held
-# nets in markers are released, and the route runs again, at most twice.
+# In the database: the changed nets lose their wires and are routed again
+# among the base's, which the detailed router may move; no cell moves.
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.inputs
-	$(OPENROAD_PYTHON) flow/eco/held_route.py $(ECO_BASE)/6_final.odb $(ECO_DIR)/4_timing.odb $@ $(ECO_DIR) \
+	$(OPENROAD_PYTHON) flow/eco/spare_route.py $(ECO_BASE)/6_final.odb $(ECO_DIR)/4_timing.odb $@ $(ECO_DIR) \
 	  2>&1 | tee $(ECO_LOG_DIR)/5_route.log
-	rm -f $(ECO_DIR)/5_released_last.txt
-	for pass in 1 2; do \
-	  if [ ! -s $(ECO_DIR)/5_released.txt ] || cmp -s $(ECO_DIR)/5_released.txt $(ECO_DIR)/5_released_last.txt; then \
-	    break; fi; \
-	  cp $(ECO_DIR)/5_released.txt $(ECO_DIR)/5_released_last.txt; \
-	  $(OPENROAD_PYTHON) flow/eco/held_route.py $(ECO_BASE)/6_final.odb $(ECO_DIR)/4_timing.odb $@ $(ECO_DIR) \
-	    --release $(ECO_DIR)/5_released_last.txt 2>&1 | tee $(ECO_LOG_DIR)/5_route_released_$$pass.log; \
-	done
 
 # FINISH
 # finish.tcl reads the last stage of the base flow by name.
