@@ -61,8 +61,11 @@ ECO_DONT_USE     := $(filter-out $(ECO_SYNTH_CELLS),$(ECO_LIB_CELLS))
 # (0.13 pF) well within the flow's slew limit at the slow corner, and the
 # span reaches every other column of the sprinkle (340 um apart).
 ECO_BUFFER_SPAN    = 750
-ECO_SPARE_SETTINGS = $(ECO_BUFFER_SPAN) $(ECO_HOLD_TARGET) $(ROUTE_HOLD_SETUP_RESERVE) $(ECO_LOOP_RESERVE) $(CTS_MIN_LAYER)
-export ECO_BUFFER_SPAN ECO_THREADS
+# The kit's Liberty fanout limit, which sign-off's electrical check holds
+# every net to; the patch's nets over it hand loads to spare buffers.
+ECO_MAX_FANOUT     = 8
+ECO_SPARE_SETTINGS = $(ECO_BUFFER_SPAN) $(ECO_MAX_FANOUT) $(ECO_HOLD_TARGET) $(ROUTE_HOLD_SETUP_RESERVE) $(ECO_LOOP_RESERVE) $(CTS_MIN_LAYER)
+export ECO_BUFFER_SPAN ECO_MAX_FANOUT ECO_THREADS
 
 # INPUT CHECKSUMS
 $(ECO_DIR)/1_synth.inputs: FORCE | eco-rtl

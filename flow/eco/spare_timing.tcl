@@ -226,6 +226,111 @@ dict for {name net} $patch_nets {
 }
 puts "long nets buffered: $chains with $chain_buffers spare buffers"
 puts [join $chain_report "\n"]
+
+# FANOUT
+# A net with more loads than ECO_MAX_FANOUT, the kit's Liberty limit, hands
+# groups of its loads to free spare buffers, each group to the buffer nearest
+# its loads, until its driver is within the limit. Patch loads go first; base
+# loads follow only where the patch has too few. Antenna diodes are not loads,
+# as in sign-off's electrical check. Only nets that the patch touches can be
+# over, since the base meets the limit.
+set max_fanout $::env(ECO_MAX_FANOUT)
+set fanout_report {}
+set fanout_buffers 0
+set fanout_left {}
+
+proc is_load {iterm} {
+  return [expr {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_CELL)}]
+}
+
+# Moves groups of the loads in $candidates behind spare buffers while the
+# net's load count is over the limit; returns the new count.
+proc split_loads {net candidates count} {
+  upvar buffers buffers spare_map spare_map taken taken fanout_buffers fanout_buffers index index
+  set block [ord::get_db_block]
+  set limit $::env(ECO_MAX_FANOUT)
+  set name [$net getName]
+  while {$count > $limit && [llength $candidates] > 1 && [llength $buffers] > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $candidates {
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set target [list [expr {$sum_x / [llength $candidates]}] [expr {$sum_y / [llength $candidates]}]]
+    set nearest [lindex $buffers 0]
+    foreach buffer $buffers {
+      if {[distance $target [centre $buffer]] < [distance $target [centre $nearest]]} {
+        set nearest $buffer
+      }
+    }
+    set place [centre $nearest]
+    set ranked [lsort -command [list apply {{place first second} {
+      expr {[distance $place [centre [$first getInst]]] - [distance $place [centre [$second getInst]]]}
+    }} $place] $candidates]
+    set moved [expr {min($limit, [llength $candidates], $count - $limit + 1)}]
+    set downstream [odb::dbNet_create $block "${name}_eco_fanout_$index"]
+    if {$downstream eq "NULL"} {
+      error "cannot create the net ${name}_eco_fanout_$index"
+    }
+    incr index
+    take_spare $nearest $net $downstream
+    append spare_map "\nuse [$nearest getName] [$downstream getName]"
+    foreach iterm [lrange $ranked 0 [expr {$moved - 1}]] {
+      reconnect $iterm $downstream
+    }
+    set candidates [lrange $ranked $moved end]
+    set buffers [lsearch -all -inline -exact -not $buffers $nearest]
+    set count [expr {$count - $moved + 1}]
+    lappend taken [$nearest getName]
+    incr fanout_buffers
+  }
+  return $count
+}
+
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set patch_loads {}
+  set base_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[is_load $iterm]} {
+      if {[dict exists $patch_pins [$iterm getName]]} {
+        lappend patch_loads $iterm
+      } else {
+        lappend base_loads $iterm
+      }
+    }
+  }
+  set count [expr {[llength $patch_loads] + [llength $base_loads] + [$net getBTermCount]}]
+  if {$driver eq "" || $count <= $max_fanout} {
+    continue
+  }
+  set before $count
+  set index 0
+  set taken {}
+  set count [split_loads $net $patch_loads $count]
+  if {$count > $max_fanout} {
+    set rest {}
+    foreach iterm [$net getITerms] {
+      if {[is_load $iterm] && ([[$iterm getInst] getName] ni $taken)} {
+        lappend rest $iterm
+      }
+    }
+    set count [split_loads $net $rest $count]
+  }
+  lappend fanout_report "[$net getName] $before loads, now $count: $taken"
+  if {$count > $max_fanout} {
+    lappend fanout_left "[$net getName] $count"
+  }
+}
+puts "nets over the fanout limit: [llength $fanout_report], spare buffers taken: $fanout_buffers, left over: [llength $fanout_left]"
+puts [join $fanout_report "\n"]
 estimate_parasitics -placement
 
 # HOLD
@@ -267,10 +372,15 @@ report_patch 4_timing
 set handle [open $report_dir/4_timing.txt w]
 puts $handle "long nets buffered: $chains with $chain_buffers spare buffers"
 puts $handle [join $chain_report "\n"]
+puts $handle "nets over the fanout limit: [llength $fanout_report], spare buffers taken: $fanout_buffers, left over: [llength $fanout_left]"
+puts $handle [join $fanout_report "\n"]
 puts $handle "hold fixes with spare delay cells: [llength $hold_fixes]"
 puts $handle [join $hold_fixes "\n"]
 close $handle
 set handle [open $flow_dir/4_spare_map.txt w]
 puts $handle $spare_map
 close $handle
+if {[llength $fanout_left] > 0} {
+  error "nets still over the fanout limit of $max_fanout: $fanout_left"
+}
 write_db $flow_dir/4_timing.odb
