@@ -65,7 +65,11 @@ ECO_BUFFER_SPAN    = 750
 # every net to; the patch's nets over it hand loads to spare buffers.
 ECO_MAX_FANOUT     = 8
 ECO_SPARE_SETTINGS = $(ECO_BUFFER_SPAN) $(ECO_MAX_FANOUT) $(ECO_HOLD_TARGET) $(ROUTE_HOLD_SETUP_RESERVE) $(ECO_LOOP_RESERVE) $(CTS_MIN_LAYER)
-export ECO_BUFFER_SPAN ECO_MAX_FANOUT ECO_THREADS
+# Detailed-route iterations in each round of the ECO route, and the most
+# rounds (flow/eco/spare_route.py)
+ECO_ROUTE_END_ITER = 2
+ECO_ROUTE_ROUNDS   = 5
+export ECO_BUFFER_SPAN ECO_MAX_FANOUT ECO_THREADS ECO_ROUTE_END_ITER ECO_ROUTE_ROUNDS
 
 # INPUT CHECKSUMS
 $(ECO_DIR)/1_synth.inputs: FORCE | eco-rtl
@@ -84,7 +88,7 @@ $(ECO_DIR)/4_timing.inputs: $(ECO_DIR)/3_spares.odb FORCE
 
 $(ECO_DIR)/5_route.inputs: $(ECO_DIR)/4_timing.odb FORCE
 	$(call eco_checksum,$(ECO_DIR)/4_timing.odb $(ECO_DIR)/4_spare_map.txt $(ECO_BASE)/6_final.odb flow/eco/spare_route.py $(ECO_SCRIPTS),\
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_MIN_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) $(ECO_THREADS))
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_MIN_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) $(ECO_THREADS) $(ECO_ROUTE_END_ITER) $(ECO_ROUTE_ROUNDS))
 
 $(ECO_DIR)/6_final.inputs: $(ECO_DIR)/5_route.odb FORCE
 	$(call eco_checksum,$(ECO_DIR)/5_route.odb $(filter-out $(FLOW_DIR)/%,$(FINISH_INPUTS)),$(FILL_CELLS))

@@ -145,3 +145,61 @@ latency 12 cycles, SRAM inputs, and the spare report.
    * - Die area
      - 4.28 mm2
      - 4.28 mm2
+
+Timing ECO stage again
+----------------------
+
+The setup miss of 0.9 ps came from the timing ECO stage
+(``flow/timing_eco.tcl``): it entered at +0.001 ns, sized nothing because
+it sized only below 0, and its 71 hold delay cells and 141 rerouted nets
+left -0.001 ns. From 36f068c the stage sizes whenever setup is under 30 ps
+(``ECO_SETUP_TRIGGER``). The run's checkout moved to 36f068c and make
+restarted at that stage, the only one whose inputs changed; the stages
+after it ran again.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |    0.001 | ... | u_proj_rank.cost_order\[70\]$_DFF_P_/D
+       final |       0 |       0 |        0 |      0 |     3 |    +0.0% |    0.105 | ... | u_proj_rank.cost_order\[70\]$_DFF_P_/D
+   [INFO RSZ-0043] Swapped pins on 3 instances.
+   delay_cells 71
+   nets_rerouted 141
+   markers 0
+   slow setup_wns_ns 0.033
+   fast hold_wns_ns 0.049
+
+Three pin swaps and no resizing took the flow's last setup figure from
+-0.001 to +0.033 ns. ``signoff run signoff/occlusion.toml`` on the result,
+with the pending row of the miss removed, gave **SIGNOFF PASS** with 31
+checks passed (lock, frozen and levels not applicable), DRC, LVS, faults (7
+of 7), rebuilt (4 of 4) and record among them (runs/signoff_b11a.txt).
+``make signoff-base`` on the same databases ran every own check, and each
+passes with the figures of the first pass (runs/own_checks_b11a.txt).
+
+.. list-table:: Sign-off figures, first and second pass
+   :header-rows: 1
+
+   * - Figure
+     - first pass
+     - second pass
+   * - Setup, hold (ns)
+     - -0.000892, +0.020
+     - +0.032980, +0.019779
+   * - Power, typical (mW)
+     - 81.20
+     - 81.195
+   * - Cell area with macros (um2)
+     - 1,149,655
+     - 1,149,649
+   * - Wire length (um)
+     - 5,676,205
+     - 5,676,188
+
+Weakness: the run is not one clean-checkout ``make signoff-base`` of one
+commit; it moved to the fix after each of its stops. A clean clone of
+36f068c (run ``build/rel11``) gave a ``6_1_grt.odb`` that differs from
+this run's, with byte-identical synthesis, power grid, placement and tree
+databases and the same stage inputs; its global-route timing report equals
+this run's. The cause is not known.
+

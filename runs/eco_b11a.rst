@@ -1,13 +1,18 @@
 Metal-only ECO on the 1.1 base
 ==============================
 
-Run ``build/b11a`` made the metal-only ECO (``make signoff-eco``, 4
-threads) on its own base's final database. Its first steps finished, and
-the held route of the changed nets did not converge, so there is no routed
-ECO database, GDS or sign-off of the revision yet.
+The metal-only ECO (``make eco``, 4 threads) ran on the final database of
+run ``build/b11a`` four times. The first, with the held route, did not
+converge and was stopped. The route in the database itself then routed the
+changed nets clean, first in a scratch folder (``build/eco_incr``) on the
+first attempt's database and then in the run on the second-pass base; that
+revision broke the kit's fanout limit on five nets, which spare buffers now
+split (9705552), and the fourth run is the revision of record.
 
-Steps
------
+Logic patch and spares
+----------------------
+
+The same in every run, since synthesis and the base's cells are the same:
 
 - Synthesis of the patched RTL onto the spare kinds: 129,439 cells, 6,947
   flops (``build/eco/reports/synth_cells.txt``), in about three minutes.
@@ -25,6 +30,13 @@ Steps
   +0.503 ns and its hold +0.126 ns, and the tracker loop keeps 1.198 ns
   against its 0.5 ns reserve.
 
+First run: held route, stopped
+------------------------------
+
+The changed nets were routed in a session of their own from the DEF, with
+every other net held as special wiring (``flow/eco/held_route.py`` at
+fa653fa), and spliced back into the database.
+
 .. code-block:: text
 
    changed nets: 706, held nets released: 0, to route: 646
@@ -34,20 +46,83 @@ Steps
    [INFO DRT-0199]   Number of violations = 105.
    [INFO DRT-0199]   Number of violations = 157.
 
-- Held route: with 60,801 nets held as special wires, the first route of
-  the 646 changed nets ended at 53 markers, Metal2 shorts and spacing
-  between new wires and held ones. The later passes of the script ended at
-  105 and 157 markers, so the route did not converge, and the run was
-  stopped in its fourth pass (231 markers in the first iteration) after an
-  hour. The cause is not diagnosed. Two suspects, neither checked: the held
-  wires may block the access to the spares' pins, and releasing the held
-  nets at each marker adds nets to route without freeing tracks.
+The first route of the 646 changed nets ended at 53 markers, Metal2 shorts
+and spacing between new wires and held ones. The later passes, which
+released the held nets in markers, ended at 105 and 157, and the run was
+stopped after an hour. The cause is not diagnosed; the held wires may
+block the access to the spares' pins, and releasing held nets adds nets
+to route without freeing tracks.
 
-Not done
---------
+Route in the database
+---------------------
 
-A converged route, finishing, the GDS, the views, the spare report and the
-base-layer comparison on the revision, and its sign-off were not reached.
-The fallback that the closing notes give, an incremental route of the
-changed nets in the database itself, was not tried. The placement-estimate figures above are the only timing of
-the revision.
+``flow/eco/spare_route.py`` (36f068c) takes the wires off the changed nets
+only, runs the global router, which gives guides to the nets without
+wires, and the detailed router, which routes them among the kept wires and
+may move those. No cell moves, and the fill and decap stay. A net that
+breaks the antenna rule takes the nearest free spare diode and is routed
+again. The script fails if a cell differs from the base, or on any net
+left without wires, marker or antenna violation.
+
+The first try in ``build/eco_incr``, on the first run's ``4_timing.odb``
+and the first-pass base, stopped in the detailed router on 60 pins that no
+guide visits (``[ERROR DRT-0222] Pin spare_rank_tie_lo_16/L_LO is not
+visited by any guide``): tie nets whose spare inputs all carry logic now,
+left with the tie's output alone. Such nets are removed before the route
+(36f068c). The second try routed clean:
+
+.. code-block:: text
+
+   changed nets left with one pin, removed: 60
+   changed nets: 646, nets to route: 646
+   [INFO DRT-0199]   Number of violations = 1282.
+   [INFO DRT-0199]   Number of violations = 140.
+   [INFO DRT-0199]   Number of violations = 108.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 8 net violations.
+   spare diodes connected: 8, antenna violations left: 0
+   nets_routed 646
+   nets_moved_by_router 63
+   markers 0
+
+Third run: the revision on the second-pass base
+-----------------------------------------------
+
+In ``build/b11a`` after its second pass (36f068c), the ECO from cones to
+GDS routed clean as well: 646 nets routed, 66 base nets moved by the
+router, 8 spare diodes, 0 markers and antenna violations, in 23 minutes of
+routing. The flow's figures after extraction were setup +0.033 ns (the
+base's own worst path) and hold +0.048 ns, but five nets were over the
+kit's fanout limit of 8, which sign-off's electrical check holds:
+
+.. code-block:: text
+
+   u_boundary_tracker.e_row_start$_DFFE_PP_/Q      8     17     -9 (VIOLATED)
+   spare_tracker_inv_6/Y                     8     16     -8 (VIOLATED)
+   u_frame_queue.issue_pointer[0]$_DFFE_PN0P_/Q      8     13     -5 (VIOLATED)
+   _158260_/Y                                8     11     -3 (VIOLATED)
+   u_boundary_tracker.e_value[2]$_DFFE_PP_/Q      8      9        (VIOLATED)
+
+Synthesis onto the spare kinds limits no fanout, and the placement of the
+spares is fixed, so no repair could follow. The own checks of the ECO that
+judge layout ran on this revision: ``make check-eco-base-layers`` passed
+(0 differences on every layer below Metal1: Activ, Cont, GatPoly, pSD,
+NWell, the SRAM and boundary layers, text and the diode recognition
+layer), and ``make check-eco-spares`` passed (931 spares, 299 used, 91
+freed).
+
+From 9705552 the timing step hands groups of loads of each net over the
+limit, patch loads first, to the nearest free spare buffers:
+
+.. code-block:: text
+
+   nets over the fanout limit: 5, spare buffers taken: 8, left over: 0
+   _075135_ 11 loads, now 8: spare_sprinkle21_buf_2
+   u_boundary_tracker.e_row_start 17 loads, now 8: spare_tracker_buf_3 spare_tracker_buf_2
+   u_boundary_tracker.e_value\[2\] 9 loads, now 8: spare_tracker_buf_0
+   u_frame_queue.issue_pointer\[0\] 13 loads, now 8: spare_queue_buf_0 spare_sprinkle111_buf_3
+   eco_net_164 16 loads, now 8: spare_tracker_buf_1 spare_sprinkle11_buf_2
+
+A first count took antenna diodes for loads and found seven base nets at 9;
+sign-off counts no diode, and neither does the step now. The patch's
+estimate after the split: setup +0.503 ns, hold +0.126 ns, loop 1.207 ns.

@@ -345,6 +345,15 @@ are given relative to the run's checkout.
      - 0
      - 0 markers (main rules)
      - 1,149,655 with macros (sign-off)
+   * - ``build/b11a``, second pass
+     - ``base_b11a.rst``
+     - timing ECO stage and after again with the setup trigger (36f068c): SIGNOFF PASS, 31 checks
+     - +0.033 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,149,649 with macros (sign-off)
    * - ``build/b11a`` ECO
      - ``eco_b11a.rst``
      - metal-only ECO on the 1.1 base, held route not converging (53 markers at best), stopped

@@ -107,10 +107,33 @@ drc_file = os.path.join(report_dir, "5_route_drc.rpt")
 antenna_file = os.path.join(report_dir, "5_route_antenna.txt")
 
 
+def marker_count():
+    if not os.path.exists(drc_file):
+        return 0
+    with open(drc_file) as handle:
+        return sum(1 for line in handle if re.match(r"^\s*violation type:", line))
+
+
+# The detailed router's fourth iteration (number 3, "guides tiles") builds
+# its workers around the guides of the nets in markers. On this block one of
+# them spent over 45 minutes in a worker's set-up (FlexGCWorker init, twice:
+# build/b11a's third ECO run and a copy of it), where each of the first three
+# iterations takes a few minutes. Each round runs iterations 0 to
+# ECO_ROUTE_END_ITER (inclusive) only, and a new round starts from the wires
+# and markers of the last.
 def route():
     design.evalTclString(f"global_route -congestion_iterations 100 "
                          f"-congestion_report_file {os.path.join(report_dir, '5_route_congestion.rpt')}")
-    design.evalTclString(f"detailed_route -verbose 1 -output_drc {drc_file}")
+    for round_number in range(int(settings["ECO_ROUTE_ROUNDS"])):
+        if os.path.exists(drc_file):
+            os.remove(drc_file)
+        design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {settings['ECO_ROUTE_END_ITER']} "
+                             f"-output_drc {drc_file}")
+        markers = marker_count()
+        print(f"detailed route round {round_number + 1}: {markers} markers")
+        route_rounds.append(markers)
+        if markers == 0:
+            break
     left = unrouted_nets()
     if left:
         raise SystemExit(f"the detailed route left {len(left)} nets without wires: {left[:10]}")
@@ -136,6 +159,7 @@ def antenna_nets():
     return found
 
 
+route_rounds = []
 antenna_count = route()
 route_time = time.time()
 
@@ -198,14 +222,12 @@ for net in block.getNets():
     if old is not None and wire_shapes(old) != wire_shapes(net):
         moved_nets.append(net.getName())
 
-markers = 0
-if os.path.exists(drc_file):
-    with open(drc_file) as handle:
-        markers = sum(1 for line in handle if re.match(r"^\s*violation type:", line))
+markers = marker_count()
 unrouted = unrouted_nets()
 lines = [f"nets_changed {len(changed) + len(emptied)}", f"nets_emptied {len(emptied)}", f"nets_routed {len(to_route) - len(unrouted)}",
          f"nets_unrouted {len(unrouted)}", f"nets_moved_by_router {len(moved_nets)}",
          f"nets_rerouted {len(changed) + len(moved_nets)}", f"markers {markers}",
+         f"markers_by_round {' '.join(str(count) for count in route_rounds)}",
          f"antenna_violations {antenna_count}", f"spare_diodes {len(diodes)}",
          f"route_s {route_time - start_time:.0f}", f"total_s {time.time() - start_time:.0f}"]
 with open(os.path.join(report_dir, "5_route.txt"), "w") as handle:
