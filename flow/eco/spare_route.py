@@ -12,6 +12,7 @@ metal-only ECO on 6_final.odb).
 """
 import os
 import re
+import shutil
 import sys
 import time
 
@@ -114,17 +115,31 @@ def marker_count():
         return sum(1 for line in handle if re.match(r"^\s*violation type:", line))
 
 
+# Nets named in the markers of the last detailed route
+def marker_nets():
+    found = set()
+    if os.path.exists(drc_file):
+        with open(drc_file) as handle:
+            for line in handle:
+                if line.strip().startswith("srcs:"):
+                    found.update(name.replace("\\", "") for name in re.findall(r"net:(\S+)", line))
+    return found
+
+
 # The detailed router's fourth iteration (number 3, "guides tiles") builds
-# its workers around the guides of the nets in markers. On this block one of
-# them spent over 45 minutes in a worker's set-up (FlexGCWorker init, twice:
-# build/b11a's third ECO run and a copy of it), where each of the first three
-# iterations takes a few minutes. Each round runs iterations 0 to
-# ECO_ROUTE_END_ITER (inclusive) only, and a new round starts from the wires
-# and markers of the last.
+# one worker over the merged guides of the nets in markers, with no cap on
+# its size. On this block one such worker spent over 45 minutes in its
+# set-up (FlexGCWorker init, twice: build/b11a's third ECO run and a copy of
+# it), where each of the first three iterations takes a few minutes. Each
+# round therefore runs iterations 0 to ECO_ROUTE_END_ITER (inclusive) only.
+# A second round on the same wires left its markers as they were (97, then
+# 194 through three iterations), so the signal nets in markers lose their
+# wires before the next round and get new guides; a base net among them is
+# counted as moved by the router.
 def route():
-    design.evalTclString(f"global_route -congestion_iterations 100 "
-                         f"-congestion_report_file {os.path.join(report_dir, '5_route_congestion.rpt')}")
     for round_number in range(int(settings["ECO_ROUTE_ROUNDS"])):
+        design.evalTclString(f"global_route -congestion_iterations 100 "
+                             f"-congestion_report_file {os.path.join(report_dir, '5_route_congestion.rpt')}")
         if os.path.exists(drc_file):
             os.remove(drc_file)
         design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {settings['ECO_ROUTE_END_ITER']} "
@@ -133,6 +148,18 @@ def route():
         print(f"detailed route round {round_number + 1}: {markers} markers")
         route_rounds.append(markers)
         if markers == 0:
+            break
+        shutil.copy(drc_file, os.path.join(report_dir, f"5_route_drc_round{round_number + 1}.rpt"))
+        ripped = 0
+        for name in sorted(marker_nets()):
+            net = block.findNet(name)
+            if net is None or net.isSpecial() or net.getSigType() != "SIGNAL":
+                continue
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+                ripped += 1
+        print(f"nets in markers whose wires come off for round {round_number + 2}: {ripped}")
+        if ripped == 0:
             break
     left = unrouted_nets()
     if left:
