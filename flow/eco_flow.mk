@@ -65,10 +65,13 @@ ECO_BUFFER_SPAN    = 750
 # every net to; the patch's nets over it hand loads to spare buffers.
 ECO_MAX_FANOUT     = 8
 ECO_SPARE_SETTINGS = $(ECO_BUFFER_SPAN) $(ECO_MAX_FANOUT) $(ECO_HOLD_TARGET) $(ROUTE_HOLD_SETUP_RESERVE) $(ECO_LOOP_RESERVE) $(CTS_MIN_LAYER)
-# Detailed-route iterations in each round of the ECO route, and the most
-# rounds (flow/eco/spare_route.py)
-ECO_ROUTE_END_ITER = 2
-ECO_ROUTE_ROUNDS   = 5
+# Last detailed-route iteration of each round of the ECO route (64 is the
+# router's own), and the most rounds (flow/eco/spare_route.py). Rounds of
+# iterations 0 to 2 with the nets in markers ripped up between them did not
+# converge in build/b11a (97, then 144 markers); one full route did, once
+# the fanout split took local groups.
+ECO_ROUTE_END_ITER = 64
+ECO_ROUTE_ROUNDS   = 1
 export ECO_BUFFER_SPAN ECO_MAX_FANOUT ECO_THREADS ECO_ROUTE_END_ITER ECO_ROUTE_ROUNDS
 
 # INPUT CHECKSUMS

@@ -2,20 +2,20 @@ name,figure,value
 occlusion,bench_cycles,26930
 occlusion,bench_row_cycles,962
 occlusion,bench_slot_margin,801
-occlusion,cell_area_um2,1.13107e+06
+occlusion,cell_area_um2,1.14965e+06
 occlusion,core_area_um2,4.16748e+06
 occlusion,die_area_um2,4.2814e+06
 occlusion,excepted_endpoints,940
 occlusion,exceptions,18
-occlusion,hold_slack_ns,0.018057
+occlusion,hold_slack_ns,0.019779
 occlusion,max_delays_ns,28.42
 occlusion,multicycles,3
 occlusion,period_ns,8.42
-occlusion,power_mw,81.0737
-occlusion,setup_slack_ns,0.068352
+occlusion,power_mw,81.1948
+occlusion,setup_slack_ns,0.03298
 occlusion,synth_cells,88932
-occlusion,timed_endpoints,30572
-occlusion,wire_length_um,5.65119e+06
+occlusion,timed_endpoints,30750
+occlusion,wire_length_um,5.67619e+06
 occlusion_eco,bench_cycles,26956
 occlusion_eco,bench_row_cycles,962
 occlusion_eco,bench_slot_margin,801

@@ -126,16 +126,15 @@ def marker_nets():
     return found
 
 
-# The detailed router's fourth iteration (number 3, "guides tiles") builds
-# one worker over the merged guides of the nets in markers, with no cap on
-# its size. On this block one such worker spent over 45 minutes in its
-# set-up (FlexGCWorker init, twice: build/b11a's third ECO run and a copy of
-# it), where each of the first three iterations takes a few minutes. Each
-# round therefore runs iterations 0 to ECO_ROUTE_END_ITER (inclusive) only.
-# A second round on the same wires left its markers as they were (97, then
-# 194 through three iterations), so the signal nets in markers lose their
-# wires before the next round and get new guides; a base net among them is
-# counted as moved by the router.
+# The detailed router's guide-tiles iteration builds one worker over the
+# merged guides of the nets in markers, with no cap on its size. On the
+# revision whose fanout split put a buffer 881 um from its loads, such a
+# worker spent over 45 minutes in its set-up (FlexGCWorker init, twice);
+# with local groups the route needed no such iteration. Rounds stay
+# possible (ECO_ROUTE_ROUNDS, ECO_ROUTE_END_ITER): after each one the signal
+# nets in markers lose their wires and get new guides, and a base net among
+# them is counted as moved by the router. In build/b11a rounds of iterations
+# 0 to 2 did not converge (97, then 144 markers).
 def route():
     for round_number in range(int(settings["ECO_ROUTE_ROUNDS"])):
         design.evalTclString(f"global_route -congestion_iterations 100 "

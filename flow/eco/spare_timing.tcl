@@ -251,25 +251,35 @@ proc split_loads {net candidates count} {
   set limit $::env(ECO_MAX_FANOUT)
   set name [$net getName]
   while {$count > $limit && [llength $candidates] > 1 && [llength $buffers] > 0} {
+    # A local group: the load farthest from the driver and the loads nearest
+    # it, behind the free buffer nearest the group. A group around the mean of
+    # loads spread over the die put one buffer 881 um from its loads.
+    set source [centre [[$net getFirstOutput] getInst]]
+    set seed [lindex $candidates 0]
+    foreach iterm $candidates {
+      if {[distance $source [centre [$iterm getInst]]] > [distance $source [centre [$seed getInst]]]} {
+        set seed $iterm
+      }
+    }
+    set seed_place [centre [$seed getInst]]
+    set ranked [lsort -command [list apply {{place first second} {
+      expr {[distance $place [centre [$first getInst]]] - [distance $place [centre [$second getInst]]]}
+    }} $seed_place] $candidates]
+    set moved [expr {min($limit, [llength $candidates], $count - $limit + 1)}]
     set sum_x 0
     set sum_y 0
-    foreach iterm $candidates {
+    foreach iterm [lrange $ranked 0 [expr {$moved - 1}]] {
       lassign [centre [$iterm getInst]] x y
       incr sum_x $x
       incr sum_y $y
     }
-    set target [list [expr {$sum_x / [llength $candidates]}] [expr {$sum_y / [llength $candidates]}]]
+    set target [list [expr {$sum_x / $moved}] [expr {$sum_y / $moved}]]
     set nearest [lindex $buffers 0]
     foreach buffer $buffers {
       if {[distance $target [centre $buffer]] < [distance $target [centre $nearest]]} {
         set nearest $buffer
       }
     }
-    set place [centre $nearest]
-    set ranked [lsort -command [list apply {{place first second} {
-      expr {[distance $place [centre [$first getInst]]] - [distance $place [centre [$second getInst]]]}
-    }} $place] $candidates]
-    set moved [expr {min($limit, [llength $candidates], $count - $limit + 1)}]
     set downstream [odb::dbNet_create $block "${name}_eco_fanout_$index"]
     if {$downstream eq "NULL"} {
       error "cannot create the net ${name}_eco_fanout_$index"
