@@ -1064,6 +1064,9 @@ The metal-only ECO is a script on the base routed database:
   as special wiring, in a session of its own, did not converge on the 1.1
   base and is not used. Antennas are repaired by routing or by spare
   diodes.
+- A net of the patch over the kit's fanout limit of 8 hands local groups of
+  its loads, patch loads first, to the nearest free spare buffers, since
+  synthesis onto the spare kinds limits no fanout and no repair can follow.
 - Setup and hold close with spares and routing only.
 
 Sign-off's ``frozen`` check holds the revision to the base's final database

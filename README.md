@@ -97,20 +97,42 @@ renewed (5db1374) before the release run (runs/signoff_eco5.txt).
 Release 1.1 gives the base spare cells and decap, and makes the functional ECO in metal and via
 layers only, so that one base-layer mask set serves both revisions (doc/plan.rst, section
 Metal-only ECO; doc/design_review.rst, Spare and metal-only ECO review). **Release 1.1 is not
-declared yet**: its clean-checkout `make signoff` of both revisions has not run, and the state
-of each part is below.
+declared yet**: the base revision is signed off from a clean clone, and the ECO revision's
+sign-off is not complete (state below).
+
+**The 1.1 base `occlusion` is signed off**: SIGNOFF PASS, 30 checks with DRC, LVS, `rebuilt`
+(4 of 4) and `faults` (7 of 7), on run `build/rel11`, a clean clone of 36f068c built by `make
+signoff SIGNOFF_ARGS=--record` at 7 threads (runs/signoff_rel11.txt). Before its sign-off the
+checkout moved to later commits that change no input of the base (ECO scripts, the pending
+list, the committed base views, records), and after the base's views make was restarted as
+`make -j2 signoff-base signoff-eco SIGNOFF_ARGS=--record` so that the ECO could build beside
+the base's sign-off. Every own check passes on it (runs/own_checks_rel11.txt). Its figures equal
+those of run `build/b11a` after that run's second pass (runs/base_b11a.rst), whose sign-off
+passed 31 checks with `record`; the two runs' databases differ in bytes from the global route
+on, with equal timing reports, and the cause is not known.
+
+| Target | Specification | Measured on `build/rel11` (base 1.1) |
+|---|---|---|
+| Setup, hold | >= 0 | +0.033 ns slow corner, +0.020 ns fast corner, shift mode (sign-off `slack`) |
+| Core skew | 0.6 ns | 0.571 ns slow, 0.294 ns fast over 6,921 sinks, the 89 spare flops among them |
+| Scan | eight chains that shift, spares on them | all 8 chains (7 x 986 or 987 and 78 flops), 0 mismatches |
+| Four-state reset | no control output unknown after reset | passes, 546 samples |
+| Array region density | at most 50%, logic and spares | 48.0%; decap 167.4 pF and fill reported beside it |
+| Band read to label | at most 12 cycles | 12 |
+| SRAM inputs | each group within its slew limit | 0 groups over at each corner |
+| Spares | 1.5 times the ECO's need by kind and site | spare report passes, 931 present |
+| Decap | 474 pF (switched capacitance at typical) | 14,634 cells, 474.0 pF: 167.4 array, 89.4 west, 217.2 east |
+| Die area | unchanged (lock goal) | 4.28 mm2, `goals` passes |
+| Power | | 81.19 mW typical (sign-off `power`) |
 
 | Part | State |
 |---|---|
-| Spare plan and decap in the specification | doc/plan.rst, section Metal-only ECO: 931 spares of eleven kinds at five ECO sites and a 12 x 2 sprinkle, sized from the ECO's own need (run `build/need`, runs/spare_need.rst); 474 pF of decap, the typical-corner switched capacitance of the workload. The review's findings S1 to S11 are in doc/design_review.rst |
-| Base 1.1 layout | Run `build/b11a` (runs/base_b11a.rst): `make signoff-base` in a clean clone of 24d96e5, moved to each fix of its five stops on the new steps, 7 threads. 931 spares on the chains and the tree, 14,634 decap cells (474 pF: 167 pF in the array region, 89 west, 217 east of it) |
-| Base 1.1 sign-off | **Not signed off.** SIGNOFF FAIL with 29 checks passed, DRC, LVS, equiv, faults (7 of 7) and record among them. Failed: `slack`, setup -0.000892 ns on one endpoint of 14,632 (hold +0.020 ns), listed in signoff/pending; `rebuilt`, because the committed base views were still those of 1.0, and after they were refreshed from the run `signoff run --only rebuilt` passes 4 of 4. Power 81.2 mW |
-| Base 1.1 own checks | Skew 0.571 ns slow and 0.294 ns fast over 6,921 sinks with the spare flops (limit 0.6 ns); scan shift passes through all 8 chains (7 x 986 or 987 and 78 flops); four-state reset passes; array region density 48.0% against 50%, with decap and fill reported beside it; band read to label 12 cycles; every SRAM input group within its slew limit at all three corners; the spare report passes, 931 spares present and unused (runs/own_checks_b11a.txt, runs/signoff_b11a.txt; layout picture runs/layout_b11a.png) |
-| Metal-only ECO | Written (`make eco`, flow/eco/: synthesis onto the spare kinds, cones with dead gates kept as spares, minimum-cost spare assignment, spare buffers, changed nets routed with the other nets held). On `build/b11a` it took 262 spares (43 flops) and kept 91 freed gates; its route of the changed nets with every other net held did not converge (53 markers at best, rising in later passes) and was stopped, so the revision has no GDS and no sign-off yet (runs/eco_b11a.rst). `make eco-all-layer` keeps the 1.0 method |
-| ECO configuration | `[frozen]` keeps `base_layers`, `clock_tree`, `pins`, `pin_order`, `outline` with no exception, and the goals allow no cell added, removed, moved or resized. Own checks added: `check-eco-spares` (spare report with the ECO's spare map) and `check-eco-base-layers` (GDS comparison below Metal1) |
-| Hand-off views | LEF and Liberty of both revisions committed under views/ and compared by `[[rebuilt]]`. The base copies are of `build/b11a`; the ECO copies are still 1.0's (views/README.rst) |
-| Planted faults | A `[[fault]]` for every own check that `make signoff` runs, base and ECO (tests/faults/); the base's 7 pass on `build/b11a`, the ECO's were seen to pass on the 1.0 ECO revision only |
-
+| Spare plan and decap in the specification | doc/plan.rst, section Metal-only ECO: 931 spares of eleven kinds at five ECO sites and a 12 x 2 sprinkle, sized from the ECO's own need (run `build/need`, runs/spare_need.rst); 474 pF of decap. Review findings S1 to S11 in doc/design_review.rst |
+| Metal-only ECO | `make eco` (flow/eco/): synthesis onto the spare kinds, cones with dead gates kept as spares, minimum-cost spare assignment, spare buffers on long nets and on nets over the fanout limit, the changed nets routed in the database among the base's wiring, antennas on spare diodes. Four runs on `build/b11a` (runs/eco_b11a.rst): the held route did not converge; the in-database route routed clean but the revision broke the fanout limit on five nets; the fanout split around the mean of spread loads stalled the router; with local groups the route reached 0 markers. `make eco-all-layer` keeps the 1.0 method |
+| ECO sign-off | **Not signed off.** The revision of record is being built: `make signoff-eco` on `build/b11a` (local fanout groups) and on `build/rel11` at 7e32dda. No ECO revision of 1.1 has a sign-off yet |
+| ECO configuration | `[frozen]` keeps `base_layers`, `clock_tree`, `pins`, `pin_order`, `outline` with no exception, and the goals allow no cell added, removed, moved or resized. Own checks added: `check-eco-spares` and `check-eco-base-layers` (GDS comparison below Metal1) |
+| Hand-off views | LEF and Liberty of both revisions under views/, compared by `[[rebuilt]]`. The base copies are of `build/b11a` (second pass) and pass on `build/rel11`; the ECO copies are still those of release 1.0 (views/README.rst), so `rebuilt` fails on the 1.1 ECO revision until they are refreshed from it |
+| Planted faults | A `[[fault]]` for every own check that `make signoff` runs (tests/faults/); the base's 7 pass on `build/rel11` and `build/b11a`; the ECO's base-layer and spare-report checks were seen to pass on a real metal-only revision (the third run in runs/eco_b11a.rst), and the ECO faults have not been run on one |
 
 To build release 1.0, check out its commit and run the same command there: `git checkout 5db1374
 && make signoff`. Its ECO is the all-layer one, which 1.1 keeps as `make eco-all-layer`.
