@@ -2,12 +2,15 @@ Metal-only ECO on the 1.1 base
 ==============================
 
 The metal-only ECO (``make eco``, 4 threads) ran on the final database of
-run ``build/b11a`` four times. The first, with the held route, did not
-converge and was stopped. The route in the database itself then routed the
-changed nets clean, first in a scratch folder (``build/eco_incr``) on the
-first attempt's database and then in the run on the second-pass base; that
-revision broke the kit's fanout limit on five nets, which spare buffers now
-split (9705552), and the fourth run is the revision of record.
+run ``build/b11a`` four times, besides trials of its route step in scratch
+folders. The first, with the held route, did not converge and was stopped.
+The route in the database itself then routed the changed nets clean, first
+in a scratch folder (``build/eco_incr``) on the first run's database and
+then in the run on the second-pass base; that revision broke the kit's
+fanout limit on five nets. Spare buffers split them (9705552), and the
+router stalled on that revision; rounds of the router's first iterations
+did not converge; with the split taking local groups (7e32dda) the fourth
+run routed clean and is the revision of record.
 
 Logic patch and spares
 ----------------------
@@ -126,3 +129,48 @@ limit, patch loads first, to the nearest free spare buffers:
 A first count took antenna diodes for loads and found seven base nets at 9;
 sign-off counts no diode, and neither does the step now. The patch's
 estimate after the split: setup +0.503 ns, hold +0.126 ns, loop 1.207 ns.
+
+Third run continued: the router stalled
+---------------------------------------
+
+With the split, the ECO from the timing step on routed to 97 markers in
+three iterations, and its fourth iteration, the router's guide-tiles
+iteration, stayed at 90% for over 45 minutes with one thread busy in a
+worker's set-up (``drt::FlexGCWorker::Impl::initNet_pins_polygonCorners_helper``
+under ``drt::FlexDR::guideTilesFlow``, read with gdb); it was stopped. A
+copy of the step in ``build/eco_incr2`` stalled in the same place. That
+iteration builds one worker over the merged guides of the nets in markers,
+with no cap on its size, and the nets in the markers included
+``_075135__eco_fanout_0``, whose spare buffer, taken nearest the mean of
+loads spread along a long net, lay 881 um (half-perimeter) from them.
+
+Two rounds of the first three iterations were tried in ``build/eco_incr2``
+and the run (fdb8fda, e2c8868): a second round on the same wires left 97
+markers at 194, and a second round after the nets in markers lost their
+wires left them at 144. Both were stopped.
+
+Fourth run: local groups
+------------------------
+
+From 7e32dda each group of the split is the load farthest from the driver
+and the loads nearest it, behind the free buffer nearest the group:
+
+.. code-block:: text
+
+   nets over the fanout limit: 5, spare buffers taken: 8, left over: 0
+   _075135_ 11 loads, now 8: spare_sprinkle30_buf_3
+   u_boundary_tracker.e_row_start 17 loads, now 8: spare_tracker_buf_3 spare_tracker_buf_0
+   u_boundary_tracker.e_value\[2\] 9 loads, now 8: spare_tracker_buf_2
+   u_frame_queue.issue_pointer\[0\] 13 loads, now 8: spare_queue_buf_0 spare_sprinkle111_buf_3
+   eco_net_164 16 loads, now 8: spare_tracker_buf_1 spare_sprinkle11_buf_2
+   [INFO DRT-0199]   Number of violations = 1314.
+   [INFO DRT-0199]   Number of violations = 158.
+   [INFO DRT-0199]   Number of violations = 105.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The fourth iteration was a plain optimization iteration and left no
+marker. The run used the route step of e2c8868 with
+``ECO_ROUTE_END_ITER=64 ECO_ROUTE_ROUNDS=1`` on make's command line, which
+7e32dda makes the defaults; the script differs from 7e32dda's in comments
+only.
+

@@ -356,10 +356,19 @@ are given relative to the run's checkout.
      - 1,149,649 with macros (sign-off)
    * - ``build/b11a`` ECO
      - ``eco_b11a.rst``
-     - metal-only ECO on the 1.1 base, held route not converging (53 markers at best), stopped
+     - metal-only ECO on the 1.1 base, four runs: held route stopped (53 markers at best); route in the database clean but five nets over the fanout limit; fanout split around the mean stalled in the router; local groups routed to 0 markers
      - +0.503 (patch, placement estimate)
      - -
      - +0.126 (patch, estimate)
      - -
-     - not routed
+     - 0 router markers
      - no cell added
+   * - ``build/rel11``
+     - ``signoff_rel11.txt``, ``own_checks_rel11.txt``
+     - clean clone of 36f068c, ``make signoff``: base 1.1 SIGNOFF PASS, 30 checks, every own check passes
+     - +0.033 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,149,649 with macros (sign-off)
