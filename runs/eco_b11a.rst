@@ -174,3 +174,38 @@ marker. The run used the route step of e2c8868 with
 7e32dda makes the defaults; the script differs from 7e32dda's in comments
 only.
 
+Sign-off of the fourth run
+--------------------------
+
+After the route (656 nets routed, 62 base nets moved by the router, 8
+spare diodes, 0 markers and antenna violations) the flow read setup
++0.043 ns and hold +0.048 ns with no electrical violation. ``signoff run
+signoff/occlusion_eco.toml`` inside ``make signoff-eco`` gave SIGNOFF FAIL
+with 30 checks passed (runs/signoff_eco_b11a.txt): ``frozen`` (base layers,
+clock tree, pins, pin order, outline), ``equiv``, ``rtl``, ``slack``
+(setup +0.0426 ns, hold +0.0202 ns), ``electrical``, DRC, LVS, ``faults``
+and ``rebuilt`` among them. Failed:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail eco_cells_changed: 65 (at most 0)
+   FAIL  record       17 of 20 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_cells_changed
+           fail eco_disturbance: 0, recorded as 2 (within 0.04)
+           fail synth_cells: 1.2943e+05, recorded as 89253 (within 1.79e+03)
+
+Sign-off's figures are cells_added 5, cells_removed 60, cells_moved 0,
+cells_resized 0 and nets_rerouted 869. The instances of the two layouts are
+the same by name, master, place and orientation (the frozen check's own
+listings, compared by name), so sign-off counts a cell by its connections:
+the 60 removed are the support ties whose nets the route step removed when
+all their spare inputs had taken logic, and the 5 added are the spare tie
+cells that the cones took, unconnected in the base. The fix, not yet made:
+keep the single-pin tie nets (held out of the router, not removed) and tie
+the cones' constant inputs to support ties only. ``record`` compares the
+1.0 ECO's figures and is renewed by ``--record``.
+
+The ``rebuilt`` check compared the ECO views with the copies committed from
+this same run, so it tests no rebuild here.
+
