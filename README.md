@@ -98,7 +98,7 @@ Release 1.1 gives the base spare cells and decap, and makes the functional ECO i
 layers only, so that one base-layer mask set serves both revisions (doc/plan.rst, section
 Metal-only ECO; doc/design_review.rst, Spare and metal-only ECO review). **Release 1.1 is not
 declared yet**: the base revision is signed off from a clean clone, and the ECO revision's
-sign-off is not complete (state below).
+sign-off fails on its cell-count goal (state below).
 
 **The 1.1 base `occlusion` is signed off**: SIGNOFF PASS, 30 checks with DRC, LVS, `rebuilt`
 (4 of 4) and `faults` (7 of 7), on run `build/rel11`, a clean clone of 36f068c built by `make
