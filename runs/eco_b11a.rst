@@ -209,3 +209,11 @@ the cones' constant inputs to support ties only. ``record`` compares the
 The ``rebuilt`` check compared the ECO views with the copies committed from
 this same run, so it tests no rebuild here.
 
+Every own check of the ECO passes on this run (runs/own_checks_eco_b11a.txt):
+disturbance 0 of at most 400 with macros and grid unchanged, scan shift on
+all 8 chains, latency 12 cycles on the patched RTL, the spare report (931
+present, 307 used, 91 freed), the base layers (0 differences below
+Metal1), skew 0.573 ns slow and 0.295 ns fast over 6,921 sinks, four-state
+reset (546 samples), array region density 48.0%, and every SRAM input group
+within its slew limit at the three corners.
+

@@ -129,7 +129,7 @@ on, with equal timing reports, and the cause is not known.
 |---|---|
 | Spare plan and decap in the specification | doc/plan.rst, section Metal-only ECO: 931 spares of eleven kinds at five ECO sites and a 12 x 2 sprinkle, sized from the ECO's own need (run `build/need`, runs/spare_need.rst); 474 pF of decap. Review findings S1 to S11 in doc/design_review.rst |
 | Metal-only ECO | `make eco` (flow/eco/): synthesis onto the spare kinds, cones with dead gates kept as spares, minimum-cost spare assignment, spare buffers on long nets and on nets over the fanout limit, the changed nets routed in the database among the base's wiring, antennas on spare diodes. Four runs on `build/b11a` (runs/eco_b11a.rst): the held route did not converge; the in-database route routed clean but the revision broke the fanout limit on five nets; the fanout split around the mean of spread loads stalled the router; with local groups the route reached 0 markers. `make eco-all-layer` keeps the 1.0 method |
-| ECO sign-off | **Not signed off.** The fourth ECO run on `build/b11a` gave SIGNOFF FAIL with 30 checks passed, `frozen` with `base_layers` (no cell moved or resized, fill and decap in place), `equiv`, `rtl`, DRC, LVS, `slack` (setup +0.043 ns, hold +0.020 ns), `electrical` and `faults` among them (runs/signoff_eco_b11a.txt; picture runs/layout_eco_b11a.png). Failed: `goals`, eco_cells_changed 65 (cells_added 5, cells_removed 60; cells_moved 0, cells_resized 0; nets_rerouted 869), since sign-off counts a cell by its connections and the route step removed 60 tie nets left with one pin while the cones took 5 unconnected spare tie cells (listed in signoff/pending with the fix); and `record`, which still holds the 1.0 ECO's figures. The ECO of the clean clone `build/rel11` at 7e32dda routed to the same route figures and had not finished its sign-off |
+| ECO sign-off | **Not signed off.** The fourth ECO run on `build/b11a` gave SIGNOFF FAIL with 30 checks passed, `frozen` with `base_layers` (no cell moved or resized, fill and decap in place), `equiv`, `rtl`, DRC, LVS, `slack` (setup +0.043 ns, hold +0.020 ns), `electrical` and `faults` among them (runs/signoff_eco_b11a.txt; picture runs/layout_eco_b11a.png). Failed: `goals`, eco_cells_changed 65 (cells_added 5, cells_removed 60; cells_moved 0, cells_resized 0; nets_rerouted 869), since sign-off counts a cell by its connections and the route step removed 60 tie nets left with one pin while the cones took 5 unconnected spare tie cells (listed in signoff/pending with the fix); and `record`, which still holds the 1.0 ECO's figures. Every own check passes on it (runs/own_checks_eco_b11a.txt): scan shift, latency 12, spare report (307 used), base layers (0 differences below Metal1), skew 0.573 ns, four-state reset, density 48.0%, SRAM inputs, disturbance 0. The ECO of the clean clone `build/rel11` at 7e32dda routed to the same route figures and had not finished its sign-off |
 | ECO configuration | `[frozen]` keeps `base_layers`, `clock_tree`, `pins`, `pin_order`, `outline` with no exception, and the goals allow no cell added, removed, moved or resized. Own checks added: `check-eco-spares` and `check-eco-base-layers` (GDS comparison below Metal1) |
 | Hand-off views | LEF and Liberty of both revisions under views/, compared by `[[rebuilt]]`. The base copies are of `build/b11a` (second pass) and pass on `build/rel11`; the ECO copies are of the fourth metal-only ECO run of `build/b11a` (views/README.rst); its LEF equals the base's |
 | Planted faults | A `[[fault]]` for every own check that `make signoff` runs (tests/faults/); the base's 7 pass on `build/rel11` and `build/b11a`; the ECO's 5 pass on the fourth metal-only ECO run of `build/b11a` (sign-off `faults`) |
