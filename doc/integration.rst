@@ -432,10 +432,11 @@ Not checked
   limits on their pins.
 - The LEF and Liberty views are committed under ``views/`` and each
   sign-off compares them with its build (``[[rebuilt]]``). The base copies
-  are those of run build/b11a, and ``signoff run --only rebuilt`` passed on
-  that run. The ECO copies are still those of release 1.0 (build/rel7),
-  because the metal-only ECO has not yet written views, and the tables
-  above are still release 1.0's.
+  are those of run build/b11a after its second pass, and they pass on the
+  clean clone build/rel11. The ECO copies are those of the fourth
+  metal-only ECO run on build/b11a, and have been compared only with that
+  run. The clock and port tables above are printed from the views of
+  release 1.0 (build/rel6 and build/eco5), not from these.
 - The ECO revision's models differ from the base's by up to 0.05 ns in
   ``core_clk`` insertion and 0.04 ns in input setup and hold (tables above).
   A top level closed on one revision's views has not been timed with the

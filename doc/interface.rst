@@ -228,8 +228,10 @@ The vector stream is framed as follows:
   before the next ``vec_sof`` are taken and discarded.
 - ``vec_sof`` on a beat inside a frame is ignored, and the beat counts as an
   ordinary beat. The source must send whole frames.
-- The block holds a ``vec_sof`` beat (``vec_ready`` low) while it already
-  holds the settings of two frames that are not finished.
+- The block holds a ``vec_sof`` beat (``vec_ready`` low) while two frames
+  wait behind the frame being issued, or while two frames wait for their own
+  history words or for those of a frame before them. A held ``vec_sof`` beat
+  and the beat after it may already be in the skid buffer.
 
 Once a frame's beats, and for a frame that uses history its history words,
 have been taken, all its labels and ``hist_out`` words leave in order
@@ -324,7 +326,8 @@ word marked ``hist_in_sof``. The block pairs them with vector frames in
   known, or while the current frame does not use history), words without
   ``hist_in_sof`` are taken and discarded at full rate. A word with
   ``hist_in_sof`` is held with ``hist_in_ready`` low until a frame that uses
-  history takes it.
+  history takes it. A held ``hist_in_sof`` word and the word after it may
+  already be in the skid buffer.
 - If the frame before was taller, the words beyond the first 960 x ``ROWS``
   have no sof mark and are discarded. If it was shorter, the client must
   still send 960 x ``ROWS`` words, and the block waits for them.
@@ -339,7 +342,10 @@ Throughput and latency
 When no port holds it back, the block issues one sub-block per cycle, and a
 sub-block row of 960 labels takes at most 1,760 cycles from the first label
 of one row to the first label of the next. A label leaves the block at most
-12 cycles after the last band read that it depends on.
+12 cycles after the last band read that it depends on when ``CAND_COLS``
+(candidate columns per field) is 2, the value the block is built with, or 3.
+At ``CAND_COLS`` 4 the labels of the last block of a row take up to 14
+cycles.
 
 Register port
 -------------
@@ -351,12 +357,14 @@ The port is a four-phase handshake on ``reg_clk``.
 2. The block performs the access in the core domain and raises ``reg_ack``.
    For a read, ``reg_rdata`` is valid from that edge while ``reg_ack`` stays
    high.
-3. The master drops ``reg_req``. The block drops ``reg_ack`` once the core
-   has seen the request fall.
+3. The master drops ``reg_req``. The block drops ``reg_ack`` within two
+   ``reg_clk`` cycles and takes the next request once the core has seen the
+   request fall.
 4. The master waits for ``reg_ack`` low before the next request.
 
 The time from ``reg_req`` to ``reg_ack`` depends on the phase of the two
-clocks, and the master must not rely on it. A request made while the core is
+clocks. While the core is out of reset, ``reg_ack`` rises within 10
+``reg_clk`` cycles of ``reg_req``. A request made while the core is
 in reset stays unacknowledged until the core is out of reset, and is then
 served.
 
@@ -517,6 +525,10 @@ After a core reset the committed set and the frame copy hold the reset
 values, and no commit is pending. Writes without a commit change only the
 staging set and never affect a frame.
 
+A commit that changes ``rows`` or ``hist_en`` must be requested after the
+third beat of the frame before has been taken, and acknowledged before the
+``vec_sof`` beat of the frame that is to use it is offered.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -529,7 +541,10 @@ Where requests meet
    * - A commit in the cycle in which the ingest starts a frame at
        ``vec_sof``
      - The frame takes the committed set as it was before the commit. The new
-       commit stays pending for the next frame.
+       commit stays pending for the next frame. The ingest starts a frame at
+       the earliest one cycle after its ``vec_sof`` beat is taken, and at the
+       latest before its third beat is taken. A commit acknowledged before
+       the ``vec_sof`` beat is offered reaches that frame.
    * - Two commits before one ``vec_sof``
      - The frame takes the later one.
    * - A register write while the committed set or a frame copy is loaded

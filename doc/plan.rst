@@ -39,13 +39,15 @@ Frame and rates
    * - Vector rate
      - 480 beats per block row, one block row per 3,520 cycles
    * - Label rate while a row is issued
-     - one per cycle, so a row takes 960 + ``CAND_COLS`` - 1 cycles
+     - one per cycle
    * - History rate
      - 480 words per sub-block row in each direction
 
-With ``CAND_COLS`` = 2, the value the design is built with, a sub-block row
-is issued in 961 cycles, 55% of its
-1,760-cycle slot. The rest absorbs stalls at the label and history ports.
+A row is issued in 960 + ``CAND_COLS`` - 1 cycles, and the next row's first
+label follows the row's first label within 960 + ``CAND_COLS`` cycles. With
+``CAND_COLS`` = 2, the value the design is built with, these are 961 and 962
+cycles, 55% of the 1,760-cycle slot. The rest absorbs stalls at the label
+and history ports.
 
 Sub-block (sx, sy) lies in block (C, R) = (sx >> 1, sy >> 1), with halves
 hx = sx & 1 and hy = sy & 1. Every stream is in raster order.
@@ -330,7 +332,8 @@ The issue point issues a sub-block of global block row R only when:
 
 a. the block rows R to min(R + 2, last row of its frame) are fully written;
 b. for a frame that uses history, the P word of its pair has been written;
-c. U has room for its pair's word (fewer than 512 words not yet drained);
+c. U has room for its pair's word, that is, fewer than 512 words in U that
+   the ``hist_out`` drain has not read (the drain holds four more);
 d. the label FIFO has a free entry, counting every sub-block in flight.
 
 The credits come from registered counters only. The band ring slot is the
@@ -586,13 +589,20 @@ double-width rule stays on the trunk through the first detailed route and is
 taken off before any later one, whose repair passes otherwise left
 re-routed clock nets open.
 
-The ten SRAM clock pins hang on their own branch, tuned to arrive about
-0.3 ns before the mean of the flop sinks. The core skew limit of 0.6 ns is
-measured over every ``core_clk`` sink, SRAM pins included, so the flop sinks
-must stay within about +-0.15 ns of their mean. The early SRAM clock gives
-time to the SRAM read path and covers part of the SRAM input hold. The port
-registers stay within 0.5 ns of the mean arrival, so that the port budgets
-hold.
+The ten SRAM clock pins are taken off the tree while it is built. Each then
+gets its own ``sg13g2_buf_8``, fed from the tree net one level above the
+leaf of the nearest ungated flop, or higher where that net already drives
+eight loads. The branch balance delays a buffer that is too early, or
+moves one that is too late a level up the tree, until the clock reaches the
+SRAM pins 0.15 ns before its mean arrival at the ungated flops, within
+0.1 ns. After the clock tree stage of run ``build/backend/full`` the SRAM
+pins were 0.12 to 0.15 ns early at the slow corner. The early SRAM clock
+gives time to the SRAM read path and covers part of the SRAM input hold.
+
+The core skew limit of 0.6 ns is measured over every ``core_clk`` sink, SRAM
+pins included. With the SRAM pins up to 0.25 ns early, the flop sinks must
+stay within about +-0.3 ns of their mean. The port registers stay within
+0.5 ns of the mean arrival, so that the port budgets hold.
 
 ``reg_clk`` enters at the east end and has its own small tree for about 120
 flops. In scan shift both clocks run at 40 ns. Chains 0 to 6 hold the
@@ -607,11 +617,13 @@ the staging register file (by a write) and the committed set (by a commit).
 Power
 -----
 
-Standard-cell rails are on Metal1. Metal5 straps run east to west, also over
-the macros, whose Metal4 supply pins they pick up. TopMetal1 straps run north
-to south and are the block's supply pins, which the top level joins from
-TopMetal2. ``VDDARRAY!`` joins ``VDD``. Static IR drop is at most 3% per rail
-at the block level, and the top level must add its own share.
+Standard-cell rails are on Metal1 and reach the TopMetal1 straps through via
+stacks. The TopMetal1 straps run north to south and are the block's supply
+pins, which the top level joins from TopMetal2. Metal5 straps run east to
+west over the macros only, where they pick up the Metal4 supply pins and
+join the TopMetal1 straps. ``VDDARRAY!`` joins ``VDD``. Static IR drop is
+at most 3% per rail at the block level, and the top level must add its own
+share.
 
 Timing budgets
 --------------
@@ -632,9 +644,9 @@ timing.
      - Need
      - Margin
    * - SRAM read to capture flop (cycle 1)
-     - 7.82 ns + 0.3 ns early SRAM clock
+     - 8.42 - 0.25 - 0.35 + 0.15 early SRAM clock = 7.97 ns
      - 6.89 ns (SRAM clock-to-output 6.56 ns + 5%)
-     - 1.23 ns for wire
+     - 1.08 ns for wire
    * - Capture flop to window (cycle 2)
      - 7.02 ns
      - 8:1 ring select 1.0 ns, up to 2.2 mm of buffered wire 1.1 ns (est.)
@@ -686,11 +698,12 @@ timing.
      - pin to flop, flop to pin
      - large
    * - SRAM input hold
-     - 0.27 ns flop clock-to-output (minimum) + 0.3 ns early SRAM clock
-     - 0.85 to 1.05 ns hold + 0.05 ns uncertainty
-     - -0.53 ns, repaired
+     - 0.27 ns flop clock-to-output (minimum) + 0.15 ns early SRAM clock
+       = 0.42 ns
+     - 0.85 to 1.05 ns hold + 0.05 ns uncertainty = 0.90 to 1.10 ns
+     - -0.68 ns, repaired
 
-The SRAM input hold is short by up to 0.53 ns on direct flop-to-SRAM paths.
+The SRAM input hold is short by up to 0.68 ns on direct flop-to-SRAM paths.
 Delay cells repair it on about 700 pins: address, data and enables of the
 eight band macros (76 each) and of P and U (44 each), with the bit masks tied.
 
