@@ -95,16 +95,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
 global_route -start_incremental
 
 # SETUP BY SIZING
-# Only if the last reroute left less than ECO_SETUP_TRIGGER of setup slack.
-# The delay cells and the reroute below cost setup too: build/b11a entered
-# this stage at +0.001 ns, skipped sizing, and left it at -0.001 ns after
-# 71 delay cells and 135 nets rerouted. Sizing and pin swaps keep the
+# Only below ECO_SETUP_TRIGGER (ps) of setup slack, because the delay cells
+# and the reroute below also cost setup. Sizing and pin swaps keep the
 # netlist's shape, and every net of a resized cell is routed again below.
-# The margin covers the extraction of the new routes: sizing to +0.018 ns
-# read -0.044 ns once extracted in build/eco_t2.
+# The margin covers the extraction of the new routes.
 set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 puts $report [format "setup_wns_before_ns %.3f" [expr {1e9 * $setup_before}]]
-if {1e9 * $setup_before < $::env(ECO_SETUP_TRIGGER)} {
+if {1e12 * $setup_before < $::env(ECO_SETUP_TRIGGER)} {
   repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ROUTE_SETUP_PASSES)
 }
 
