@@ -106,6 +106,13 @@ set_max_delay 20.0 -ignore_clock_latency \
   -from [get_ports reg_rst_n] -to [get_cells *u_reg_reset_sync?stage*]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_cells *u_reg_reset_sync?stage*]
 
+# Core reset assertion into the acknowledge reset synchronizer on reg_clk, within one core_clk
+# period, so that the acknowledge synchronizer clears close behind the core acknowledge
+set_max_delay 8.42 -ignore_clock_latency \
+  -from [get_cells *u_core_reset_sync?stage2_q*] -to [get_cells *u_reg_port?u_ack_reset_sync?stage*]
+set_false_path -hold \
+  -from [get_cells *u_core_reset_sync?stage2_q*] -to [get_cells *u_reg_port?u_ack_reset_sync?stage*]
+
 # PROJECTOR PHASE
 # The projectors' phase digits load only between frames, and cur_set moves at
 # least three cycles before a frame's first column entry, so the digits are

@@ -369,8 +369,9 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through
 two flops of its own clock (``reset_sync``, bypassed in ``test_mode``). The
-register file lives in the core domain. A reset reaches the other domain
-only through the request and acknowledge levels:
+register file lives in the core domain. Apart from the acknowledge
+synchronizer, which the core reset also clears, a reset reaches the other
+domain only through the request and acknowledge levels:
 
 - The register side loads its holding flops (``reg_we``, ``reg_addr``,
   ``reg_wdata``, no reset) only when it accepts a request from idle outside
@@ -378,7 +379,10 @@ only through the request and acknowledge levels:
   read. A reset of either side therefore cannot change data that the other
   side is still using.
 - In core reset nothing is accepted or acknowledged. The acknowledge drops
-  at once, and a request that is still raised is served after the release.
+  at once, and so does its synchronizer on the register side, which the core
+  reset clears through a ``reset_sync`` of its own on ``reg_clk``. An
+  acknowledge already in flight therefore never reaches ``reg_ack``, and a
+  request that is still raised is served after the release.
 - A register-port reset drops the request. The core sees it fall, drops its
   acknowledge, and the handshake ends idle on both sides.
 
@@ -415,12 +419,12 @@ clocks, after a reset of the register side with an acknowledge raised.
      -
      - 133.7
 
-For a core reset alone the chain is shorter: the acknowledge drops at once
-and needs 3 ``reg_clk`` cycles (60 ns) to settle on the register side before
-the core can act again. The pipelines, FIFOs and counters clear
-asynchronously and add nothing. We take 200 ns for both resets, alone or
-together, about 1.5 times the longest chain: 10 ``reg_clk`` cycles and 23
-``core_clk`` cycles, with both clocks running.
+For a core reset alone the chain is shorter: the acknowledge and its
+synchronizer on the register side clear at once, and the synchronizer is
+released through two ``reg_clk`` flops after the core reset ends. The
+pipelines, FIFOs and counters clear asynchronously and add nothing. We take
+200 ns for both resets, alone or together, about 1.5 times the longest chain:
+10 ``reg_clk`` cycles and 23 ``core_clk`` cycles, with both clocks running.
 
 Floorplan
 ---------

@@ -76,6 +76,7 @@ module occlusion #(
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

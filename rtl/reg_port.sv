@@ -5,6 +5,7 @@ module reg_port (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -123,6 +124,8 @@ module reg_port (
 
   logic req_sync;
   logic ack_core;
+  logic reg_core_rst_n;                 // core reset, released on reg_clk
+  logic ack_rst_n;
 
   sync_2ff u_req_sync (
     .clk   (core_clk),
@@ -131,9 +134,20 @@ module reg_port (
     .q     (req_sync)
   );
 
+  // The core reset clears the acknowledge synchronizer too. Otherwise an acknowledge already in
+  // its first flop would still raise reg_ack after the core reset has dropped ack_core.
+  reset_sync u_ack_reset_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reg_core_rst_n)
+  );
+
+  assign ack_rst_n = reg_rst_n & reg_core_rst_n;
+
   sync_2ff u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (ack_rst_n),
     .d     (ack_core),
     .q     (ack_sync)
   );

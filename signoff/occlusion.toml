@@ -43,15 +43,15 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
+from = ["core_rst_n", "reg_rst_n", "u_core_reset_sync.stage2_q"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer, and the synchronized core reset also clears the acknowledge synchronizer through a two-flop reset synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives each reset as an input timed against its own shift clock"
+reason = "test_mode bypasses every reset synchronizer, so the tester drives each reset as an input timed against its own shift clock, and core_rst_n then also clears the acknowledge synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
