@@ -344,8 +344,7 @@ sub-block row of 960 labels takes at most 1,760 cycles from the first label
 of one row to the first label of the next. A label leaves the block at most
 12 cycles after the last band read that it depends on when ``CAND_COLS``
 (candidate columns per field) is 2, the value the block is built with, or 3.
-At ``CAND_COLS`` 4 the labels of the last block of a row take up to 14
-cycles.
+At ``CAND_COLS`` 4 the last labels of a row take up to 13 cycles.
 
 Register port
 -------------

@@ -72,9 +72,15 @@ flops, run ``build/release2``); an earlier RTL gave 44,225 (run
 ``build/place_try8``). The estimate counted three columns of candidates, but
 the window and the array alone came to 27,317 cells at CC = 2, mainly from the
 20 projector multipliers (about 10,000 cells) and the per-candidate mask and
-growth logic (Sizing by CAND_COLS run record). With CL = (CC - 1) / 2 in integer division, candidate i
-of sub-block (sx, sy) has field f (0 for t-1, 1 for t-2), window row j (0 to
-4) and window column k (0 to CC - 1):
+growth logic (Sizing by CAND_COLS run record).
+
+The window is centred on the sub-block, so its columns left of the
+sub-block's block number CL = (CC - hx) / 2 in integer division. With CC = 3
+both halves have CL = 1. With an even CC the left half (hx = 0) reaches one
+column further left than the right half, so a block that moves in from either
+side is a candidate (CL = 1 and 0 at CC = 2). Candidate i of sub-block
+(sx, sy) has field f (0 for t-1, 1 for t-2), window row j (0 to 4) and window
+column k (0 to CC - 1):
 
 .. code-block:: text
 
@@ -84,7 +90,16 @@ of sub-block (sx, sy) has field f (0 for t-1, 1 for t-2), window row j (0 to
 
 A candidate is valid when its block lies inside the frame (rows 0 to
 ``ROWS`` - 1, columns 0 to 479) and its vector's ``valid`` bit is set. Inside
-is decided from the frame counters, never from memory contents.
+is decided from the frame counters, never from memory contents. A field-1
+candidate is valid only when, in addition, the field-0 vector of the same
+block is valid and within DIFF_THR of it
+(``|mv_x - mv0_x| + |mv_y - mv0_y| <= DIFF_THR``). A block whose vector
+changed between the two fields was covered or uncovered in between, so its
+older vector no longer tells what lies there. Without this rule the t-2
+background just ahead of a moving object is still projected into the object,
+where it reads as a parting boundary.
+
+The own block of a sub-block is candidate j = 2, k = CL of field 0.
 
 Projection, coverage and cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,9 +158,8 @@ With a background b and foreground f:
 
 with sgn(0) = 0. g is positive when the two converge (covering) and
 negative when they part (uncovering). It is taken along the projected
-positions, not the block positions, so a foreground and background from the
-same block in the two fields still have a direction. An axis on which both
-positions are equal adds nothing. The range is within +-12,286, so 16 bits
+positions, not the block positions. An axis on which both positions are
+equal adds nothing. The range is within +-12,286, so 16 bits
 signed hold it. Without a background g = 0.
 
 Filters
@@ -179,8 +193,16 @@ Classification
 ~~~~~~~~~~~~~~
 
 A sub-block with a background is covering when r >= T_COVER, else
-uncovering when r <= -T_UNCOVER. Every other sub-block is normal. Covering
-is tested first, which matters only when both thresholds are 0 and r = 0.
+uncovering when r <= -T_UNCOVER. Covering is tested first, which matters only
+when both thresholds are 0 and r = 0.
+
+A sub-block that no valid candidate covers while its own block's vector is
+valid is a hole, and is uncovering whatever r is. The area that an object
+leaves is exactly where no projected vector lands, so holes carry the
+uncovering labels of a trailing edge. A hole has no foreground or
+background, and g = 0.
+
+Every other sub-block is normal.
 
 The label word carries the class, the foreground and background indices
 (63 for none), their confidences (0 for none) and r saturated to 14 bits. A
@@ -276,22 +298,25 @@ No stage after the issue point ever stalls.
      - Class and label word in the output register
 
 At each sub-block row start the issue point sends CC - 1 column entries
-without a sub-block (columns -CL to CC - 2 - CL) to preload the window. The
-even sub-block of block C then goes with the entry of column C + CC - 1 - CL,
-which shifts the window by one column. The odd sub-block follows in the next
-cycle with an entry that reads the same column again, and the window reloads
-its newest column from that read in place of a shift. The reloaded column
-is projected with the same phase, so it holds the same values. Columns
-outside 0 to 479 read no SRAM and enter the window as outside, and an odd
-entry whose column is outside reads and reloads nothing.
+without a sub-block (columns -CL to CC - 2 - CL, with CL of the left half) to
+preload the window. Every sub-block then goes with the entry of its window's
+newest column, C + CC - 1 - CL. An entry whose column differs from the one
+before shifts the window by one column. One whose column is the same reads it
+again, and the window reloads its newest column from that read in place of a
+shift. The reloaded column is projected with the same phase, so it holds the
+same values. With CC = 3 the even sub-block shifts and the odd one reloads.
+With an even CC it is the other way round, because the right half's window
+lies one column further right, and only the even sub-block of block 0
+shifts. Columns outside 0 to 479 read no SRAM and enter the window as
+outside, and a reloading entry whose column is outside reads and reloads
+nothing.
 
 Every label counts from the latest band read that feeds it. Inside the row
 that is the read of its own entry, 10 cycles before the label reaches the
-output register. At the last block of a row the entered column is 480, so
-the latest read is the odd entry of block 478, and the labels of block 479
-take 11 cycles (even) and 12 cycles (odd). This holds for CC = 2 and 3, and
-it meets the limit of 12 cycles with no margin. With CC = 4 two columns lie
-beyond 479 and the last block would take 14 cycles.
+output register. At the end of a row the entries beyond column 479 read
+nothing, so the last labels count from an earlier read. The last label of a
+row takes 11 cycles at CC = 2, 12 at CC = 3 and 13 at CC = 4. The limit is
+12 cycles, so CC = 4 misses it at the last block of a row.
 
 Register staging
 ~~~~~~~~~~~~~~~~

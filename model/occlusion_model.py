@@ -144,26 +144,42 @@ def loop_step(r_prev, e, k_row):
     return r_prev + rsh(e - r_prev, k_row)
 
 
-def classify(has_bg, r, t_cover, t_uncover):
+def classify(has_bg, r, t_cover, t_uncover, hole=0):
     if has_bg and r >= t_cover:
         return 1
-    if has_bg and r <= -t_uncover:
+    if (has_bg and r <= -t_uncover) or hole:
         return 2
     return 0
 
 
 # RANKING
 
+def left_columns(cand_cols, hx):
+    """Window columns left of the sub-block's block (CL)."""
+    return (cand_cols - hx) // 2
+
+
+def agrees(older, newer, diff_thr):
+    """An older-field vector takes part only when the newer field's vector
+    of the same block is valid and within DIFF_THR of it."""
+    if older is None or newer is None:
+        return False
+    return abs(older[0] - newer[0]) + abs(older[1] - newer[1]) <= diff_thr
+
+
 def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
     """Rank decoded candidates.
 
     cands[i] is None for an invalid candidate, else (mv_x, mv_y, conf).
     """
-    left = (cand_cols - 1) // 2
+    left = left_columns(cand_cols, hx)
     per_field = WINDOW_ROWS * cand_cols
+    own = cands[2 * cand_cols + left]
     covering = []
     for i, cand in enumerate(cands):
         if cand is None:
+            continue
+        if i >= per_field and not agrees(cand, cands[i - per_field], diff_thr):
             continue
         mv_x, mv_y, conf = cand
         field, rest = divmod(i, per_field)
@@ -175,9 +191,10 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
             cost = abs(ox + 8) + abs(oy + 8) + (63 - conf)
             covering.append((cost, i, ox, oy, mv_x, mv_y, conf))
 
-    result = {"has_fg": 0, "has_bg": 0, "fg_index": NO_INDEX,
+    result = {"has_fg": 0, "has_bg": 0, "hole": 0, "fg_index": NO_INDEX,
               "bg_index": NO_INDEX, "fg_conf": 0, "bg_conf": 0, "growth": 0}
     if not covering:
+        result["hole"] = int(own is not None)
         return result
 
     # foreground pass
@@ -219,7 +236,6 @@ def frame_ranks(beats, setting, cand_cols=3):
     """Rank results of every sub-block of one frame in raster order."""
     rows = effective_rows(setting["rows"])
     assert len(beats) == rows * BLOCK_COLS, "frame length does not match FRAME"
-    left = (cand_cols - 1) // 2
     phase = setting["phase"] & 0x1FF
     diff_thr = setting["diff_thr"] & 0xFF
 
@@ -238,6 +254,7 @@ def frame_ranks(beats, setting, cand_cols=3):
         block_row, hy = sy >> 1, sy & 1
         for sx in range(SUB_COLS):
             block_col, hx = sx >> 1, sx & 1
+            left = left_columns(cand_cols, hx)
             cands = []
             for f in (0, 1):
                 for j in range(WINDOW_ROWS):
@@ -280,7 +297,7 @@ def track_frame(ranks, history, setting, revision="base"):
             r = e
         elif not _hold(result, conf_thr):
             r = loop_step(r, e, k_row)
-        klass = classify(result["has_bg"], r, t_cover, t_uncover)
+        klass = classify(result["has_bg"], r, t_cover, t_uncover, result["hole"])
         labels.append(label_word(klass, result["fg_index"], result["bg_index"],
                                  result["fg_conf"], result["bg_conf"], r))
         r_values.append(r)

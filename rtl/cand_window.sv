@@ -29,6 +29,7 @@ module cand_window #(
   output logic                       win_frame_start,
   output logic                       win_frame_end,
   output logic [10*CAND_COLS-1:0]    win_live,   // valid, inside the frame, displacement within +-127
+  output logic [CAND_COLS-1:0]       win_own,    // field-0 valid bits of window row 2
   output logic [130*CAND_COLS-1:0]   win_mv_x,
   output logic [120*CAND_COLS-1:0]   win_mv_y,
   output logic [60*CAND_COLS-1:0]    win_conf,
@@ -37,6 +38,7 @@ module cand_window #(
 );
 
   localparam logic [14:0] PHASE_RESET_DIGITS = 15'h2110;  // 128 = 256 - 2 * 64
+  localparam bit ODD_SHIFT = (CAND_COLS % 2) == 0;
 
   // PROJECTOR PHASE
   // The phase is kept as its five radix-4 digits.
@@ -159,15 +161,18 @@ module cand_window #(
   end
 
   // WINDOW SHIFT
-  // An entry with the odd sub-block carries the even one's column read again. It reloads
-  // the newest window column in place and the older columns hold, so the two column groups
-  // have their own clock gates.
+  // An entry that carries the column before it again reloads the newest window column in
+  // place and the older columns hold, so the two column groups have their own clock gates.
   logic column_reload;
   logic window_shift;
   logic window_clk;
   logic newest_clk;
 
-  assign column_reload = col_valid && sb_valid && sb_hx;
+  if (ODD_SHIFT) begin : even_reloads
+    assign column_reload = col_valid && sb_valid && !sb_hx && !sb_row_start;
+  end else begin : odd_reloads
+    assign column_reload = col_valid && sb_valid && sb_hx;
+  end
   assign window_shift = col_valid && !column_reload;
 
   clock_gate u_window_gate (
@@ -243,6 +248,36 @@ module cand_window #(
       assign win_dx[8*INDEX +: 8] = dx_q;
       assign win_dy[8*INDEX +: 8] = dy_q;
     end
+  end
+
+  // OWN-BLOCK VALID BITS
+  for (genvar column = 0; column < CAND_COLS; column++) begin : own_column
+    logic own_next;
+    logic own_q;
+
+    if (column == CAND_COLS - 1) begin : entering
+      assign own_next = col_inside[2] & col_vec[32*2 + 31];
+
+      always_ff @(posedge newest_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          own_q <= 1'b0;
+        end else begin
+          own_q <= own_next;
+        end
+      end
+    end else begin : shifting
+      assign own_next = win_own[column + 1];
+
+      always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          own_q <= 1'b0;
+        end else begin
+          own_q <= own_next;
+        end
+      end
+    end
+
+    assign win_own[column] = own_q;
   end
 
   // SUB-BLOCK TAGS

@@ -35,9 +35,10 @@ module issue_ctrl #(
   output logic        rd_sb_frame_end
 );
 
-  localparam int LEFT_COLS = (CAND_COLS - 1) / 2;
+  localparam int LEFT_COLS = CAND_COLS / 2;             // window columns left of an even sub-block
   localparam int LAST_PRELOAD = CAND_COLS - 2;
   localparam int LEAD_COLS = CAND_COLS - 1 - LEFT_COLS;
+  localparam bit ODD_SHIFT = (CAND_COLS % 2) == 0;      // odd sub-block's window one column further right
   localparam int LAST_COLUMN = 479;
 
   // POSITION
@@ -78,6 +79,7 @@ module issue_ctrl #(
   logic preload_entry;
   logic even_entry;
   logic odd_entry;
+  logic shift_entry;
   logic reload_entry;
   logic column_entry;
   logic credits_ready;
@@ -89,7 +91,7 @@ module issue_ctrl #(
   assign odd_entry = frame_active && odd_next;
   assign preload_entry = frame_active && !odd_next && preloading && rows_ready;
   assign even_entry = frame_active && !odd_next && !preloading && rows_ready && credits_ready;
-  assign column_entry = preload_entry || even_entry || reload_entry;
+  assign column_entry = preload_entry || shift_entry || reload_entry;
 
   assign fq_pop = load_frame;
   assign iss_valid = even_entry || odd_entry;
@@ -107,13 +109,19 @@ module issue_ctrl #(
 
   // Columns left of 0 or right of 479 are entered without a read.
   assign entry_column = preloading ? 11'(preload_index) - 11'(LEFT_COLS)
-                                   : 11'(block_column) + 11'(LEAD_COLS);
+                                   : 11'(block_column) + 11'(LEAD_COLS) + 11'(ODD_SHIFT && odd_entry);
 
   assign column_inside = (entry_column >= 0) && (entry_column <= 11'(LAST_COLUMN));
 
-  // The odd sub-block reads the even one's column again, and the window reloads its newest
-  // column from it. The odd label then counts its latency from its own read.
-  assign reload_entry = odd_entry && column_inside;
+  // A sub-block whose newest column is the one entered before reads it again, and the window
+  // reloads its newest column from it. Its label then counts its latency from its own read.
+  if (ODD_SHIFT) begin : odd_shifts
+    assign shift_entry = odd_entry || (even_entry && (block_column == 9'd0));
+    assign reload_entry = even_entry && (block_column != 9'd0) && column_inside;
+  end else begin : even_shifts
+    assign shift_entry = even_entry;
+    assign reload_entry = odd_entry && column_inside;
+  end
 
   assign base_slot = 3'(global_row - 4'd2);
 

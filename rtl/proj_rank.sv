@@ -13,6 +13,7 @@ module proj_rank #(
   input  logic                       win_frame_start,
   input  logic                       win_frame_end,
   input  logic [10*CAND_COLS-1:0]    win_live,
+  input  logic [CAND_COLS-1:0]       win_own,
   input  logic [130*CAND_COLS-1:0]   win_mv_x,
   input  logic [120*CAND_COLS-1:0]   win_mv_y,
   input  logic [60*CAND_COLS-1:0]    win_conf,
@@ -31,6 +32,7 @@ module proj_rank #(
   output logic                       rk_frame_end,
   output logic                       rk_has_fg,
   output logic                       rk_has_bg,
+  output logic                       rk_hole,
   output logic [5:0]                 rk_fg_index,
   output logic [5:0]                 rk_bg_index,
   output logic [5:0]                 rk_fg_conf,
@@ -39,7 +41,8 @@ module proj_rank #(
 );
 
   localparam int CANDIDATES = 10 * CAND_COLS;
-  localparam int LEFT = (CAND_COLS - 1) / 2;
+  localparam int LEFT_EVEN = CAND_COLS / 2;         // window columns left of the block, by half
+  localparam int LEFT_ODD = (CAND_COLS - 1) / 2;
   localparam int PAIRS = CANDIDATES * (CANDIDATES - 1) / 2;
   localparam int FG_WIDTH = 45;  // mv_x, mv_y, conf, place_x, place_y
   localparam int BG_WIDTH = 21;  // growth, conf
@@ -71,7 +74,7 @@ module proj_rank #(
   // flops reach every candidate and arrive late.
   //
   // The growth only compares the positions of candidates of one sub-block, so
-  // the pipeline keeps the centre offset of the first half (place, -24 to 39
+  // the pipeline keeps the centre offset of the first half (place, -39 to 39
   // when covering), which needs no half select.
   logic [CANDIDATES-1:0]    cover_eligible;
   logic [7*CANDIDATES-1:0]  cover_cost;
@@ -81,7 +84,8 @@ module proj_rank #(
   for (genvar index = 0; index < CANDIDATES; index++) begin : cost
     localparam int COLUMN = index % CAND_COLS;
     localparam int ROW = (index / CAND_COLS) % 5;
-    localparam int BASE_X = 32 * (COLUMN - LEFT) + 8;
+    localparam int BASE_X_EVEN = 32 * (COLUMN - LEFT_EVEN) + 8;
+    localparam int BASE_X_ODD = 32 * (COLUMN - LEFT_ODD) + 8 - 16;
     localparam int BASE_Y = 32 * (ROW - 2) + 8;
 
     logic [8:0] dx;
@@ -101,7 +105,7 @@ module proj_rank #(
     assign penalty = ~win_conf[6*index +: 6];
 
     for (genvar half = 0; half < 2; half++) begin : halves
-      assign centre_x[half] = dx + 9'(BASE_X - 16 * half);
+      assign centre_x[half] = dx + 9'(half ? BASE_X_ODD : BASE_X_EVEN);
       assign centre_y[half] = dy + 9'(BASE_Y - 16 * half);
       assign inside_x[half] = ($signed(centre_x[half]) > -9'sd24) && ($signed(centre_x[half]) < 9'sd24);
       assign inside_y[half] = ($signed(centre_y[half]) > -9'sd24) && ($signed(centre_y[half]) < 9'sd24);
@@ -140,6 +144,7 @@ module proj_rank #(
   end
 
   logic [CANDIDATES-1:0]    cost_eligible;
+  logic                     cost_own;
   logic [PAIRS-1:0]         cost_order;
   logic [13*CANDIDATES-1:0] cost_mv_x;
   logic [12*CANDIDATES-1:0] cost_mv_y;
@@ -150,8 +155,10 @@ module proj_rank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cost_eligible <= '0;
+      cost_own <= 1'b0;
     end else begin
       cost_eligible <= cover_eligible;
+      cost_own <= win_hx ? win_own[LEFT_ODD] : win_own[LEFT_EVEN];
     end
   end
 
@@ -194,6 +201,7 @@ module proj_rank #(
   );
 
   logic                     fg_found;
+  logic                     fg_hole;     // nothing covers, own block valid
   logic [5:0]               fg_index;
   logic [12:0]              fg_mv_x;
   logic [11:0]              fg_mv_y;
@@ -212,11 +220,13 @@ module proj_rank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fg_found <= 1'b0;
+      fg_hole <= 1'b0;
       fg_index <= 6'd63;
       fg_conf <= '0;
       fore_eligible <= '0;
     end else begin
       fg_found <= fore_found;
+      fg_hole <= cost_own & ~(|cost_eligible);
       fg_index <= fore_min_index | {6{~fore_found}};
       fg_conf <= fore_min_data[19:14];
       fore_eligible <= cost_eligible;
@@ -303,6 +313,7 @@ module proj_rank #(
   end
 
   logic                     mask_fg_found;
+  logic                     mask_hole;
   logic [5:0]               mask_fg_index;
   logic [5:0]               mask_fg_conf;
   logic [CANDIDATES-1:0]    mask_eligible;
@@ -313,11 +324,13 @@ module proj_rank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_fg_found <= 1'b0;
+      mask_hole <= 1'b0;
       mask_fg_index <= 6'd63;
       mask_fg_conf <= '0;
       mask_eligible <= '0;
     end else begin
       mask_fg_found <= fg_found;
+      mask_hole <= fg_hole;
       mask_fg_index <= fg_index;
       mask_fg_conf <= fg_conf;
       mask_eligible <= unmasked_eligible;
@@ -364,6 +377,7 @@ module proj_rank #(
       rk_frame_end <= 1'b0;
       rk_has_fg <= 1'b0;
       rk_has_bg <= 1'b0;
+      rk_hole <= 1'b0;
       rk_fg_index <= 6'd63;
       rk_bg_index <= 6'd63;
       rk_fg_conf <= '0;
@@ -378,6 +392,7 @@ module proj_rank #(
       rk_frame_end <= mask_tag[5];
       rk_has_fg <= mask_fg_found;
       rk_has_bg <= back_found;
+      rk_hole <= mask_hole;
       rk_fg_index <= mask_fg_index;
       rk_bg_index <= back_min_index | {6{~back_found}};
       rk_fg_conf <= mask_fg_conf;

@@ -47,7 +47,7 @@ timing, the rest from `signoff` or the own checks named.
 | Static IR drop | 3% per rail | 0.077% and 0.078% on the two rails, fed over the 54 TopMetal1 pin shapes of each net (sign-off `ir`) | `build/rel6`, b5f954f |
 | Power | | 81.1 mW, typical corner, `+test=workload` (sign-off `power`) | `build/rel6`, b5f954f |
 | Throughput | a 960-sub-block row within 1,760 cycles | A row is issued in 960 + CAND_COLS - 1 cycles, and the next row's first label follows the row's first label within 960 + CAND_COLS cycles, 962 at CAND_COLS 2 (`FIGURE row_cycles`) | bench `+test=workload` |
-| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 14 at the last block of a row at 4 | 12 at the last block of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` on `build/rel6` |
+| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last label of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` on the RTL |
 | Size | about 31,000 cells (estimate) | 43,867 cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | `build/rel6` (synthesis unchanged since `build/release3`); runs/sizing.rst |
 | Bench | every run passes | 16 of 16 items | sign-off on `build/rel6` |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off on `build/rel6` |
