@@ -222,8 +222,9 @@ Architecture
      - Cells (est.)
    * - Vector ingest
      - ``vec_ingest``, ``frame_queue``
-     - Skid buffer, frame counters, frame copy of the settings, band write
-       bus with one register stage each way
+     - Skid buffer, frame counters, frame copy of the settings, field
+       agreement (clears the field-1 valid bit of a block whose vectors
+       disagree), band write bus with one register stage each way
      - 1,200
    * - Band buffers
      - ``band_buffer``

@@ -831,9 +831,11 @@ def reconnect(iterm, net):
 # SPARE TIES
 # The support ties of the spare cells (spare_<site>_tie_<lo|hi>_<n>) and the
 # spare tie cells (spare_<site>_<tiehi|tielo>_<n>). An input takes the nearest
-# one of the level asked for, or of either level, that has fewer loads than
-# the fanout limit. A spare tie cell gets a net of its own when first used,
-# and its first user is recorded for the spare map.
+# tie of the level asked for, or of either level, that has fewer loads than
+# the fanout limit and already drives a net. Only when none has room does it
+# take an unconnected spare tie cell, because sign-off counts a cell whose
+# output gains a net as added. A spare tie cell gets a net of its own when
+# first used, and its first user is recorded for the spare map.
 SUPPORT_TIE = re.compile(r"^spare_.+_tie_(lo|hi)_\d+$")
 SPARE_TIE = re.compile(r"^spare_.+_tie(lo|hi)_\d+$")
 
@@ -874,8 +876,9 @@ class TieSupply:
             if self.loads(inst) >= self.fanout_limit:
                 continue
             distance = abs(tie_x - x) + abs(tie_y - y)
-            if best is None or distance < best[0]:
-                best = (distance, inst)
+            key = (self.output(inst).getNet() is None, distance)
+            if best is None or key < best[0]:
+                best = (key, inst)
         if best is None:
             raise SystemExit(f"no spare tie {level or ''} has room for {user}")
         inst = best[1]
@@ -887,5 +890,5 @@ class TieSupply:
             net.setDoNotTouch(True)
             self.first_users[inst.getName()] = user
         reconnect(iterm, net)
-        return net, best[0]
+        return net, best[0][1]
 

@@ -70,18 +70,17 @@ for net in block.getNets():
 
 # A changed net left with one pin, such as a tie net whose spare inputs now
 # carry logic, has nothing to route, and the detailed router stops on a pin
-# that no guide visits (DRT-0222). Its pin comes off and the net goes.
-emptied = []
+# that no guide visits (DRT-0222). It is marked special while the routers
+# run, so both pass it by, and keeps its pin, since sign-off counts a cell
+# whose output loses its net as removed.
+single_pin = []
 for name in changed:
     net = block.findNet(name)
     if net.getITermCount() + net.getBTermCount() <= 1 and net.getBTermCount() == 0:
-        net.setDoNotTouch(False)
-        for iterm in list(net.getITerms()):
-            reconnect(iterm, None)
-        odb.dbNet_destroy(net)
-        emptied.append(name)
-changed = [name for name in changed if name not in emptied]
-print(f"changed nets left with one pin, removed: {len(emptied)}")
+        net.setSpecial()
+        single_pin.append(name)
+changed = [name for name in changed if name not in single_pin]
+print(f"changed nets left with one pin, kept out of the route: {len(single_pin)}")
 
 
 def unrouted_nets():
@@ -240,9 +239,12 @@ def wire_shapes(net):
     return sorted(shapes)
 
 
+for name in single_pin:
+    block.findNet(name).clearSpecial()
+
 moved_nets = []
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in changed:
+    if net.isSpecial() or net.getName() in changed or net.getName() in single_pin:
         continue
     old = base_block.findNet(net.getName())
     if old is not None and wire_shapes(old) != wire_shapes(net):
@@ -250,7 +252,7 @@ for net in block.getNets():
 
 markers = marker_count()
 unrouted = unrouted_nets()
-lines = [f"nets_changed {len(changed) + len(emptied)}", f"nets_emptied {len(emptied)}", f"nets_routed {len(to_route) - len(unrouted)}",
+lines = [f"nets_changed {len(changed) + len(single_pin)}", f"nets_single_pin {len(single_pin)}", f"nets_routed {len(to_route) - len(unrouted)}",
          f"nets_unrouted {len(unrouted)}", f"nets_moved_by_router {len(moved_nets)}",
          f"nets_rerouted {len(changed) + len(moved_nets)}", f"markers {markers}",
          f"markers_by_round {' '.join(str(count) for count in route_rounds)}",
