@@ -804,6 +804,16 @@ module occlusion_tb;
     mon_in_reset = !reg_rst_n;
   end
 
+  // An acknowledge raised before a core reset may stay high until reg_req
+  // falls, but none may rise during one.
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (epoch != 0 && !core_rst_n)
+      fault("reg_ack rose during core reset");
+  end
+
   // RESETS
 
   task automatic check_core_outputs_low();
@@ -1099,6 +1109,76 @@ module occlusion_tb;
     reg_release();
   endtask
 
+  // A read or write of PHASE with the core reset asserted 0 to 24 core cycles
+  // after reg_req rose, so the reset meets the request before, during and
+  // after the core's acknowledge. A request acknowledged before the reset
+  // ends normally. Any other is served after the release: a read returns the
+  // reset value and a write stays.
+  int acked_before_reset = 0;
+  int served_after_reset = 0;
+
+  function automatic logic [31:0] other_phase(input logic [31:0] avoid);
+    logic [31:0] value;
+    do
+      value = 32'(test_random(512));
+    while (value == avoid || value == register_reset(1));
+    return value;
+  endfunction
+
+  task automatic request_across_core_reset();
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit          done;
+    bit          met;
+    bit          acked;
+    realtime     request_time;
+    reg_acquire();
+    for (int write = 0; write < 2; write++) begin
+      for (int d = 0; d <= 24; d++) begin
+        earlier = other_phase(register_reset(1));
+        value = other_phase(earlier);
+        write_register(6'd1, earlier);
+        fork
+          reg_access(1'(write), 6'd1, value, read_data, done, met);
+          begin
+            wait (reg_req);
+            request_time = $realtime;
+            repeat (d) @(posedge core_clk);
+            off_edge(core_period);
+            acked = ack_rise_time >= request_time;
+            core_reset_pulse();
+          end
+        join
+
+        if (!done)
+          fault("request across a core reset was abandoned");
+        else if (acked) begin
+          acked_before_reset++;
+          if (write == 0 && read_data !== earlier)
+            fault($sformatf("PHASE read %08h before a core reset, expected %08h", read_data, earlier));
+        end else begin
+          served_after_reset++;
+          if (write == 0 && read_data !== register_reset(1))
+            fault($sformatf("PHASE read %08h across a core reset %0d core cycles after reg_req, expected the reset value %08h",
+                            read_data, d, register_reset(1)));
+        end
+        if (write == 0)
+          reads_checked++;
+        else begin
+          note_write(6'd1, value, !acked);
+          writes_done++;
+        end
+        read_register(6'd1);
+      end
+    end
+    $display("request across core reset: %0d acknowledged before the reset, %0d served after it",
+             acked_before_reset, served_after_reset);
+    if (acked_before_reset == 0 || served_after_reset == 0)
+      fault("the core reset sweep did not cross the acknowledge");
+    reg_release();
+  endtask
+
   // REGISTER MAP WALK
 
   task automatic register_walk();
@@ -1201,6 +1281,7 @@ module occlusion_tb;
     end else if (test_name == "reset_core") begin
       reset_sweep(0);
       request_during_core_reset();
+      request_across_core_reset();
       fork
         run_case(1'b0);
         reset_in_traffic(0, 1, 1'b1);

@@ -111,8 +111,12 @@ class Scene:
 
 # CHECKS
 
-def index_of(field, row, offset, cand_cols):
-    return field * 5 * cand_cols + row * cand_cols + offset + (cand_cols - 1) // 2
+def left_columns(cand_cols, hx):
+    return (cand_cols - hx) // 2
+
+
+def index_of(field, row, offset, cand_cols, hx):
+    return field * 5 * cand_cols + row * cand_cols + offset + left_columns(cand_cols, hx)
 
 
 def require(condition, text):
@@ -127,13 +131,13 @@ def edge_sensitive(beats, setting, cand_cols):
     inside block, as a stale ring slot or an unwritten word could hold.
     """
     rows = model.effective_rows(setting["rows"])
-    left = (cand_cols - 1) // 2
     phase = setting["phase"]
     diff_thr = setting["diff_thr"]
     counts = collections.Counter()
     for sy in range(2 * rows):
         for sx in range(SUB_COLS):
             block_col, block_row = sx >> 1, sy >> 1
+            left = left_columns(cand_cols, sx & 1)
             if left <= block_col < COLS - cand_cols + 1 + left and 2 <= block_row < rows - 2:
                 continue
             honest = []
@@ -160,7 +164,7 @@ def edge_sensitive(beats, setting, cand_cols):
 
 
 def window(beats, rows, sx, sy, cand_cols):
-    left = (cand_cols - 1) // 2
+    left = left_columns(cand_cols, sx & 1)
     cands = []
     for f in (0, 1):
         for j in range(5):
@@ -215,16 +219,16 @@ def directed(cand_cols):
     field.uniform(rng, -6, -4)
     column = 40
     field.clear(column - 2, column + 3)
-    field.put(0, column, 0, 0, 0, 59)
-    field.put(0, column + 1, 0, -3, 0, 62)
-    field.put(1, column, 0, 2, 0, 44)
-    field.put(1, column + 1, 0, -10, 0, 35)
+    field.put(0, column, 1, 0, 0, 59)
+    field.put(0, column + 1, 1, -3, 0, 62)
+    field.put(1, column, 1, 2, 0, 44)
+    field.put(0, column, 0, -10, 20, 35)
     frames.append(field.beats())
     setting_list.append(settings(2, phase=256, diff_thr=4, k_frame=0, k_row=0,
                                  t_cover=8, t_uncover=8))
-    checks.append(("R1 two-pass background", 0, 2 * column + 1, 0,
-                   {"fg_index": index_of(0, 2, 0, cand_cols),
-                    "bg_index": index_of(1, 2, 1, cand_cols), "growth": 10, "class": 1}))
+    checks.append(("R1 two-pass background", 0, 2 * column + 1, 2,
+                   {"fg_index": index_of(0, 2, 0, cand_cols, 1),
+                    "bg_index": index_of(0, 1, 0, cand_cols, 1), "growth": 10, "class": 1}))
 
     # R2 converging, diverging and one block in both fields
     field = Field(2)
@@ -237,22 +241,23 @@ def directed(cand_cols):
     field.put_both(column, 0, 0, 0)
     field.put_both(column + 1, 0, -32, 0)
     checks.append(("R2 converging", 1, 2 * column + 1, 0,
-                   {"fg_index": index_of(0, 2, 0, cand_cols),
-                    "bg_index": index_of(0, 2, 1, cand_cols), "growth": 32, "class": 1}))
+                   {"fg_index": index_of(0, 2, 0, cand_cols, 1),
+                    "bg_index": index_of(0, 2, 1, cand_cols, 1), "growth": 32, "class": 1}))
     column = 200
     field.clear(column - 2, column + 3)
     field.put_both(column, 0, -24, 0)
     field.put_both(column + 1, 0, -8, 0)
     checks.append(("R2 diverging", 1, 2 * column + 1, 0,
-                   {"fg_index": index_of(1, 2, 1, cand_cols),
-                    "bg_index": index_of(0, 2, 0, cand_cols), "growth": -16, "class": 2}))
+                   {"fg_index": index_of(1, 2, 1, cand_cols, 1),
+                    "bg_index": index_of(0, 2, 0, cand_cols, 1), "growth": -16, "class": 2}))
+    # the older vector of a block that changed takes no part, so no pair
     column = 360
     field.clear(column - 2, column + 3)
     field.put(0, column, 0, 0, 0)
     field.put(1, column, 0, -12, 0)
     checks.append(("R2 same block", 1, 2 * column, 0,
-                   {"fg_index": index_of(0, 2, 0, cand_cols),
-                    "bg_index": index_of(1, 2, 0, cand_cols), "growth": -12, "class": 2}))
+                   {"fg_index": index_of(0, 2, 0, cand_cols, 0),
+                    "bg_index": 63, "growth": 0, "class": 0}))
     frames.append(field.beats())
     setting_list.append(settings(2, phase=128, k_frame=0, k_row=0, t_cover=8, t_uncover=8))
 
@@ -289,6 +294,14 @@ def directed(cand_cols):
         setting_list.append(settings(2, hist_en=hist_en, phase=128, k_frame=4, k_row=4,
                                      t_cover=2, t_uncover=2))
 
+    # bands moving one sub-block at PHASE 128 in each direction, every nonzero r classified
+    bands = []
+    for direction, rows, first, last in (("down", 4, 1, 2), ("up", 4, 1, 2),
+                                         ("right", 2, 100, 179), ("left", 2, 100, 179)):
+        bands.append((direction, len(frames), first, last))
+        frames.append(band_frame(direction, rows, first, last))
+        setting_list.append(settings(rows, k_frame=0, k_row=0, t_cover=1, t_uncover=1))
+
     labels, words = model.run_frames(frames, setting_list, cand_cols)
 
     # designed sub-blocks
@@ -302,7 +315,7 @@ def directed(cand_cols):
         print("  %-24s frame %d sub-block (%d, %d): fg %d bg %d growth %d label r %d class %d"
               % (name, frame, sx, sy, result["fg_index"], result["bg_index"],
                  result["growth"], fields["r"], fields["class"]))
-    require(two_pass_only(frames[0], setting_list[0], 81, 0, cand_cols),
+    require(two_pass_only(frames[0], setting_list[0], 81, 2, cand_cols),
             "R1 background is found by a top-two tree too")
 
     # mirrored rows: equal and opposite r, one step per frame
@@ -326,16 +339,51 @@ def directed(cand_cols):
                 require(result["has_fg"] and not result["has_bg"],
                         "uniform motion gives a background at (%d, %d)" % (sx, sy))
 
+    # covering on every sub-block that a band moves onto, uncovering on every one it
+    # leaves, and no other label
+    for direction, frame, first, last in bands:
+        step_x, step_y = MOTION[direction]
+        rows = setting_list[frame]["rows"]
+        if step_x + step_y > 0:
+            onto, leaves = 2 * last + 2, 2 * first
+        else:
+            onto, leaves = 2 * first - 1, 2 * last + 1
+        lines = {1: collections.Counter(), 2: collections.Counter()}
+        for n, word in enumerate(labels[frame]):
+            if word & 3:
+                lines[word & 3][n % SUB_COLS if step_x else n // SUB_COLS] += 1
+        length = 2 * rows if step_x else SUB_COLS
+        require(lines[1] == {onto: length} and lines[2] == {leaves: length},
+                "band moving %s: covering %s, uncovering %s, expected %d and %d"
+                % (direction, dict(lines[1]), dict(lines[2]), onto, leaves))
+        print("  band moving %s: covering on line %d, uncovering on line %d"
+              % (direction, onto, leaves))
+
     # edges where reading outside blocks would change the result
     edges = collections.Counter()
     for beats, setting in zip(frames, setting_list):
         edges.update(edge_sensitive(beats, setting, cand_cols))
-    # a window of two columns has nothing left of the sub-block's block
-    sides = ("left", "right", "top", "bottom") if cand_cols > 2 else ("right", "top", "bottom")
-    for side in sides:
+    for side in ("left", "right", "top", "bottom"):
         require(edges[side] > 0, "no edge-sensitive sub-block on the %s edge" % side)
     print("  edge-sensitive sub-blocks: %s" % dict(sorted(edges.items())))
     return frames, setting_list, labels, words
+
+
+MOTION = {"down": (0, 1), "up": (0, -1), "right": (1, 0), "left": (-1, 0)}
+
+
+def band_frame(direction, rows, first, last):
+    """Block rows or columns first to last moving one block per frame over a still
+    background, so field 1 holds the band one block behind field 0."""
+    step_x, step_y = MOTION[direction]
+    field = Field(rows)
+    for index in (0, 1):
+        for row in range(rows):
+            for col in range(COLS):
+                place = (col if step_x else row) + index * (step_x + step_y)
+                moving = int(first <= place <= last)
+                field.put(index, col, row, 32 * step_x * moving, 32 * step_y * moving)
+    return field.beats()
 
 
 def regs(cand_cols):
@@ -422,6 +470,23 @@ def coherent_field(rng, field, index, m, full_share, diff_thr):
             col += width
 
 
+def follow_older_field(rng, field, share, diff_thr):
+    """Field-0 blocks that repeat the field-1 vector, so older candidates take part.
+
+    Half of them lie exactly DIFF_THR or DIFF_THR + 1 away, where the older
+    vector just takes part or just drops out.
+    """
+    for index, word in enumerate(field.words[1]):
+        older = model.decode_vector(word)
+        if not older["valid"] or rng.random() >= share:
+            continue
+        distance = diff_thr + rng.randint(0, 1) if rng.random() < 0.5 else rng.randint(0, diff_thr)
+        part = rng.randint(0, distance)
+        x = max(-4096, min(4095, older["mv_x"] + rng.choice([-1, 1]) * part))
+        y = max(-2048, min(2047, older["mv_y"] + rng.choice([-1, 1]) * (distance - part)))
+        field.words[0][index] = model.vector_word(x, y, rng.randint(0, 63))
+
+
 def rounding_edge(m, edges, limit):
     """A component whose product m * mv + 128 ends in 0xff, so a carry of one into
     the rounding moves the projection across a coverage edge."""
@@ -433,7 +498,11 @@ def rounding_edge(m, edges, limit):
 
 def rounding_frame(phase, wanted):
     """Lone vectors one rounding step from a coverage edge, each the only
-    candidate of the sub-block that tests it."""
+    candidate of the sub-block that tests it at full confidence.
+
+    A field-1 vector takes part only beside the same vector in field 0, which
+    is given confidence 0 so that it never wins over the probe.
+    """
     field = Field(3)
     field.clear(0, COLS - 1)
     placed = []
@@ -444,6 +513,10 @@ def rounding_frame(phase, wanted):
         found = None
         for k in (0, 1):
             for half in (0, 1):
+                # the left half of a two-column window ends at the sub-block's own block
+                if k > half:
+                    continue
+
                 # ox (or oy) of -32 and 15 are the last values outside and inside
                 centre_x = -32 * k + 16 * half - 8
                 centre_y = -32 * (j - 2) + 16 * half - 8
@@ -465,6 +538,8 @@ def rounding_frame(phase, wanted):
             continue
         k, half, mv_x, mv_y = found
         field.put(index, column, block_row, mv_x, mv_y, 63)
+        if index == 1:
+            field.put(0, column, block_row, mv_x, mv_y, 0)
         placed.append(((index, j, axis), 2 * (column - k) + half, 2 * (block_row - j + 2) + half))
         column += 6
     return field, placed
@@ -495,6 +570,7 @@ def random_frames(cand_cols):
         for index in (0, 1):
             m = phase + 256 * index
             coherent_field(rng, field, index, m, full_share, diff_thr)
+        follow_older_field(rng, field, 0.4, diff_thr)
         frames.append(field.beats())
         setting_list.append(settings(3, hist_en=1, phase=phase, k_frame=k_frame, k_row=k_row,
                                      diff_thr=diff_thr, t_cover=rng.randint(1, 60),
@@ -528,14 +604,14 @@ def rounding(cand_cols):
         setting_list.append(settings(3, phase=phase))
     labels, words = model.run_frames(frames, setting_list, cand_cols)
 
-    # each probe must see its foreground come or go with one more unit of rounding
+    # each probe must win or lose the foreground with one more unit of rounding
     honest = model.project
     for frame, sx, sy in probes:
         before = model.frame_ranks(frames[frame], setting_list[frame], cand_cols)[sy * SUB_COLS + sx]
         model.project = lambda m, mv: honest(m, mv) + ((m * mv + 128) & 0xFF == 0xFF)
         after = model.frame_ranks(frames[frame], setting_list[frame], cand_cols)[sy * SUB_COLS + sx]
         model.project = honest
-        require(before["has_fg"] != after["has_fg"],
+        require(before["fg_index"] != after["fg_index"],
                 "rounding probe at (%d, %d) of frame %d is not sensitive" % (sx, sy, frame))
     print("  rounding probes: %d, untested %s" % (len(probes), sorted(wanted)))
     return frames, setting_list, labels, words
@@ -603,7 +679,8 @@ def track_mixed(ranks, history, setting, thresholds):
             r = e
         elif not model._hold(result, thresholds[n]):
             r = model.loop_step(r, e, setting["k_row"])
-        klass = model.classify(result["has_bg"], r, setting["t_cover"], setting["t_uncover"])
+        klass = model.classify(result["has_bg"], r, setting["t_cover"], setting["t_uncover"],
+                               result["hole"])
         labels.append(model.label_word(klass, result["fg_index"], result["bg_index"],
                                        result["fg_conf"], result["bg_conf"], r))
     return labels
@@ -623,9 +700,10 @@ def hold(cand_cols):
     frames = []
     for time in range(len(setting_list)):
         beats = scene.frame(time)
+        # low confidence at the row start, with a background from the other block row
+        put_block(beats, 0, 0, model.vector_word(-30, 4, 5), model.vector_word(-30, 4, 5))
+        put_block(beats, 0, 1, model.vector_word(0, -40, 7), model.vector_word(0, -40, 7))
         for row in (0, 1):
-            # low confidence at the row start, with a background beside it
-            put_block(beats, 0, row, model.vector_word(-30, 4, 5), model.vector_word(0, 0, 7))
             # uniform motion without a background, at low and at full confidence
             for col in range(100, 111):
                 put_block(beats, col, row, model.vector_word(-20, 2, 10), model.vector_word(-20, 2, 12))
@@ -637,12 +715,15 @@ def hold(cand_cols):
 
         # Frame edges: confidences that hold under one of two neighbouring frames'
         # thresholds only, so a threshold that switches a sub-block early or late shows.
+        # Each pair comes from two blocks, since the two fields of one block never form one.
         if time > 0:
             head = min(thresholds[time - 1], thresholds[time])
-            put_block(beats, 0, 0, model.vector_word(0, 0, head), model.vector_word(-12, 0, head))
+            put_block(beats, 0, 0, model.vector_word(0, 0, head), model.vector_word(0, 0, head))
+            put_block(beats, 1, 0, model.vector_word(-12, 0, head), model.vector_word(-12, 0, head))
         if time + 1 < len(setting_list):
             tail = min(thresholds[time], thresholds[time + 1])
-            put_block(beats, COLS - 1, 1, model.vector_word(-30, 4, tail), model.vector_word(0, 0, tail))
+            put_block(beats, COLS - 1, 1, model.vector_word(-30, 4, tail), model.vector_word(-30, 4, tail))
+            put_block(beats, COLS - 1, 0, model.vector_word(0, 40, tail), model.vector_word(0, 40, tail))
         frames.append(beats)
     labels, words = model.run_frames(frames, setting_list, cand_cols, "eco")
 

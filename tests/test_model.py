@@ -9,22 +9,25 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import occlusion_model as model
 
 
-def candidates(placements, cand_cols=3, inside=True):
+def left_columns(cand_cols, hx):
+    return (cand_cols - hx) // 2
+
+
+def candidates(placements, cand_cols=3, inside=True, hx=0):
     """Candidate list with the given vectors and every other one invalid.
 
     placements maps (field, window row, column offset from the sub-block's
     block) to (mv_x, mv_y, conf).
     """
-    left = (cand_cols - 1) // 2
     cands = [(inside, 0)] * (2 * 5 * cand_cols)
     for (field, row, offset), (mv_x, mv_y, conf) in placements.items():
-        index = field * 5 * cand_cols + row * cand_cols + offset + left
-        cands[index] = (inside, model.vector_word(mv_x, mv_y, conf))
+        cands[index_of(field, row, offset, cand_cols, hx)] = (
+            inside, model.vector_word(mv_x, mv_y, conf))
     return cands
 
 
-def index_of(field, row, offset, cand_cols=3):
-    return field * 5 * cand_cols + row * cand_cols + offset + (cand_cols - 1) // 2
+def index_of(field, row, offset, cand_cols=3, hx=0):
+    return field * 5 * cand_cols + row * cand_cols + offset + left_columns(cand_cols, hx)
 
 
 def settings(**fields):
@@ -68,16 +71,17 @@ def test_filters_reach_input_without_overshoot():
 # REVIEW R1: BACKGROUND ONLY BY THE TWO-PASS RULE
 
 def test_r1_two_pass_background():
-    # costs 20, 30, 31, 40 at PHASE 256 for vectors (0,0), (3,0), (-2,0), (10,0)
+    # costs 20, 30, 31, 50 at PHASE 256 for vectors (0,0), (3,0), (-2,0), (10,20);
+    # the older (-2,0) lies in the foreground's own block, within DIFF_THR of it
     cands = candidates({
         (0, 2, 0): (0, 0, 59),
         (0, 2, -1): (3, 0, 62),
         (1, 2, 0): (-2, 0, 44),
-        (1, 2, -1): (10, 0, 35),
+        (0, 1, 0): (10, 20, 35),
     })
     result = model.rank(cands, hx=0, hy=0, phase=256, diff_thr=4)
     assert result["fg_index"] == index_of(0, 2, 0)
-    assert result["bg_index"] == index_of(1, 2, -1)
+    assert result["bg_index"] == index_of(0, 1, 0)
     assert result["has_bg"] == 1
     assert result["bg_conf"] == 35
     assert result["growth"] == 10
@@ -89,11 +93,11 @@ def test_r1_mirrored_at_every_width(cand_cols):
         (0, 2, 0): (0, 0, 59),
         (0, 2, 1): (-3, 0, 62),
         (1, 2, 0): (2, 0, 44),
-        (1, 2, 1): (-10, 0, 35),
-    }, cand_cols)
+        (0, 1, 0): (-10, 20, 35),
+    }, cand_cols, hx=1)
     result = model.rank(cands, hx=1, hy=0, phase=256, diff_thr=4, cand_cols=cand_cols)
-    assert result["fg_index"] == index_of(0, 2, 0, cand_cols)
-    assert result["bg_index"] == index_of(1, 2, 1, cand_cols)
+    assert result["fg_index"] == index_of(0, 2, 0, cand_cols, hx=1)
+    assert result["bg_index"] == index_of(0, 1, 0, cand_cols, hx=1)
     assert result["growth"] == 10
 
 
@@ -107,9 +111,9 @@ def test_r2_converging_is_covering():
             placements[(field, row, -1)] = (0, 0, 63)
             placements[(field, row, 0)] = (0, 0, 63)
             placements[(field, row, 1)] = (-32, 0, 63)
-    result = model.rank(candidates(placements), hx=1, hy=0, phase=128, diff_thr=8)
-    assert result["fg_index"] == index_of(0, 2, 0)
-    assert result["bg_index"] == index_of(0, 2, 1)
+    result = model.rank(candidates(placements, hx=1), hx=1, hy=0, phase=128, diff_thr=8)
+    assert result["fg_index"] == index_of(0, 2, 0, hx=1)
+    assert result["bg_index"] == index_of(0, 2, 1, hx=1)
     assert result["growth"] == 32
 
 
@@ -127,11 +131,15 @@ def test_r2_diverging_is_uncovering():
 
 
 def test_r2_same_block_in_both_fields():
+    # the two fields of one block are never a pair: apart they drop the older
+    # vector, within DIFF_THR they mask each other
     cands = candidates({(0, 2, 0): (0, 0, 63), (1, 2, 0): (-8, 0, 63)})
     result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=4)
+    assert result["fg_index"] == index_of(0, 2, 0)
+    assert (result["has_bg"], result["bg_index"], result["growth"]) == (0, 63, 0)
+    result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
     assert result["fg_index"] == index_of(1, 2, 0)
-    assert result["bg_index"] == index_of(0, 2, 0)
-    assert result["growth"] == -8
+    assert (result["has_bg"], result["bg_index"], result["growth"]) == (0, 63, 0)
 
 
 def test_equal_axis_adds_nothing():
@@ -145,7 +153,7 @@ def test_equal_axis_adds_nothing():
 # REVIEW R8: VELOCITY FIELD SATURATION
 
 def test_r8_positive_limit():
-    cands = candidates({(0, 2, 0): (3839, 2047, 63), (0, 3, 1): (-4096, -2048, 63)})
+    cands = candidates({(0, 2, 0): (3839, 2047, 63), (0, 3, 1): (-4096, -2048, 63)}, hx=1)
     result = model.rank(cands, hx=1, hy=1, phase=1, diff_thr=8)
     assert result["growth"] == 12030
     labels, r_values = model.track_frame(
@@ -157,7 +165,7 @@ def test_r8_positive_limit():
 
 
 def test_r8_negative_limit():
-    cands = candidates({(0, 2, 0): (2687, 2047, 63), (0, 3, 1): (-4053, -2048, 63)})
+    cands = candidates({(0, 2, 0): (2687, 2047, 63), (0, 3, 1): (-4053, -2048, 63)}, hx=1)
     result = model.rank(cands, hx=1, hy=1, phase=3, diff_thr=8)
     assert result["growth"] == -10835
     labels, _ = model.track_frame([result], None, settings(k_frame=0, k_row=0))
@@ -187,7 +195,7 @@ def test_mirrored_motion_converges_symmetrically():
         history = None
         sequence = []
         for _ in range(20):
-            ranks = [{"has_fg": 1, "has_bg": 1, "fg_index": 7, "bg_index": 22,
+            ranks = [{"has_fg": 1, "has_bg": 1, "hole": 0, "fg_index": 7, "bg_index": 22,
                       "fg_conf": 63, "bg_conf": 63, "growth": sign * g} for g in row]
             _, r_values = model.track_frame(ranks, history, setting)
             sequence.append(r_values)
@@ -204,14 +212,14 @@ def test_mirrored_motion_converges_symmetrically():
 
 def test_uniform_motion_has_no_background():
     placements = {(f, j, k): (6, -2, 50) for f in (0, 1) for j in range(5) for k in (-1, 0, 1)}
-    result = model.rank(candidates(placements), hx=1, hy=0, phase=128, diff_thr=0)
+    result = model.rank(candidates(placements, hx=1), hx=1, hy=0, phase=128, diff_thr=0)
     assert result["has_fg"] == 1
     assert result["has_bg"] == 0
     assert (result["bg_index"], result["bg_conf"], result["growth"]) == (63, 0, 0)
 
 
 def test_no_background_keeps_normal_class():
-    ranks = [{"has_fg": 1, "has_bg": 0, "fg_index": 7, "bg_index": 63,
+    ranks = [{"has_fg": 1, "has_bg": 0, "hole": 0, "fg_index": 7, "bg_index": 63,
               "fg_conf": 50, "bg_conf": 0, "growth": 0}] * 960
     labels, r_values = model.track_frame(ranks, [400] * 960, settings(k_frame=1))
     assert r_values[0] == 200
@@ -220,7 +228,7 @@ def test_no_background_keeps_normal_class():
 
 def test_no_foreground():
     result = model.rank(candidates({}), hx=0, hy=0, phase=128, diff_thr=8)
-    assert result == {"has_fg": 0, "has_bg": 0, "fg_index": 63, "bg_index": 63,
+    assert result == {"has_fg": 0, "has_bg": 0, "hole": 0, "fg_index": 63, "bg_index": 63,
                       "fg_conf": 0, "bg_conf": 0, "growth": 0}
 
 
@@ -231,10 +239,150 @@ def test_outside_candidates_ignore_memory():
     assert result["has_fg"] == 0
 
 
+# WINDOW COLUMNS
+
+def test_window_is_centred_on_the_sub_block():
+    # one lone block per probe, aimed at the centre of its sub-block at PHASE 256
+    columns = {2: ({-1, 0}, {0, 1}), 3: ({-1, 0, 1}, {-1, 0, 1}),
+               4: ({-2, -1, 0, 1}, {-1, 0, 1, 2})}
+    probes = [(hx, offset) for hx in (0, 1) for offset in range(-3, 4)]
+    words = [0] * 480
+    for n, (hx, offset) in enumerate(probes):
+        block = 20 + 14 * n
+        words[block + offset] = model.vector_word(-8 - 32 * offset + 16 * hx, 0, 63)
+    frame = [model.beat(word, 0) for word in words]
+    setting = settings(phase=256, rows=1)
+    for cand_cols, halves in columns.items():
+        ranks = model.frame_ranks(frame, setting, cand_cols)
+        for n, (hx, offset) in enumerate(probes):
+            result = ranks[2 * (20 + 14 * n) + hx]
+            if offset in halves[hx]:
+                expected = index_of(0, 2, offset, cand_cols, hx)
+            else:
+                expected = 63
+            assert result["fg_index"] == expected, (cand_cols, hx, offset)
+
+
+# OLDER FIELD
+
+def test_older_vector_needs_an_agreeing_newer_one():
+    # the left block's older vector covers the sub-block, its newer one does not
+    placements = {(0, 2, -1): (-4, 0, 63), (1, 2, -1): (4, 0, 63)}
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
+    assert result["fg_index"] == index_of(1, 2, -1)
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=7)
+    assert (result["has_fg"], result["fg_index"]) == (0, 63)
+
+    # both axes count toward the distance
+    placements[(1, 2, -1)] = (4, 1, 63)
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
+    assert (result["has_fg"], result["fg_index"]) == (0, 63)
+
+    # an invalid newer vector drops the older one too
+    result = model.rank(candidates({(1, 2, -1): (4, 0, 63)}), hx=0, hy=0,
+                        phase=128, diff_thr=255)
+    assert (result["has_fg"], result["fg_index"]) == (0, 63)
+
+
+def test_disagreeing_older_vector_is_no_background():
+    # background at t-2 just ahead of an object that has covered it since
+    placements = {(0, 2, 0): (0, 32, 63), (1, 2, 0): (0, 0, 63),
+                  (0, 1, 0): (0, 32, 63), (1, 1, 0): (0, 32, 63)}
+    result = model.rank(candidates(placements), hx=0, hy=1, phase=128, diff_thr=8)
+    assert result["has_fg"] == 1
+    assert (result["has_bg"], result["bg_index"], result["growth"]) == (0, 63, 0)
+
+
+# HOLES
+
+def hole_labels(placements, history):
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
+    labels, r_values = model.track_frame([result], [history], settings(k_frame=1))
+    return model.decode_label(labels[0]), r_values[0]
+
+
+def test_uncovered_sub_block_is_uncovering_in_a_valid_block_only():
+    # the own block moves away and nothing else lands on the sub-block
+    for history in (0, 300, -300):
+        fields, r = hole_labels({(0, 2, 0): (40, 0, 63)}, history)
+        assert fields["class"] == 2
+        assert (fields["fg_index"], fields["bg_index"], fields["fg_conf"], fields["bg_conf"]) == (63, 63, 0, 0)
+        assert r == model.rsh(history, 1)
+
+    # the same with a valid but disagreeing older vector that would cover it
+    fields, _ = hole_labels({(0, 2, 0): (40, 0, 63), (1, 2, 0): (0, 0, 63)}, 0)
+    assert fields["class"] == 2
+
+    # an invalid own block makes no hole, whatever its neighbours hold
+    for placements in ({}, {(0, 2, -1): (-40, 0, 63)}, {(1, 2, 0): (40, 0, 63)}):
+        fields, _ = hole_labels(placements, 300)
+        assert fields["class"] == 0
+        assert (fields["fg_index"], fields["bg_index"]) == (63, 63)
+
+
+# BOUNDARY MOTION
+
+MOTION = {"down": (0, 1), "up": (0, -1), "right": (1, 0), "left": (-1, 0)}
+
+
+def band_frame(direction, rows, first, last):
+    """Band of block rows or columns first to last moving one block per frame
+    over a still background, so field 1 holds it one block behind field 0."""
+    step_x, step_y = MOTION[direction]
+    beats = []
+    for row in range(rows):
+        for col in range(480):
+            place = col if step_x else row
+            words = []
+            for field in (0, 1):
+                moving = first <= place + field * (step_x + step_y) <= last
+                words.append(model.vector_word(32 * step_x * moving, 32 * step_y * moving, 63))
+            beats.append(model.beat(*words))
+    return beats
+
+
+def labelled_lines(labels, direction):
+    """Sub-block rows (or columns for sideways motion) of each class, with counts."""
+    lines = {1: {}, 2: {}}
+    for n, word in enumerate(labels):
+        klass = word & 3
+        if klass:
+            line = n % 960 if MOTION[direction][0] else n // 960
+            lines[klass][line] = lines[klass].get(line, 0) + 1
+    return lines
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("direction, rows, onto, leaves", [
+    ("down", 14, 22, 6), ("up", 14, 5, 21), ("right", 2, 360, 200), ("left", 2, 199, 359)])
+def test_band_labels_follow_its_motion(cand_cols, direction, rows, onto, leaves):
+    # block rows 3 to 10 or columns 100 to 179, one sub-block of motion at PHASE 128
+    first, last = (3, 10) if direction in ("down", "up") else (100, 179)
+    setting = settings(phase=128, k_frame=0, k_row=0, diff_thr=8, t_cover=1, t_uncover=1,
+                       rows=rows)
+    labels, _ = model.run_frames([band_frame(direction, rows, first, last)], [setting], cand_cols)
+    lines = labelled_lines(labels[0], direction)
+    length = 2 * rows if MOTION[direction][0] else 960
+    assert lines[1] == {onto: length}
+    assert lines[2] == {leaves: length}
+
+
+def test_band_with_history_at_reset_settings():
+    frame = band_frame("down", 14, 3, 10)
+    setting = model.setting_fields(0x1, 0x80, 0x22, 0x0100_1008, 14)
+    labels, _ = model.run_frames([frame] * 12, [setting] * 12, 2)
+    for index, frame_labels in enumerate(labels):
+        lines = labelled_lines(frame_labels, "down")
+        assert not set(lines[2]) & {19, 20, 21, 22, 23}, index
+        assert not set(lines[1]) & {5, 6, 7}, index
+        assert lines[2] == {6: 960}, index
+    assert lines[1] == {22: 960}
+
+
 # ECO REVISION: CONFIDENCE HOLD
 
 def sub_block(growth, fg_conf=63, bg_conf=63, has_fg=1, has_bg=1):
-    return {"has_fg": has_fg, "has_bg": has_bg, "fg_index": 7 if has_fg else 63,
+    return {"has_fg": has_fg, "has_bg": has_bg, "hole": 0, "fg_index": 7 if has_fg else 63,
             "bg_index": 22 if has_bg else 63, "fg_conf": fg_conf if has_fg else 0,
             "bg_conf": bg_conf if has_bg else 0, "growth": growth}
 
