@@ -19,8 +19,10 @@ lint: $(addprefix lint-,$(COLUMNS))
 test: $(addprefix test-,$(COLUMNS))
 
 # LINT
+# The window's phase check qualifies its assertion with rst_n, which Verilator counts as a
+# synchronous use of the asynchronous reset. The check is not synthesized, so that rule is off.
 $(addprefix lint-,$(COLUMNS)): lint-%:
-	verilator --lint-only -Wall $(HERE)/lint.vlt --top-module cand_window -GCAND_COLS=$* $(RTL) $(LIBRARY)
+	verilator --lint-only -Wall -Wno-SYNCASYNCNET $(HERE)/lint.vlt --top-module cand_window -GCAND_COLS=$* $(RTL) $(LIBRARY)
 	verilator --lint-only -Wall $(HERE)/lint.vlt --top-module proj_rank -GCAND_COLS=$* $(RTL) $(LIBRARY)
 
 # RANDOM TEST AGAINST THE MODEL

@@ -50,58 +50,132 @@ def clip(value, low, high):
     return max(low, min(high, value))
 
 
-def random_vector(rng, entry, setting, cand_cols):
-    """A vector word, most often aimed to cover some sub-block of the window."""
-    field, row = divmod(entry, 5)
+def left_columns(cand_cols, hx):
+    return (cand_cols - hx) // 2
+
+
+def random_motion(rng, field, row, setting, cand_cols):
+    """A vector, most often aimed to cover some sub-block of the window."""
     multiplier = setting["phase"] + 256 * field
-    left = (cand_cols - 1) // 2
     style = rng.random()
     if style < setting["scatter"]:
-        mv_x = rng.randrange(-4096, 4096)
-        mv_y = rng.randrange(-2048, 2048)
-    elif style < setting["scatter"] + 0.05:
-        mv_x = rng.choice([-4096, 4095, rng.randrange(-4096, 4096)])
-        mv_y = rng.choice([-2048, 2047, rng.randrange(-2048, 2048)])
+        return rng.randrange(-4096, 4096), rng.randrange(-2048, 2048)
+    if style < setting["scatter"] + 0.05:
+        return (rng.choice([-4096, 4095, rng.randrange(-4096, 4096)]),
+                rng.choice([-2048, 2047, rng.randrange(-2048, 2048)]))
+    hx = rng.randrange(2)
+    column = rng.randrange(cand_cols)
+    target_x = rng.randrange(-31, 16) - 32 * (column - left_columns(cand_cols, hx)) + 16 * hx
+    target_y = rng.randrange(-31, 16) - 32 * (row - 2) + 16 * rng.randrange(2)
+    if multiplier == 0:
+        return rng.randrange(-24, 25), rng.randrange(-24, 25)
+    mv_x = round(target_x * 256 / multiplier) + rng.randrange(-3, 4)
+    mv_y = round(target_y * 256 / multiplier) + rng.randrange(-3, 4)
+    return clip(mv_x, -4096, 4095), clip(mv_y, -2048, 2047)
+
+
+def related_motion(rng, motion, diff_thr):
+    """A vector at a chosen distance from another, or None for an unrelated one."""
+    pick = rng.random()
+    if pick < 0.2:
+        distance = 0
+    elif pick < 0.7:
+        distance = max(diff_thr + rng.choice([-1, 0, 0, 1]), 0)
+    elif pick < 0.8:
+        # Distances that an 8-bit compare would wrap onto DIFF_THR or below it
+        distance = rng.choice([255, 256, 257, 256 + diff_thr, 511, 512 + diff_thr])
     else:
-        column = rng.randrange(cand_cols)
-        target_x = rng.randrange(-31, 16) - 32 * (column - left) + 16 * rng.randrange(2)
-        target_y = rng.randrange(-31, 16) - 32 * (row - 2) + 16 * rng.randrange(2)
-        if multiplier == 0:
-            mv_x = rng.randrange(-24, 25)
-            mv_y = rng.randrange(-24, 25)
-        else:
-            mv_x = round(target_x * 256 / multiplier) + rng.randrange(-3, 4)
-            mv_y = round(target_y * 256 / multiplier) + rng.randrange(-3, 4)
-        mv_x = clip(mv_x, -4096, 4095)
-        mv_y = clip(mv_y, -2048, 2047)
+        return None
+    part_x = rng.randrange(distance + 1)
+    mv_x = clip(motion[0] + rng.choice([-1, 1]) * part_x, -4096, 4095)
+    mv_y = clip(motion[1] + rng.choice([-1, 1]) * (distance - part_x), -2048, 2047)
+    return mv_x, mv_y
+
+
+def random_word(rng, motion):
     if rng.random() < 0.3:
         conf = rng.choice([40, 50, 63])
     else:
         conf = rng.randrange(64)
     valid = 1 if rng.random() < 0.9 else 0
-    return model.vector_word(mv_x, mv_y, conf, valid)
+    return model.vector_word(motion[0], motion[1], conf, valid)
+
+
+def random_block(rng, row, setting, cand_cols):
+    """Field-0 and field-1 words of one block, most often near each other."""
+    first = rng.randrange(2)
+    motions = [None, None]
+    motions[first] = random_motion(rng, first, row, setting, cand_cols)
+    motions[1 - first] = (related_motion(rng, motions[first], setting["diff_thr"])
+                          or random_motion(rng, 1 - first, row, setting, cand_cols))
+    return [random_word(rng, motion) for motion in motions]
+
+
+def band_words(words, diff_thr):
+    """The two words as the ingest writes them, field-1 valid only where the fields agree."""
+    newer = model.decode_vector(words[0])
+    older = model.decode_vector(words[1])
+    distance = abs(older["mv_x"] - newer["mv_x"]) + abs(older["mv_y"] - newer["mv_y"])
+    if newer["valid"] and distance <= diff_thr:
+        return words
+    return [words[0], words[1] & ~(1 << 31)]
 
 
 def random_column(rng, setting, cand_cols):
+    """Inside bit, vector word and band word of every window row of both fields."""
     # Inside-frame belongs to the block row, so both fields share it.
     inside = [1 if rng.random() < 0.9 else 0 for _ in range(5)]
-    return [(inside[entry % 5], random_vector(rng, entry, setting, cand_cols))
+    words = [random_block(rng, row, setting, cand_cols) for row in range(5)]
+    band = [band_words(pair, setting["diff_thr"]) for pair in words]
+    return [(inside[entry % 5], words[entry % 5][entry // 5], band[entry % 5][entry // 5])
             for entry in range(ENTRIES)]
 
 
+def outside_column(rng):
+    # No SRAM read, so the vector bus carries whatever it held.
+    words = [rng.getrandbits(32) for _ in range(ENTRIES)]
+    return [(0, word, word) for word in words]
+
+
 # ENTRY SEQUENCE
+
+def row_entries(rng, setting, cand_cols, hy, blocks):
+    """Column entries of one sub-block row of blocks 0 to blocks - 1."""
+    read = {}
+
+    def column(number):
+        if not 0 <= number < model.BLOCK_COLS:
+            return outside_column(rng)
+        if number not in read:
+            read[number] = random_column(rng, setting, cand_cols)
+        return read[number]
+
+    # preload
+    left = left_columns(cand_cols, 0)
+    entries = [{"number": number, "column": column(number)}
+               for number in range(-left, cand_cols - 1 - left)]
+
+    # An entry of the column before it reloads, and one outside the frame then has no entry.
+    previous = cand_cols - 2 - left
+    for block in range(blocks):
+        for hx in (0, 1):
+            number = block + cand_cols - 1 - left_columns(cand_cols, hx)
+            entry = {"sub_block": {"block": block, "hx": hx, "hy": hy,
+                                   "row_start": int(block == 0 and hx == 0)}}
+            if number != previous or 0 <= number < model.BLOCK_COLS:
+                entry.update(number=number, column=column(number))
+            entries.append(entry)
+            previous = number
+    return entries
+
 
 def frame_entries(rng, frame, setting, cand_cols):
     """Column entries and sub-blocks of one short frame, in the issue order."""
     entries = []
     for row in range(rng.randrange(2, 5)):
-        hy = rng.randrange(2)
-        for _ in range(cand_cols - 1):
-            entries.append({"column": random_column(rng, setting, cand_cols)})
-        for block in range(rng.randrange(2, 9)):
-            entries.append({"column": random_column(rng, setting, cand_cols),
-                            "sub_block": {"hx": 0, "hy": hy, "row_start": int(block == 0)}})
-            entries.append({"sub_block": {"hx": 1, "hy": hy, "row_start": 0}})
+        # Most rows stop after a few blocks, and some run to the right edge.
+        blocks = model.BLOCK_COLS if rng.random() < 0.06 else rng.randrange(2, 9)
+        entries.extend(row_entries(rng, setting, cand_cols, rng.randrange(2), blocks))
     entries[0]["frame_start"] = 1
     sub_blocks = [entry["sub_block"] for entry in entries if "sub_block" in entry]
     for sub_block in sub_blocks:
@@ -119,9 +193,7 @@ def schedule(rng, frames, cand_cols):
     settings = [frame_settings(rng) for _ in range(frames)]
     cycles = []
     for frame, setting in enumerate(settings):
-        # The issue point shows a frame's settings at least two cycles before
-        # its first column entry, and the projectors rely on that lead.
-        cycles.extend({"frame": frame} for _ in range(2))
+        cycles.extend({"frame": frame} for _ in range(3 if frame == 0 else rng.randrange(1, 4)))
         for entry in frame_entries(rng, frame, setting, cand_cols):
             if rng.random() < 0.2:
                 cycles.extend({"frame": frame} for _ in range(rng.randrange(1, 3)))
@@ -130,14 +202,18 @@ def schedule(rng, frames, cand_cols):
 
     # The issue point takes the next frame's settings right after the last issue
     # of a frame, so they can arrive here up to two cycles ahead of that frame's
-    # last entries.
+    # last entries. They arrive at least three cycles before the next frame's
+    # first column, and the projectors rely on that lead.
     shown = [cycle["frame"] for cycle in cycles]
     for index in range(1, len(cycles)):
         if cycles[index]["frame"] != cycles[index - 1]["frame"]:
             last = index - 1
             while "column" not in cycles[last] and "sub_block" not in cycles[last]:
                 last -= 1
-            lead = rng.randrange(3)
+            first = index
+            while "column" not in cycles[first]:
+                first += 1
+            lead = rng.randrange(max(3 - (first - index), 0), 3)
             for earlier in range(max(last - lead + 1, 0), index):
                 shown[earlier] = cycles[index]["frame"]
     return settings, cycles, shown
@@ -146,8 +222,9 @@ def schedule(rng, frames, cand_cols):
 # EXPECTED RESULTS
 
 def covering_vectors(cands, hx, hy, phase, cand_cols):
-    left = (cand_cols - 1) // 2
-    found = []
+    """Valid candidates that cover the sub-block, before the field agreement."""
+    left = left_columns(cand_cols, hx)
+    found = {}
     for index, (inside, word) in enumerate(cands):
         vector = model.decode_vector(word)
         if not (inside and vector["valid"]):
@@ -158,8 +235,47 @@ def covering_vectors(cands, hx, hy, phase, cand_cols):
         ox = 32 * (column - left) + model.project(multiplier, vector["mv_x"]) - 16 * hx
         oy = 32 * (row - 2) + model.project(multiplier, vector["mv_y"]) - 16 * hy
         if -32 < ox < 16 and -32 < oy < 16:
-            found.append((index, vector["mv_x"], vector["mv_y"]))
+            found[index] = (vector["mv_x"], vector["mv_y"])
     return found
+
+
+def field_distance(cands, index, cand_cols):
+    """Distance of a field-1 candidate from the field-0 vector of its block, None without one."""
+    inside, word = cands[index - 5 * cand_cols]
+    newer = model.decode_vector(word)
+    if not (inside and newer["valid"]):
+        return None
+    older = model.decode_vector(cands[index][1])
+    return abs(older["mv_x"] - newer["mv_x"]) + abs(older["mv_y"] - newer["mv_y"])
+
+
+def count_cases(counts, cands, tag, setting, result, cand_cols):
+    diff_thr = setting["diff_thr"]
+    covering = covering_vectors(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols)
+    taking_part = {}
+    for index, vector in covering.items():
+        if index < 5 * cand_cols:
+            taking_part[index] = vector
+            continue
+        distance = field_distance(cands, index, cand_cols)
+        if distance is None:
+            counts["older_alone"] += 1
+        elif distance <= diff_thr:
+            counts["older_at_threshold"] += distance == diff_thr
+            taking_part[index] = vector
+        elif distance == diff_thr + 1:
+            counts["older_over_threshold"] += 1
+        else:
+            counts["older_apart"] += 1
+
+    counts["hole"] += result["hole"]
+    counts["odd_hole"] += result["hole"] and tag["hx"]
+    if result["has_fg"]:
+        fg_x, fg_y = taking_part[result["fg_index"]]
+        distances = [abs(x - fg_x) + abs(y - fg_y)
+                     for index, (x, y) in taking_part.items() if index != result["fg_index"]]
+        counts["masked"] += any(d <= diff_thr for d in distances)
+        counts["edge"] += any(abs(d - diff_thr) <= 1 or 254 <= d <= 257 for d in distances)
 
 
 def main():
@@ -174,19 +290,31 @@ def main():
     rng = random.Random(args.seed * 10 + cand_cols)
     settings, cycles, shown = schedule(rng, args.frames, cand_cols)
 
-    window = [[(0, 0)] * ENTRIES for _ in range(cand_cols)]
+    window = [(None, [(0, 0, 0)] * ENTRIES)] * cand_cols
     stimulus = []
     expected = []
-    counts = {"sub_blocks": 0, "fg": 0, "bg": 0, "masked": 0, "edge": 0}
+    counts = dict.fromkeys(["sub_blocks", "fg", "bg", "hole", "odd_hole", "reload", "no_entry",
+                            "masked", "edge", "older_alone", "older_at_threshold",
+                            "older_over_threshold", "older_apart"], 0)
     for cycle, frame in zip(cycles, shown):
         word = pack_settings(settings[frame]) << 320
         if "column" in cycle:
             inside = 0
-            for entry, (row_inside, vector) in enumerate(cycle["column"]):
+            for entry, (row_inside, _, vector) in enumerate(cycle["column"]):
                 word |= vector << (32 * entry)
                 inside |= row_inside << (entry % 5)
             word |= inside << 379 | 1 << 384 | cycle.get("frame_start", 0) << 385
-            window = window[1:] + [cycle["column"]]
+
+            # window shift, or reload of the newest column
+            if cycle["number"] == window[-1][0]:
+                window = window[:-1] + [(cycle["number"], cycle["column"])]
+                counts["reload"] += 1
+            else:
+                window = window[1:] + [(cycle["number"], cycle["column"])]
+        elif "sub_block" in cycle:
+            # The bus carries stale data when no column enters.
+            word |= rng.getrandbits(320) | rng.getrandbits(5) << 379
+            counts["no_entry"] += 1
         if "sub_block" not in cycle:
             stimulus.append(word)
             continue
@@ -196,8 +324,14 @@ def main():
                  | tag["frame_start"] << 390 | tag["frame_end"] << 391)
         stimulus.append(word)
 
+        left = left_columns(cand_cols, tag["hx"])
+        wanted = [tag["block"] + column - left for column in range(cand_cols)]
+        assert [number for number, _ in window] == wanted, "window %s, sub-block needs %s" % (
+            [number for number, _ in window], wanted)
+
+        # The model ranks the vectors as they arrived, before the ingest's field agreement.
         setting = settings[cycle["frame"]]
-        cands = [window[column][entry]
+        cands = [window[column][1][entry][:2]
                  for entry in range(ENTRIES) for column in range(cand_cols)]
         result = model.rank(cands, tag["hx"], tag["hy"], setting["phase"],
                             setting["diff_thr"], cand_cols)
@@ -209,19 +343,13 @@ def main():
                         | result["has_bg"] << 40
                         | result["has_fg"] << 41
                         | tag["hx"] << 42 | tag["hy"] << 43 | tag["row_start"] << 44
-                        | tag["frame_start"] << 45 | tag["frame_end"] << 46)
+                        | tag["frame_start"] << 45 | tag["frame_end"] << 46
+                        | result["hole"] << 47)
 
         counts["sub_blocks"] += 1
         counts["fg"] += result["has_fg"]
         counts["bg"] += result["has_bg"]
-        if result["has_fg"]:
-            covering = covering_vectors(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols)
-            fg_x, fg_y = next((x, y) for i, x, y in covering if i == result["fg_index"])
-            distances = [abs(x - fg_x) + abs(y - fg_y)
-                         for i, x, y in covering if i != result["fg_index"]]
-            counts["masked"] += any(d <= setting["diff_thr"] for d in distances)
-            counts["edge"] += any(abs(d - setting["diff_thr"]) <= 1 or 254 <= d <= 257
-                                  for d in distances)
+        count_cases(counts, cands, tag, setting, result, cand_cols)
 
     args.out.mkdir(parents=True, exist_ok=True)
     with open(args.out / "stimulus.hex", "w") as handle:
@@ -232,9 +360,25 @@ def main():
             handle.write("%0*x\n" % (EXPECTED_DIGITS, word))
 
     print("cand_cols %d: %d cycles, %d sub-blocks, with foreground %d, with background %d, "
-          "with another candidate masked %d, with a distance at the threshold or near 256 %d"
+          "holes %d (odd %d), reloads %d, sub-blocks without an entry %d"
           % (cand_cols, len(stimulus), counts["sub_blocks"], counts["fg"], counts["bg"],
-             counts["masked"], counts["edge"]))
+             counts["hole"], counts["odd_hole"], counts["reload"], counts["no_entry"]))
+    print("with another candidate masked %d, with a distance at the threshold or near 256 %d"
+          % (counts["masked"], counts["edge"]))
+    print("covering field-1 candidates: without a field-0 vector %d, at DIFF_THR %d, "
+          "at DIFF_THR + 1 %d, further apart %d"
+          % (counts["older_alone"], counts["older_at_threshold"],
+             counts["older_over_threshold"], counts["older_apart"]))
+
+    # Each case of the field agreement and of the hole must occur. With two columns
+    # every reload is of a column inside the frame.
+    needed = ["hole", "odd_hole", "reload", "older_alone", "older_at_threshold",
+              "older_over_threshold", "older_apart"]
+    if cand_cols > 2:
+        needed.append("no_entry")
+    missing = [name for name in needed if counts[name] == 0]
+    if missing:
+        sys.exit("no sub-block exercises: %s" % ", ".join(missing))
 
 
 if __name__ == "__main__":

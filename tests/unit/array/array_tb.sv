@@ -44,6 +44,7 @@ module array_tb #(
   logic                       win_frame_start;
   logic                       win_frame_end;
   logic [CANDIDATES-1:0]      win_live;
+  logic [CAND_COLS-1:0]       win_own;
   logic [13*CANDIDATES-1:0]   win_mv_x;
   logic [12*CANDIDATES-1:0]   win_mv_y;
   logic [6*CANDIDATES-1:0]    win_conf;
@@ -57,6 +58,7 @@ module array_tb #(
   logic                       rk_frame_end;
   logic                       rk_has_fg;
   logic                       rk_has_bg;
+  logic                       rk_hole;
   logic [5:0]                 rk_fg_index;
   logic [5:0]                 rk_bg_index;
   logic [5:0]                 rk_fg_conf;
@@ -87,6 +89,7 @@ module array_tb #(
     .win_frame_start (win_frame_start),
     .win_frame_end   (win_frame_end),
     .win_live        (win_live),
+    .win_own         (win_own),
     .win_mv_x        (win_mv_x),
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
@@ -106,6 +109,7 @@ module array_tb #(
     .win_frame_start (win_frame_start),
     .win_frame_end   (win_frame_end),
     .win_live        (win_live),
+    .win_own         (win_own),
     .win_mv_x        (win_mv_x),
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
@@ -120,6 +124,7 @@ module array_tb #(
     .rk_frame_end    (rk_frame_end),
     .rk_has_fg       (rk_has_fg),
     .rk_has_bg       (rk_has_bg),
+    .rk_hole         (rk_hole),
     .rk_fg_index     (rk_fg_index),
     .rk_bg_index     (rk_bg_index),
     .rk_fg_conf      (rk_fg_conf),
@@ -148,7 +153,7 @@ module array_tb #(
   int          entries = 0;
   int          results = 0;
 
-  assign observed = {1'b0, rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx,
+  assign observed = {rk_hole, rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx,
                      rk_has_fg, rk_has_bg, rk_fg_index, rk_bg_index, rk_fg_conf,
                      rk_bg_conf, rk_growth};
 
@@ -167,7 +172,7 @@ module array_tb #(
         if (observed !== wanted) begin
           errors++;
           if (errors <= 10) begin
-            $display("ERROR result %0d: observed %012h expected %012h", results, observed, wanted);
+            $display("ERROR cycle %0d result %0d: observed %012h expected %012h", cycle, results, observed, wanted);
           end
         end
       end

@@ -27,10 +27,10 @@ def thresholds(rng):
     return rng.choice([16, rng.randrange(64), rng.randrange(4096)])
 
 
-def rank_result(rng):
-    has_fg = rng.random() < 0.9
+def rank_result(rng, hole=False):
+    has_fg = not hole and rng.random() < 0.9
     has_bg = has_fg and rng.random() < 0.8
-    result = {"has_fg": int(has_fg), "has_bg": int(has_bg),
+    result = {"has_fg": int(has_fg), "has_bg": int(has_bg), "hole": int(hole),
               "fg_index": model.NO_INDEX, "bg_index": model.NO_INDEX,
               "fg_conf": 0, "bg_conf": 0, "growth": 0}
     if has_fg:
@@ -47,6 +47,17 @@ def rank_result(rng):
         else:
             result["growth"] = rng.choice([-32768, 32767, 8191, 8192, -8192, -8193])
     return result
+
+
+def rank_results(rng, length):
+    """Rank results with runs of holes, as behind a moving object."""
+    results = []
+    while len(results) < length:
+        if rng.random() < 0.03:
+            results.extend(rank_result(rng, hole=True) for _ in range(rng.randrange(1, 9)))
+        else:
+            results.append(rank_result(rng))
+    return results[:length]
 
 
 def frame_set(setting):
@@ -74,6 +85,7 @@ def subblock_word(result, n, frame_length):
         (int(column == 0), 1),
         (int(n == 0), 1),
         (int(n == frame_length - 1), 1),
+        (result["hole"], 1),
     ]
     word = 0
     shift = 0
@@ -103,7 +115,7 @@ def build(seed):
         setting["t_uncover"] = thresholds(rng)
         setting["hist_use"] = plan["hist_en"] if index > 0 else 0
         length = model.SUB_COLS * 2 * plan["rows"]
-        ranks = [rank_result(rng) for _ in range(length)]
+        ranks = rank_results(rng, length)
 
         history = None
         if setting["hist_use"]:

@@ -26,6 +26,7 @@ module tracker_tb;
   logic        rk_frame_end = 1'b0;
   logic        rk_has_fg = 1'b0;
   logic        rk_has_bg = 1'b0;
+  logic        rk_hole = 1'b0;
   logic [5:0]  rk_fg_index = 6'd0;
   logic [5:0]  rk_bg_index = 6'd0;
   logic [5:0]  rk_fg_conf = 6'd0;
@@ -56,6 +57,7 @@ module tracker_tb;
   logic        tk_valid;
   logic        tk_frame_start;
   logic        tk_has_bg;
+  logic        tk_hole;
   logic [5:0]  tk_fg_index;
   logic [5:0]  tk_bg_index;
   logic [5:0]  tk_fg_conf;
@@ -75,6 +77,7 @@ module tracker_tb;
     .rk_frame_end   (rk_frame_end),
     .rk_has_fg      (rk_has_fg),
     .rk_has_bg      (rk_has_bg),
+    .rk_hole        (rk_hole),
     .rk_fg_index    (rk_fg_index),
     .rk_bg_index    (rk_bg_index),
     .rk_fg_conf     (rk_fg_conf),
@@ -100,6 +103,7 @@ module tracker_tb;
     .tk_valid       (tk_valid),
     .tk_frame_start (tk_frame_start),
     .tk_has_bg      (tk_has_bg),
+    .tk_hole        (tk_hole),
     .tk_fg_index    (tk_fg_index),
     .tk_bg_index    (tk_bg_index),
     .tk_fg_conf     (tk_fg_conf),
@@ -117,6 +121,7 @@ module tracker_tb;
     .tk_valid       (tk_valid),
     .tk_frame_start (tk_frame_start),
     .tk_has_bg      (tk_has_bg),
+    .tk_hole        (tk_hole),
     .tk_fg_index    (tk_fg_index),
     .tk_bg_index    (tk_bg_index),
     .tk_fg_conf     (tk_fg_conf),
@@ -132,7 +137,7 @@ module tracker_tb;
 
   logic [31:0] counts [4];
   logic [62:0] frames [MAX_FRAMES];
-  logic [46:0] subblocks [MAX_SUBBLOCKS];
+  logic [47:0] subblocks [MAX_SUBBLOCKS];
   logic [32:0] history_in [MAX_WORDS];
   logic [40:0] labels [MAX_SUBBLOCKS];
   logic [32:0] history_out [MAX_WORDS];
@@ -176,6 +181,7 @@ module tracker_tb;
   int latency_max = 0;
   int latency_fast_max = 0;
   int fetch_misses = 0;
+  int hole_labels = 0;
 
   int random_state = 1;
 
@@ -224,7 +230,7 @@ module tracker_tb;
   always @(negedge clk) begin
     int issued;
     int f;
-    logic [46:0] word;
+    logic [47:0] word;
 
     issued = -1;
     iss_valid = 1'b0;
@@ -269,7 +275,7 @@ module tracker_tb;
     rk_valid = (f >= 0);
     if (f >= 0) begin
       word = subblocks[f];
-      {rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx, rk_has_fg, rk_has_bg,
+      {rk_hole, rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx, rk_has_fg, rk_has_bg,
        rk_fg_index, rk_bg_index, rk_fg_conf, rk_bg_conf, rk_growth} = word;
     end
   end
@@ -328,6 +334,16 @@ module tracker_tb;
                    label_index, lab_sof, lab_data, labels[label_index]);
         end
       end
+      // A hole is uncovering with no foreground or background, whatever r is.
+      if (subblocks[label_index][47]) begin
+        hole_labels = hole_labels + 1;
+        if (lab_data[1:0] != 2'd2 || lab_data[13:2] != 12'hfff || lab_data[25:14] != 12'd0) begin
+          errors = errors + 1;
+          if (errors <= 10) begin
+            $display("ERROR label %0d of a hole: data %010x", label_index, lab_data);
+          end
+        end
+      end
       label_index <= label_index + 1;
     end
 
@@ -377,11 +393,16 @@ module tracker_tb;
       $display("ERROR %0d issue cycles lost to credits on the full-rate frame", blocked[0]);
       errors = errors + 1;
     end
+    if (hole_labels == 0) begin
+      $display("ERROR no label of a hole checked");
+      errors = errors + 1;
+    end
     errors = errors + fetch_misses;
 
     $display("labels %0d, history words out %0d, in %0d, cycles %0d",
              label_index, history_out_index, history_in_index, cycle);
     $display("label latency %0d to %0d cycles", latency_min, latency_max);
+    $display("labels of holes %0d", hole_labels);
     if (errors == 0) begin
       $display("TRACKER TEST PASSED");
     end else begin
