@@ -1,6 +1,6 @@
 --- a/rtl/boundary_tracker.sv
 +++ b/rtl/boundary_tracker.sv
-@@ -19,7 +19,7 @@
+@@ -20,7 +20,7 @@
    input  logic [5:0]  rk_fg_conf,
    input  logic [5:0]  rk_bg_conf,
    input  logic [15:0] rk_growth,
@@ -9,7 +9,7 @@
    /* verilator lint_on UNUSEDSIGNAL */
  
    input  logic        iss_valid,
-@@ -30,7 +30,7 @@
+@@ -31,7 +31,7 @@
  
    input  logic        hw_valid,
    /* verilator lint_off UNUSEDSIGNAL */
@@ -18,7 +18,7 @@
    /* verilator lint_on UNUSEDSIGNAL */
    output logic        hw_take,
  
-@@ -278,6 +278,7 @@
+@@ -280,6 +280,7 @@
    logic               hist_use_copy;
    logic [3:0]         k_frame_copy;
    logic [3:0]         k_row_copy;
@@ -26,7 +26,7 @@
    logic               hist_use_now;
    logic [3:0]         k_frame_now;
    logic [3:0]         k_row_now;
-@@ -293,10 +294,12 @@
+@@ -295,10 +296,12 @@
        hist_use_copy <= 1'b0;
        k_frame_copy <= 4'd0;
        k_row_copy <= 4'd0;
@@ -39,7 +39,7 @@
      end
    end
  
-@@ -312,6 +315,23 @@
+@@ -314,6 +317,23 @@
      .result (e_next)
    );
  
@@ -63,7 +63,7 @@
    logic               e_valid;
    logic signed [15:0] e_value;
    logic [3:0]         e_k_row;
-@@ -323,6 +343,7 @@
+@@ -326,6 +346,7 @@
    logic [5:0]         e_bg_index;
    logic [5:0]         e_fg_conf;
    logic [5:0]         e_bg_conf;
@@ -71,7 +71,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -332,7 +353,7 @@
+@@ -335,7 +356,7 @@
      end
    end
  
@@ -80,7 +80,7 @@
    always_ff @(posedge clk) begin
      if (rk_valid) begin
        e_value <= e_next;
-@@ -345,14 +366,21 @@
+@@ -349,14 +370,21 @@
        e_bg_index <= rk_bg_index;
        e_fg_conf <= rk_fg_conf;
        e_bg_conf <= rk_bg_conf;
@@ -183,7 +183,7 @@
  
    output logic [7:0]  rd_enable,
    output logic [8:0]  rd_column,
-@@ -196,7 +196,7 @@
+@@ -204,7 +204,7 @@
  
    always_ff @(posedge set_clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -203,7 +203,7 @@
    logic        commit_pending;
    logic        commit_take;
  
-@@ -90,7 +90,7 @@
+@@ -91,7 +91,7 @@
    // VECTOR INGEST
  
    logic        fq_push;
@@ -212,7 +212,7 @@
    logic        fq_full;
    logic [3:0]  rows_written;
    logic [3:0]  rows_done;
-@@ -132,10 +132,10 @@
+@@ -133,10 +133,10 @@
    // FRAME SETTINGS QUEUE
  
    logic        fq_valid;
@@ -225,7 +225,7 @@
    logic        hw_take;
  
    frame_queue u_frame_queue (
-@@ -161,7 +161,7 @@
+@@ -162,7 +162,7 @@
    logic        iss_valid;
    logic        iss_pair;
    logic        iss_hist;
@@ -234,7 +234,7 @@
    logic [7:0]  rd_enable;
    logic [8:0]  rd_column;
    logic [2:0]  rd_base_slot;
-@@ -288,7 +288,7 @@
+@@ -290,7 +290,7 @@
      .sb_row_start    (sb_row_start),
      .sb_frame_start  (sb_frame_start),
      .sb_frame_end    (sb_frame_end),
@@ -243,7 +243,7 @@
      .win_valid       (win_valid),
      .win_hx          (win_hx),
      .win_hy          (win_hy),
-@@ -324,7 +324,7 @@
+@@ -328,7 +328,7 @@
    ) u_proj_rank (
      .clk             (core_clk),
      .rst_n           (core_reset_n),
@@ -252,7 +252,7 @@
      .win_valid       (win_valid),
      .win_hx          (win_hx),
      .win_hy          (win_hy),
-@@ -414,7 +414,7 @@
+@@ -423,7 +423,7 @@
      .clk            (core_clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
@@ -263,7 +263,7 @@
      .tk_valid       (tk_valid),
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
-@@ -13,7 +13,7 @@
+@@ -14,7 +14,7 @@
    output logic        reg_ack,
    output logic [31:0] reg_rdata,
  
@@ -272,7 +272,7 @@
    output logic        commit_pending,
    input  logic        commit_take
  );
-@@ -23,6 +23,7 @@
+@@ -24,6 +24,7 @@
    localparam logic [2:0] ADDR_GAIN = 3'd2;
    localparam logic [2:0] ADDR_THRESH = 3'd3;
    localparam logic [2:0] ADDR_FRAME = 3'd4;
@@ -280,7 +280,7 @@
  
    // REGISTER SIDE
  
-@@ -165,6 +166,7 @@
+@@ -179,6 +180,7 @@
    logic [7:0]  stage_gain;
    logic [31:0] stage_thresh;
    logic [8:0]  stage_rows;
@@ -288,7 +288,7 @@
    logic [4:0]  stage_write;
    logic [4:0]  stage_clk;
  
-@@ -219,6 +221,20 @@
+@@ -233,6 +235,20 @@
      end
    end
  
@@ -309,7 +309,7 @@
    // COMMITTED SET
  
    // A commit copies the staging set with the hist_en of the same write.
-@@ -236,10 +252,10 @@
+@@ -250,10 +266,10 @@
  
    always_ff @(posedge commit_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
@@ -323,7 +323,7 @@
      end
    end
  
-@@ -266,6 +282,7 @@
+@@ -280,6 +296,7 @@
        6'd2: read_value = {24'd0, stage_gain};
        6'd3: read_value = stage_thresh;
        6'd4: read_value = {23'd0, stage_rows};

@@ -139,7 +139,7 @@
      reg_access(1'b0, address, '0, value, done, met);
      if (done) begin
        check_read(address, value, !met, prior, prior_other, prior_other_ok);
-@@ -873,12 +891,13 @@
+@@ -883,12 +901,13 @@
    // FRAME SEQUENCE
  
    task automatic write_settings(input int f, input bit with_ctrl);
@@ -158,7 +158,7 @@
    endtask
  
    // Commits frame f. The vector source holds the frame's first beat until
-@@ -888,7 +907,7 @@
+@@ -898,7 +917,7 @@
      if (!abort) begin
        if (!staged)
          write_settings(f, 1'b0);
@@ -167,7 +167,7 @@
        read_register(6'd0);
        if (!abort) begin
          if (f == 0)
-@@ -971,11 +990,11 @@
+@@ -981,11 +1000,11 @@
  
    // The next case starts from a core reset. It is loaded while the reset is
    // asserted, so every driver and scoreboard starts the new epoch on it.
@@ -181,7 +181,7 @@
      check_core_outputs_low();
      #(RESET_NS - 0.1);
      core_rst_n = 1'b1;
-@@ -1047,7 +1066,9 @@
+@@ -1057,7 +1076,9 @@
      $display("%s reset sweep over %0d cycles of a %0d-cycle handshake", name, cycles, handshake_cycles);
      for (int write = 0; write < 2; write++) begin
        for (int d = 0; d < cycles; d++) begin
@@ -192,7 +192,7 @@
          value = 32'(test_random(32'h7FFF_FFFF)) & register_mask(address);
          fork
            begin
-@@ -1099,6 +1120,25 @@
+@@ -1179,6 +1200,25 @@
      reg_release();
    endtask
  
@@ -218,7 +218,7 @@
    // REGISTER MAP WALK
  
    task automatic register_walk();
-@@ -1109,6 +1149,14 @@
+@@ -1189,6 +1229,14 @@
        write_register(6'(a), 32'hFFFF_FFFD);
      write_register(6'd63, 32'hFFFF_FFFF);
      read_all_registers();
@@ -233,7 +233,7 @@
      for (int a = 0; a < 8; a++) begin
        value = next_random(32'(a + 17 * seed)) & ~32'h2;
        write_register(6'(a), value);
-@@ -1174,6 +1222,14 @@
+@@ -1254,6 +1302,14 @@
          run_case(1'b0);
          idle_check(2000);
        end
@@ -248,7 +248,7 @@
        if (test_name == "workload") begin
          $display("FIGURE row_cycles %0d", row_cycles);
          if (row_cycles > SLOT_CYCLES)
-@@ -1192,12 +1248,20 @@
+@@ -1272,12 +1328,20 @@
        junk_max = 7;
        run_case(1'b0);
        idle_check(3000);
@@ -269,7 +269,7 @@
      end else if (test_name == "reset_core") begin
        reset_sweep(0);
        request_during_core_reset();
-@@ -1214,6 +1278,16 @@
+@@ -1295,6 +1359,16 @@
        run_case(1'b0);
        idle_check(2000);
  
@@ -286,7 +286,7 @@
      end else if (test_name == "reset_reg") begin
        in_gap_pct = 20;
        fork
-@@ -1225,6 +1299,17 @@
+@@ -1306,6 +1380,17 @@
        join
        idle_check(2000);
  
@@ -304,7 +304,7 @@
      end else if (test_name == "reset_both") begin
        reset_sweep(2);
        abort = 1'b0;
-@@ -1236,6 +1321,16 @@
+@@ -1317,6 +1402,16 @@
        run_case(1'b0);
        idle_check(2000);
  
