@@ -74,11 +74,12 @@ the window and the array alone came to 27,317 cells at CC = 2, mainly from the
 20 projector multipliers (about 10,000 cells) and the per-candidate mask and
 growth logic (Sizing by CAND_COLS run record).
 
-The window is centred on the sub-block, so its columns left of the
-sub-block's block number CL = (CC - hx) / 2 in integer division. With CC = 3
-both halves have CL = 1. With an even CC the left half (hx = 0) reaches one
-column further left than the right half, so a block that moves in from either
-side is a candidate (CL = 1 and 0 at CC = 2). Candidate i of sub-block
+The window is centred on the sub-block: CL = (CC - hx) / 2 of its columns,
+in integer division, lie left of the sub-block's own block. With CC = 3 both
+halves have CL = 1. With an even CC the left half (hx = 0) reaches one column
+further left than the right half, so that a block moving in by up to one
+block at the phase is a candidate from either side (CL = 1 and 0 at
+CC = 2). Candidate i of sub-block
 (sx, sy) has field f (0 for t-1, 1 for t-2), window row j (0 to 4) and window
 column k (0 to CC - 1):
 
@@ -92,14 +93,17 @@ A candidate is valid when its block lies inside the frame (rows 0 to
 ``ROWS`` - 1, columns 0 to 479) and its vector's ``valid`` bit is set. Inside
 is decided from the frame counters, never from memory contents. A field-1
 candidate is valid only when, in addition, the field-0 vector of the same
-block is valid and within DIFF_THR of it
+block (mv0) is valid and within DIFF_THR of it
 (``|mv_x - mv0_x| + |mv_y - mv0_y| <= DIFF_THR``). A block whose vector
 changed between the two fields was covered or uncovered in between, so its
 older vector no longer tells what lies there. Without this rule the t-2
 background just ahead of a moving object is still projected into the object,
 where it reads as a parting boundary.
 
-The own block of a sub-block is candidate j = 2, k = CL of field 0.
+The own block of a sub-block is candidate j = 2, k = CL of field 0. The
+position of a candidate is that of its block at t-1, in quarter pixels from
+the window's first block: (32*k, 32*j) for field 0, and for field 1 the t-2
+block moved by its whole vector, (32*k + mv_x, 32*j + mv_y).
 
 Projection, coverage and cost
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,11 +145,19 @@ The selection takes two passes:
   (``|mv_x - fg.mv_x| + |mv_y - fg.mv_y| <= DIFF_THR``) is masked. The
   foreground masks itself.
 - The background is the valid covering unmasked candidate of least cost,
-  a tie again to the lower index. Without a foreground there is no
-  background.
+  a tie again to the lower index.
 
 A fixed top-two tree cannot give this result, because the candidate that
 wins the background can rank anywhere behind masked ones.
+
+A sub-block that no valid candidate covers is a hole. Behind a moving object
+no projected vector lands, so holes mark the area that the object leaves.
+In a hole whose own block is valid, the own block takes the foreground's
+place in the mask and in the growth, and the background is the valid
+unmasked field-0 candidate of lowest index. A hole has no foreground (index
+63, confidence 0). Without a background it is normal. A hole inside one
+motion, such as beyond the window's reach in a fast pan, has no unmasked
+candidate and stays normal.
 
 Growth
 ~~~~~~
@@ -154,13 +166,15 @@ With a background b and foreground f:
 
 .. code-block:: text
 
-   g = sgn(ox_b - ox_f)*(f.mv_x - b.mv_x) + sgn(oy_b - oy_f)*(f.mv_y - b.mv_y)
+   g = sgn(x_b - x_f)*(f.mv_x - b.mv_x) + sgn(y_b - y_f)*(f.mv_y - b.mv_y)
 
-with sgn(0) = 0. g is positive when the two converge (covering) and
-negative when they part (uncovering). It is taken along the projected
-positions, not the block positions. An axis on which both positions are
-equal adds nothing. The range is within +-12,286, so 16 bits
-signed hold it. Without a background g = 0.
+with sgn(0) = 0 and (x, y) the positions at t-1 (section Candidates). g is
+positive when the two converge (covering) and negative when they part
+(uncovering). The positions are taken before projection, because projected
+positions pass each other once the motion exceeds their distance, and the
+sign then turns. An axis on which both positions are equal adds nothing.
+The range is within +-12,286, so 16 bits signed hold it. Without a
+background g = 0.
 
 Filters
 ~~~~~~~
@@ -192,17 +206,13 @@ between r[n-1] and e[n], so it cannot overflow and needs no saturation.
 Classification
 ~~~~~~~~~~~~~~
 
-A sub-block with a background is covering when r >= T_COVER, else
-uncovering when r <= -T_UNCOVER. Covering is tested first, which matters only
-when both thresholds are 0 and r = 0.
-
-A sub-block that no valid candidate covers while its own block's vector is
-valid is a hole, and is uncovering whatever r is. The area that an object
-leaves is exactly where no projected vector lands, so holes carry the
-uncovering labels of a trailing edge. A hole has no foreground or
-background, and g = 0.
-
-Every other sub-block is normal.
+A sub-block with a background, a hole's included, is covering when
+r >= T_COVER, else uncovering when r <= -T_UNCOVER. Every other sub-block is
+normal. Covering is tested first, which matters only when both thresholds
+are 0 and r = 0. A leading edge is covered by both vectors as soon as the
+moved block overlaps a sub-block, but a trailing edge is a hole only once the
+moved block has cleared a whole sub-block, so at small displacements a
+boundary shows covering before uncovering.
 
 The label word carries the class, the foreground and background indices
 (63 for none), their confidences (0 for none) and r saturated to 14 bits. A

@@ -144,10 +144,10 @@ def loop_step(r_prev, e, k_row):
     return r_prev + rsh(e - r_prev, k_row)
 
 
-def classify(has_bg, r, t_cover, t_uncover, hole=0):
+def classify(has_bg, r, t_cover, t_uncover):
     if has_bg and r >= t_cover:
         return 1
-    if (has_bg and r <= -t_uncover) or hole:
+    if has_bg and r <= -t_uncover:
         return 2
     return 0
 
@@ -174,8 +174,9 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
     """
     left = left_columns(cand_cols, hx)
     per_field = WINDOW_ROWS * cand_cols
-    own = cands[2 * cand_cols + left]
-    covering = []
+    own_index = 2 * cand_cols + left
+    valid = []      # (index, mv_x, mv_y, conf, x, y), positions at t-1
+    covering = []   # (cost, index, mv_x, mv_y, conf, x, y)
     for i, cand in enumerate(cands):
         if cand is None:
             continue
@@ -184,32 +185,46 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
         mv_x, mv_y, conf = cand
         field, rest = divmod(i, per_field)
         j, k = divmod(rest, cand_cols)
+        x = 32 * k + (mv_x if field else 0)
+        y = 32 * j + (mv_y if field else 0)
+        valid.append((i, mv_x, mv_y, conf, x, y))
         m = m1 if field else m0
         ox = 32 * (k - left) + project(m, mv_x) - 16 * hx
         oy = 32 * (j - 2) + project(m, mv_y) - 16 * hy
         if -32 < ox < 16 and -32 < oy < 16:
             cost = abs(ox + 8) + abs(oy + 8) + (63 - conf)
-            covering.append((cost, i, ox, oy, mv_x, mv_y, conf))
+            covering.append((cost, i, mv_x, mv_y, conf, x, y))
 
     result = {"has_fg": 0, "has_bg": 0, "hole": 0, "fg_index": NO_INDEX,
               "bg_index": NO_INDEX, "fg_conf": 0, "bg_conf": 0, "growth": 0}
-    if not covering:
-        result["hole"] = int(own is not None)
-        return result
 
-    # foreground pass
-    fg = min(covering)
-    _, fg_i, fg_ox, fg_oy, fg_x, fg_y, fg_conf = fg
-    result.update(has_fg=1, fg_index=fg_i, fg_conf=fg_conf)
+    def masked(cand, ref):
+        return abs(cand[0] - ref[0]) + abs(cand[1] - ref[1]) <= diff_thr
 
-    # background pass over unmasked candidates
-    unmasked = [c for c in covering
-                if abs(c[4] - fg_x) + abs(c[5] - fg_y) > diff_thr]
-    if not unmasked:
-        return result
-    _, bg_i, bg_ox, bg_oy, bg_x, bg_y, bg_conf = min(unmasked)
-    growth = (sgn(bg_ox - fg_ox) * (fg_x - bg_x)
-              + sgn(bg_oy - fg_oy) * (fg_y - bg_y))
+    if covering:
+        # foreground pass
+        _, fg_i, fg_x, fg_y, fg_conf, fg_px, fg_py = min(covering)
+        result.update(has_fg=1, fg_index=fg_i, fg_conf=fg_conf)
+        # background pass over unmasked covering candidates
+        unmasked = [c for c in covering if not masked(c[2:4], (fg_x, fg_y))]
+        if not unmasked:
+            return result
+        _, bg_i, bg_x, bg_y, bg_conf, bg_px, bg_py = min(unmasked)
+    else:
+        # hole: the own block stands in for the foreground, and the background
+        # is the lowest unmasked valid field-0 candidate
+        own = [c for c in valid if c[0] == own_index]
+        if not own:
+            return result
+        _, fg_x, fg_y, _, fg_px, fg_py = own[0]
+        parting = [c for c in valid
+                   if c[0] < per_field and not masked(c[1:3], (fg_x, fg_y))]
+        if not parting:
+            return result
+        bg_i, bg_x, bg_y, bg_conf, bg_px, bg_py = parting[0]
+        result["hole"] = 1
+    growth = (sgn(bg_px - fg_px) * (fg_x - bg_x)
+              + sgn(bg_py - fg_py) * (fg_y - bg_y))
     result.update(has_bg=1, bg_index=bg_i, bg_conf=bg_conf, growth=growth)
     return result
 
@@ -297,7 +312,7 @@ def track_frame(ranks, history, setting, revision="base"):
             r = e
         elif not _hold(result, conf_thr):
             r = loop_step(r, e, k_row)
-        klass = classify(result["has_bg"], r, t_cover, t_uncover, result["hole"])
+        klass = classify(result["has_bg"], r, t_cover, t_uncover)
         labels.append(label_word(klass, result["fg_index"], result["bg_index"],
                                  result["fg_conf"], result["bg_conf"], r))
         r_values.append(r)

@@ -14,7 +14,6 @@ module boundary_tracker (
   input  logic        rk_frame_end,   // not needed by the tracker
   input  logic        rk_has_fg,      // not needed by the tracker
   input  logic        rk_has_bg,
-  input  logic        rk_hole,
   input  logic [5:0]  rk_fg_index,
   input  logic [5:0]  rk_bg_index,
   input  logic [5:0]  rk_fg_conf,
@@ -48,7 +47,6 @@ module boundary_tracker (
   output logic        tk_valid,
   output logic        tk_frame_start,
   output logic        tk_has_bg,
-  output logic        tk_hole,
   output logic [5:0]  tk_fg_index,
   output logic [5:0]  tk_bg_index,
   output logic [5:0]  tk_fg_conf,
@@ -321,7 +319,6 @@ module boundary_tracker (
   logic               e_frame_start;
   logic               e_hx;
   logic               e_has_bg;
-  logic               e_hole;
   logic [5:0]         e_fg_index;
   logic [5:0]         e_bg_index;
   logic [5:0]         e_fg_conf;
@@ -344,7 +341,6 @@ module boundary_tracker (
       e_frame_start <= rk_frame_start;
       e_hx <= rk_hx;
       e_has_bg <= rk_has_bg;
-      e_hole <= rk_hole;
       e_fg_index <= rk_fg_index;
       e_bg_index <= rk_bg_index;
       e_fg_conf <= rk_fg_conf;
@@ -378,7 +374,6 @@ module boundary_tracker (
       tk_frame_start <= e_frame_start;
       tk_hx <= e_hx;
       tk_has_bg <= e_has_bg;
-      tk_hole <= e_hole;
       tk_fg_index <= e_fg_index;
       tk_bg_index <= e_bg_index;
       tk_fg_conf <= e_fg_conf;

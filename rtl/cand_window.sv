@@ -29,7 +29,7 @@ module cand_window #(
   output logic                       win_frame_start,
   output logic                       win_frame_end,
   output logic [10*CAND_COLS-1:0]    win_live,   // valid, inside the frame, displacement within +-127
-  output logic [CAND_COLS-1:0]       win_own,    // field-0 valid bits of window row 2
+  output logic [5*CAND_COLS-1:0]     win_known,  // field 0: valid and inside the frame
   output logic [130*CAND_COLS-1:0]   win_mv_x,
   output logic [120*CAND_COLS-1:0]   win_mv_y,
   output logic [60*CAND_COLS-1:0]    win_conf,
@@ -250,34 +250,35 @@ module cand_window #(
     end
   end
 
-  // OWN-BLOCK VALID BITS
-  for (genvar column = 0; column < CAND_COLS; column++) begin : own_column
-    logic own_next;
-    logic own_q;
+  // FIELD-0 VALID BITS
+  // Unlike win_live these do not depend on the displacement, because a hole's background
+  // need not cover.
+  for (genvar entry = 0; entry < 5; entry++) begin : known_row
+    for (genvar column = 0; column < CAND_COLS; column++) begin : known_column
+      localparam int INDEX = entry * CAND_COLS + column;
 
-    if (column == CAND_COLS - 1) begin : entering
-      assign own_next = col_inside[2] & col_vec[32*2 + 31];
+      logic known_q;
 
-      always_ff @(posedge newest_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          own_q <= 1'b0;
-        end else begin
-          own_q <= own_next;
+      if (column == CAND_COLS - 1) begin : entering
+        always_ff @(posedge newest_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            known_q <= 1'b0;
+          end else begin
+            known_q <= col_inside[entry] & col_vec[32*entry + 31];
+          end
+        end
+      end else begin : shifting
+        always_ff @(posedge window_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            known_q <= 1'b0;
+          end else begin
+            known_q <= win_known[INDEX + 1];
+          end
         end
       end
-    end else begin : shifting
-      assign own_next = win_own[column + 1];
 
-      always_ff @(posedge window_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          own_q <= 1'b0;
-        end else begin
-          own_q <= own_next;
-        end
-      end
+      assign win_known[INDEX] = known_q;
     end
-
-    assign win_own[column] = own_q;
   end
 
   // SUB-BLOCK TAGS

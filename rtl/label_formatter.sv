@@ -13,7 +13,6 @@ module label_formatter (
   input  logic        tk_valid,
   input  logic        tk_frame_start,
   input  logic        tk_has_bg,
-  input  logic        tk_hole,
   input  logic [5:0]  tk_fg_index,
   input  logic [5:0]  tk_bg_index,
   input  logic [5:0]  tk_fg_conf,
@@ -57,7 +56,7 @@ module label_formatter (
 
   assign velocity = 17'(signed'(tk_r));
   assign covering = tk_has_bg && (velocity >= signed'({5'd0, t_cover}));
-  assign uncovering = (tk_has_bg && (velocity + signed'({5'd0, t_uncover}) <= 17'sd0)) || tk_hole;
+  assign uncovering = tk_has_bg && (velocity + signed'({5'd0, t_uncover}) <= 17'sd0);
 
   always_comb begin
     if (covering) begin

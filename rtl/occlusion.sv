@@ -267,7 +267,7 @@ module occlusion #(
   logic                      win_frame_start;
   logic                      win_frame_end;
   logic [10*CAND_COLS-1:0]   win_live;
-  logic [CAND_COLS-1:0]      win_own;
+  logic [5*CAND_COLS-1:0]    win_known;
   logic [130*CAND_COLS-1:0]  win_mv_x;
   logic [120*CAND_COLS-1:0]  win_mv_y;
   logic [60*CAND_COLS-1:0]   win_conf;
@@ -298,7 +298,7 @@ module occlusion #(
     .win_frame_start (win_frame_start),
     .win_frame_end   (win_frame_end),
     .win_live        (win_live),
-    .win_own         (win_own),
+    .win_known       (win_known),
     .win_mv_x        (win_mv_x),
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
@@ -316,7 +316,6 @@ module occlusion #(
   logic        rk_frame_end;
   logic        rk_has_fg;
   logic        rk_has_bg;
-  logic        rk_hole;
   logic [5:0]  rk_fg_index;
   logic [5:0]  rk_bg_index;
   logic [5:0]  rk_fg_conf;
@@ -336,7 +335,7 @@ module occlusion #(
     .win_frame_start (win_frame_start),
     .win_frame_end   (win_frame_end),
     .win_live        (win_live),
-    .win_own         (win_own),
+    .win_known       (win_known),
     .win_mv_x        (win_mv_x),
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
@@ -350,7 +349,6 @@ module occlusion #(
     .rk_frame_end    (rk_frame_end),
     .rk_has_fg       (rk_has_fg),
     .rk_has_bg       (rk_has_bg),
-    .rk_hole         (rk_hole),
     .rk_fg_index     (rk_fg_index),
     .rk_bg_index     (rk_bg_index),
     .rk_fg_conf      (rk_fg_conf),
@@ -363,7 +361,6 @@ module occlusion #(
   logic        tk_valid;
   logic        tk_frame_start;
   logic        tk_has_bg;
-  logic        tk_hole;
   logic [5:0]  tk_fg_index;
   logic [5:0]  tk_bg_index;
   logic [5:0]  tk_fg_conf;
@@ -383,7 +380,6 @@ module occlusion #(
     .rk_frame_end   (rk_frame_end),
     .rk_has_fg      (rk_has_fg),
     .rk_has_bg      (rk_has_bg),
-    .rk_hole        (rk_hole),
     .rk_fg_index    (rk_fg_index),
     .rk_bg_index    (rk_bg_index),
     .rk_fg_conf     (rk_fg_conf),
@@ -409,7 +405,6 @@ module occlusion #(
     .tk_valid       (tk_valid),
     .tk_frame_start (tk_frame_start),
     .tk_has_bg      (tk_has_bg),
-    .tk_hole        (tk_hole),
     .tk_fg_index    (tk_fg_index),
     .tk_bg_index    (tk_bg_index),
     .tk_fg_conf     (tk_fg_conf),
@@ -429,7 +424,6 @@ module occlusion #(
     .tk_valid       (tk_valid),
     .tk_frame_start (tk_frame_start),
     .tk_has_bg      (tk_has_bg),
-    .tk_hole        (tk_hole),
     .tk_fg_index    (tk_fg_index),
     .tk_bg_index    (tk_bg_index),
     .tk_fg_conf     (tk_fg_conf),

@@ -13,7 +13,7 @@ module proj_rank #(
   input  logic                       win_frame_start,
   input  logic                       win_frame_end,
   input  logic [10*CAND_COLS-1:0]    win_live,
-  input  logic [CAND_COLS-1:0]       win_own,
+  input  logic [5*CAND_COLS-1:0]     win_known,
   input  logic [130*CAND_COLS-1:0]   win_mv_x,
   input  logic [120*CAND_COLS-1:0]   win_mv_y,
   input  logic [60*CAND_COLS-1:0]    win_conf,
@@ -32,7 +32,6 @@ module proj_rank #(
   output logic                       rk_frame_end,
   output logic                       rk_has_fg,
   output logic                       rk_has_bg,
-  output logic                       rk_hole,
   output logic [5:0]                 rk_fg_index,
   output logic [5:0]                 rk_bg_index,
   output logic [5:0]                 rk_fg_conf,
@@ -44,7 +43,10 @@ module proj_rank #(
   localparam int LEFT_EVEN = CAND_COLS / 2;         // window columns left of the block, by half
   localparam int LEFT_ODD = (CAND_COLS - 1) / 2;
   localparam int PAIRS = CANDIDATES * (CANDIDATES - 1) / 2;
-  localparam int FG_WIDTH = 45;  // mv_x, mv_y, conf, place_x, place_y
+  localparam int FIELD_SIZE = 5 * CAND_COLS;
+  localparam int OWN_EVEN = 2 * CAND_COLS + LEFT_EVEN;   // own block, field 0, by half
+  localparam int OWN_ODD = 2 * CAND_COLS + LEFT_ODD;
+  localparam int FG_WIDTH = 49;  // mv_x, mv_y, conf, place_x, place_y
   localparam int BG_WIDTH = 21;  // growth, conf
 
   // TAGS
@@ -73,13 +75,14 @@ module proj_rank #(
   // halves are worked out before win_hx and win_hy select one, because those two
   // flops reach every candidate and arrive late.
   //
-  // The growth only compares the positions of candidates of one sub-block, so
-  // the pipeline keeps the centre offset of the first half (place, -39 to 39
-  // when covering), which needs no half select.
+  // The growth compares the positions at t-1 (place) from the window's first
+  // block: constant in field 0, and in field 1 moved by the whole vector, which
+  // the window holds clamped to 8 bits. An older vector that covers is within
+  // +-96, so the clamp never reaches a foreground or background.
   logic [CANDIDATES-1:0]    cover_eligible;
   logic [7*CANDIDATES-1:0]  cover_cost;
-  logic [7*CANDIDATES-1:0]  cover_place_x;
-  logic [7*CANDIDATES-1:0]  cover_place_y;
+  logic [9*CANDIDATES-1:0]  cover_place_x;
+  logic [9*CANDIDATES-1:0]  cover_place_y;
 
   for (genvar index = 0; index < CANDIDATES; index++) begin : cost
     localparam int COLUMN = index % CAND_COLS;
@@ -126,8 +129,13 @@ module proj_rank #(
 
     assign cover_eligible[index] = win_live[index] & inside_x[win_hx] & inside_y[win_hy];
     assign cover_cost[7*index +: 7] = total[{win_hy, win_hx}];
-    assign cover_place_x[7*index +: 7] = centre_x[0][6:0];
-    assign cover_place_y[7*index +: 7] = centre_y[0][6:0];
+    if (index < FIELD_SIZE) begin : newer_place
+      assign cover_place_x[9*index +: 9] = 9'(32 * COLUMN);
+      assign cover_place_y[9*index +: 9] = 9'(32 * ROW);
+    end else begin : older_place
+      assign cover_place_x[9*index +: 9] = 9'(32 * COLUMN) + {win_mv_x[13*index + 12], win_mv_x[13*index +: 8]};
+      assign cover_place_y[9*index +: 9] = 9'(32 * ROW) + {win_mv_y[12*index + 11], win_mv_y[12*index +: 8]};
+    end
   end
 
   // PAIR ORDER
@@ -144,21 +152,21 @@ module proj_rank #(
   end
 
   logic [CANDIDATES-1:0]    cost_eligible;
-  logic                     cost_own;
+  logic [FIELD_SIZE-1:0]    cost_known;
   logic [PAIRS-1:0]         cost_order;
   logic [13*CANDIDATES-1:0] cost_mv_x;
   logic [12*CANDIDATES-1:0] cost_mv_y;
   logic [6*CANDIDATES-1:0]  cost_conf;
-  logic [7*CANDIDATES-1:0]  cost_place_x;
-  logic [7*CANDIDATES-1:0]  cost_place_y;
+  logic [9*CANDIDATES-1:0]  cost_place_x;
+  logic [9*CANDIDATES-1:0]  cost_place_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cost_eligible <= '0;
-      cost_own <= 1'b0;
+      cost_known <= '0;
     end else begin
       cost_eligible <= cover_eligible;
-      cost_own <= win_hx ? win_own[LEFT_ODD] : win_own[LEFT_EVEN];
+      cost_known <= win_known;
     end
   end
 
@@ -179,8 +187,8 @@ module proj_rank #(
       cost_mv_x[13*index +: 13],
       cost_mv_y[12*index +: 12],
       cost_conf[6*index +: 6],
-      cost_place_x[7*index +: 7],
-      cost_place_y[7*index +: 7]
+      cost_place_x[9*index +: 9],
+      cost_place_y[9*index +: 9]
     };
   end
 
@@ -200,44 +208,65 @@ module proj_rank #(
     .min_index (fore_min_index)
   );
 
+  // HOLE
+  // Where nothing covers, the own block takes the foreground's place in the mask and the
+  // growth. The select gives zero data then, so the own block's data is ORed in.
+  logic        cost_none;
+  logic [12:0] own_mv_x;
+  logic [11:0] own_mv_y;
+  logic [8:0]  own_place_x;
+  logic        own_known;
+
+  assign cost_none = ~(|cost_eligible);
+  assign own_mv_x = cost_tag[1] ? cost_mv_x[13*OWN_ODD +: 13] : cost_mv_x[13*OWN_EVEN +: 13];
+  assign own_mv_y = cost_tag[1] ? cost_mv_y[12*OWN_ODD +: 12] : cost_mv_y[12*OWN_EVEN +: 12];
+  assign own_place_x = cost_tag[1] ? 9'(32 * LEFT_ODD) : 9'(32 * LEFT_EVEN);
+  assign own_known = cost_tag[1] ? cost_known[OWN_ODD] : cost_known[OWN_EVEN];
+
   logic                     fg_found;
+  logic                     fg_none;
   logic                     fg_hole;     // nothing covers, own block valid
   logic [5:0]               fg_index;
   logic [12:0]              fg_mv_x;
   logic [11:0]              fg_mv_y;
   logic [5:0]               fg_conf;
-  logic [6:0]               fg_place_x;
-  logic [6:0]               fg_place_y;
+  logic [8:0]               fg_place_x;
+  logic [8:0]               fg_place_y;
   logic [CANDIDATES-1:0]    fore_eligible;
+  logic [FIELD_SIZE-1:0]    fore_known;
   logic [PAIRS-1:0]         fore_order;
   logic [13*CANDIDATES-1:0] fore_mv_x;
   logic [12*CANDIDATES-1:0] fore_mv_y;
   logic [6*CANDIDATES-1:0]  fore_conf;
-  logic [7*CANDIDATES-1:0]  fore_place_x;
-  logic [7*CANDIDATES-1:0]  fore_place_y;
+  logic [9*CANDIDATES-1:0]  fore_place_x;
+  logic [9*CANDIDATES-1:0]  fore_place_y;
 
   // Without a foreground the select gives zero data and index 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fg_found <= 1'b0;
+      fg_none <= 1'b1;
       fg_hole <= 1'b0;
       fg_index <= 6'd63;
       fg_conf <= '0;
       fore_eligible <= '0;
+      fore_known <= '0;
     end else begin
       fg_found <= fore_found;
-      fg_hole <= cost_own & ~(|cost_eligible);
+      fg_none <= cost_none;
+      fg_hole <= cost_none & own_known;
       fg_index <= fore_min_index | {6{~fore_found}};
-      fg_conf <= fore_min_data[19:14];
+      fg_conf <= fore_min_data[23:18];
       fore_eligible <= cost_eligible;
+      fore_known <= cost_known;
     end
   end
 
   always_ff @(posedge clk) begin
-    fg_mv_x <= fore_min_data[44:32];
-    fg_mv_y <= fore_min_data[31:20];
-    fg_place_x <= fore_min_data[13:7];
-    fg_place_y <= fore_min_data[6:0];
+    fg_mv_x <= fore_min_data[48:36] | ({13{cost_none}} & own_mv_x);
+    fg_mv_y <= fore_min_data[35:24] | ({12{cost_none}} & own_mv_y);
+    fg_place_x <= fore_min_data[17:9] | ({9{cost_none}} & own_place_x);
+    fg_place_y <= fore_min_data[8:0] | ({9{cost_none}} & 9'(64));
     fore_order <= cost_order;
     fore_mv_x <= cost_mv_x;
     fore_mv_y <= cost_mv_y;
@@ -261,6 +290,7 @@ module proj_rank #(
 
   // DIFFERENCE, MASK AND GROWTH (cycle 6)
   logic [CANDIDATES-1:0]    unmasked_eligible;
+  logic [CANDIDATES-1:0]    parting_eligible;
   logic [15*CANDIDATES-1:0] candidate_growth;
 
   for (genvar index = 0; index < CANDIDATES; index++) begin : mask
@@ -275,8 +305,8 @@ module proj_rank #(
     logic [10:0] margin;      // DIFF_THR less the distance, only its sign is used
     /* verilator lint_on UNUSEDSIGNAL */
     logic        masked;
-    logic [6:0]  place_x;
-    logic [6:0]  place_y;
+    logic [8:0]  place_x;
+    logic [8:0]  place_y;
     logic        greater_x;
     logic        greater_y;
     logic        less_x;
@@ -299,8 +329,8 @@ module proj_rank #(
     assign masked = ~far & ~margin[10];
 
     // A negated term is likewise inverted, with its carry added to the sum.
-    assign place_x = fore_place_x[7*index +: 7];
-    assign place_y = fore_place_y[7*index +: 7];
+    assign place_x = fore_place_x[9*index +: 9];
+    assign place_y = fore_place_y[9*index +: 9];
     assign greater_x = $signed(place_x) > $signed(fg_place_x);
     assign greater_y = $signed(place_y) > $signed(fg_place_y);
     assign less_x = $signed(place_x) < $signed(fg_place_x);
@@ -309,11 +339,17 @@ module proj_rank #(
     assign term_y = (toward_y ^ {13{less_y}}) & {13{greater_y | less_y}};
 
     assign unmasked_eligible[index] = fore_eligible[index] & ~masked;
+
+    // A hole's background need not cover, and comes from field 0 only.
+    if (index < FIELD_SIZE) begin : newer_parting
+      assign parting_eligible[index] = fore_known[index] & ~masked;
+    end else begin : older_parting
+      assign parting_eligible[index] = 1'b0;
+    end
     assign candidate_growth[15*index +: 15] = {term_x[13], term_x} + {{2{term_y[12]}}, term_y} + 15'(less_x) + 15'(less_y);
   end
 
   logic                     mask_fg_found;
-  logic                     mask_hole;
   logic [5:0]               mask_fg_index;
   logic [5:0]               mask_fg_conf;
   logic [CANDIDATES-1:0]    mask_eligible;
@@ -324,21 +360,20 @@ module proj_rank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_fg_found <= 1'b0;
-      mask_hole <= 1'b0;
       mask_fg_index <= 6'd63;
       mask_fg_conf <= '0;
       mask_eligible <= '0;
     end else begin
       mask_fg_found <= fg_found;
-      mask_hole <= fg_hole;
       mask_fg_index <= fg_index;
       mask_fg_conf <= fg_conf;
-      mask_eligible <= unmasked_eligible;
+      mask_eligible <= fg_none ? (parting_eligible & {CANDIDATES{fg_hole}}) : unmasked_eligible;
     end
   end
 
+  // In a hole every order bit is set, so the background select takes the lowest index.
   always_ff @(posedge clk) begin
-    mask_order <= fore_order;
+    mask_order <= fore_order | {PAIRS{fg_none}};
     mask_growth <= candidate_growth;
     mask_conf <= fore_conf;
   end
@@ -377,7 +412,6 @@ module proj_rank #(
       rk_frame_end <= 1'b0;
       rk_has_fg <= 1'b0;
       rk_has_bg <= 1'b0;
-      rk_hole <= 1'b0;
       rk_fg_index <= 6'd63;
       rk_bg_index <= 6'd63;
       rk_fg_conf <= '0;
@@ -392,7 +426,6 @@ module proj_rank #(
       rk_frame_end <= mask_tag[5];
       rk_has_fg <= mask_fg_found;
       rk_has_bg <= back_found;
-      rk_hole <= mask_hole;
       rk_fg_index <= mask_fg_index;
       rk_bg_index <= back_min_index | {6{~back_found}};
       rk_fg_conf <= mask_fg_conf;
