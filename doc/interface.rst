@@ -287,7 +287,9 @@ Word formats
      - Candidate index, 63 when there is no foreground
    * - 13:8
      - background index
-     - Candidate index, 63 when there is no background
+     - Candidate index, 63 when there is no background. Where no vector
+       covers the sub-block (a hole), the background is a field-0
+       candidate whose vector differs from the sub-block's own.
    * - 19:14
      - foreground confidence
      - ``conf`` of the foreground vector, 0 when there is none
@@ -461,8 +463,9 @@ this rule (plan, section Functional ECO):
 - A sub-block is held when it has a foreground and the foreground's
   confidence is strictly below ``conf_thr``, or when it also has a
   background whose confidence is strictly below ``conf_thr``.
-- A sub-block without a foreground is never held, although both of its
-  confidence fields read 0.
+- A sub-block without a foreground is never held. Its foreground
+  confidence reads 0, and so does its background confidence unless it is
+  a hole with a background.
 - Without a background only the foreground's confidence counts.
 - The first sub-block of every row is never held, because it starts the
   row's filter afresh.

@@ -769,8 +769,8 @@ follow from the rule:
 
 - The row seed wins. r[0] = e[0] whatever the confidences are.
 - Without a background only the foreground's confidence counts.
-- Without a foreground nothing is held, although both confidences then
-  read 0.
+- Without a foreground nothing is held, a hole with its background
+  included, and the foreground's confidence then reads 0.
 - CONF_THR = 0 never holds, so at its reset value the ECO revision gives
   exactly the labels and history of the base revision.
 - CONF_THR = 63 holds every sub-block with a foreground except row starts
