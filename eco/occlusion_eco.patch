@@ -1,6 +1,6 @@
 --- a/rtl/boundary_tracker.sv
 +++ b/rtl/boundary_tracker.sv
-@@ -20,7 +20,7 @@
+@@ -19,7 +19,7 @@
    input  logic [5:0]  rk_fg_conf,
    input  logic [5:0]  rk_bg_conf,
    input  logic [15:0] rk_growth,
@@ -9,7 +9,7 @@
    /* verilator lint_on UNUSEDSIGNAL */
  
    input  logic        iss_valid,
-@@ -31,7 +31,7 @@
+@@ -30,7 +30,7 @@
  
    input  logic        hw_valid,
    /* verilator lint_off UNUSEDSIGNAL */
@@ -18,7 +18,7 @@
    /* verilator lint_on UNUSEDSIGNAL */
    output logic        hw_take,
  
-@@ -280,6 +280,7 @@
+@@ -278,6 +278,7 @@
    logic               hist_use_copy;
    logic [3:0]         k_frame_copy;
    logic [3:0]         k_row_copy;
@@ -26,7 +26,7 @@
    logic               hist_use_now;
    logic [3:0]         k_frame_now;
    logic [3:0]         k_row_now;
-@@ -295,10 +296,12 @@
+@@ -293,10 +294,12 @@
        hist_use_copy <= 1'b0;
        k_frame_copy <= 4'd0;
        k_row_copy <= 4'd0;
@@ -39,7 +39,7 @@
      end
    end
  
-@@ -314,6 +317,23 @@
+@@ -312,6 +315,23 @@
      .result (e_next)
    );
  
@@ -63,7 +63,7 @@
    logic               e_valid;
    logic signed [15:0] e_value;
    logic [3:0]         e_k_row;
-@@ -326,6 +346,7 @@
+@@ -323,6 +343,7 @@
    logic [5:0]         e_bg_index;
    logic [5:0]         e_fg_conf;
    logic [5:0]         e_bg_conf;
@@ -71,7 +71,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -335,7 +356,7 @@
+@@ -332,7 +353,7 @@
      end
    end
  
@@ -80,7 +80,7 @@
    always_ff @(posedge clk) begin
      if (rk_valid) begin
        e_value <= e_next;
-@@ -349,14 +370,21 @@
+@@ -345,14 +366,21 @@
        e_bg_index <= rk_bg_index;
        e_fg_conf <= rk_fg_conf;
        e_bg_conf <= rk_bg_conf;
@@ -243,7 +243,7 @@
      .win_valid       (win_valid),
      .win_hx          (win_hx),
      .win_hy          (win_hy),
-@@ -328,7 +328,7 @@
+@@ -327,7 +327,7 @@
    ) u_proj_rank (
      .clk             (core_clk),
      .rst_n           (core_reset_n),
@@ -252,7 +252,7 @@
      .win_valid       (win_valid),
      .win_hx          (win_hx),
      .win_hy          (win_hy),
-@@ -423,7 +423,7 @@
+@@ -418,7 +418,7 @@
      .clk            (core_clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
