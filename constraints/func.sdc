@@ -113,16 +113,6 @@ set_max_delay 8.42 -ignore_clock_latency \
 set_false_path -hold \
   -from [get_cells *u_core_reset_sync?stage2_q*] -to [get_cells *u_reg_port?u_ack_reset_sync?stage*]
 
-# With test_mode free, the flow also sees core_rst_n reach the acknowledge synchronizers on
-# reg_clk through the reset bypass. Only shift mode has that path, and shift.sdc times it against
-# its 40 ns clocks, so the flow bounds it like the core reset's own synchronizer instead of
-# repairing a crossing between unrelated periods.
-if {$scan_enable_free} {
-  set ack_reset_flops [get_cells {*u_reg_port?u_ack_reset_sync?stage* *u_reg_port?u_ack_sync?stage* *u_reg_port?ack_sync*}]
-  set_max_delay 8.42 -ignore_clock_latency -from [get_ports core_rst_n] -to $ack_reset_flops
-  set_false_path -hold -from [get_ports core_rst_n] -to $ack_reset_flops
-}
-
 # PROJECTOR PHASE
 # The projectors' phase digits load only between frames, and cur_set moves at
 # least three cycles before a frame's first column entry, so the digits are

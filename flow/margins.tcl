@@ -44,3 +44,17 @@ if {[llength $loop_registers] == 0} {
   error "margins.tcl: no tracker loop registers tk_r*"
 }
 set_max_delay [expr {[get_property [get_clocks core_clk] period] - $::env(ECO_LOOP_RESERVE)}] -to $loop_registers
+
+# CORE RESET INTO REG_CLK
+# With test_mode free, every stage also sees core_rst_n reach the acknowledge
+# synchronizers on reg_clk through the reset bypass, a crossing between
+# unrelated periods that repair cannot meet (-4.4 ns after the tree, run
+# build/rel13 at 3c66dfb). Only shift mode has that path, where shift.sdc
+# times it against 40 ns clocks, so the flow bounds it like the core reset's
+# own synchronizer.
+set ack_reset_pins [get_pins {*u_reg_port?u_ack_reset_sync?stage*/RESET_B *u_reg_port?u_ack_sync?stage*/RESET_B *u_reg_port?ack_sync*/RESET_B}]
+if {[llength $ack_reset_pins] != 4} {
+  error "margins.tcl: [llength $ack_reset_pins] reset pins of the acknowledge synchronizers found, 4 expected"
+}
+set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency -from [get_ports core_rst_n] -to $ack_reset_pins
+set_false_path -hold -from [get_ports core_rst_n] -to $ack_reset_pins

@@ -157,10 +157,15 @@ and no input of the build.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 5f5dcf4, the last change to `rtl/`. That change came from the
-four-state reset run on run `build/s8`: the queues' head register loaded an idle input while
-empty, so `lab_sof` was unknown after reset (runs/signoff_first.rst). The die at freeze is
-4,102.69 x 1,043.56 um (4.28 mm2), with the core at 9.60, 11.34 to 4,092.96, 1,031.94 um.
+RTL freeze was declared at commit 5f5dcf4 and reopened for four defects found by verification
+of 4e62e44: covering and uncovering labels that did not follow the motion of a boundary, a
+one-sided candidate window at CAND_COLS 2, `reg_ack` rising during a core reset, and the timing
+ECO stage comparing its setup trigger in the wrong unit. The plan's section Function and the
+reference model were changed first (976f4c4), then the RTL; an independent review of that
+change (doc/design_review.rst, Function review of the boundary labels) found further faults in
+the first version, which 3c66dfb mends. The `reg_ack` mend is 8adb612, the flow mend fc30bdc.
+The die is unchanged: 4,102.69 x 1,043.56 um (4.28 mm2), with the core at 9.60, 11.34 to
+4,092.96, 1,031.94 um.
 
 After freeze an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit message, and it reruns the whole flow and sign-off.
