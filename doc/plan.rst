@@ -153,8 +153,8 @@ wins the background can rank anywhere behind masked ones.
 A sub-block that no valid candidate covers is a hole. Behind a moving object
 no projected vector lands, so holes mark the area that the object leaves.
 In a hole whose own block is valid, the own block takes the foreground's
-place in the mask and in the growth, and the background is the valid
-unmasked field-0 candidate of lowest index. A hole has no foreground (index
+place in the mask, and the background is the valid unmasked field-0
+candidate of lowest index. A hole has no foreground (index
 63, confidence 0). Without a background it is normal. A hole inside one
 motion, such as beyond the window's reach in a fast pan, has no unmasked
 candidate and stays normal.
@@ -170,7 +170,14 @@ With a background b and foreground f:
 
 with sgn(0) = 0 and (x, y) the positions at t-1 (section Candidates). g is
 positive when the two converge (covering) and negative when they part
-(uncovering). The positions are taken before projection, because projected
+(uncovering). Nothing covers a hole, so its boundary can only part, and with
+the own block as f its growth is
+
+.. code-block:: text
+
+   g = -(|f.mv_x - b.mv_x| + |f.mv_y - b.mv_y|)
+
+which leaves the choice of b out of the sign. The positions are taken before projection, because projected
 positions pass each other once the motion exceeds their distance, and the
 sign then turns. An axis on which both positions are equal adds nothing.
 The range is within +-12,286, so 16 bits signed hold it. Without a

@@ -216,13 +216,16 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
         own = [c for c in valid if c[0] == own_index]
         if not own:
             return result
-        _, fg_x, fg_y, _, fg_px, fg_py = own[0]
+        _, fg_x, fg_y, _, _, _ = own[0]
         parting = [c for c in valid
                    if c[0] < per_field and not masked(c[1:3], (fg_x, fg_y))]
         if not parting:
             return result
-        bg_i, bg_x, bg_y, bg_conf, bg_px, bg_py = parting[0]
-        result["hole"] = 1
+        bg_i, bg_x, bg_y, bg_conf, _, _ = parting[0]
+        # nothing covers a hole, so its boundary can only part
+        growth = -(abs(fg_x - bg_x) + abs(fg_y - bg_y))
+        result.update(has_bg=1, hole=1, bg_index=bg_i, bg_conf=bg_conf, growth=growth)
+        return result
     growth = (sgn(bg_px - fg_px) * (fg_x - bg_x)
               + sgn(bg_py - fg_py) * (fg_y - bg_y))
     result.update(has_bg=1, bg_index=bg_i, bg_conf=bg_conf, growth=growth)

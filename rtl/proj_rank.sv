@@ -311,6 +311,10 @@ module proj_rank #(
     logic        greater_y;
     logic        less_x;
     logic        less_y;
+    logic        flip_x;
+    logic        flip_y;
+    logic        active_x;
+    logic        active_y;
     logic [13:0] term_x;
     logic [12:0] term_y;
 
@@ -328,15 +332,21 @@ module proj_rank #(
     assign margin = 11'(diff_thr) - 11'(flipped_x[7:0]) - 11'(flipped_y[7:0]) - 11'(negative_x) - 11'(negative_y);
     assign masked = ~far & ~margin[10];
 
-    // A negated term is likewise inverted, with its carry added to the sum.
+    // A negated term is likewise inverted, with its carry added to the sum. In a
+    // hole both terms are negative magnitudes, since nothing covers it and its
+    // boundary can only part.
     assign place_x = fore_place_x[9*index +: 9];
     assign place_y = fore_place_y[9*index +: 9];
     assign greater_x = $signed(place_x) > $signed(fg_place_x);
     assign greater_y = $signed(place_y) > $signed(fg_place_y);
     assign less_x = $signed(place_x) < $signed(fg_place_x);
     assign less_y = $signed(place_y) < $signed(fg_place_y);
-    assign term_x = (toward_x ^ {14{less_x}}) & {14{greater_x | less_x}};
-    assign term_y = (toward_y ^ {13{less_y}}) & {13{greater_y | less_y}};
+    assign flip_x = fg_none ? ~negative_x : less_x;
+    assign flip_y = fg_none ? ~negative_y : less_y;
+    assign active_x = fg_none | greater_x | less_x;
+    assign active_y = fg_none | greater_y | less_y;
+    assign term_x = (toward_x ^ {14{flip_x}}) & {14{active_x}};
+    assign term_y = (toward_y ^ {13{flip_y}}) & {13{active_y}};
 
     assign unmasked_eligible[index] = fore_eligible[index] & ~masked;
 
@@ -346,7 +356,8 @@ module proj_rank #(
     end else begin : older_parting
       assign parting_eligible[index] = 1'b0;
     end
-    assign candidate_growth[15*index +: 15] = {term_x[13], term_x} + {{2{term_y[12]}}, term_y} + 15'(less_x) + 15'(less_y);
+    assign candidate_growth[15*index +: 15] = {term_x[13], term_x} + {{2{term_y[12]}}, term_y}
+                                             + 15'(flip_x & active_x) + 15'(flip_y & active_y);
   end
 
   logic                     mask_fg_found;
