@@ -289,9 +289,19 @@ module proj_rank #(
   end
 
   // DIFFERENCE, MASK AND GROWTH (cycle 6)
+  logic [CANDIDATES-1:0]    before_mask;
   logic [CANDIDATES-1:0]    unmasked_eligible;
-  logic [CANDIDATES-1:0]    parting_eligible;
   logic [15*CANDIDATES-1:0] candidate_growth;
+
+  // A hole's background need not cover, and comes from field 0 only. The choice
+  // is made from registers, so the mask's result meets a single gate.
+  for (genvar index = 0; index < CANDIDATES; index++) begin : unmasked_source
+    if (index < FIELD_SIZE) begin : newer
+      assign before_mask[index] = fg_none ? (fore_known[index] & fg_hole) : fore_eligible[index];
+    end else begin : older
+      assign before_mask[index] = ~fg_none & fore_eligible[index];
+    end
+  end
 
   for (genvar index = 0; index < CANDIDATES; index++) begin : mask
     logic [13:0] toward_x;    // fg.mv_x - mv_x
@@ -348,14 +358,7 @@ module proj_rank #(
     assign term_x = (toward_x ^ {14{flip_x}}) & {14{active_x}};
     assign term_y = (toward_y ^ {13{flip_y}}) & {13{active_y}};
 
-    assign unmasked_eligible[index] = fore_eligible[index] & ~masked;
-
-    // A hole's background need not cover, and comes from field 0 only.
-    if (index < FIELD_SIZE) begin : newer_parting
-      assign parting_eligible[index] = fore_known[index] & ~masked;
-    end else begin : older_parting
-      assign parting_eligible[index] = 1'b0;
-    end
+    assign unmasked_eligible[index] = before_mask[index] & ~masked;
     assign candidate_growth[15*index +: 15] = {term_x[13], term_x} + {{2{term_y[12]}}, term_y}
                                              + 15'(flip_x & active_x) + 15'(flip_y & active_y);
   end
@@ -378,7 +381,7 @@ module proj_rank #(
       mask_fg_found <= fg_found;
       mask_fg_index <= fg_index;
       mask_fg_conf <= fg_conf;
-      mask_eligible <= fg_none ? (parting_eligible & {CANDIDATES{fg_hole}}) : unmasked_eligible;
+      mask_eligible <= unmasked_eligible;
     end
   end
 
