@@ -27,8 +27,8 @@ First review
      - Covered by
    * - R1
      - Four covering candidates, DIFF_THR = 4, with costs 1, 2, 3, 4 and
-       vectors (0,0), (3,0), (-2,0), (10,0). The rule gives the background
-       (10,0), but a fixed top-two tree keeps the first two and reports none.
+       vectors (0,0), (3,0), (-2,0), (10,20). The rule gives the background
+       (10,20), but a fixed top-two tree keeps the first two and reports none.
      - serious
      - Two passes: foreground minimum, mask within DIFF_THR, second minimum.
      - ``tests/test_model.py::test_r1_two_pass_background``,
@@ -39,8 +39,10 @@ First review
        -8 px (uncovering) although the two converge. Foreground and
        background from one block in the two fields have no direction.
      - serious
-     - Growth along the sign of the projected position difference per axis.
-       An equal axis adds nothing.
+     - Growth along the sign of the position difference at t-1 per axis.
+       An equal axis adds nothing. The two fields of one block never form a
+       pair: within DIFF_THR they mask each other, and apart the older
+       vector takes no part.
      - ``::test_r2_converging_is_covering``,
        ``::test_r2_diverging_is_uncovering``,
        ``::test_r2_same_block_in_both_fields``, ``+test=directed``
@@ -487,3 +489,236 @@ with spare flops, shift hold into and out of a spare, the array density
        other nets held as special wiring was tried and did not converge.
      - ``nets_rerouted`` of sign-off ``frozen``, ``make check-skew`` on the
        ECO revision
+
+Function review of the boundary labels
+--------------------------------------
+
+The changed section Function of the specification (the centred window, the
+field agreement of field-1 candidates, holes labelled uncovering and the
+window entries of the pipeline) was reviewed against requirement 1 by running
+concrete cases through the reference model. The cases were 94 scenes at
+CAND_COLS 2, 3 and 4 and PHASE 0, 128, 256 and 511 (1,128 runs at
+FRAME = 14): bands and objects moving in six directions at 8 to 96 quarter
+pixels a frame, oblique motion, moving backgrounds with a still object and
+with an object moving the other way, two objects meeting, and whole-frame
+pans. Each run was scored against the sub-blocks that the motion actually
+covers or uncovers, with one sub-block of tolerance. Further runs covered
+invalid vectors in patches and whole rows, DIFF_THR 0, 8, 32 and 255,
+vectors at the window's reach, vector noise (conf 30 to 62, up to 3 quarter
+pixels) at the reset settings over four frames with history, twelve frames
+with history, and the ECO revision's CONF_THR hold. The two defects F1 and F2
+are fixed, and their cases give exactly the expected labels at every width.
+Noise on a still background gave no label in any of 50 runs (every PHASE,
+DIFF_THR 0, 8 and 255, both revisions). The window entries and the last-label
+latencies (11, 12 and 13 cycles) agree with the entry rule. Rows F3 to F8
+were open faults with a proposed fix. The specification has since taken the
+fixes given in their Fix column, and what each leaves open is stated in its
+last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - FRAME = 14, PHASE 128, GAIN 0, DIFF_THR 8, both thresholds 1. Block
+       rows 3 to 10 move down with (0, +32) in field 0 and lie one row
+       higher in field 1. The band moves onto sub-block row 22 and leaves
+       row 6, but rows 20 and 22 were covering, row 21 uncovering and row 6
+       normal (1,920 and 960 labels). A t-2 background block that the band
+       has covered since still projects into the band and reads as parting,
+       and the row the band leaves has no candidate at all.
+     - serious
+     - A field-1 candidate is valid only when the field-0 vector of its
+       block is valid and within DIFF_THR of it. A sub-block that nothing
+       covers while its own block is valid is a hole, labelled as rows F5
+       and F6 give. The case now gives row 22 covering and row 6 uncovering
+       (960 each) at CAND_COLS 2, 3 and 4.
+     - ``tests/test_model.py::test_band_labels_follow_its_motion``,
+       ``::test_older_vector_needs_an_agreeing_newer_one``,
+       ``::test_disagreeing_older_vector_is_no_background``,
+       ``::test_hole_takes_the_lowest_unmasked_field0_background``,
+       ``::test_band_with_history_at_reset_settings``, ``+test=directed``
+       (band frames)
+   * - F2
+     - FRAME = 2, CAND_COLS 2. Blocks 100 to 179 move right with (+32, 0)
+       and lie one block further left in field 1. With CL = (CC - 1) / 2 = 0
+       the window of block 180 holds columns 180 and 181 only, so block 179,
+       which moves onto sub-block 360, is never a candidate. Sub-block 359
+       was uncovering and no covering label appeared, while the mirror
+       image moving left was labelled.
+     - serious
+     - The window is centred on the sub-block with CL = (CC - hx) / 2, so
+       at CC = 2 the left half reaches one column further left. Both
+       directions now give covering at 360 (199 in the mirror image) and
+       uncovering at 200 (359) at CAND_COLS 2, 3 and 4.
+     - ``tests/test_model.py::test_window_is_centred_on_the_sub_block``,
+       ``::test_band_labels_follow_its_motion``, ``+test=directed`` (band
+       frames), ``tests/check_latency/run.sh``
+   * - F3
+     - A sub-block is a hole whenever the block that moves onto it lies
+       outside the window, not only behind a trailing edge. A whole-frame
+       pan with (+32, 0) at PHASE 256 and CAND_COLS 2 labels 13,468 of
+       26,880 sub-blocks uncovering (every odd sub-block), and all 26,880
+       at (+48, 0). The same happens at PHASE 128 with (+64, 0) and at
+       PHASE 511 with (+16, 0), a pan of 4 pixels a frame. Before the
+       change these sub-blocks were normal. A pan is hole-free only while
+       the field-0 displacement stays within 31, 47 and 63 quarter pixels
+       across (CAND_COLS 2, 3, 4) and 79 down. Over the 846 scored runs
+       away from PHASE 0, 1,270,348 uncovering labels in 254 runs lie more
+       than one sub-block from any uncovered area.
+     - serious
+     - A hole takes a background only from a valid field-0 candidate whose
+       vector differs from its own block's by more than DIFF_THR (row F5),
+       so a hole inside one motion stays normal. The reach rule proposed
+       here was not taken.
+     - ``tests/test_model.py::test_pan_beyond_the_window_gives_no_labels``,
+       ``+test=directed`` (pan frame). Open for an object that moves beyond
+       the reach, because its holes find a background within two block
+       rows of its edges. Blocks 100 to 179 of block rows 3 to 10 moving
+       with (-32, 0) at PHASE 256 and CAND_COLS 2 (FRAME = 14, field 1 one
+       block behind, GAIN 0, both thresholds 1) get 640 uncovering labels
+       inside the area that the object covers (sub-block columns 198 to
+       357 of rows 6 to 21), and with (+48, 0) at CAND_COLS 3 they get 632
+       inside columns 203 to 362.
+   * - F4
+     - Holes also appear beside invalid vectors and at the frame edge,
+       where no boundary exists. A pan with (0, +16) at PHASE 256 with
+       block rows 5 and 6 invalid in both fields labels all 960 sub-blocks
+       of row 14 uncovering, and all 960 of row 0 at the frame edge. A
+       3 x 3 invalid patch in a pan with (+16, 0) gives 6 labels at
+       sub-block column 406. With 3 quarter pixels of noise on a pan with
+       (0, +16) the labels of row 0 flicker between 398 and 492 of 960 from
+       frame to frame. The specification does not say what a frame edge
+       exposed by a pan should be.
+     - medium
+     - Invalid and outside blocks never stand in as a hole's background,
+       and within one motion no other candidate does (row F5). Neither
+       proposed rule was taken.
+     - ``tests/test_model.py::test_pan_with_invalid_blocks_gives_no_labels``,
+       ``+test=directed`` (pan with invalid blocks). Open at the frame
+       edge: the specification still does not say what a sub-block exposed
+       there should be, and it is labelled like any hole once a field-0
+       candidate differs. An object of blocks 100 to 179 on block rows 2
+       to 5 moving with (0, +32) over a background moving with (0, -32),
+       FRAME = 8 (PHASE 128, GAIN 0, both thresholds 1, CAND_COLS 2),
+       labels 162 sub-blocks of row 15, the bottom edge that the
+       background leaves, uncovering.
+   * - F5
+     - A hole ignores DIFF_THR, while covering needs a background that
+       differs by more than DIFF_THR. The case of F1 with DIFF_THR 32 or
+       255 gives no covering label but all 960 uncovering labels of row 6.
+       At the reset DIFF_THR of 8, an object moving with (0, +8) at
+       PHASE 511 and CAND_COLS 2 gets 160 uncovering labels behind it and
+       none ahead of it.
+     - medium
+     - A hole takes a background only from a valid field-0 candidate
+       unmasked by its own block's vector, that is, more than DIFF_THR from
+       it. The background is the one of lowest index.
+     - ``tests/test_model.py::test_hole_needs_a_difference_above_diff_thr``,
+       ``::test_slow_object_within_diff_thr_gives_no_hole``,
+       ``::test_hole_takes_the_lowest_unmasked_field0_background``,
+       ``+test=directed`` (band within DIFF_THR), array unit bench
+       (``tests/unit/array``: holes in one motion, masked before the
+       background, parting in field 1 only)
+   * - F6
+     - Holes bypass the tracker, so GAIN, history, T_UNCOVER and the ECO's
+       hold act on covering labels only. At the reset settings (GAIN 0x22,
+       THRESH 0x0100_1008, history on, PHASE 128, FRAME = 40), a band of
+       blocks 100 to 179 moving right with (+32, 0) gets no covering label
+       in twelve frames and 80 uncovering labels in each, and a band of
+       eight block rows moving down with (0, +32) gets none and 960. One
+       outlier vector (+64, 0) with
+       conf 5 in a still background gives 4 uncovering labels, also with
+       T_UNCOVER 4,095 and in the ECO revision with CONF_THR 63. In the
+       ECO revision with CONF_THR 32 (GAIN 0, both thresholds 1), an object
+       with conf 10 moving right loses its 12 covering labels and keeps its
+       12 uncovering ones.
+     - serious
+     - A hole goes through the filters. Nothing covers it, so its boundary
+       can only part, and its growth is minus the distance between its own
+       block's vector and its background's,
+       ``g = -(|f.mv_x - b.mv_x| + |f.mv_y - b.mv_y|)``, whichever side the
+       background lies on. The class follows r against T_COVER and
+       T_UNCOVER like that of any sub-block with a background, and the label
+       carries no foreground (63, confidence 0). In the ECO revision a hole
+       is never held. The own block's confidence in the hold, proposed here,
+       was not taken.
+     - ``tests/test_model.py::test_hole_is_classified_by_r``,
+       ``::test_hole_growth_is_negative_distance_on_every_side``,
+       ``::test_thin_band_moving_up_is_uncovering_where_it_leaves``,
+       ``::test_object_moving_left_is_uncovering_where_it_leaves``,
+       ``::test_hole_labels_follow_t_uncover_and_gain``,
+       ``::test_band_with_history_at_reset_settings``,
+       ``::test_low_confidence_outlier_gives_no_labels``,
+       ``::test_eco_hole_is_never_held``, ``+test=directed`` (band moving
+       up, object moving left, band below the thresholds, band with
+       history, outlier), array unit bench (``tests/unit/array``: holes
+       whose growth a sign by position would change), tracker unit bench
+       (``tests/unit/tracker``). A hole's growth signed by the positions, as
+       first specified, took its sign from the background of lowest index,
+       which lies above or left of the hole whenever one differs there.
+       Block rows 1 and 2 moving with (0, -32) at PHASE 128 (FRAME = 4,
+       GAIN 0, both thresholds 1) labelled row 5, which they leave,
+       covering on all 960 sub-blocks at every CAND_COLS, and with
+       FRAME = 14 blocks 100 to 179 of block rows 3 to 10 moving with
+       (-32, 0) labelled sub-block column 359 covering on rows 6 to 9 at
+       CAND_COLS 3 and 4. The negative distance (commit 29329b0) gives row 5
+       and column 359 uncovering and nothing covering there. Open in the
+       ECO revision, where the hold still never acts on a hole. Blocks 100
+       to 105 of block rows 2 to 4 at conf 10 moving with (+32, 0),
+       FRAME = 7, PHASE 128, CONF_THR 32 (GAIN 0, both thresholds 1) keep
+       their 6 uncovering labels at sub-block 200, and the r held
+       through the object turns the 6 covering labels at 212 into
+       uncovering ones.
+   * - F7
+     - Growth takes its direction from the positions at the output time,
+       so the sign flips once the projections have passed each other and
+       a motion along the boundary adds a term of either sign. An object
+       moving down with (0, +48) over a still background at PHASE 256
+       gives F1's pattern again from field-0 candidates: rows 20 and 22
+       covering and 21 uncovering (sub-block (21, 250): foreground block
+       row 9 at oy = 0, background block row 10 at oy = -16, g = -48). The
+       field agreement does not help when the background moves: object
+       (0, +48) over background (0, -48) at PHASE 128 labels row 17 inside
+       the object uncovering (160, g = -96) and leaves the covered rows 18
+       to 20 normal. With (0, +32) against (0, -32) both positions are
+       equal and no covering label appears (320 covered sub-blocks). An
+       object moving with (+32, +8) at PHASE 128 gets 79 uncovering labels
+       along its leading bottom edge (sub-block (20, 203): g = -32 + 8), and
+       (+16, +16) gives 85 covering labels where its mirror (-16, +16)
+       gives 6. Away from PHASE 0, 20,581 uncovering labels with a
+       background in 176 of 846 runs lie more than one sub-block from any
+       uncovered area.
+     - serious
+     - The sign of each axis comes from the positions at t-1 from the
+       window's first block: (32k, 32j) for a field-0 candidate, and for a
+       field-1 candidate its t-2 block moved by its whole vector,
+       (32k + mv_x, 32j + mv_y). With the field agreement the two fields of
+       one block never form a pair, so projected positions are not needed.
+     - ``tests/test_model.py::test_growth_takes_older_blocks_at_t_minus_1``,
+       ``::test_band_passing_its_background_keeps_the_sign``,
+       ``::test_object_against_opposite_background_has_no_uncovering_inside``,
+       ``::test_oblique_motion_has_no_uncovering_on_its_leading_edges``,
+       ``::test_r1_two_pass_background``, ``::test_r8_negative_limit``,
+       ``+test=directed`` (band passing its background, object against its
+       background, oblique object), array unit bench (growth signs that
+       the older vector or the projection would turn). Open: the mirrored
+       pair (+16, +16) and (-16, +16) is still labelled unevenly and has no
+       test.
+   * - F8
+     - A trailing edge is labelled only when the own block no longer
+       overlaps the sub-block, that is after 4 pixels of displacement,
+       while a leading edge is labelled from 1 pixel. An object moving
+       with (+16, 0) at PHASE 128 gets 12 covering labels and no
+       uncovering label.
+     - minor
+     - None in the rule. Section Classification states that at small
+       displacements a boundary shows covering before uncovering.
+     - ``tests/test_model.py::test_small_motion_shows_covering_before_uncovering``.
+       Open: the asymmetry stays, and an object moving with (+16, 0) at
+       PHASE 128 still gets covering labels and no uncovering label.

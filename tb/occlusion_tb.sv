@@ -10,10 +10,10 @@ module occlusion_tb;
   localparam int LABELS_PER_ROW = 1920;    // labels per block row
   localparam int BEATS_PER_ROW = 480;
   localparam int SLOT_CYCLES = 1760;
-  localparam int MAX_FRAMES = 16;
-  localparam int MAX_BEATS = 32768;
-  localparam int MAX_LABELS = 65536;
-  localparam int MAX_WORDS = 32768;
+  localparam int MAX_FRAMES = 24;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_LABELS = 262144;
+  localparam int MAX_WORDS = 131072;
   localparam int MAX_ERRORS = 40;
   localparam int QUIET_LIMIT = 60000;     // core cycles without an output transfer
   localparam real REG_PERIOD = 20.0;

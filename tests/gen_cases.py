@@ -228,7 +228,7 @@ def directed(cand_cols):
                                  t_cover=8, t_uncover=8))
     checks.append(("R1 two-pass background", 0, 2 * column + 1, 2,
                    {"fg_index": index_of(0, 2, 0, cand_cols, 1),
-                    "bg_index": index_of(0, 1, 0, cand_cols, 1), "growth": 10, "class": 1}))
+                    "bg_index": index_of(0, 1, 0, cand_cols, 1), "growth": 20, "class": 1}))
 
     # R2 converging, diverging and one block in both fields
     field = Field(2)
@@ -261,10 +261,11 @@ def directed(cand_cols):
     frames.append(field.beats())
     setting_list.append(settings(2, phase=128, k_frame=0, k_row=0, t_cover=8, t_uncover=8))
 
-    # R8 both velocity limits, the positive one at PHASE 1, the negative at PHASE 3
+    # R8 both velocity limits: the positive one from a covering pair at PHASE 1, the
+    # negative one from a hole at PHASE 3 whose own block and background part at full range
     for phase, first, second, growth, limit, klass in (
             (1, (3839, 2047), (-4096, -2048), 12030, 8191, 1),
-            (3, (2687, 2047), (-4053, -2048), -10835, -8192, 2)):
+            (3, (-4096, -2048), (4095, 2047), -12286, -8192, 2)):
         field = Field(2)
         field.uniform(rng, 3, -2)
         column = 100
@@ -294,13 +295,68 @@ def directed(cand_cols):
         setting_list.append(settings(2, hist_en=hist_en, phase=128, k_frame=4, k_row=4,
                                      t_cover=2, t_uncover=2))
 
-    # bands moving one sub-block at PHASE 128 in each direction, every nonzero r classified
+    # Bands moving one sub-block at PHASE 128 in each direction, every nonzero r classified.
+    # The hole behind the band moving up takes its background from the row above the band.
     bands = []
     for direction, rows, first, last in (("down", 4, 1, 2), ("up", 4, 1, 2),
                                          ("right", 2, 100, 179), ("left", 2, 100, 179)):
         bands.append((direction, len(frames), first, last))
         frames.append(band_frame(direction, rows, first, last))
         setting_list.append(settings(rows, k_frame=0, k_row=0, t_cover=1, t_uncover=1))
+
+    # Cases of the function review of the boundary labels. Each check takes the sets of
+    # (sub-block row, column) labelled covering and uncovering.
+    reviewed = []
+
+    def review_case(name, beats, setting, check):
+        reviewed.append((name, len(frames), check))
+        frames.append(beats)
+        setting_list.append(setting)
+
+    every = dict(k_frame=0, k_row=0, t_cover=1, t_uncover=1)
+
+    def unlabelled(covering, uncovering):
+        return not covering and not uncovering
+
+    review_case("pan beyond the window", vector_frame(2, lambda col, row: (48, 0)),
+                settings(2, phase=256, **every), unlabelled)
+    review_case("pan with invalid blocks",
+                vector_frame(4, lambda col, row: None if row == 1 or (row == 3 and 300 <= col <= 302)
+                             else (0, 16)),
+                settings(4, phase=256, **every), unlabelled)
+    review_case("band within DIFF_THR", band_frame("down", 5, 1, 3),
+                settings(5, diff_thr=32, **every), unlabelled)
+    # r = +-16 without history and +-24 with it, against both thresholds at 17
+    review_case("band below the thresholds", band_frame("down", 5, 1, 3),
+                settings(5, k_frame=1, k_row=0, t_cover=17, t_uncover=17), unlabelled)
+    review_case("band with history", band_frame("down", 5, 1, 3),
+                settings(5, hist_en=1, k_frame=1, k_row=0, t_cover=17, t_uncover=17),
+                lambda covering, uncovering: (covering == {(8, sx) for sx in range(SUB_COLS)}
+                                              and uncovering == {(2, sx) for sx in range(SUB_COLS)}))
+    review_case("outlier under T_UNCOVER 4095",
+                vector_frame(3, lambda col, row: (64, 0, 5) if (col, row) == (200, 1) else (0, 0)),
+                settings(3, t_uncover=4095), unlabelled)
+    review_case("band passing its background", band_frame("down", 5, 1, 2, speed=48),
+                settings(5, phase=256, **every),
+                lambda covering, uncovering: (
+                    covering == {(sy, sx) for sy in (6, 7, 8) for sx in range(SUB_COLS)}
+                    and uncovering == {(sy, sx) for sy in (2, 3, 4) for sx in range(SUB_COLS)}))
+    review_case("object against its background",
+                object_frame(7, (0, 48), (0, 1), background=(0, -48)), settings(7, **every),
+                lambda covering, uncovering: (
+                    uncovering and all(sy <= 3 for sy, _ in uncovering)
+                    and all(4 <= sy <= 9 for sy, _ in covering)
+                    and {(sy, sx) for sy in (7, 8) for sx in range(200, 360)} <= covering))
+    # the hole behind it takes its background from the row above, left of the hole
+    review_case("object moving left", object_frame(5, (-32, 0), (-1, 0)), settings(5, **every),
+                lambda covering, uncovering: (
+                    covering == {(sy, 199) for sy in range(2, 8)}
+                    and uncovering == {(sy, 359) for sy in range(2, 8)}))
+    review_case("oblique object", object_frame(5, (32, 8), (1, 0)), settings(5, **every),
+                lambda covering, uncovering: (
+                    uncovering == {(sy, 200) for sy in range(2, 8)}
+                    and {(8, sx) for sx in range(201, 361)} <= covering
+                    and {(sy, 360) for sy in range(2, 9)} <= covering))
 
     labels, words = model.run_frames(frames, setting_list, cand_cols)
 
@@ -359,6 +415,12 @@ def directed(cand_cols):
         print("  band moving %s: covering on line %d, uncovering on line %d"
               % (direction, onto, leaves))
 
+    for name, frame, check in reviewed:
+        covering, uncovering = labelled(labels[frame])
+        require(check(covering, uncovering), "%s: covering rows %s, uncovering rows %s"
+                % (name, sorted({sy for sy, _ in covering}), sorted({sy for sy, _ in uncovering})))
+        print("  %s: %d covering, %d uncovering" % (name, len(covering), len(uncovering)))
+
     # edges where reading outside blocks would change the result
     edges = collections.Counter()
     for beats, setting in zip(frames, setting_list):
@@ -372,9 +434,9 @@ def directed(cand_cols):
 MOTION = {"down": (0, 1), "up": (0, -1), "right": (1, 0), "left": (-1, 0)}
 
 
-def band_frame(direction, rows, first, last):
-    """Block rows or columns first to last moving one block per frame over a still
-    background, so field 1 holds the band one block behind field 0."""
+def band_frame(direction, rows, first, last, speed=32):
+    """Block rows or columns first to last moving over a still background, with
+    field 1 holding the band one block behind field 0."""
     step_x, step_y = MOTION[direction]
     field = Field(rows)
     for index in (0, 1):
@@ -382,8 +444,40 @@ def band_frame(direction, rows, first, last):
             for col in range(COLS):
                 place = (col if step_x else row) + index * (step_x + step_y)
                 moving = int(first <= place <= last)
-                field.put(index, col, row, 32 * step_x * moving, 32 * step_y * moving)
+                field.put(index, col, row, speed * step_x * moving, speed * step_y * moving)
     return field.beats()
+
+
+def vector_frame(rows, newer, older=None):
+    """Both fields from newer(col, row) and older(col, row), each (mv_x, mv_y),
+    (mv_x, mv_y, conf) or None for an invalid block."""
+    older = older or newer
+    field = Field(rows)
+    for index, vector in ((0, newer), (1, older)):
+        for row in range(rows):
+            for col in range(COLS):
+                motion = vector(col, row)
+                if motion is not None:
+                    field.put(index, col, row, *motion)
+    return field.beats()
+
+
+def object_frame(rows, motion, older_shift, background=(0, 0)):
+    """Object of blocks 100 to 179 and block rows 1 to 3 over a background, lying
+    older_shift blocks back in field 1."""
+    def field(shift_x, shift_y):
+        return lambda col, row: (motion if 100 <= col + shift_x <= 179 and 1 <= row + shift_y <= 3
+                                 else background)
+    return vector_frame(rows, field(0, 0), field(*older_shift))
+
+
+def labelled(labels):
+    """(sub-block row, column) of every covering and of every uncovering label."""
+    places = {1: set(), 2: set()}
+    for n, word in enumerate(labels):
+        if word & 3:
+            places[word & 3].add(divmod(n, SUB_COLS))
+    return places[1], places[2]
 
 
 def regs(cand_cols):
@@ -661,6 +755,7 @@ def hold_effects(ranks, history, setting):
             r = step
             if not result["has_fg"]:
                 counts["free without foreground"] += 1
+                counts["free in a hole"] += result["has_bg"]
             elif not result["has_bg"]:
                 counts["free without background"] += 1
             if result["fg_conf"] == conf_thr or (result["has_bg"] and result["bg_conf"] == conf_thr):
@@ -679,8 +774,7 @@ def track_mixed(ranks, history, setting, thresholds):
             r = e
         elif not model._hold(result, thresholds[n]):
             r = model.loop_step(r, e, setting["k_row"])
-        klass = model.classify(result["has_bg"], r, setting["t_cover"], setting["t_uncover"],
-                               result["hole"])
+        klass = model.classify(result["has_bg"], r, setting["t_cover"], setting["t_uncover"])
         labels.append(model.label_word(klass, result["fg_index"], result["bg_index"],
                                        result["fg_conf"], result["bg_conf"], r))
     return labels
@@ -751,7 +845,7 @@ def hold(cand_cols):
         history = model.unpack_history(words[index]) if following and following[0]["hist_en"] else None
     for name in ("held", "row seed", "held without background", "held by the background",
                  "held by the foreground", "free without background", "free without foreground",
-                 "free at the threshold"):
+                 "free in a hole", "free at the threshold"):
         require(effects[name] > 0, "hold case: no sub-block where %s matters" % name)
     print("  hold effects: %s" % dict(sorted(effects.items())))
 

@@ -84,7 +84,7 @@ def test_r1_two_pass_background():
     assert result["bg_index"] == index_of(0, 1, 0)
     assert result["has_bg"] == 1
     assert result["bg_conf"] == 35
-    assert result["growth"] == 10
+    assert result["growth"] == 20
 
 
 @pytest.mark.parametrize("cand_cols", [2, 3, 4])
@@ -98,7 +98,7 @@ def test_r1_mirrored_at_every_width(cand_cols):
     result = model.rank(cands, hx=1, hy=0, phase=256, diff_thr=4, cand_cols=cand_cols)
     assert result["fg_index"] == index_of(0, 2, 0, cand_cols, hx=1)
     assert result["bg_index"] == index_of(0, 1, 0, cand_cols, hx=1)
-    assert result["growth"] == 10
+    assert result["growth"] == 20
 
 
 # REVIEW R2: DIRECTION OF GROWTH
@@ -143,7 +143,7 @@ def test_r2_same_block_in_both_fields():
 
 
 def test_equal_axis_adds_nothing():
-    # both projected to the same column, so only the vertical term counts
+    # both blocks lie in one column at t-1, so only the vertical term counts
     cands = candidates({(0, 2, 0): (0, 0, 63), (0, 3, 0): (0, -20, 63)})
     result = model.rank(cands, hx=0, hy=1, phase=256, diff_thr=8)
     assert result["has_bg"] == 1
@@ -165,10 +165,13 @@ def test_r8_positive_limit():
 
 
 def test_r8_negative_limit():
-    cands = candidates({(0, 2, 0): (2687, 2047, 63), (0, 3, 1): (-4053, -2048, 63)}, hx=1)
-    result = model.rank(cands, hx=1, hy=1, phase=3, diff_thr=8)
-    assert result["growth"] == -10835
-    labels, _ = model.track_frame([result], None, settings(k_frame=0, k_row=0))
+    # a hole whose own block and background part at the limits of both axes
+    cands = candidates({(0, 2, 0): (-4096, -2048, 63), (0, 3, 1): (4095, 2047, 63)}, hx=1)
+    result = model.rank(cands, hx=1, hy=1, phase=256, diff_thr=8)
+    assert (result["has_fg"], result["hole"]) == (0, 1)
+    assert result["growth"] == -12286
+    labels, r_values = model.track_frame([result], None, settings(k_frame=0, k_row=0))
+    assert r_values == [-12286]
     fields = model.decode_label(labels[0])
     assert fields["r"] == -8192
     assert fields["class"] == 2
@@ -295,29 +298,94 @@ def test_disagreeing_older_vector_is_no_background():
 
 # HOLES
 
-def hole_labels(placements, history):
-    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
-    labels, r_values = model.track_frame([result], [history], settings(k_frame=1))
-    return model.decode_label(labels[0]), r_values[0]
+def hole_rank(placements, diff_thr=8):
+    return model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=diff_thr)
 
 
-def test_uncovered_sub_block_is_uncovering_in_a_valid_block_only():
-    # the own block moves away and nothing else lands on the sub-block
-    for history in (0, 300, -300):
-        fields, r = hole_labels({(0, 2, 0): (40, 0, 63)}, history)
-        assert fields["class"] == 2
-        assert (fields["fg_index"], fields["bg_index"], fields["fg_conf"], fields["bg_conf"]) == (63, 63, 0, 0)
-        assert r == model.rsh(history, 1)
+def test_hole_takes_the_lowest_unmasked_field0_background():
+    # the own block moves away and nothing lands on the sub-block
+    own = {(0, 2, 0): (40, 0, 63)}
+    result = hole_rank(own)
+    assert (result["has_fg"], result["has_bg"], result["hole"], result["bg_index"]) == (0, 0, 0, 63)
 
-    # the same with a valid but disagreeing older vector that would cover it
-    fields, _ = hole_labels({(0, 2, 0): (40, 0, 63), (1, 2, 0): (0, 0, 63)}, 0)
-    assert fields["class"] == 2
+    # none of these cover: the first is masked, the second is the background, the third
+    # differs too but has a higher index
+    placements = dict(own)
+    placements[(0, 0, 0)] = (44, 4, 63)
+    placements[(0, 1, -1)] = (0, 0, 50)
+    placements[(0, 3, 1)] = (0, 0, 20)
+    assert hole_rank(placements) == {
+        "has_fg": 0, "has_bg": 1, "hole": 1, "fg_index": 63, "bg_index": index_of(0, 1, -1),
+        "fg_conf": 0, "bg_conf": 50, "growth": -40}
 
-    # an invalid own block makes no hole, whatever its neighbours hold
-    for placements in ({}, {(0, 2, -1): (-40, 0, 63)}, {(1, 2, 0): (40, 0, 63)}):
-        fields, _ = hole_labels(placements, 300)
-        assert fields["class"] == 0
-        assert (fields["fg_index"], fields["bg_index"]) == (63, 63)
+    # an older vector of the own block that would cover but disagrees takes no part
+    placements[(1, 2, 0)] = (0, 0, 63)
+    assert hole_rank(placements)["bg_index"] == index_of(0, 1, -1)
+    del placements[(1, 2, 0)]
+
+    del placements[(0, 1, -1)]
+    result = hole_rank(placements)
+    assert (result["bg_index"], result["bg_conf"], result["growth"]) == (index_of(0, 3, 1), 20, -40)
+
+    # within DIFF_THR of the own block everything is one motion
+    assert hole_rank(placements, diff_thr=40)["has_bg"] == 0
+
+    # a field-1 candidate never stands in, even an agreeing one that differs from the own block
+    placements = dict(own)
+    placements[(0, 0, 0)] = (44, 4, 63)
+    placements[(1, 0, 0)] = (48, 8, 63)
+    result = hole_rank(placements)
+    assert (result["has_fg"], result["has_bg"], result["hole"]) == (0, 0, 0)
+
+
+def test_hole_is_classified_by_r():
+    # g = -40 at K_FRAME 1, so r = h + rsh(-40 - h, 1) and the thresholds decide
+    placements = {(0, 2, 0): (40, 0, 63), (0, 1, -1): (0, 0, 50)}
+    result = hole_rank(placements)
+    for history, t_uncover, r, klass in ((0, 16, -20, 2), (0, 21, -20, 0), (300, 16, 130, 1),
+                                         (-300, 16, -170, 2)):
+        labels, r_values = model.track_frame(
+            [result], [history], settings(k_frame=1, t_uncover=t_uncover))
+        fields = model.decode_label(labels[0])
+        assert (r_values[0], fields["class"]) == (r, klass), history
+        assert (fields["fg_index"], fields["fg_conf"]) == (63, 0)
+        assert (fields["bg_index"], fields["bg_conf"]) == (index_of(0, 1, -1), 50)
+
+
+def test_invalid_own_block_makes_no_hole():
+    for placements in ({}, {(0, 2, -1): (-40, 0, 63)}, {(1, 2, 0): (40, 0, 63)},
+                       {(0, 1, -1): (0, 0, 63), (0, 3, 1): (-40, 0, 63)}):
+        result = hole_rank(placements)
+        assert (result["has_fg"], result["has_bg"], result["hole"]) == (0, 0, 0)
+        labels, _ = model.track_frame([result], [300], settings(k_frame=1))
+        assert model.decode_label(labels[0])["class"] == 0
+
+
+NEIGHBOURS = [(row, offset) for row in (1, 2, 3) for offset in (-1, 0, 1) if (row, offset) != (2, 0)]
+
+
+@pytest.mark.parametrize("own", [(80, 0), (-80, 0), (0, 80), (0, -80), (80, -40), (-80, 40)])
+@pytest.mark.parametrize("row, offset", NEIGHBOURS)
+def test_hole_growth_is_negative_distance_on_every_side(own, row, offset):
+    # a still background on the side the own block moves to parts from it as well
+    result = hole_rank({(0, 2, 0): own + (63,), (0, row, offset): (0, 0, 63)})
+    assert (result["has_fg"], result["hole"], result["bg_index"]) == (0, 1, index_of(0, row, offset))
+    assert result["growth"] == -(abs(own[0]) + abs(own[1]))
+
+
+def test_growth_takes_older_blocks_at_t_minus_1():
+    # an older block right of the own block that moved 24 quarter pixels left still lies
+    # right of it at t-1, though its projection lies left: converging
+    cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, 1): (-24, 0, 63), (1, 2, 1): (-24, 0, 63)})
+    result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
+    assert (result["fg_index"], result["bg_index"]) == (index_of(1, 2, 1), index_of(0, 2, 0))
+    assert result["growth"] == 24
+
+    # moved 40 left it has passed the own block by t-1: parting
+    cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, 1): (-40, 0, 40), (1, 2, 1): (-40, 0, 63)})
+    result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
+    assert (result["fg_index"], result["bg_index"]) == (index_of(0, 2, 0), index_of(1, 2, 1))
+    assert result["growth"] == -40
 
 
 # BOUNDARY MOTION
@@ -325,9 +393,9 @@ def test_uncovered_sub_block_is_uncovering_in_a_valid_block_only():
 MOTION = {"down": (0, 1), "up": (0, -1), "right": (1, 0), "left": (-1, 0)}
 
 
-def band_frame(direction, rows, first, last):
-    """Band of block rows or columns first to last moving one block per frame
-    over a still background, so field 1 holds it one block behind field 0."""
+def band_frame(direction, rows, first, last, speed=32):
+    """Band of block rows or columns first to last moving over a still background,
+    with field 1 holding it one block behind field 0."""
     step_x, step_y = MOTION[direction]
     beats = []
     for row in range(rows):
@@ -336,9 +404,47 @@ def band_frame(direction, rows, first, last):
             words = []
             for field in (0, 1):
                 moving = first <= place + field * (step_x + step_y) <= last
-                words.append(model.vector_word(32 * step_x * moving, 32 * step_y * moving, 63))
+                words.append(model.vector_word(speed * step_x * moving, speed * step_y * moving, 63))
             beats.append(model.beat(*words))
     return beats
+
+
+def frame_of(rows, newer, older=None):
+    """Beats whose field-0 and field-1 vectors are newer(col, row) and older(col, row),
+    each (mv_x, mv_y, conf) or None for an invalid block."""
+    older = older or newer
+    beats = []
+    for row in range(rows):
+        for col in range(480):
+            words = [0 if vector is None else model.vector_word(*vector)
+                     for vector in (newer(col, row), older(col, row))]
+            beats.append(model.beat(*words))
+    return beats
+
+
+def object_frame(motion, older_shift, background=(0, 0), rows=9, block_rows=(2, 5)):
+    """Object of blocks 100 to 179 (sub-blocks 200 to 359) over a background, lying
+    older_shift blocks back in field 1."""
+    def field(shift_x, shift_y):
+        def vector(col, row):
+            inside = (100 <= col + shift_x <= 179
+                      and block_rows[0] <= row + shift_y <= block_rows[1])
+            return (motion if inside else background) + (63,)
+        return vector
+    return frame_of(rows, field(0, 0), field(*older_shift))
+
+
+def labelled(labels):
+    """(sub-block row, column) of every covering and every uncovering label."""
+    places = {1: set(), 2: set()}
+    for n, word in enumerate(labels):
+        if word & 3:
+            places[word & 3].add(divmod(n, 960))
+    return places
+
+
+def label_all(setting):
+    return dict(setting, k_frame=0, k_row=0, t_cover=1, t_uncover=1)
 
 
 def labelled_lines(labels, direction):
@@ -368,15 +474,161 @@ def test_band_labels_follow_its_motion(cand_cols, direction, rows, onto, leaves)
 
 
 def test_band_with_history_at_reset_settings():
-    frame = band_frame("down", 14, 3, 10)
-    setting = model.setting_fields(0x1, 0x80, 0x22, 0x0100_1008, 14)
+    # r of both edges grows 8, 14, 19, 23 and so on, past both thresholds of 16 in the third frame
+    frame = band_frame("down", 6, 2, 3)
+    setting = model.setting_fields(0x1, 0x80, 0x22, 0x0100_1008, 6)
     labels, _ = model.run_frames([frame] * 12, [setting] * 12, 2)
     for index, frame_labels in enumerate(labels):
         lines = labelled_lines(frame_labels, "down")
-        assert not set(lines[2]) & {19, 20, 21, 22, 23}, index
-        assert not set(lines[1]) & {5, 6, 7}, index
-        assert lines[2] == {6: 960}, index
-    assert lines[1] == {22: 960}
+        expected = ({8: 960}, {4: 960}) if index >= 2 else ({}, {})
+        assert (lines[1], lines[2]) == expected, index
+        onto = [model.decode_label(word)["r"] for word in frame_labels[8 * 960:9 * 960]]
+        leaves = [model.decode_label(word)["r"] for word in frame_labels[4 * 960:5 * 960]]
+        assert onto == [-r for r in leaves] and len(set(onto)) == 1, index
+        assert onto[0] == (8, 14, 19, 23)[index] if index < 4 else onto[0] > 23
+
+
+# FUNCTION REVIEW OF THE BOUNDARY LABELS
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("motion", [(32, 0), (48, 0), (0, 96)])
+def test_pan_beyond_the_window_gives_no_labels(cand_cols, motion):
+    # at PHASE 256 these pans carry blocks past the window's reach, and their holes lie in one motion
+    frame = frame_of(4, lambda col, row: motion + (63,))
+    setting = label_all(settings(phase=256, rows=4))
+    labels, _ = model.run_frames([frame], [setting], cand_cols)
+    assert labelled(labels[0]) == {1: set(), 2: set()}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_pan_with_invalid_blocks_gives_no_labels(cand_cols):
+    # block rows 5 and 6 invalid in a pan down, then a 3 x 3 patch in a pan right
+    rows_out = frame_of(8, lambda col, row: None if row in (5, 6) else (0, 16, 63))
+    patch = frame_of(6, lambda col, row: None if 2 <= row <= 4 and 200 <= col <= 202
+                     else (16, 0, 63))
+    setting = label_all(settings(phase=256))
+    labels, _ = model.run_frames([rows_out, patch], [dict(setting, rows=8), dict(setting, rows=6)],
+                                 cand_cols)
+    for frame_labels in labels:
+        assert labelled(frame_labels) == {1: set(), 2: set()}
+
+
+@pytest.mark.parametrize("diff_thr, labels_expected", [(8, True), (31, True), (32, False),
+                                                       (255, False)])
+def test_hole_needs_a_difference_above_diff_thr(diff_thr, labels_expected):
+    # the band differs from the background by 32, for the hole as for the covering pair
+    setting = label_all(settings(phase=128, diff_thr=diff_thr, rows=6))
+    labels, _ = model.run_frames([band_frame("down", 6, 2, 3)], [setting], 2)
+    lines = labelled_lines(labels[0], "down")
+    if labels_expected:
+        assert (lines[1], lines[2]) == ({8: 960}, {4: 960})
+    else:
+        assert (lines[1], lines[2]) == ({}, {})
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_slow_object_within_diff_thr_gives_no_hole(cand_cols):
+    # (0, +8) at PHASE 511 leaves a sub-block row, but is one motion with the background
+    frame = object_frame((0, 8), (0, 0), rows=4, block_rows=(1, 2))
+    labels, _ = model.run_frames([frame], [label_all(settings(phase=511, rows=4))], cand_cols)
+    assert labelled(labels[0]) == {1: set(), 2: set()}
+
+
+def test_hole_labels_follow_t_uncover_and_gain():
+    frame = band_frame("down", 6, 2, 3)
+
+    # the hole's g is -32, so a T_UNCOVER above 32 leaves it normal
+    for t_uncover, expected in ((32, {4: 960}), (33, {})):
+        setting = dict(label_all(settings(rows=6)), t_uncover=t_uncover)
+        labels, _ = model.run_frames([frame], [setting], 2)
+        assert labelled_lines(labels[0], "down") == {1: {8: 960}, 2: expected}
+
+    # GAIN shrinks r in the hole as on the covering row
+    for k in (1, 3):
+        setting = settings(k_frame=k, k_row=k, t_cover=1, t_uncover=1, rows=6)
+        labels, _ = model.run_frames([frame], [setting], 2)
+        leaves = {model.decode_label(word)["r"] for word in labels[0][4 * 960:5 * 960]}
+        onto = {model.decode_label(word)["r"] for word in labels[0][8 * 960:9 * 960]}
+        assert (leaves, onto) == ({model.rsh(-32, k)}, {model.rsh(32, k)})
+        setting["t_uncover"] = -model.rsh(-32, k) + 1
+        labels, _ = model.run_frames([frame], [setting], 2)
+        assert labelled_lines(labels[0], "down")[2] == {}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_low_confidence_outlier_gives_no_labels(cand_cols):
+    # reset settings but T_UNCOVER 4095, history on, one vector (+64, 0) at conf 5
+    frame = frame_of(3, lambda col, row: (64, 0, 5) if (col, row) == (200, 1) else (0, 0, 63))
+    setting = model.setting_fields(0x1, 0x80, 0x22, 0xFFF0_1008, 3)
+    labels, _ = model.run_frames([frame] * 3, [setting] * 3, cand_cols)
+    for frame_labels in labels:
+        assert labelled(frame_labels) == {1: set(), 2: set()}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("direction, onto, leaves", [
+    ("down", {22, 23, 24}, {6, 7, 8}), ("up", {3, 4, 5}, {19, 20, 21})])
+def test_band_passing_its_background_keeps_the_sign(cand_cols, direction, onto, leaves):
+    # (0, +-48) at PHASE 256 moves three sub-block rows, so the band's projection passes
+    # that of the background block next to it
+    frame = band_frame(direction, 14, 3, 10, speed=48)
+    labels, _ = model.run_frames([frame], [label_all(settings(phase=256, rows=14))], cand_cols)
+    lines = labelled_lines(labels[0], direction)
+    assert lines[1] == dict.fromkeys(onto, 960)
+    assert lines[2] == dict.fromkeys(leaves, 960)
+
+
+@pytest.mark.parametrize("speed", [32, 48])
+def test_object_against_opposite_background_has_no_uncovering_inside(speed):
+    # the object moves down over a background moving up, both half a block at PHASE 128
+    frame = object_frame((0, speed), (0, 1), background=(0, -speed))
+    labels, _ = model.run_frames([frame], [label_all(settings(rows=9))], 2)
+    places = labelled(labels[0])
+    assert places[2] and all(row in (2, 3, 4, 5) for row, _ in places[2])
+    assert all(8 <= row <= 13 for row, _ in places[1])
+    for row in (11, 12):
+        assert {(row, column) for column in range(200, 360)} <= places[1]
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_oblique_motion_has_no_uncovering_on_its_leading_edges(cand_cols):
+    # (+32, +8) at PHASE 128 moves one sub-block right and a quarter of one down
+    frame = object_frame((32, 8), (1, 0))
+    labels, _ = model.run_frames([frame], [label_all(settings(rows=9))], cand_cols)
+    places = labelled(labels[0])
+    assert places[2] == {(row, 200) for row in range(4, 12)}
+    assert {(12, column) for column in range(201, 361)} <= places[1]
+    assert {(row, 360) for row in range(4, 13)} <= places[1]
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_thin_band_moving_up_is_uncovering_where_it_leaves(cand_cols):
+    # block rows 1 and 2 move up one sub-block row at PHASE 128, and the hole's
+    # background of lowest index lies above the band
+    labels, _ = model.run_frames([band_frame("up", 4, 1, 2)], [label_all(settings(rows=4))],
+                                 cand_cols)
+    assert labelled_lines(labels[0], "up") == {1: {1: 960}, 2: {5: 960}}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_object_moving_left_is_uncovering_where_it_leaves(cand_cols):
+    # the trailing edge's background of lowest index lies above and left of the hole
+    frame = object_frame((-32, 0), (-1, 0))
+    labels, _ = model.run_frames([frame], [label_all(settings(rows=9))], cand_cols)
+    assert labelled(labels[0]) == {1: {(row, 199) for row in range(4, 12)},
+                                   2: {(row, 359) for row in range(4, 12)}}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_small_motion_shows_covering_before_uncovering(cand_cols):
+    # (+16, 0) leaves no whole sub-block at PHASE 128, and one at PHASE 256
+    frame = object_frame((16, 0), (0, 0), rows=4, block_rows=(1, 2))
+    for phase, trailing in ((128, set()), (256, {(row, 200) for row in range(2, 6)})):
+        labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=4))],
+                                     cand_cols)
+        places = labelled(labels[0])
+        assert {(row, 360) for row in range(2, 6)} <= places[1]
+        assert places[2] == trailing
 
 
 # ECO REVISION: CONFIDENCE HOLD
@@ -461,6 +713,13 @@ def test_eco_no_foreground_never_holds():
              sub_block(0, has_fg=0, has_bg=0)] + [sub_block(0)] * 957
     r_values = eco_track(ranks, history, k_frame=1, k_row=0, conf_thr=63)
     assert r_values[:3] == [20, 10, 20]
+
+
+def test_eco_hole_is_never_held():
+    # a hole has a background but no foreground, so even a low background confidence holds nothing
+    ranks = [sub_block(40), sub_block(-32, has_fg=0, bg_conf=3), sub_block(-24, has_fg=0, bg_conf=3)]
+    ranks += [sub_block(0)] * (960 - len(ranks))
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=63)[:3] == [40, -32, -24]
 
 
 def test_eco_threshold_63():

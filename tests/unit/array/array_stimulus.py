@@ -131,6 +131,35 @@ def random_column(rng, setting, cand_cols):
             for entry in range(ENTRIES)]
 
 
+def pan_motion(rng, setting, cand_cols):
+    """A motion that moves every block of the window off the sub-block, or None when
+    the phase is too small for one."""
+    reach = 32 * cand_cols + 48
+    if setting["phase"] * 4095 < reach * 256:
+        return None
+    mv_x = -(-reach * 256 // setting["phase"])
+    return rng.choice([-1, 1]) * mv_x, rng.randrange(-8, 9)
+
+
+def pan_column(rng, setting, pan):
+    """A column of one motion, some blocks a whole DIFF_THR from it in field 0 and one
+    more in field 1, so that only the older field parts from the own block."""
+    diff_thr = setting["diff_thr"]
+    away = 1 if pan[0] > 0 else -1
+    inside = [1 if rng.random() < 0.95 else 0 for _ in range(5)]
+    words = []
+    for _ in range(5):
+        newer = older = pan
+        if rng.random() < 0.3 and diff_thr > 0:
+            newer = (clip(pan[0] + away * diff_thr, -4096, 4095), pan[1])
+            older = (clip(newer[0] + away, -4096, 4095), pan[1])
+        conf = rng.randrange(64)
+        words.append([model.vector_word(*newer, conf), model.vector_word(*older, conf)])
+    band = [band_words(pair, diff_thr) for pair in words]
+    return [(inside[entry % 5], words[entry % 5][entry // 5], band[entry % 5][entry // 5])
+            for entry in range(ENTRIES)]
+
+
 def outside_column(rng):
     # No SRAM read, so the vector bus carries whatever it held.
     words = [rng.getrandbits(32) for _ in range(ENTRIES)]
@@ -140,14 +169,20 @@ def outside_column(rng):
 # ENTRY SEQUENCE
 
 def row_entries(rng, setting, cand_cols, hy, blocks):
-    """Column entries of one sub-block row of blocks 0 to blocks - 1."""
+    """Column entries of one sub-block row of blocks 0 to blocks - 1, some with a
+    run of columns of one motion."""
     read = {}
+    pan = pan_motion(rng, setting, cand_cols) if rng.random() < 0.3 else None
+    pan_start = rng.randrange(-cand_cols, blocks)
 
     def column(number):
         if not 0 <= number < model.BLOCK_COLS:
             return outside_column(rng)
         if number not in read:
-            read[number] = random_column(rng, setting, cand_cols)
+            if pan and pan_start <= number < pan_start + cand_cols + 3:
+                read[number] = pan_column(rng, setting, pan)
+            else:
+                read[number] = random_column(rng, setting, cand_cols)
         return read[number]
 
     # preload
@@ -249,6 +284,29 @@ def field_distance(cands, index, cand_cols):
     return abs(older["mv_x"] - newer["mv_x"]) + abs(older["mv_y"] - newer["mv_y"])
 
 
+def field0_vectors(cands, cand_cols):
+    """Valid field-0 candidates by index, whether they cover or not."""
+    found = {}
+    for index, (inside, word) in enumerate(cands[:5 * cand_cols]):
+        vector = model.decode_vector(word)
+        if inside and vector["valid"]:
+            found[index] = (vector["mv_x"], vector["mv_y"])
+    return found
+
+
+def positions(cands, index, hx, hy, phase, cand_cols):
+    """Block, t-1 and projected positions of a candidate, in quarter pixels."""
+    vector = model.decode_vector(cands[index][1])
+    field, rest = divmod(index, 5 * cand_cols)
+    row, column = divmod(rest, cand_cols)
+    block = (32 * column, 32 * row)
+    moved = (block[0] + field * vector["mv_x"], block[1] + field * vector["mv_y"])
+    multiplier = phase + 256 * field
+    projected = (block[0] + model.project(multiplier, vector["mv_x"]) - 16 * hx,
+                 block[1] + model.project(multiplier, vector["mv_y"]) - 16 * hy)
+    return block, moved, projected
+
+
 def count_cases(counts, cands, tag, setting, result, cand_cols):
     diff_thr = setting["diff_thr"]
     covering = covering_vectors(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols)
@@ -268,14 +326,65 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
         else:
             counts["older_apart"] += 1
 
-    counts["hole"] += result["hole"]
-    counts["odd_hole"] += result["hole"] and tag["hx"]
+    # Holes: nothing covers. The own block stands in for the foreground, and the
+    # background is the lowest unmasked valid field-0 candidate, covering or not.
+    own_index = 2 * cand_cols + left_columns(cand_cols, tag["hx"])
+    newer = field0_vectors(cands, cand_cols)
+    if not taking_part and own_index in newer:
+        own_x, own_y = newer[own_index]
+        parting = [index for index, (x, y) in sorted(newer.items())
+                   if abs(x - own_x) + abs(y - own_y) > diff_thr]
+        older_parting = [index for index, (x, y) in taking_part_older(cands, cand_cols, diff_thr)
+                         if abs(x - own_x) + abs(y - own_y) > diff_thr]
+        counts["hole"] += result["hole"]
+        counts["odd_hole"] += result["hole"] and tag["hx"]
+        counts["hole_in_one_motion"] += not parting
+        counts["hole_choice"] += len(parting) > 1
+        counts["hole_masked_first"] += bool(parting) and min(newer) < parting[0]
+        counts["hole_older_only"] += not parting and bool(older_parting)
+        counts["hole_growth"] += result["growth"] != 0
+
+        # a growth signed by the positions, as for a covering pair, differs here
+        if result["hole"]:
+            bg_x, bg_y = newer[result["bg_index"]]
+            own_row, own_column = divmod(own_index, cand_cols)
+            bg_row, bg_column = divmod(result["bg_index"], cand_cols)
+            by_position = (model.sgn(bg_column - own_column) * (own_x - bg_x)
+                           + model.sgn(bg_row - own_row) * (own_y - bg_y))
+            counts["hole_position_sign"] += by_position != result["growth"]
+    elif not taking_part and newer:
+        counts["no_hole_without_own"] += 1
+
+    # Growth signs that the older field's vector, or the positions at t-1 instead of
+    # the projected ones, decide.
+    if result["has_fg"] and result["has_bg"]:
+        fg = positions(cands, result["fg_index"], tag["hx"], tag["hy"], setting["phase"], cand_cols)
+        bg = positions(cands, result["bg_index"], tag["hx"], tag["hy"], setting["phase"], cand_cols)
+        for axis in (0, 1):
+            signs = [model.sgn(bg[kind][axis] - fg[kind][axis]) for kind in range(3)]
+            counts["older_vector_sign"] += signs[1] != signs[0]
+            counts["projection_sign"] += signs[1] != signs[2]
+
     if result["has_fg"]:
         fg_x, fg_y = taking_part[result["fg_index"]]
         distances = [abs(x - fg_x) + abs(y - fg_y)
                      for index, (x, y) in taking_part.items() if index != result["fg_index"]]
         counts["masked"] += any(d <= diff_thr for d in distances)
         counts["edge"] += any(abs(d - diff_thr) <= 1 or 254 <= d <= 257 for d in distances)
+
+
+def taking_part_older(cands, cand_cols, diff_thr):
+    """Valid field-1 candidates that agree with the field-0 vector of their block."""
+    found = []
+    for index in range(5 * cand_cols, 10 * cand_cols):
+        inside, word = cands[index]
+        vector = model.decode_vector(word)
+        if not (inside and vector["valid"]):
+            continue
+        distance = field_distance(cands, index, cand_cols)
+        if distance is not None and distance <= diff_thr:
+            found.append((index, (vector["mv_x"], vector["mv_y"])))
+    return found
 
 
 def main():
@@ -295,7 +404,9 @@ def main():
     expected = []
     counts = dict.fromkeys(["sub_blocks", "fg", "bg", "hole", "odd_hole", "reload", "no_entry",
                             "masked", "edge", "older_alone", "older_at_threshold",
-                            "older_over_threshold", "older_apart"], 0)
+                            "older_over_threshold", "older_apart", "hole_in_one_motion",
+                            "hole_choice", "hole_masked_first", "hole_older_only", "hole_growth",
+                            "hole_position_sign", "no_hole_without_own", "older_vector_sign", "projection_sign"], 0)
     for cycle, frame in zip(cycles, shown):
         word = pack_settings(settings[frame]) << 320
         if "column" in cycle:
@@ -343,8 +454,7 @@ def main():
                         | result["has_bg"] << 40
                         | result["has_fg"] << 41
                         | tag["hx"] << 42 | tag["hy"] << 43 | tag["row_start"] << 44
-                        | tag["frame_start"] << 45 | tag["frame_end"] << 46
-                        | result["hole"] << 47)
+                        | tag["frame_start"] << 45 | tag["frame_end"] << 46)
 
         counts["sub_blocks"] += 1
         counts["fg"] += result["has_fg"]
@@ -369,11 +479,22 @@ def main():
           "at DIFF_THR + 1 %d, further apart %d"
           % (counts["older_alone"], counts["older_at_threshold"],
              counts["older_over_threshold"], counts["older_apart"]))
+    print("holes: in one motion %d, with a choice of background %d, masked before it %d, "
+          "differing in field 1 only %d, with growth %d, signed otherwise by position %d; "
+          "uncovered without an own block %d"
+          % (counts["hole_in_one_motion"], counts["hole_choice"], counts["hole_masked_first"],
+             counts["hole_older_only"], counts["hole_growth"], counts["hole_position_sign"],
+             counts["no_hole_without_own"]))
+    print("growth axes whose sign the older vector turns %d, that the projection would turn %d"
+          % (counts["older_vector_sign"], counts["projection_sign"]))
 
-    # Each case of the field agreement and of the hole must occur. With two columns
-    # every reload is of a column inside the frame.
+    # Each case of the field agreement, the hole and the growth sign must occur. With
+    # two columns every reload is of a column inside the frame.
     needed = ["hole", "odd_hole", "reload", "older_alone", "older_at_threshold",
-              "older_over_threshold", "older_apart"]
+              "older_over_threshold", "older_apart", "hole_in_one_motion", "hole_choice",
+              "hole_masked_first", "hole_older_only", "hole_growth", "hole_position_sign",
+              "no_hole_without_own",
+              "older_vector_sign", "projection_sign"]
     if cand_cols > 2:
         needed.append("no_entry")
     missing = [name for name in needed if counts[name] == 0]

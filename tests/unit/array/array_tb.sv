@@ -44,7 +44,7 @@ module array_tb #(
   logic                       win_frame_start;
   logic                       win_frame_end;
   logic [CANDIDATES-1:0]      win_live;
-  logic [CAND_COLS-1:0]       win_own;
+  logic [5*CAND_COLS-1:0]     win_known;
   logic [13*CANDIDATES-1:0]   win_mv_x;
   logic [12*CANDIDATES-1:0]   win_mv_y;
   logic [6*CANDIDATES-1:0]    win_conf;
@@ -58,7 +58,6 @@ module array_tb #(
   logic                       rk_frame_end;
   logic                       rk_has_fg;
   logic                       rk_has_bg;
-  logic                       rk_hole;
   logic [5:0]                 rk_fg_index;
   logic [5:0]                 rk_bg_index;
   logic [5:0]                 rk_fg_conf;
@@ -89,7 +88,7 @@ module array_tb #(
     .win_frame_start (win_frame_start),
     .win_frame_end   (win_frame_end),
     .win_live        (win_live),
-    .win_own         (win_own),
+    .win_known       (win_known),
     .win_mv_x        (win_mv_x),
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
@@ -109,7 +108,7 @@ module array_tb #(
     .win_frame_start (win_frame_start),
     .win_frame_end   (win_frame_end),
     .win_live        (win_live),
-    .win_own         (win_own),
+    .win_known       (win_known),
     .win_mv_x        (win_mv_x),
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
@@ -124,7 +123,6 @@ module array_tb #(
     .rk_frame_end    (rk_frame_end),
     .rk_has_fg       (rk_has_fg),
     .rk_has_bg       (rk_has_bg),
-    .rk_hole         (rk_hole),
     .rk_fg_index     (rk_fg_index),
     .rk_bg_index     (rk_bg_index),
     .rk_fg_conf      (rk_fg_conf),
@@ -145,15 +143,15 @@ module array_tb #(
   end
 
   // RESULT CHECK
-  logic [47:0] observed;
-  logic [47:0] wanted;
+  logic [46:0] observed;
+  logic [46:0] wanted;
   int          expected_file;
   int          checked = 0;
   int          errors = 0;
   int          entries = 0;
   int          results = 0;
 
-  assign observed = {rk_hole, rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx,
+  assign observed = {rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx,
                      rk_has_fg, rk_has_bg, rk_fg_index, rk_bg_index, rk_fg_conf,
                      rk_bg_conf, rk_growth};
 

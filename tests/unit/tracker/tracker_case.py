@@ -28,24 +28,33 @@ def thresholds(rng):
 
 
 def rank_result(rng, hole=False):
+    """A rank result. A hole has no foreground, and a field-0 background unless it
+    lies inside one motion. Its growth is a negative distance of at most 12,286."""
     has_fg = not hole and rng.random() < 0.9
-    has_bg = has_fg and rng.random() < 0.8
-    result = {"has_fg": int(has_fg), "has_bg": int(has_bg), "hole": int(hole),
+    has_bg = rng.random() < 0.8 if hole else has_fg and rng.random() < 0.8
+    result = {"has_fg": int(has_fg), "has_bg": int(has_bg), "hole": int(hole and has_bg),
               "fg_index": model.NO_INDEX, "bg_index": model.NO_INDEX,
               "fg_conf": 0, "bg_conf": 0, "growth": 0}
     if has_fg:
         result["fg_index"] = rng.randrange(30)
         result["fg_conf"] = rng.randrange(64)
     if has_bg:
-        result["bg_index"] = rng.randrange(30)
+        result["bg_index"] = rng.randrange(15 if hole else 30)
         result["bg_conf"] = rng.randrange(64)
         pick = rng.random()
-        if pick < 0.6:
+        if hole:
+            if pick < 0.6:
+                result["growth"] = -rng.randint(1, 300)
+            elif pick < 0.9:
+                result["growth"] = -rng.randint(1, 12286)
+            else:
+                result["growth"] = rng.choice([-1, -8192, -8193, -12286])
+        elif pick < 0.6:
             result["growth"] = rng.randint(-300, 300)
         elif pick < 0.9:
             result["growth"] = rng.randint(-32768, 32767)
         else:
-            result["growth"] = rng.choice([-32768, 32767, 8191, 8192, -8192, -8193])
+            result["growth"] = rng.choice([-32768, 32767, 8191, 8192, -8192, -8193, -12286, 12286])
     return result
 
 
@@ -85,7 +94,8 @@ def subblock_word(result, n, frame_length):
         (int(column == 0), 1),
         (int(n == 0), 1),
         (int(n == frame_length - 1), 1),
-        (result["hole"], 1),
+        # not a port: marks a hole for the testbench's own check
+        (int(not result["has_fg"] and result["has_bg"]), 1),
     ]
     word = 0
     shift = 0

@@ -26,7 +26,6 @@ module tracker_tb;
   logic        rk_frame_end = 1'b0;
   logic        rk_has_fg = 1'b0;
   logic        rk_has_bg = 1'b0;
-  logic        rk_hole = 1'b0;
   logic [5:0]  rk_fg_index = 6'd0;
   logic [5:0]  rk_bg_index = 6'd0;
   logic [5:0]  rk_fg_conf = 6'd0;
@@ -57,7 +56,6 @@ module tracker_tb;
   logic        tk_valid;
   logic        tk_frame_start;
   logic        tk_has_bg;
-  logic        tk_hole;
   logic [5:0]  tk_fg_index;
   logic [5:0]  tk_bg_index;
   logic [5:0]  tk_fg_conf;
@@ -77,7 +75,6 @@ module tracker_tb;
     .rk_frame_end   (rk_frame_end),
     .rk_has_fg      (rk_has_fg),
     .rk_has_bg      (rk_has_bg),
-    .rk_hole        (rk_hole),
     .rk_fg_index    (rk_fg_index),
     .rk_bg_index    (rk_bg_index),
     .rk_fg_conf     (rk_fg_conf),
@@ -103,7 +100,6 @@ module tracker_tb;
     .tk_valid       (tk_valid),
     .tk_frame_start (tk_frame_start),
     .tk_has_bg      (tk_has_bg),
-    .tk_hole        (tk_hole),
     .tk_fg_index    (tk_fg_index),
     .tk_bg_index    (tk_bg_index),
     .tk_fg_conf     (tk_fg_conf),
@@ -121,7 +117,6 @@ module tracker_tb;
     .tk_valid       (tk_valid),
     .tk_frame_start (tk_frame_start),
     .tk_has_bg      (tk_has_bg),
-    .tk_hole        (tk_hole),
     .tk_fg_index    (tk_fg_index),
     .tk_bg_index    (tk_bg_index),
     .tk_fg_conf     (tk_fg_conf),
@@ -181,7 +176,8 @@ module tracker_tb;
   int latency_max = 0;
   int latency_fast_max = 0;
   int fetch_misses = 0;
-  int hole_labels = 0;
+  int label_frame = -1;
+  int hole_classes [4] = '{0, 0, 0, 0};
 
   int random_state = 1;
 
@@ -231,6 +227,7 @@ module tracker_tb;
     int issued;
     int f;
     logic [47:0] word;
+    logic        hole_mark;
 
     issued = -1;
     iss_valid = 1'b0;
@@ -275,7 +272,7 @@ module tracker_tb;
     rk_valid = (f >= 0);
     if (f >= 0) begin
       word = subblocks[f];
-      {rk_hole, rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx, rk_has_fg, rk_has_bg,
+      {hole_mark, rk_frame_end, rk_frame_start, rk_row_start, rk_hy, rk_hx, rk_has_fg, rk_has_bg,
        rk_fg_index, rk_bg_index, rk_fg_conf, rk_bg_conf, rk_growth} = word;
     end
   end
@@ -334,13 +331,26 @@ module tracker_tb;
                    label_index, lab_sof, lab_data, labels[label_index]);
         end
       end
-      // A hole is uncovering with no foreground or background, whatever r is.
+      // A hole with a background has no foreground and is classified by its r against the
+      // frame's thresholds, like any sub-block with a background.
+      if (lab_sof) begin
+        label_frame = label_frame + 1;
+      end
       if (subblocks[label_index][47]) begin
-        hole_labels = hole_labels + 1;
-        if (lab_data[1:0] != 2'd2 || lab_data[13:2] != 12'hfff || lab_data[25:14] != 12'd0) begin
+        logic signed [13:0] r;
+        logic [11:0]        t_cover;
+        logic [11:0]        t_uncover;
+        logic [1:0]         klass;
+        r = lab_data[39:26];
+        t_cover = frames[label_frame][37:26];
+        t_uncover = frames[label_frame][49:38];
+        klass = (r >= $signed({2'b0, t_cover})) ? 2'd1 : (r <= -$signed({2'b0, t_uncover})) ? 2'd2 : 2'd0;
+        hole_classes[lab_data[1:0]]++;
+        if (lab_data[1:0] != klass || lab_data[7:2] != 6'd63 || lab_data[19:14] != 6'd0
+            || lab_data[13:8] != subblocks[label_index][33:28]) begin
           errors = errors + 1;
           if (errors <= 10) begin
-            $display("ERROR label %0d of a hole: data %010x", label_index, lab_data);
+            $display("ERROR label %0d of a hole: data %010x, expected class %0d", label_index, lab_data, klass);
           end
         end
       end
@@ -393,8 +403,9 @@ module tracker_tb;
       $display("ERROR %0d issue cycles lost to credits on the full-rate frame", blocked[0]);
       errors = errors + 1;
     end
-    if (hole_labels == 0) begin
-      $display("ERROR no label of a hole checked");
+    if (hole_classes[0] == 0 || hole_classes[1] == 0 || hole_classes[2] == 0) begin
+      $display("ERROR holes labelled normal %0d, covering %0d, uncovering %0d: each class is needed",
+               hole_classes[0], hole_classes[1], hole_classes[2]);
       errors = errors + 1;
     end
     errors = errors + fetch_misses;
@@ -402,7 +413,8 @@ module tracker_tb;
     $display("labels %0d, history words out %0d, in %0d, cycles %0d",
              label_index, history_out_index, history_in_index, cycle);
     $display("label latency %0d to %0d cycles", latency_min, latency_max);
-    $display("labels of holes %0d", hole_labels);
+    $display("labels of holes: normal %0d, covering %0d, uncovering %0d",
+             hole_classes[0], hole_classes[1], hole_classes[2]);
     if (errors == 0) begin
       $display("TRACKER TEST PASSED");
     end else begin
