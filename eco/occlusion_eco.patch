@@ -183,7 +183,7 @@
  
    output logic [7:0]  rd_enable,
    output logic [8:0]  rd_column,
-@@ -204,7 +204,7 @@
+@@ -203,7 +203,7 @@
  
    always_ff @(posedge set_clk or negedge rst_n) begin
      if (!rst_n) begin

@@ -52,23 +52,22 @@ module issue_ctrl #(
   logic [8:0] block_column;
   logic       odd_next;
 
-  logic [8:0] frame_rows;
+  logic [8:0] rows_left;                       // block rows of the frame after this one
   logic       last_frame_row;
   logic       last_column;
 
-  assign frame_rows = cur_set[58:50];
-  assign last_frame_row = (frame_row == frame_rows - 9'd1);
+  // The rows left count down from the frame's row count, so no entry decision waits on a
+  // subtraction from cur_set, whose flops feed the whole die.
+  assign last_frame_row = (rows_left == 9'd0);
   assign last_column = (block_column == 9'(LAST_COLUMN));
 
   // ROWS WRITTEN
 
   // Block rows R to R+2 must be written, clipped to the last row of the frame.
-  logic [8:0] rows_left;
   logic [3:0] rows_needed;
   logic [3:0] rows_ahead;
   logic       rows_ready;
 
-  assign rows_left = frame_rows - 9'd1 - frame_row;
   assign rows_needed = (rows_left >= 9'd2) ? 4'd3 : 4'(rows_left + 9'd1);
   assign rows_ahead = rows_written - global_row;
   assign rows_ready = (rows_ahead >= rows_needed);
@@ -125,11 +124,8 @@ module issue_ctrl #(
 
   assign base_slot = 3'(global_row - 4'd2);
 
-  always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      row_inside[j] = (frame_row + 9'(j) >= 9'd2) && (frame_row + 9'(j) - 9'd2 < frame_rows);
-    end
-  end
+  // Window row j holds block row R + j - 2.
+  assign row_inside = {rows_left >= 9'd2, rows_left >= 9'd1, 1'b1, frame_row >= 9'd1, frame_row >= 9'd2};
 
   assign entry_inside = column_entry && column_inside ? row_inside : 5'd0;
 
@@ -150,6 +146,7 @@ module issue_ctrl #(
     if (!rst_n) begin
       frame_active <= 1'b0;
       frame_row <= 9'd0;
+      rows_left <= 9'd0;
       half_row <= 1'b0;
       global_row <= 4'd0;
       preloading <= 1'b0;
@@ -159,6 +156,7 @@ module issue_ctrl #(
     end else if (load_frame) begin
       frame_active <= 1'b1;
       frame_row <= 9'd0;
+      rows_left <= fq_set[58:50] - 9'd1;
       half_row <= 1'b0;
       preloading <= 1'b1;
       preload_index <= 2'd0;
@@ -181,6 +179,7 @@ module issue_ctrl #(
         if (half_row) begin
           global_row <= global_row + 4'd1;
           frame_row <= frame_row + 9'd1;
+          rows_left <= rows_left - 9'd1;
           if (last_frame_row) begin
             frame_active <= 1'b0;
           end
