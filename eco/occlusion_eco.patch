@@ -26,20 +26,20 @@
    logic               hist_use_now;
    logic [3:0]         k_frame_now;
    logic [3:0]         k_row_now;
-@@ -293,10 +294,12 @@
+@@ -313,10 +314,12 @@
        hist_use_copy <= 1'b0;
        k_frame_copy <= 4'd0;
        k_row_copy <= 4'd0;
 +      conf_thr_copy <= 6'd0;
      end else if (rk_valid && rk_frame_start) begin
-       hist_use_copy <= cur_set[0];
-       k_frame_copy <= cur_set[13:10];
-       k_row_copy <= cur_set[17:14];
+       hist_use_copy <= near_set[0];
+       k_frame_copy <= near_set[13:10];
+       k_row_copy <= near_set[17:14];
 +      conf_thr_copy <= cur_set[64:59];
      end
    end
  
-@@ -312,6 +315,23 @@
+@@ -332,6 +335,23 @@
      .result (e_next)
    );
  
@@ -63,7 +63,7 @@
    logic               e_valid;
    logic signed [15:0] e_value;
    logic [3:0]         e_k_row;
-@@ -323,6 +343,7 @@
+@@ -343,6 +363,7 @@
    logic [5:0]         e_bg_index;
    logic [5:0]         e_fg_conf;
    logic [5:0]         e_bg_conf;
@@ -71,7 +71,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -332,7 +353,7 @@
+@@ -352,7 +373,7 @@
      end
    end
  
@@ -80,7 +80,7 @@
    always_ff @(posedge clk) begin
      if (rk_valid) begin
        e_value <= e_next;
-@@ -345,14 +366,21 @@
+@@ -365,14 +386,21 @@
        e_bg_index <= rk_bg_index;
        e_fg_conf <= rk_fg_conf;
        e_bg_conf <= rk_bg_conf;

@@ -284,9 +284,29 @@ module boundary_tracker (
   logic signed [15:0] history_value;
   logic signed [15:0] e_next;
 
-  assign hist_use_now = rk_frame_start ? cur_set[0] : hist_use_copy;
-  assign k_frame_now = rk_frame_start ? cur_set[13:10] : k_frame_copy;
-  assign k_row_now = rk_frame_start ? cur_set[17:14] : k_row_copy;
+  // The frame's settings come from a copy of cur_set taken here one cycle later, so the
+  // filter starts from flops of its own. cur_set moves at least eight cycles before the frame's
+  // first sub-block reaches this stage, and the check below holds the design to that.
+  logic [17:0] near_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_set <= '0;
+    end else begin
+      near_set <= cur_set[17:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rk_valid && rk_frame_start) begin
+      assert (near_set == cur_set[17:0])
+        else $error("frame settings changed in the cycle before the frame reached the tracker");
+    end
+  end
+
+  assign hist_use_now = rk_frame_start ? near_set[0] : hist_use_copy;
+  assign k_frame_now = rk_frame_start ? near_set[13:10] : k_frame_copy;
+  assign k_row_now = rk_frame_start ? near_set[17:14] : k_row_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -294,9 +314,9 @@ module boundary_tracker (
       k_frame_copy <= 4'd0;
       k_row_copy <= 4'd0;
     end else if (rk_valid && rk_frame_start) begin
-      hist_use_copy <= cur_set[0];
-      k_frame_copy <= cur_set[13:10];
-      k_row_copy <= cur_set[17:14];
+      hist_use_copy <= near_set[0];
+      k_frame_copy <= near_set[13:10];
+      k_row_copy <= near_set[17:14];
     end
   end
 

@@ -34,16 +34,34 @@ module label_formatter (
   logic [11:0] t_cover;
   logic [11:0] t_uncover;
 
-  assign t_cover = tk_frame_start ? cur_set[37:26] : t_cover_copy;
-  assign t_uncover = tk_frame_start ? cur_set[49:38] : t_uncover_copy;
+  // As in the tracker, the thresholds come from a copy of cur_set taken one cycle later.
+  logic [23:0] near_thresholds;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_thresholds <= '0;
+    end else begin
+      near_thresholds <= cur_set[49:26];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && tk_valid && tk_frame_start) begin
+      assert (near_thresholds == cur_set[49:26])
+        else $error("thresholds changed in the cycle before the frame reached the label stage");
+    end
+  end
+
+  assign t_cover = tk_frame_start ? near_thresholds[11:0] : t_cover_copy;
+  assign t_uncover = tk_frame_start ? near_thresholds[23:12] : t_uncover_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_cover_copy <= 12'd0;
       t_uncover_copy <= 12'd0;
     end else if (tk_valid && tk_frame_start) begin
-      t_cover_copy <= cur_set[37:26];
-      t_uncover_copy <= cur_set[49:38];
+      t_cover_copy <= near_thresholds[11:0];
+      t_uncover_copy <= near_thresholds[23:12];
     end
   end
 

@@ -179,21 +179,10 @@ module vec_ingest (
   // FIELD AGREEMENT
   // The field-1 vector of a block stays valid only when its field-0 vector is valid and within
   // DIFF_THR of it, because a block that changed in between no longer shows what lies there.
-  // The frame's threshold comes with its first beat.
-  logic [7:0]  frame_diff_thr;
-  logic [7:0]  beat_diff_thr;
-  logic [13:0] change_x;
-  logic [12:0] change_y;
-  logic        negative_x;
-  logic        negative_y;
-  logic [12:0] flipped_x;
-  logic [11:0] flipped_y;
-  logic        far;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0] margin;      // DIFF_THR less the distance, only its sign is used
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        agree;
-  logic [63:0] write_data;
+  // The frame's threshold comes with its first beat. Both skid entries are judged against both
+  // thresholds from their flops, so the head select and the frame start only pick a result.
+  logic [7:0] frame_diff_thr;
+  logic [1:0] agree [2];      // skid entry, then frame start (1) or within a frame (0)
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,22 +192,44 @@ module vec_ingest (
     end
   end
 
-  assign beat_diff_thr = start_frame ? start_set[25:18] : frame_diff_thr;
+  for (genvar n = 0; n < 2; n++) begin : g_agreement
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [13:0] change_x;
+    logic [12:0] change_y;
+    logic        negative_x;
+    logic        negative_y;
+    logic [12:0] flipped_x;
+    logic [11:0] flipped_y;
+    logic        far;
 
-  assign change_x = {head_data[44], head_data[44:32]} - {head_data[12], head_data[12:0]};
-  assign change_y = {head_data[56], head_data[56:45]} - {head_data[24], head_data[24:13]};
-  assign negative_x = change_x[13];
-  assign negative_y = change_y[12];
+    assign data = buffer_data[n];
+    assign change_x = {data[44], data[44:32]} - {data[12], data[12:0]};
+    assign change_y = {data[56], data[56:45]} - {data[24], data[24:13]};
+    assign negative_x = change_x[13];
+    assign negative_y = change_y[12];
 
-  // One's complement magnitudes, their carries and DIFF_THR in one sum, as in the mask. A
-  // change with a higher byte set never agrees.
-  assign flipped_x = change_x[12:0] ^ {13{negative_x}};
-  assign flipped_y = change_y[11:0] ^ {12{negative_y}};
-  assign far = (|flipped_x[12:8]) | (|flipped_y[11:8]);
-  assign margin = 11'(beat_diff_thr) - 11'(flipped_x[7:0]) - 11'(flipped_y[7:0])
-                - 11'(negative_x) - 11'(negative_y);
-  assign agree = head_data[31] & ~far & ~margin[10];
-  assign write_data = {head_data[63] & agree, head_data[62:0]};
+    // One's complement magnitudes, their carries and DIFF_THR in one sum, as in the mask. A
+    // change with a higher byte set never agrees.
+    assign flipped_x = change_x[12:0] ^ {13{negative_x}};
+    assign flipped_y = change_y[11:0] ^ {12{negative_y}};
+    assign far = (|flipped_x[12:8]) | (|flipped_y[11:8]);
+
+    for (genvar start = 0; start < 2; start++) begin : g_threshold
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [10:0] margin;    // DIFF_THR less the distance, only its sign is used
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign margin = 11'(start ? start_set[25:18] : frame_diff_thr) - 11'(flipped_x[7:0])
+                    - 11'(flipped_y[7:0]) - 11'(negative_x) - 11'(negative_y);
+      assign agree[n][start] = data[31] & ~far & ~margin[10];
+    end
+  end
+
+  logic [63:0] write_data;
+
+  assign write_data = {head_data[63] & agree[read_pointer][start_frame], head_data[62:0]};
 
   // WRITE BUS
 
