@@ -57,6 +57,10 @@ ROUTE_HOLD_SETUP_RESERVE = 0.5
 ROUTE_REPAIR         = 1
 # Setup moves and passes of the repair on the routed database
 ROUTE_SETUP_SEQUENCE = sizeup,swap,buffer
+# The second repair sizes only: its buffer move stopped build/rel15 with
+# RSZ-0074 on a net whose global route, rerouted by the first repair in
+# another session, no longer reached both pins.
+ROUTE_SETUP_SEQUENCE_AGAIN = sizeup,swap
 ROUTE_SETUP_PASSES   = 10
 # Slew limit (ns) of the repair on the routed database
 ROUTE_MAX_SLEW       = 0.8
@@ -121,7 +125,7 @@ ROUTE_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR
   $(FILL_CELLS) $(SPREAD_WINDOW) $(SPREAD_PADDING) $(DECAP_TARGET_PF) $(DECAP_CELLS)
 
 REPAIR_INPUTS = $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/post_route_repair.tcl flow/margins.tcl flow/wire_rc.tcl
-REPAIR_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(REPAIR_DELAY_CELLS) $(REPAIR_DELAY_SWAP) $(ROUTE_MAX_SLEW) $(CTS_PIN_SLEW) $(CTS_SRAM_BUFFER) $(ECO_LOOP_RESERVE) $(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) \
+REPAIR_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(REPAIR_DONT_USE) $(REPAIR_DELAY_CELLS) $(REPAIR_DELAY_SWAP) $(ROUTE_MAX_SLEW) $(CTS_PIN_SLEW) $(CTS_SRAM_BUFFER) $(ECO_LOOP_RESERVE) $(ROUTE_REPAIR) $(ROUTE_SETUP_SEQUENCE) $(ROUTE_SETUP_SEQUENCE_AGAIN) \
   $(ROUTE_SETUP_PASSES) $(ROUTE_HOLD_TARGET) $(ROUTE_HOLD_CELL) $(ROUTE_HOLD_SETUP_RESERVE) $(ANTENNA_CELL) $(FILL_CELLS)
 
 ECO_INPUTS = $(FLOW_DIR)/6_5_mend.odb $(SDC_FILE) flow/load_corners.tcl flow/extract.tcl flow/open_nets.tcl flow/margins.tcl flow/timing_eco.tcl flow/wire_rc.tcl
@@ -164,14 +168,14 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_route.inputs
 # read 0.3 ns optimistic in build/s9.
 $(FLOW_DIR)/6_3_repair.odb: $(FLOW_DIR)/6_3_repair.inputs
 ifeq ($(ROUTE_REPAIR),1)
-	REPAIR_FROM=6_2_route REPAIR_TO=6_3_repair $(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_3_repair.log
+	REPAIR_FROM=6_2_route REPAIR_TO=6_3_repair REPAIR_SEQUENCE=$(ROUTE_SETUP_SEQUENCE) $(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_3_repair.log
 else
 	cp $(FLOW_DIR)/6_2_route.odb $@
 endif
 
 $(FLOW_DIR)/6_4_repair.odb: $(FLOW_DIR)/6_4_repair.inputs
 ifeq ($(ROUTE_REPAIR),1)
-	REPAIR_FROM=6_3_repair REPAIR_TO=6_4_repair $(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_4_repair.log
+	REPAIR_FROM=6_3_repair REPAIR_TO=6_4_repair REPAIR_SEQUENCE=$(ROUTE_SETUP_SEQUENCE_AGAIN) $(OPENROAD) flow/post_route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_4_repair.log
 else
 	cp $(FLOW_DIR)/6_3_repair.odb $@
 endif

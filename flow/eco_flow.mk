@@ -221,7 +221,7 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.inputs
 # REPAIR, OPEN NETS, TIMING FIXES AND FINISH
 # The base flow's own stages, on the ECO folder
 $(ECO_DIR)/6_4_repair.odb: $(ECO_DIR)/6_4_repair.inputs
-	$(ECO_AS_FLOW) REPAIR_FROM=5_route REPAIR_TO=6_4_repair REPAIR_LOCK_UNCHANGED=1 \
+	$(ECO_AS_FLOW) REPAIR_FROM=5_route REPAIR_TO=6_4_repair REPAIR_SEQUENCE=$(ROUTE_SETUP_SEQUENCE) REPAIR_LOCK_UNCHANGED=1 \
 	  $(OPENROAD_ECO) flow/post_route_repair.tcl 2>&1 | tee $(ECO_LOG_DIR)/6_4_repair.log
 
 $(ECO_DIR)/6_5_mend.odb: $(ECO_DIR)/6_5_mend.inputs

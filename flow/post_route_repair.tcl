@@ -148,7 +148,7 @@ swap_delay_buffers
 
 # Setup by sizing and buffering, on the extracted wires of the untouched nets.
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-  repair_timing -setup -sequence $::env(ROUTE_SETUP_SEQUENCE) -setup_margin 0 \
+  repair_timing -setup -sequence $::env(REPAIR_SEQUENCE) -setup_margin 0 \
     -max_passes $::env(ROUTE_SETUP_PASSES)
 }
 
