@@ -993,14 +993,14 @@ The spare kinds are few, so that any patch maps onto them:
      - antenna repair on rerouted nets
 
 The need is taken from the functional ECO itself. Its patch, synthesized
-onto these kinds only and compared with the 1.0 base database (run
-``build/need``, Spare need run record), adds 275 cells and frees 90: 43
-flops, 54 multiplexers, 58 NAND, 66 NOR, 5 XOR, 36 inverters and 13
-constants. By the nearest site the gates fall at the register port (84,
-mostly the read multiplexer of address 6), the tracker loop (66, mostly
-the hold multiplexer), the ranking result (70, the confidence compares),
-and six multiplexers each at the queue and the ingest. The flops follow
-their clock nets (section New flops and their clocks).
+onto these kinds only and compared with the routed base of the mended RTL
+(run ``build/rel15``, Spare need run record), adds 333 cells and frees 104:
+43 flops, 52 multiplexers, 78 NAND, 81 NOR, 17 XOR, 49 inverters and 13
+constants. By the nearest site the gates fall at the tracker loop (111,
+the hold multiplexer and the loop's adder), the ranking result (74 and the
+13 constants, the confidence compares), the register port (74, mostly the
+read multiplexer of address 6), the ingest (12) and the queue (6). The
+flops follow their clock nets (section New flops and their clocks).
 
 Spare sites
 ~~~~~~~~~~~
@@ -1024,12 +1024,12 @@ repeaters of long new nets. ``flow/spares.txt`` holds the plan, and
    * - tracker
      - ``tk_r`` flops
      - 60 um
-     - 11 flops on ``core_clk``, 53 mux2, 14 nand2, 14 nor2, 8 xor2,
-       12 inv, 4 buf, 9 delay, 2 tiehi, 2 tielo, 6 diodes
+     - 11 flops on ``core_clk``, 53 mux2, 47 nand2, 29 nor2, 26 xor2,
+       24 inv, 4 buf, 9 delay, 2 tiehi, 2 tielo, 6 diodes
    * - rank
      - ``rk_*conf*`` flops
      - 120 um
-     - 2 mux2, 32 nand2, 36 nor2, 2 xor2, 17 inv, 4 buf, 9 delay, 20 tiehi,
+     - 9 mux2, 38 nand2, 42 nor2, 2 xor2, 23 inv, 4 buf, 9 delay, 20 tiehi,
        2 tielo, 6 diodes
    * - queue
      - ``u_frame_queue.entry`` flops
@@ -1039,8 +1039,8 @@ repeaters of long new nets. ``flow/spares.txt`` holds the plan, and
    * - ingest
      - ``frame_copy`` flops
      - 45 um
-     - 9 flops on ``copy_clk``, 9 mux2, 2 each of nand2, nor2 and inv,
-       4 buf, 9 delay, 2 tiehi, 2 tielo, 6 diodes
+     - 9 flops on ``copy_clk``, 9 mux2, 2 nand2, 3 nor2, 6 inv, 4 buf,
+       9 delay, 2 tiehi, 2 tielo, 6 diodes
    * - reg_port
      - ``u_reg_port.stage_*`` flops
      - 60 um
@@ -1052,7 +1052,8 @@ repeaters of long new nets. ``flow/spares.txt`` holds the plan, and
      - per cluster: 1 flop on ``core_clk``, 1 mux2, 2 nand2, 2 nor2, 2 inv,
        4 buf, 2 delay, 2 diodes
 
-There are 931 spares, 2.1% of the 43,867 logic cells, and 386 ties hold
+There are 1,039 spares, 2.4% of the 43,053 logic cells (run
+``build/rel18``), and the ties hold
 their inputs. Within a site the multiplexers, delay cells and diodes lie
 nearest the site's flops and the spare flops on the outer ring. Delay cells
 are sized for a 6-bit setting that crosses clock branches at the site and

@@ -168,6 +168,34 @@ if {$moved != $::env(READ_CAPTURE_FLOPS)} {
   error "$moved read capture flops moved, $::env(READ_CAPTURE_FLOPS) expected"
 }
 
+# MASK STAGE FLOPS
+# The mask stage's eligibility flops feed the background select, which had
+# 2 ns to spare, while global placement left them about 600 um from the mask
+# logic that drives them (build/rel15: -0.50 ns on fg_mv_x to mask_eligible,
+# 1.6 ns of it in the last wires). Each is moved onto the logic cell that
+# drives its D pin, through any buffers that placement put on the net, and
+# detailed placement legalizes it.
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match "u_proj_rank.mask_eligible*" [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} {
+    error "[$inst getName] has no logic driver on D"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+  incr pulled
+}
+puts "mask stage flops moved onto their drivers: $pulled"
+if {$pulled == 0} {
+  error "no mask stage flop u_proj_rank.mask_eligible* found"
+}
+
 # SRAM INPUT BUFFERS
 # The 64-bit write data reaches all eight band SRAMs along 3.4 mm, and the
 # repair trees left two data pins at 0.749 ns against their 0.595 ns limit in
