@@ -89,3 +89,73 @@ the nets that cross the die come from the sprinkle.
 Not done: the need was read on the 1.0 placement. Run ``build/b11a`` gives
 the placement that the 1.1 ECO is made on, and its spare report shows what
 was used.
+
+Need of the mended RTL
+----------------------
+
+The boundary-label mend changed the base netlist that the ECO's cones are
+compared with. ``make signoff-eco`` on run ``build/rel15`` (base at 29329b0,
+flow fix c2276bf picked onto it) stopped in its spare step:
+
+.. code-block:: text
+
+   registers: 43 added, 22 changed, 0 renamed, 0 removed
+   endpoints rewired: 151
+   base nets taken by value and proved equal: 69
+   cells added: 333, dead cells kept as spares: 104, spare tie cells taken: 0
+   the spares are too few: sg13g2_xor2_1 needs 17, has 12
+
+The cones' cells, each assigned to the nearest site by the location that
+``cones.py`` seeds it at on that base, give this need (flops unchanged, 43
+on the same clock nets):
+
+.. list-table:: Need by site on the mended RTL (gates)
+   :header-rows: 1
+
+   * - Site
+     - mux2
+     - nand2
+     - nor2
+     - xor2
+     - inv
+     - ties
+   * - tracker
+     - 28
+     - 31
+     - 19
+     - 17
+     - 16
+     - 0
+   * - rank
+     - 6
+     - 25
+     - 28
+     - 0
+     - 15
+     - 13
+   * - queue
+     - 6
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ingest
+     - 6
+     - 0
+     - 2
+     - 0
+     - 4
+     - 0
+   * - reg_port
+     - 6
+     - 22
+     - 32
+     - 0
+     - 14
+     - 0
+
+The tracker's need grew most (xor2 5 to 17, nand2 9 to 31); which cones
+grew was not read. The plan takes one
+and a half times each figure where the old count fell short (ac9bda2). The
+ECO has not yet run on a base with the new plan.

@@ -1,0 +1,84 @@
+Layout of the boundary-label mend
+=================================
+
+The mended RTL (holes, the field agreement, the centred window, positions at
+t-1, and the acknowledge synchronizer's reset) changed the netlist enough
+that the layout was run again from synthesis. Each run below is ``make
+finish views`` in a clean clone of the commit named, at 7 threads, with at
+most three runs side by side. Runs that a later fix made obsolete were
+stopped, and each stop put its fix into the next run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - Run
+     - Commit
+     - Reached
+     - What it showed, and the fix that followed
+   * - ``build/rel12``
+     - cb5e082
+     - tree
+     - ``[WARNING STA-1010] No common period was found between clocks
+       core_clk and reg_clk`` and -4.67 ns after the tree on
+       ``core_rst_n -> u_reg_port.u_ack_reset_sync.stage2_q/RESET_B``: with
+       ``test_mode`` free the flow times the reset bypass into the new
+       acknowledge reset synchronizer as a crossing between unrelated
+       periods. The bound first added to func.sdc acted only in placement,
+       because the later stages free ``test_mode`` by
+       ``unset_case_analysis``. Fix: the bound moved to margins.tcl, which
+       every repairing stage sources (77a5b52). Stopped once the function
+       review changed the RTL (3c66dfb).
+   * - ``build/rel13``
+     - 3c66dfb
+     - detailed route
+     - Same reset-bypass path, -4.43 ns after the tree, -3.77 ns at global
+       route, where the setup repair worked on it first. Stopped for
+       77a5b52.
+   * - ``build/rel14``
+     - 77a5b52
+     - global route
+     - Reset path gone (ports +0.14 ns after the tree). Worst after the
+       tree -0.64 ns, ``cur_set[50] -> p_avail``; -0.75 ns at global route.
+       Stopped when the tests of the function review found the hole sign
+       fault (29329b0).
+   * - ``build/rel15``
+     - 29329b0
+     - second repair
+     - Worst after the tree -0.57 ns in the mask stage
+       (``fg_mv_x -> mask_eligible``), where the hole's eligibility select
+       came after the mask; -1.03 ns at global route, -0.665 ns routed and
+       extracted, -0.575 ns after the first repair. The second repair
+       stopped with ``[ERROR RSZ-0074] Failed to build tree from global
+       routes for pin '_092853_/X' and net '_012830_' ... found route to 1
+       pins, expected 2``. Fixes: the eligibility is chosen from registers
+       (24e7707); the second repair sizes only (c2276bf).
+   * - ``build/rel16``
+     - 24e7707
+     - global route
+     - Mask stage -0.18 ns after the tree, but -2.24 ns on
+       ``cur_set[51] -> rd_enable[5]``: the issue point subtracted the
+       frame's row count from ``cur_set`` in every cycle, and the placement
+       spread those flops across the die (three buffered hops of 0.5 to
+       0.9 ns each). -1.59 ns at global route (``rd_enable``, ``p_avail``).
+       Fix: the rows left count down from a register (83a7ecf).
+   * - ``build/rel17``
+     - 83a7ecf
+     - detailed route
+     - ``rd_enable`` met (+0.09 ns after the tree). New worst paths from
+       die-wide flops: ``iss_hist`` (the ``cur_set`` hist_use flop) into
+       the e stage (-0.47 ns) and into ``u_avail`` (-1.09 ns) across about
+       3 ns of wire, and the skid read pointer through the new field
+       agreement into the band write data (-0.33 ns). -1.11 ns at global
+       route. Fix: the agreement is judged on both skid entries against
+       both thresholds from flops, and the tracker and the label stage take
+       the settings from copies made beside them (ebc1b39).
+   * - ``build/rel18``
+     - ebc1b39
+     - see below
+     - After the tree: transport +0.07, other +0.09, e stage -0.25 (logic
+       of the frame filter from the local copy), mask stage -0.50 ns.
+       -0.82 ns at global route, overflow 0.
