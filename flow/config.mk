@@ -84,6 +84,10 @@ SPARE_PLAN     = flow/spares.txt
 PLACE_TIMING_DRIVEN = 1
 # Flops on the band SRAMs' read data (8 x 64), moved beside their pins
 READ_CAPTURE_FLOPS  = 512
+# Flops moved onto the logic that drives them after global placement, and
+# their count at CAND_COLS 2 (20 eligibility flops, 2 agreement flops)
+PULL_FLOPS          = u_proj_rank.mask_eligible* u_vec_ingest.west_agree* u_vec_ingest.east_agree*
+PULL_FLOP_COUNT     = 22
 # Register port cells held at the east end during global placement, in
 # columns at this pitch (um) from the core's east edge
 REG_COLUMNS         = 3

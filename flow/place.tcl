@@ -168,16 +168,24 @@ if {$moved != $::env(READ_CAPTURE_FLOPS)} {
   error "$moved read capture flops moved, $::env(READ_CAPTURE_FLOPS) expected"
 }
 
-# MASK STAGE FLOPS
-# The mask stage's eligibility flops feed the background select, which had
-# 2 ns to spare, while global placement left them about 600 um from the mask
-# logic that drives them (build/rel15: -0.50 ns on fg_mv_x to mask_eligible,
-# 1.6 ns of it in the last wires). Each is moved onto the logic cell that
-# drives its D pin, through any buffers that placement put on the net, and
-# detailed placement legalizes it.
+# FLOPS PULLED TO THEIR LOGIC
+# Some flops end a long logic path and start a short one, yet global
+# placement leaves them by their loads: the mask stage's eligibility flops
+# sat about 600 um from the mask logic beside the background select, which
+# had 2 ns to spare (build/rel15: -0.50 ns on fg_mv_x to mask_eligible, 1.6 ns
+# of it in the last wires), and the field agreement's flops feed only the
+# write bus, which has 5.6 ns to spare to the macros. Each flop of
+# PULL_FLOPS is moved onto the logic cell that drives its D pin, through any
+# buffers that placement put on the net, and detailed placement legalizes it.
 set pulled 0
 foreach inst [$block getInsts] {
-  if {![string match "u_proj_rank.mask_eligible*" [$inst getName]]} {
+  set wanted 0
+  foreach pattern $::env(PULL_FLOPS) {
+    if {[string match $pattern [$inst getName]]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
     continue
   }
   set driver [[[$inst findITerm D] getNet] getFirstOutput]
@@ -191,9 +199,9 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   incr pulled
 }
-puts "mask stage flops moved onto their drivers: $pulled"
-if {$pulled == 0} {
-  error "no mask stage flop u_proj_rank.mask_eligible* found"
+puts "flops moved onto their drivers: $pulled"
+if {$pulled != $::env(PULL_FLOP_COUNT)} {
+  error "$pulled flops of PULL_FLOPS moved, $::env(PULL_FLOP_COUNT) expected"
 }
 
 # SRAM INPUT BUFFERS

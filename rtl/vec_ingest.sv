@@ -227,9 +227,9 @@ module vec_ingest (
     end
   end
 
-  logic [63:0] write_data;
+  logic write_agree;
 
-  assign write_data = {head_data[63] & agree[read_pointer][start_frame], head_data[62:0]};
+  assign write_agree = agree[read_pointer][start_frame];
 
   // WRITE BUS
 
@@ -256,17 +256,29 @@ module vec_ingest (
     .gated_clk (east_clk)
   );
 
+  // The agreement has a flop of its own beside its logic and clears the valid bit after the
+  // register, where the bus to the macros has time to spare.
+  logic [63:0] west_data;
+  logic [63:0] east_data;
+  logic        west_agree;
+  logic        east_agree;
+
   always_ff @(posedge west_clk) begin
     wr_west_slot <= ingest_row[2:0];
     wr_west_address <= column;
-    wr_west_data <= write_data;
+    west_data <= head_data;
+    west_agree <= write_agree;
   end
 
   always_ff @(posedge east_clk) begin
     wr_east_slot <= ingest_row[2:0];
     wr_east_address <= column;
-    wr_east_data <= write_data;
+    east_data <= head_data;
+    east_agree <= write_agree;
   end
+
+  assign wr_west_data = {west_data[63] & west_agree, west_data[62:0]};
+  assign wr_east_data = {east_data[63] & east_agree, east_data[62:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
