@@ -39,8 +39,8 @@ parasitics) unless sign-off is named.
 | Hold, every corner | >= 0 | +0.050 ns fast corner (flow figure) | `build/rel18` |
 | Routing | no marker, no antenna violation | 0 markers, 0 antenna nets (flow figures) | `build/rel18` |
 | Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | `signoff run --only design,bench`, d65bb0c |
-| Coverage | 90% of lines and branches | 100% of lines (770) and branches (305), with the exclusions of signoff/occlusion.toml | `signoff run --only coverage` on 24e7707 (RTL changes since: issue point, ingest, tracker and label stage, bench passing) |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | `signoff run --only mutants` on 24e7707 |
+| Coverage | 90% of lines and branches | 100% of lines (783) and branches (309), with the exclusions of signoff/occlusion.toml | `signoff run --only coverage`, d65bb0c |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | `signoff run --only mutants`, d65bb0c |
 | Model and unit tests | pass | `make ci-model` (214 tests), array unit bench at CAND_COLS 2, 3 and 4, tracker unit bench | 1358c03 |
 | Throughput | a 960-sub-block row within 1,760 cycles | A row is issued in 960 + CAND_COLS - 1 cycles, and the next row's first label follows the row's first label within 960 + CAND_COLS cycles, 962 at CAND_COLS 2 (`FIGURE row_cycles`) | bench `+test=workload` |
 | Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last label of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` on the RTL |
