@@ -77,8 +77,45 @@ Runs
        both thresholds from flops, and the tracker and the label stage take
        the settings from copies made beside them (ebc1b39).
    * - ``build/rel18``
-     - ebc1b39
-     - see below
+     - ebc1b39, flow of c2276bf from its post-route repair on
+     - sign-off
      - After the tree: transport +0.07, other +0.09, e stage -0.25 (logic
        of the frame filter from the local copy), mask stage -0.50 ns.
-       -0.82 ns at global route, overflow 0.
+       -0.82 ns at global route, overflow 0; -0.72 ns routed, -0.685 ns
+       after the first repair, -0.738 ns after the second, -0.667 ns after
+       the timing ECO stage (29 delay cells, sizing not enough). Only the
+       mask stage fails (9 endpoints); every other group meets, transport
+       +0.35 ns. The eligibility flops sat beside the background select
+       (x about 1,870 um, y 300 um) and their drivers 100 to 700 um away.
+       Fix: placement pulls them onto their logic (ac9bda2).
+   * - ``build/rel19``
+     - ac9bda2
+     - detailed route
+     - Mask stage -0.21 ns after the tree (was -0.50), but -0.90 ns at
+       global route on the band write data: the field agreement's logic
+       ended on the write-data flops beside the SRAMs. Fix: the agreement
+       has flops of its own, pulled onto its logic, and clears the valid
+       bit after the register (d65bb0c, run ``build/rel20``, not finished).
+
+Sign-off of build/rel18
+-----------------------
+
+``make signoff-base`` on ``build/rel18`` (runs/signoff_rel18.txt): SIGNOFF
+FAIL, 27 checks passed, DRC and LVS among them, and the new reset crossing
+passes ``crossings``. Failed:
+
+- ``slack``: setup -0.667 ns on ``fg_mv_x`` to ``mask_eligible``, 9 of
+  13,841 endpoints; hold +0.046 ns.
+- ``rebuilt``: the committed views are still those of release 1.1's base.
+- ``faults``: ``label_stage`` was not detected, since one label stage gave
+  the last label of a row 12 cycles, not above the limit. The fault adds two
+  stages since 38eb096.
+- ``record``: runs/signoff.csv holds release 1.1's figures (power 78.99 mW
+  against 81.20, cell area 1,108,916 against 1,149,649 um2).
+
+Every own check passes on it (runs/own_checks_rel18.txt): skew 0.538 ns
+slow and 0.262 ns fast, scan shift, four-state reset, array region 47.5%,
+latency, SRAM inputs, spare report (931 spares of the old plan).
+
+Not done in this record: the ECO revision on any of these bases, the end
+of ``build/rel19`` and ``build/rel20``.

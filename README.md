@@ -36,8 +36,9 @@ parasitics) unless sign-off is named.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slow corner | 8.42 ns, setup slack >= 0 | **missed**: -0.667 ns on 9 endpoints of the mask stage (`fg_mv_x` to `mask_eligible`), every other path group met; -0.499 ns in `build/rel15` | `build/rel18`, ebc1b39 with the flow of c2276bf |
-| Hold, every corner | >= 0 | +0.050 ns fast corner (flow figure) | `build/rel18` |
-| Routing | no marker, no antenna violation | 0 markers, 0 antenna nets (flow figures) | `build/rel18` |
+| Hold, every corner | >= 0 | +0.046 ns (sign-off `slack`) | `build/rel18` |
+| Sign-off checks | SIGNOFF PASS | FAIL: 27 passed, DRC, LVS, `crossings`, `equiv`, `gatesim`, `power` (79.0 mW), `ir` among them; failed `slack`, `rebuilt` (views of release 1.1), `faults` (`label_stage`, mended since) and `record` (runs/signoff_rel18.txt) | `build/rel18` |
+| Own checks | pass | all pass: skew 0.538 ns slow, 0.262 ns fast; scan shift; four-state reset; array region 47.5%; latency; SRAM inputs; spare report (runs/own_checks_rel18.txt) | `build/rel18` |
 | Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | `signoff run --only design,bench`, d65bb0c |
 | Coverage | 90% of lines and branches | 100% of lines (783) and branches (309), with the exclusions of signoff/occlusion.toml | `signoff run --only coverage`, d65bb0c |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | `signoff run --only mutants`, d65bb0c |
