@@ -185,7 +185,8 @@ foreach inst [$block getInsts] {
       set wanted 1
     }
   }
-  if {!$wanted} {
+  # A flop without a reset has a tie cell named after it.
+  if {!$wanted || ![[$inst getMaster] isSequential]} {
     continue
   }
   set driver [[[$inst findITerm D] getNet] getFirstOutput]
