@@ -95,7 +95,21 @@ Runs
        global route on the band write data: the field agreement's logic
        ended on the write-data flops beside the SRAMs. Fix: the agreement
        has flops of its own, pulled onto its logic, and clears the valid
-       bit after the register (d65bb0c, run ``build/rel20``, not finished).
+       bit after the register (d65bb0c). Routed -0.307 ns, -0.200 ns after
+       the first repair, -0.144 ns after the second, -0.139 ns after the
+       timing ECO stage, the best final figure of the mended RTL: 5
+       endpoints of the mask stage, transport +0.30 ns, every other group
+       met. Its sign-off was not run.
+   * - ``build/rel20``
+     - d65bb0c, 478d728 from placement on
+     - placement
+     - Placement first stopped on ``invalid command name "NULL"``: a flop
+       without a reset has a tie cell named after it, which the pull's
+       pattern matched (fixed in 478d728). Placed: transport +3.29 ns, but
+       the mask stage -0.51 ns (rel19 -0.07 ns): the last AND gate of each
+       eligibility path was placed beside the select, so a flop pulled onto
+       that gate still ends 0.17 pF of wire from the mask logic. Pulling the
+       gate as well, or the flop to the mask logic itself, is the next step.
 
 Sign-off of build/rel18
 -----------------------
@@ -113,9 +127,10 @@ passes ``crossings``. Failed:
 - ``record``: runs/signoff.csv holds release 1.1's figures (power 78.99 mW
   against 81.20, cell area 1,108,916 against 1,149,649 um2).
 
-Every own check passes on it (runs/own_checks_rel18.txt): skew 0.538 ns
+The layout picture is runs/layout_rel18.png. Every own check passes on it
+(runs/own_checks_rel18.txt): skew 0.538 ns
 slow and 0.262 ns fast, scan shift, four-state reset, array region 47.5%,
 latency, SRAM inputs, spare report (931 spares of the old plan).
 
-Not done in this record: the ECO revision on any of these bases, the end
-of ``build/rel19`` and ``build/rel20``.
+Not done in this record: the ECO revision on any of these bases, and the
+end of ``build/rel20``.

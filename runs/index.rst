@@ -372,3 +372,84 @@ are given relative to the run's checkout.
      - 0
      - 0 markers (main rules)
      - 1,149,649 with macros (sign-off)
+   * - ``build/rel12``
+     - ``boundary_labels.rst``
+     - clock tree (stopped)
+     - -4.67
+     - -
+     - -
+     - -
+     - not run
+     - -
+   * - ``build/rel13``
+     - ``boundary_labels.rst``
+     - detailed route (stopped)
+     - -3.77 (global route)
+     - -
+     - -0.076
+     - 0
+     - not run
+     - -
+   * - ``build/rel14``
+     - ``boundary_labels.rst``
+     - global route (stopped)
+     - -0.754
+     - -
+     - -0.083
+     - 0
+     - not run
+     - -
+   * - ``build/rel15``
+     - ``boundary_labels.rst``
+     - final (second repair rerun with c2276bf)
+     - -0.499
+     - -1.836
+     - +0.051
+     - 0
+     - not run
+     - -
+   * - ``build/rel16``
+     - ``boundary_labels.rst``
+     - global route (stopped)
+     - -1.590
+     - -44.570
+     - -0.041
+     - 0
+     - not run
+     - -
+   * - ``build/rel17``
+     - ``boundary_labels.rst``
+     - detailed route (stopped)
+     - -1.111 (global route)
+     - -
+     - -0.016
+     - 0
+     - not run
+     - -
+   * - ``build/rel18``
+     - ``boundary_labels.rst``
+     - sign-off: 27 checks pass with DRC and LVS; slack, rebuilt, faults, record fail
+     - -0.667 (sign-off)
+     - -1.500
+     - +0.046 (sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,108,916 (sign-off)
+   * - ``build/rel19``
+     - ``boundary_labels.rst``
+     - final, sign-off not run
+     - -0.139
+     - -0.392
+     - +0.051
+     - 0
+     - not run
+     - -
+   * - ``build/rel20``
+     - ``boundary_labels.rst``
+     - placement
+     - -0.507 (placed)
+     - -
+     - -
+     - -
+     - not run
+     - -

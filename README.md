@@ -19,9 +19,9 @@ covering and uncovering labels that did not follow the motion of a boundary, a o
 candidate window at CAND_COLS 2, `reg_ack` rising during a core reset, and the timing ECO stage
 comparing its setup trigger in the wrong unit. The specification, the reference model, the RTL,
 the testbench and the flow are mended (section RTL freeze), and the mended design passes every
-check that needs no layout. Its layout misses setup: the best final database is -0.50 ns
-(run `build/rel15`), and runs `build/rel18` and `build/rel19` end the same way on the mask
-stage (runs/boundary_labels.rst). The fixes of the last runs are committed but not yet laid
+check that needs no layout. Its layout misses setup on the mask stage alone: the best final database is
+-0.139 ns on 5 endpoints (run `build/rel19`), after -0.499 ns in `build/rel15` and -0.667 ns in
+`build/rel18` (runs/boundary_labels.rst). The fixes of the last runs are committed but not yet laid
 out to the end, so the sign-off of both revisions, the ECO revision's layout and the views are
 still to do, and signoff/pending lists the misses.
 
@@ -35,7 +35,7 @@ parasitics) unless sign-off is named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | **missed**: -0.667 ns on 9 endpoints of the mask stage (`fg_mv_x` to `mask_eligible`), every other path group met; -0.499 ns in `build/rel15` | `build/rel18`, ebc1b39 with the flow of c2276bf |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | **missed**: -0.139 ns on 5 endpoints of the mask stage (`fg_mv_x` to `mask_eligible`), every other path group met (flow figure); -0.667 ns in the sign-off of `build/rel18` | `build/rel19`, ac9bda2; `build/rel18`, ebc1b39 with the flow of c2276bf |
 | Hold, every corner | >= 0 | +0.046 ns (sign-off `slack`) | `build/rel18` |
 | Sign-off checks | SIGNOFF PASS | FAIL: 27 passed, DRC, LVS, `crossings`, `equiv`, `gatesim`, `power` (79.0 mW), `ir` among them; failed `slack`, `rebuilt` (views of release 1.1), `faults` (`label_stage`, mended since) and `record` (runs/signoff_rel18.txt) | `build/rel18` |
 | Own checks | pass | all pass: skew 0.538 ns slow, 0.262 ns fast; scan shift; four-state reset; array region 47.5%; latency; SRAM inputs; spare report (runs/own_checks_rel18.txt) | `build/rel18` |
