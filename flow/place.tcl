@@ -175,9 +175,15 @@ if {$moved != $::env(READ_CAPTURE_FLOPS)} {
 # had 2 ns to spare (build/rel15: -0.50 ns on fg_mv_x to mask_eligible, 1.6 ns
 # of it in the last wires), and the field agreement's flops feed only the
 # write bus, which has 5.6 ns to spare to the macros. Each flop of
-# PULL_FLOPS is moved onto the logic cell that drives its D pin, through any
-# buffers that placement put on the net, and detailed placement legalizes it.
-set pulled 0
+# PULL_FLOPS is moved onto the logic cell that drives its D pin, and detailed
+# placement legalizes it.
+# Timing-driven placement may have buffered the D net on the way to the
+# flop's old place. Those buffers are removed first, since a buffer left there
+# turns the pulled flop's input into a detour: in build/rel20 mask_eligible[1]
+# sat on its driver with its buffer 650 um away, and the stage read -0.92 ns
+# after the tree, 0.7 ns of it in the detour.
+set pull_flops {}
+set pull_buffers {}
 foreach inst [$block getInsts] {
   set wanted 0
   foreach pattern $::env(PULL_FLOPS) {
@@ -189,12 +195,27 @@ foreach inst [$block getInsts] {
   if {!$wanted || ![[$inst getMaster] isSequential]} {
     continue
   }
+  lappend pull_flops $inst
   set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "NULL" && [string match $::env(PORT_BUFFER_PATTERN) [[[$driver getInst] getMaster] getName]]} {
+    lappend pull_buffers [[$driver getInst] getName]
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
+}
+set pull_buffers [lsort -unique $pull_buffers]
+puts "buffers removed from pulled flops' inputs: [llength $pull_buffers]"
+# remove_buffers with no argument would strip every buffer of the design.
+if {[llength $pull_buffers] > 0} {
+  remove_buffers {*}$pull_buffers
+}
+set pulled 0
+foreach inst $pull_flops {
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
   if {$driver eq "NULL"} {
     error "[$inst getName] has no logic driver on D"
+  }
+  if {[string match $::env(PORT_BUFFER_PATTERN) [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName] is still driven by buffer [[$driver getInst] getName]"
   }
   lassign [[$driver getInst] getLocation] x y
   $inst setLocation $x $y
