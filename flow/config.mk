@@ -88,6 +88,10 @@ READ_CAPTURE_FLOPS  = 512
 # their count at CAND_COLS 2 (20 eligibility flops, 2 agreement flops)
 PULL_FLOPS          = u_proj_rank.mask_eligible* u_vec_ingest.west_agree* u_vec_ingest.east_agree*
 PULL_FLOP_COUNT     = 22
+# Flops also pulled when their D pin's setup slack (ns) after global placement
+# is below PULL_SLACK: the growth and confidence flops of the mask stage
+PULL_SLACK_FLOPS    = u_proj_rank.back_data_in*
+PULL_SLACK          = 0.3
 # Register port cells held at the east end during global placement, in
 # columns at this pitch (um) from the core's east edge
 REG_COLUMNS         = 3

@@ -175,55 +175,161 @@ if {$moved != $::env(READ_CAPTURE_FLOPS)} {
 # had 2 ns to spare (build/rel15: -0.50 ns on fg_mv_x to mask_eligible, 1.6 ns
 # of it in the last wires), and the field agreement's flops feed only the
 # write bus, which has 5.6 ns to spare to the macros. Each flop of
-# PULL_FLOPS is moved onto the logic cell that drives its D pin, and detailed
-# placement legalizes it.
-# Timing-driven placement may have buffered the D net on the way to the
-# flop's old place. Those buffers are removed first, since a buffer left there
-# turns the pulled flop's input into a detour: in build/rel20 mask_eligible[1]
-# sat on its driver with its buffer 650 um away, and the stage read -0.92 ns
-# after the tree, 0.7 ns of it in the detour.
-set pull_flops {}
-set pull_buffers {}
-foreach inst [$block getInsts] {
-  set wanted 0
-  foreach pattern $::env(PULL_FLOPS) {
-    if {[string match $pattern [$inst getName]]} {
-      set wanted 1
+# PULL_FLOPS is pulled; so is each flop of PULL_SLACK_FLOPS whose D pin has
+# less than PULL_SLACK ns of setup slack at this placement (the growth
+# flops of the mask stage, which have about 5 ns to spare after them).
+#
+# A pulled flop goes to its last gate, the logic cell that drives its D pin.
+# Where that gate drives the flop alone, the gate goes with it to the driver
+# of its most critical input: global placement leaves the gate between its
+# inputs, and in build/rel21 the last gate of mask_eligible[1] sat 250 um
+# from its critical input (0.8 ns of wire and buffers), with 5.5 ns to spare
+# on its other input and 1.1 ns after the flop.
+#
+# Timing-driven placement may have buffered these nets on the way to the
+# cells' old places. Those buffers are removed first, since a buffer left
+# there turns the pulled cell's input into a detour: in build/rel20
+# mask_eligible[1] sat on its driver with its buffer 650 um away, and the
+# stage read -0.92 ns after the tree, 0.7 ns of it in the detour.
+proc pull_pattern_match {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
     }
   }
-  # A flop without a reset has a tie cell named after it.
-  if {!$wanted || ![[$inst getMaster] isSequential]} {
-    continue
-  }
-  lappend pull_flops $inst
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  return 0
+}
+# The buffers between a pin's net and the logic cell that drives it
+proc pull_buffers_before {iterm} {
+  set buffers {}
+  set driver [[$iterm getNet] getFirstOutput]
   while {$driver ne "NULL" && [string match $::env(PORT_BUFFER_PATTERN) [[[$driver getInst] getMaster] getName]]} {
-    lappend pull_buffers [[$driver getInst] getName]
+    lappend buffers [[$driver getInst] getName]
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
+  return $buffers
 }
-set pull_buffers [lsort -unique $pull_buffers]
-puts "buffers removed from pulled flops' inputs: [llength $pull_buffers]"
-# remove_buffers with no argument would strip every buffer of the design.
-if {[llength $pull_buffers] > 0} {
-  remove_buffers {*}$pull_buffers
-}
-set pulled 0
-foreach inst $pull_flops {
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+proc pull_logic_driver {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} {
-    error "[$inst getName] has no logic driver on D"
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
   }
   if {[string match $::env(PORT_BUFFER_PATTERN) [[[$driver getInst] getMaster] getName]]} {
-    error "[$inst getName] is still driven by buffer [[$driver getInst] getName]"
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still driven by buffer [[$driver getInst] getName]"
   }
-  lassign [[$driver getInst] getLocation] x y
+  return $driver
+}
+proc pull_sta_pin {inst pin} {
+  set cells [get_cells -quiet [$inst getName]]
+  if {[llength $cells] != 1 || [sta::sta_to_db_inst [lindex $cells 0]] ne $inst} {
+    error "no timing cell for [$inst getName]"
+  }
+  foreach sta_pin [get_pins -of_objects [lindex $cells 0]] {
+    if {[get_property $sta_pin lib_pin_name] eq $pin} {
+      return $sta_pin
+    }
+  }
+  error "no timing pin [$inst getName]/$pin"
+}
+
+estimate_parasitics -placement
+set pull_flops {}
+set slack_flops 0
+set slack_candidates 0
+foreach inst [$block getInsts] {
+  # A flop without a reset has a tie cell named after it.
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[pull_pattern_match $::env(PULL_FLOPS) [$inst getName]]} {
+    lappend pull_flops $inst
+  } elseif {[pull_pattern_match $::env(PULL_SLACK_FLOPS) [$inst getName]]} {
+    incr slack_candidates
+    set slack [get_property [pull_sta_pin $inst D] slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      error "no setup slack on [$inst getName]/D"
+    }
+    if {$slack < $::env(PULL_SLACK)} {
+      lappend pull_flops $inst
+      incr slack_flops
+    }
+  }
+}
+if {$slack_candidates == 0} {
+  error "no flop matches PULL_SLACK_FLOPS"
+}
+puts "flops of PULL_SLACK_FLOPS under $::env(PULL_SLACK) ns: $slack_flops of $slack_candidates"
+
+# First the buffers on the flops' D nets
+set buffers {}
+foreach inst $pull_flops {
+  set buffers [concat $buffers [pull_buffers_before [$inst findITerm D]]]
+}
+set buffers [lsort -unique $buffers]
+puts "buffers removed from pulled flops' inputs: [llength $buffers]"
+# remove_buffers with no argument would strip every buffer of the design.
+if {[llength $buffers] > 0} {
+  remove_buffers {*}$buffers
+  estimate_parasitics -placement
+}
+
+# Then the last gates that drive their flop alone, and the buffers on their
+# critical inputs
+set gate_moves {}
+set buffers {}
+foreach inst $pull_flops {
+  set gate [[pull_logic_driver [$inst findITerm D]] getInst]
+  set loads 0
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1 || [[$gate getMaster] isSequential]} {
+    continue
+  }
+  set worst ""
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set slack [get_property [pull_sta_pin $gate $pin] slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst_slack} {
+      set worst $pin
+      set worst_slack $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed input on [$gate getName], the last gate of [$inst getName]"
+  }
+  lappend gate_moves [list $gate $worst]
+  set buffers [concat $buffers [pull_buffers_before [$gate findITerm $worst]]]
+}
+set buffers [lsort -unique $buffers]
+puts "buffers removed from last gates' critical inputs: [llength $buffers]"
+if {[llength $buffers] > 0} {
+  remove_buffers {*}$buffers
+}
+foreach move $gate_moves {
+  lassign $move gate pin
+  lassign [[[pull_logic_driver [$gate findITerm $pin]] getInst] getLocation] x y
+  $gate setLocation $x $y
+}
+puts "last gates moved to their critical input's driver: [llength $gate_moves]"
+
+set pulled 0
+foreach inst $pull_flops {
+  lassign [[[pull_logic_driver [$inst findITerm D]] getInst] getLocation] x y
   $inst setLocation $x $y
   incr pulled
 }
 puts "flops moved onto their drivers: $pulled"
-if {$pulled != $::env(PULL_FLOP_COUNT)} {
-  error "$pulled flops of PULL_FLOPS moved, $::env(PULL_FLOP_COUNT) expected"
+if {$pulled != $::env(PULL_FLOP_COUNT) + $slack_flops} {
+  error "$pulled flops moved, $::env(PULL_FLOP_COUNT) of PULL_FLOPS and $slack_flops by slack expected"
 }
 
 # SRAM INPUT BUFFERS
