@@ -70,17 +70,22 @@ for net in block.getNets():
 
 # A changed net left with one pin, such as a tie net whose spare inputs now
 # carry logic, has nothing to route, and the detailed router stops on a pin
-# that no guide visits (DRT-0222). It is marked special while the routers
-# run, so both pass it by, and keeps its pin, since sign-off counts a cell
-# whose output loses its net as removed.
+# that no guide visits (DRT-0222). Its pin comes off while the routers run
+# and goes back on after them, since sign-off counts a cell whose output
+# loses its net as removed. Marking such a net special instead did not keep
+# it from the detailed router: on build/rel19 it stopped on all 71 pins and
+# routed nothing.
 single_pin = []
+single_pin_pins = []
 for name in changed:
     net = block.findNet(name)
     if net.getITermCount() + net.getBTermCount() <= 1 and net.getBTermCount() == 0:
-        net.setSpecial()
+        for iterm in list(net.getITerms()):
+            single_pin_pins.append((iterm.getInst().getName(), iterm.getMTerm().getName(), name))
+            reconnect(iterm, None)
         single_pin.append(name)
 changed = [name for name in changed if name not in single_pin]
-print(f"changed nets left with one pin, kept out of the route: {len(single_pin)}")
+print(f"changed nets left with one pin, their pins off during the route: {len(single_pin)}")
 
 
 def unrouted_nets():
@@ -239,8 +244,8 @@ def wire_shapes(net):
     return sorted(shapes)
 
 
-for name in single_pin:
-    block.findNet(name).clearSpecial()
+for inst_name, pin, name in single_pin_pins:
+    reconnect(block.findInst(inst_name).findITerm(pin), block.findNet(name))
 
 moved_nets = []
 for net in block.getNets():

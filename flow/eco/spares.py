@@ -25,6 +25,8 @@ KEPT_FLOP_PINS = {"SCD", "SCE", "CLK"}
 # (resets, enables), whose loads take the nearest net of its tree with room.
 GLOBAL_SINKS = 32
 ROUNDS = 4
+# Passes of the sequential refinement after the rounds, at most
+MAX_PASSES = 50
 FORBIDDEN = 10 ** 12
 
 # CHANGES
@@ -235,6 +237,49 @@ for round_number in range(ROUNDS):
     for name, spare in choice.items():
         position[name] = centre(spare)
     print(f"assignment round {round_number}: {total / micron:.0f} um of distance to the pins")
+
+# SEQUENTIAL REFINEMENT
+# The rounds move every cell at once, each against the others' places of the
+# round before, so cells of one cone can end where their neighbours no longer
+# are: on build/rel19 a comparator gate of the confidence hold took a spare
+# 300 um from all three of its pins, and the hold's path went rank, sprinkle,
+# rank, sprinkle on its way to the tracker (-0.53 ns with spare buffers).
+# Each cell in turn then takes the free spare of its kind nearest to the
+# boxes of its nets, with every other cell where it stands now, if that is
+# nearer than its own. A move shortens the half-perimeter of that cell's
+# nets and changes no other net, so the passes end.
+used = {spare.getName() for spare in choice.values()}
+refined = 0
+for pass_number in range(MAX_PASSES):
+    moved = 0
+    for inst in logic:
+        name = inst.getName()
+        master = SCAN_TWIN.get(inst.getMaster().getName(), inst.getMaster().getName())
+        boxes[name] = [anchor_box(net, name) for net in nets_of[name]]
+        best_cost = cost(inst, centre(choice[name]))
+        best_spare = None
+        for spare in free_spares[master]:
+            if spare.getName() in used:
+                continue
+            if master in SCAN_TWIN.values() and spare_clock[spare.getName()] != clock_of(inst):
+                continue
+            value = cost(inst, centre(spare))
+            if value < best_cost:
+                best_cost, best_spare = value, spare
+        if best_spare is not None:
+            used.discard(choice[name].getName())
+            used.add(best_spare.getName())
+            choice[name] = best_spare
+            position[name] = centre(best_spare)
+            moved += 1
+    refined += moved
+    if moved == 0:
+        break
+else:
+    raise SystemExit(f"the refinement still moved cells after {MAX_PASSES} passes")
+boxes = {inst.getName(): [anchor_box(net, inst.getName()) for net in nets_of[inst.getName()]] for inst in logic}
+total = sum(cost(inst, centre(choice[inst.getName()])) for inst in logic)
+print(f"refinement: {refined} moves in {pass_number + 1} passes, {total / micron:.0f} um of distance to the pins")
 
 # MOVE TO THE SPARES
 # Every connection of a new cell moves onto its spare, which keeps its name,
