@@ -102,14 +102,70 @@ Runs
        met. Its sign-off was not run.
    * - ``build/rel20``
      - d65bb0c, 478d728 from placement on
-     - placement
+     - detailed route, stopped at the end of a session
      - Placement first stopped on ``invalid command name "NULL"``: a flop
        without a reset has a tie cell named after it, which the pull's
        pattern matched (fixed in 478d728). Placed: transport +3.29 ns, but
-       the mask stage -0.51 ns (rel19 -0.07 ns): the last AND gate of each
-       eligibility path was placed beside the select, so a flop pulled onto
-       that gate still ends 0.17 pF of wire from the mask logic. Pulling the
-       gate as well, or the flop to the mask logic itself, is the next step.
+       the mask stage -0.51 ns (rel19 -0.07 ns); -0.92 ns after the tree,
+       -1.31 ns at global route. Read from its databases: each eligibility
+       flop sat on its last gate, but timing-driven placement had buffered
+       the D net on the way to the flop's old place, and that buffer stayed
+       there (``mask_eligible[1]``: gate at x 1,206 um, buffer at 1,501 um,
+       0.092 pF and 0.36 ns of detour). The 5 flops with such buffers are
+       the 5 endpoints that rel19 missed. Fix: the pull removes the buffers
+       on a pulled flop's D net first (a493df5).
+   * - ``build/rel21``
+     - a493df5
+     - detailed route, stopped
+     - Detours gone; mask stage -0.106 ns placed, -0.170 ns after the tree
+       (``mask_eligible[1]``, 4 endpoints under 0: that flop and three
+       growth flops of ``back_data_in``). The last gate (``a21oi``) sat
+       250 um from the driver of its critical input A1 (slack -0.17 ns,
+       0.8 ns of wire and two buffers), between that input and B1, which
+       had 5.5 ns to spare; the flop's Q side had 1.1 ns to spare, the
+       growth flops' 4.9 ns. Fix: a last gate that drives its flop alone
+       goes with it to its critical input's driver, that input's buffers
+       removed, and growth flops under 0.3 ns at placement are pulled too
+       (fb32f63). Stopped in detailed route once rel22 had the fix.
+   * - ``build/rel22``
+     - fb32f63 (trial from rel21's synthesis and floorplan)
+     - tree
+     - 21 of 420 ``back_data_in`` flops pulled by slack, 41 last gates
+       moved, 49 buffers removed. Placed -0.038 ns (``rows_left -> u_avail``),
+       mask stage +0.150 ns; after the tree -0.012 ns (tracker, ``p_used``),
+       mask stage +0.039 ns. Stopped for the clean run ``build/rel23``.
+
+ECO trial on build/rel19's base
+-------------------------------
+
+``make eco`` in a clone of build/rel19's checkout (ac9bda2, whose patch
+matches its RTL), on rel19's routed database, at 4 threads, to test the
+metal-only ECO on the resized spare plan before a signed-off base exists.
+
+- First pass (ac9bda2's scripts): every new cell found a spare (1,039 in the
+  plan; 247 cells, 62 nand2, 52 nor2, 55 mux2, 43 flops), but the patch read
+  -1.568 ns before spare buffers and -0.527 ns after them, on the confidence
+  hold: ``spare_sprinkle31_flop_0`` to ``spare_tracker_flop_0`` through
+  spares at the rank site, sprinkle 41, sprinkle 51, the rank site again and
+  sprinkles 31 and 30, each ``nand2_1`` driving 0.05 to 0.14 pF. A
+  comparator gate had taken a spare 300 um from all three of its pins. The
+  route then stopped on all 71 single-pin nets (``[ERROR DRT-0222] Pin
+  spare_queue_tie_lo_9/L_LO is not visited by any guide``) and left 624
+  nets without wires: marking them special (3ba5140) did not keep them from
+  the detailed router.
+- Fixes (57df4a9): after its rounds the assignment moves one cell at a time
+  to the nearest free spare of its kind (134 moves, 60,408 to 57,912 um of
+  distance to the pins); a single-pin net's pin comes off during the route
+  and goes back after it. More rounds alone did not help: the fifth round
+  rose to 60,658 um.
+- Second pass: patch +0.180 ns before spare buffers, +0.661 ns after them
+  (loop +0.838 ns); 66 single-pin nets, 633 nets routed with 0 markers, 4
+  spare diodes, 0 antenna violations, 54 base nets moved by the router.
+  Final database: setup -0.150 ns, the base's own mask-stage miss
+  (rel19 -0.139 ns); every other path group as on the base.
+  ``signoff run signoff/occlusion_eco.toml --only frozen,goals``: frozen
+  passes (5 of 5), ``eco_disturbance`` 0 and ``eco_cells_changed`` 0; the
+  other two goal items need figures of checks that this run left out.
 
 Sign-off of build/rel18
 -----------------------

@@ -446,10 +446,37 @@ are given relative to the run's checkout.
      - -
    * - ``build/rel20``
      - ``boundary_labels.rst``
-     - placement
-     - -0.507 (placed)
+     - detailed route (stopped at a session's end)
+     - -1.314 (global route)
+     - -97.629
+     - -0.009
+     - 0
+     - not run
      - -
-     - -
+   * - ``build/rel21``
+     - ``boundary_labels.rst``
+     - detailed route (stopped)
+     - -0.170 (tree)
+     - -0.421
+     - +0.045
      - -
      - not run
+     - -
+   * - ``build/rel22``
+     - ``boundary_labels.rst``
+     - tree (stopped)
+     - -0.012 (tree)
+     - -0.012
+     - +0.040
+     - -
+     - not run
+     - -
+   * - ECO trial on ``build/rel19``
+     - ``boundary_labels.rst``
+     - ECO final; frozen and goals only
+     - -0.150 (the base's miss)
+     - -0.420
+     - +0.050
+     - -
+     - 0 markers (ECO route)
      - -
