@@ -133,9 +133,15 @@ added = sorted(key for key in new_registers if key not in mapping)
 changed = sorted(key for key in mapping
                  if new_signatures[key][1].keys() != old_signatures[mapping[key]][1].keys()
                  or not all(pin_agrees(key, pin) for pin in new_signatures[key][1]))
-renamed = sorted(key for key, target in mapping.items() if new_registers[key] != old_registers[target])
+# A register keeps its base name when the two names differ only in the suffix
+# of Yosys's cell type: writer_state[1] came out $_DFFE_PN0P_ in build/rel23's
+# base and $_DFFE_PN0N_ in the patch's synthesis.
+renamed = sorted(key for key, target in mapping.items() if key != target)
 removed = sorted(set(old_registers) - set(mapping.values()))
 print(f"registers: {len(added)} added, {len(changed)} changed, {len(renamed)} renamed, {len(removed)} removed")
+for title, keys in (("changed", changed), ("renamed", renamed), ("removed", removed)):
+    if keys:
+        print(f"registers {title}: " + " ".join(keys))
 
 # BASE NETS BY HASH AND VALUE
 # A new net whose hash or value some base net has is taken from the base.
@@ -323,8 +329,9 @@ seed_locations(block, [inst for inst in created if block.findInst(inst.getName()
 with open(changes_file, "w") as handle:
     for key in added:
         handle.write(f"added {db_name(new_registers[key])}\n")
+    # A changed register is named as it stands in the database.
     for key in changed:
-        handle.write(f"changed {db_name(new_registers[key])}\n")
+        handle.write(f"changed {inst_of[key].getName()}\n")
     for key in renamed:
         handle.write(f"renamed {db_name(old_registers[mapping[key]])} {db_name(new_registers[key])}\n")
     for key in removed:

@@ -7,7 +7,10 @@ import odb
 
 BUFFER_PATTERN = re.compile(r"^sg13g2_(buf|dlygate)")
 DRIVE_SUFFIX = re.compile(r"_\d+$")
-FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9]+_$")
+# The suffix that Yosys gives a register after its cell type ($_DFFE_PN0P_):
+# a register's key leaves it out, since the enable's polarity can differ
+# between the base's synthesis and the patch's.
+FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
 # CELL LIBRARY
