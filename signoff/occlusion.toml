@@ -144,11 +144,13 @@ command = "make check-skew NUM_THREADS=1"
 says = "FAIL slow core skew"
 needs = ["build/flow/6_final.odb", "build/flow/views/occlusion_slow.spef", "build/flow/views/occlusion_fast.spef"]
 
-# The read enable of band 2 gets 0.2 pF more in the slow-corner parasitics,
-# about what a 1 mm detour would add. The check runs at that corner alone.
+# The read enable of band 2 gets 0.4 pF more in the slow-corner parasitics,
+# about what a 2 mm detour would add. The check runs at that corner alone.
+# With 0.2 pF the pin reached 0.485 ns against its 0.595 ns limit on
+# build/rel23, whose repair drives that net harder, and the fault went unseen.
 [[fault]]
 name = "sram_read_enable_slew"
-build = "python3 tests/faults/load_sram_pin.py build/flow/views/occlusion_slow.spef u_band_buffer.u_band_2.u_macro A_REN --cap-pf 0.2"
+build = "python3 tests/faults/load_sram_pin.py build/flow/views/occlusion_slow.spef u_band_buffer.u_band_2.u_macro A_REN --cap-pf 0.4"
 command = "make -o views check-sram-inputs VIEW_CORNERS=slow NUM_THREADS=1"
 says = "groups_over_limit 1"
 needs = ["build/flow/6_final.odb", "build/flow/views/occlusion_slow.spef"]
