@@ -1112,7 +1112,9 @@ The metal-only ECO is a script on the base routed database:
 - The patched RTL is synthesized onto the spare kinds only, and the changed
   registers' fan-in cones are taken from it as in 1.0.
 - Each new cell takes a free spare of its kind, chosen by distance to the
-  cells it connects. A new flop takes a spare flop whose tree leads to its
+  cells it connects: a minimum-cost assignment for each kind in rounds,
+  then one cell at a time to a nearer free spare until none is nearer, so
+  that a cone does not cross between sites. A new flop takes a spare flop whose tree leads to its
   clock net, and its reset replaces the tie on RESET_B. Spares keep their
   names, and ``spare_map.txt`` pairs each with its new cell.
 - Gates that the patch no longer needs stay in place with their inputs

@@ -134,6 +134,18 @@ Runs
        moved, 49 buffers removed. Placed -0.038 ns (``rows_left -> u_avail``),
        mask stage +0.150 ns; after the tree -0.012 ns (tracker, ``p_used``),
        mask stage +0.039 ns. Stopped for the clean run ``build/rel23``.
+   * - ``build/rel23``
+     - fb32f63; ECO at cc39be4
+     - sign-off of both revisions
+     - Same placement and tree as rel22 (placed -0.038 ns, tree
+       -0.012 ns). Global route -0.647 ns, overflow 0; routed and
+       extracted +0.050 ns, +0.054 ns after the first repair and to the
+       end (the timing ECO stage's setup trigger of 30 ps did not fire; 20
+       delay cells for hold). Final: setup +0.054 ns, hold +0.050 ns fast.
+       The mask stage reads +0.054 ns (``fg_mv_y -> back_data_in``),
+       transport +3.19 ns. Its ECO revision first stopped in the cone step
+       (see below); with cc39be4 it routed 641 nets with 0 markers, setup
+       +0.082 ns. Both revisions SIGNOFF PASS (below).
 
 ECO trial on build/rel19's base
 -------------------------------
@@ -188,5 +200,57 @@ The layout picture is runs/layout_rel18.png. Every own check passes on it
 slow and 0.262 ns fast, scan shift, four-state reset, array region 47.5%,
 latency, SRAM inputs, spare report (931 spares of the old plan).
 
-Not done in this record: the ECO revision on any of these bases, and the
-end of ``build/rel20``.
+``build/rel18`` is superseded by ``build/rel23``.
+
+Sign-off of build/rel23
+-----------------------
+
+``build/rel23`` is a clean clone of fb32f63 built with ``make finish views``
+at 7 threads. Its checkout was then moved to later commits: 684e45a when
+the ECO started (ECO scripts, records), a2bdcc6 for a first base sign-off
+(base views), stopped at once when ``rebuilt`` reported a pending row under
+which nothing failed, bfefb54 for the base's sign-off (pending list),
+8430c73 for its second sign-off (one fault's planted load), ba65c81 for the
+ECO's sign-off (ECO views, pending list). The ECO's cone step and the steps
+after it ran with the two scripts of cc39be4 copied into the checkout, the
+same content as that commit. No input of the base layout changed with these
+moves.
+
+- ECO, first pass (684e45a): the cone step stopped on ``base nets taken by
+  value are not equal to the new nets:
+  [('u_boundary_tracker.p_write_pointer[8]', '_000428_')]``. The base named
+  ``u_boundary_tracker.writer_state[1]`` ``$_DFFE_PN0P_`` and the patch's
+  synthesis ``$_DFFE_PN0N_``; a register's key kept that suffix, since the
+  pattern meant to remove it took no underscore, so the register was
+  unmatched, 67 registers counted as changed, and a base net matched by
+  simulated values alone failed its proof. Fix cc39be4; second pass: 43
+  registers added, 22 changed, 0 removed, 40 base nets taken by value and
+  proved equal; the refinement moved 169 cells (65,363 to 57,152 um), patch
+  +0.527 ns with spare buffers; 641 nets routed, 53 single-pin nets, 0
+  markers, 0 antenna violations, 77 base nets moved by the router; final
+  setup +0.082 ns, hold +0.049 ns (flow figures).
+- ``make signoff-base SIGNOFF_ARGS=--record``, first run (bfefb54): SIGNOFF
+  FAIL, 29 passed: ``faults`` found ``sram_read_enable_slew`` undetected,
+  since its 0.2 pF on band 2's read enable gave 0.485 ns against the
+  0.595 ns limit with this layout's stronger driver. The fault now plants
+  0.4 pF (8430c73), and ``signoff run --only faults`` passed 7 of 7.
+- Second run (8430c73): **SIGNOFF PASS, 30 checks** (runs/signoff_rel23.txt;
+  lock, frozen, levels and record not applicable: the run's folder has no
+  locked files beside it, the base freezes nothing, no hardened block, and
+  ``--record`` wrote the figures). Setup +0.054 ns, hold +0.040 ns (shift
+  mode, fast corner), power 78.73 mW, IR drop 0.088%, cell area
+  1,102,781 um2. Every own check passes (runs/own_checks_rel23.txt): skew
+  0.392 ns slow and 0.213 ns fast, scan shift, four-state reset, array
+  region 47.4%, latency 11 cycles at the last label of a row, SRAM inputs
+  at all three corners, spare report (1,039 spares).
+- ``make signoff-eco SIGNOFF_ARGS=--record`` (ba65c81): **SIGNOFF PASS, 31
+  checks** (runs/signoff_eco_rel23.txt; lock, levels and record not
+  applicable). Setup +0.075 ns, hold +0.040 ns, power 78.74 mW; goals
+  ``eco_disturbance`` 0 and ``eco_cells_changed`` 0; frozen passes. Every
+  own check passes (runs/own_checks_eco_rel23.txt): disturbance 0 of 400,
+  scan shift, latency of the patched RTL, spare report (288 used, 80
+  freed), base layers (0 differences below Metal1), skew 0.392 ns slow and
+  0.212 ns fast, four-state reset, array region 47.4%, SRAM inputs.
+
+The layout pictures are runs/layout.png (base) and runs/layout_eco_rel23.png
+(ECO revision); runs/signoff.csv holds both runs' records.

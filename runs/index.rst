@@ -471,6 +471,24 @@ are given relative to the run's checkout.
      - -
      - not run
      - -
+   * - ``build/rel23``
+     - ``boundary_labels.rst``
+     - sign-off: SIGNOFF PASS, 30 checks, DRC and LVS included
+     - +0.054 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,102,781 (sign-off)
+   * - ``build/rel23``, ECO revision
+     - ``boundary_labels.rst``
+     - sign-off: SIGNOFF PASS, 31 checks, DRC and LVS included
+     - +0.075 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - -
+     - 0 (sign-off ``drc``)
+     - 1,102,781 (sign-off)
    * - ECO trial on ``build/rel19``
      - ``boundary_labels.rst``
      - ECO final; frozen and goals only

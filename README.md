@@ -8,44 +8,47 @@ IHP SG13G2 with ten single-port SRAMs and a 118.8 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of run `build/rel6` (release 1.0): eight band SRAMs and the P
-and U history SRAMs in two rows along the long edges, the pin gaps in the middle of both rows,
-the register port at the east end, and the logic band between the rows, filled.
+The picture is the final database of the base revision in run `build/rel23`: eight band SRAMs
+and the P and U history SRAMs in two rows along the long edges, the pin gaps in the middle of
+both rows, the register port at the east end, and the logic band between the rows, filled.
 
 ## State
 
-**Nothing at this commit is signed off.** Verification of the released RTL found four defects:
-covering and uncovering labels that did not follow the motion of a boundary, a one-sided
-candidate window at CAND_COLS 2, `reg_ack` rising during a core reset, and the timing ECO stage
-comparing its setup trigger in the wrong unit. The specification, the reference model, the RTL,
-the testbench and the flow are mended (section RTL freeze), and the mended design passes every
-check that needs no layout. Its layout misses setup on the mask stage alone: the best final database is
--0.139 ns on 5 endpoints (run `build/rel19`), after -0.499 ns in `build/rel15` and -0.667 ns in
-`build/rel18` (runs/boundary_labels.rst). The fixes of the last runs are committed but not yet laid
-out to the end, so the sign-off of both revisions, the ECO revision's layout and the views are
-still to do, and signoff/pending lists the misses.
+**Both revisions of the mended design are signed off.** Verification of the released RTL found
+four defects: covering and uncovering labels that did not follow the motion of a boundary, a
+one-sided candidate window at CAND_COLS 2, `reg_ack` rising during a core reset, and the timing
+ECO stage comparing its setup trigger in the wrong unit. The specification, the reference
+model, the RTL, the testbench and the flow are mended (section RTL freeze). Run `build/rel23`,
+a clean clone of fb32f63, laid the base out from synthesis and built the metal-only ECO
+revision on its routed database; `make signoff-base` and `make signoff-eco` with
+`SIGNOFF_ARGS=--record` then gave SIGNOFF PASS on both, with every own check passing
+(runs/boundary_labels.rst, runs/signoff_rel23.txt, runs/signoff_eco_rel23.txt). The run's
+checkout was moved to later commits before the ECO and each sign-off (ECO scripts, views,
+records, one fault's planted load, the pending list); no input of the base layout changed,
+and the ECO ran with the scripts of cc39be4. signoff/pending is empty.
 
-Release 1.0 (commit 5db1374, section Release 1.0) is the last signed-off release. It carries
+Release 1.0 (commit 5db1374, section Release 1.0) is the last declared release. It carries
 the four defects.
 
 ## Targets
 
-Figures of the mended RTL. Layout figures are the flow's own (slow corner, 5% OCV, extracted
-parasitics) unless sign-off is named.
+Figures of the mended RTL from run `build/rel23` (sign-off figures unless the flow is named;
+slow corner with 5% OCV for setup).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | **missed**: -0.139 ns on 5 endpoints of the mask stage (`fg_mv_x` to `mask_eligible`), every other path group met (flow figure); -0.667 ns in the sign-off of `build/rel18` | `build/rel19`, ac9bda2; `build/rel18`, ebc1b39 with the flow of c2276bf |
-| Hold, every corner | >= 0 | +0.046 ns (sign-off `slack`) | `build/rel18` |
-| Sign-off checks | SIGNOFF PASS | FAIL: 27 passed, DRC, LVS, `crossings`, `equiv`, `gatesim`, `power` (79.0 mW), `ir` among them; failed `slack`, `rebuilt` (views of release 1.1), `faults` (`label_stage`, mended since) and `record` (runs/signoff_rel18.txt) | `build/rel18` |
-| Own checks | pass | all pass: skew 0.538 ns slow, 0.262 ns fast; scan shift; four-state reset; array region 47.5%; latency; SRAM inputs; spare report (runs/own_checks_rel18.txt) | `build/rel18` |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | `signoff run --only design,bench`, d65bb0c |
-| Coverage | 90% of lines and branches | 100% of lines (783) and branches (309), with the exclusions of signoff/occlusion.toml | `signoff run --only coverage`, d65bb0c |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | `signoff run --only mutants`, d65bb0c |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.054 ns (base), +0.075 ns (ECO revision) | `build/rel23`, fb32f63; ECO at cc39be4 |
+| Hold, every corner | >= 0 | +0.040 ns (base, shift mode, fast corner), +0.040 ns (ECO revision) | `build/rel23` |
+| Sign-off checks | SIGNOFF PASS | base: PASS, 30 checks, DRC and LVS among them (lock, frozen, levels, record not applicable); ECO revision: PASS, 31 checks, frozen and goals among them (lock, levels, record not applicable) (runs/signoff_rel23.txt, runs/signoff_eco_rel23.txt) | `build/rel23` |
+| Own checks | pass | base: all pass, skew 0.392 ns slow and 0.213 ns fast, scan shift, four-state reset, array region 47.4%, latency, SRAM inputs, spare report (runs/own_checks_rel23.txt); ECO revision: all pass, disturbance 0 of 400, scan shift, latency of the patched RTL, spare report (288 used, 80 freed), base layers (0 differences below Metal1), skew 0.392 ns slow and 0.212 ns fast, four-state reset, array region 47.4%, SRAM inputs (runs/own_checks_eco_rel23.txt) | `build/rel23` |
+| Power | no limit stated; sign-off reports it | 78.73 mW (base), 78.74 mW (ECO revision); IR drop 0.088% (base) | `build/rel23` |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | sign-off `bench` in `build/rel23` |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with the exclusions of signoff/occlusion.toml | sign-off `coverage` in `build/rel23` |
+| Mutants | 85% of all, 70% of control | 100% of all, 95% of control; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off `mutants` in `build/rel23` |
 | Model and unit tests | pass | `make ci-model` (214 tests), array unit bench at CAND_COLS 2, 3 and 4, tracker unit bench | 1358c03 |
 | Throughput | a 960-sub-block row within 1,760 cycles | A row is issued in 960 + CAND_COLS - 1 cycles, and the next row's first label follows the row's first label within 960 + CAND_COLS cycles, 962 at CAND_COLS 2 (`FIGURE row_cycles`) | bench `+test=workload` |
-| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last label of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` on the RTL |
-| Size | about 31,000 cells (estimate) | 43,055 cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | synthesis of d65bb0c; runs/sizing.rst |
+| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last label of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` in `build/rel23` |
+| Size | about 31,000 cells (estimate) | 43,045 logic cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | sign-off `size` in `build/rel23`; runs/sizing.rst |
 | Die area | unchanged since RTL freeze | 4,102.69 x 1,043.56 um (4.28 mm2) | `flow/config.mk` |
 
 ## Functional ECO
@@ -56,21 +59,21 @@ an RTL patch (`eco/occlusion_eco.patch`, applied by `make eco-rtl` to a copy) wi
 patch (`eco/occlusion_eco_tb.patch`) and cases (`tests/cases_eco/`). On the mended RTL both
 patches apply and the ECO bench passes 12 of 12.
 
-Since release 1.1 the ECO is made in metal and via layers only, on spare cells that the base
-carries (doc/plan.rst, section Metal-only ECO): `make eco` synthesizes the patch onto the spare
-kinds, copies the cones in, assigns spares, and routes the changed nets in the database among
-the base's wiring. The spare plan is sized from the ECO's own need. On the mended RTL that need
-grew (run `build/rel15`: 17 XOR against 12 spares stopped the spare step), and the plan now
-holds 1,039 spares (runs/spare_need.rst); no base with that plan has been routed yet. The
-metal-only route keeps single-pin tie nets and takes connected ties first (3ba5140), the fix
-for the cell-count goal that failed in the last ECO run of release 1.1; it has not run since.
+The ECO is made in metal and via layers only, on spare cells that the base carries (doc/plan.rst,
+section Metal-only ECO): `make eco` synthesizes the patch onto the spare kinds, copies the cones
+in, assigns spares, and routes the changed nets in the database among the base's wiring. The
+spare plan holds 1,039 spares, sized from the ECO's own need on the mended RTL
+(runs/spare_need.rst). On `build/rel23` the ECO took 288 spares and kept 80 freed gates, routed
+641 nets with 0 markers and 0 antenna violations, moved no cell (sign-off goals
+`eco_disturbance` 0 and `eco_cells_changed` 0), and left every layer below Metal1 as the base's.
 `make eco-all-layer` keeps the all-layer method of release 1.0.
 
 ## Release 1.1
 
 Release 1.1 (spares, decap and the metal-only ECO) was not declared. Its base was signed off on
 run `build/rel11` (a clean clone of 36f068c: SIGNOFF PASS, 30 checks), and its ECO revision
-failed only the cell-count goal (runs/eco_b11a.rst). Both carry the four defects.
+failed only the cell-count goal (runs/eco_b11a.rst), which the mended flow meets. Both carry the
+four defects.
 
 ## Release 1.0
 
@@ -99,6 +102,9 @@ ECO stage comparing its setup trigger in the wrong unit. The plan's section Func
 reference model were changed first (976f4c4), then the RTL; an independent review of that
 change (doc/design_review.rst, Function review of the boundary labels) found further faults in
 the first version, which 3c66dfb mends. The `reg_ack` mend is 8adb612, the flow mend fc30bdc.
+Layout runs then asked for shorter paths with the same function (24e7707, 83a7ecf, ebc1b39,
+d65bb0c); the RTL, its patches and the benches are unchanged since d65bb0c, and that RTL is
+the one signed off on `build/rel23`.
 The die is unchanged: 4,102.69 x 1,043.56 um (4.28 mm2), with the core at 9.60, 11.34 to
 4,092.96, 1,031.94 um.
 
