@@ -252,5 +252,11 @@ moves.
   freed), base layers (0 differences below Metal1), skew 0.392 ns slow and
   0.212 ns fast, four-state reset, array region 47.4%, SRAM inputs.
 
+- ``signoff run --release`` on both revisions, checkout at 288fa85 (the
+  records of this run committed): SIGNOFF PASS, base 31 checks and ECO
+  revision 32, ``record`` compared and passing on both; lock and levels not
+  applicable, frozen not applicable for the base (runs/release_rel23.txt,
+  runs/release_eco_rel23.txt).
+
 The layout pictures are runs/layout.png (base) and runs/layout_eco_rel23.png
 (ECO revision); runs/signoff.csv holds both runs' records.

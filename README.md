@@ -25,7 +25,10 @@ revision on its routed database; `make signoff-base` and `make signoff-eco` with
 (runs/boundary_labels.rst, runs/signoff_rel23.txt, runs/signoff_eco_rel23.txt). The run's
 checkout was moved to later commits before the ECO and each sign-off (ECO scripts, views,
 records, one fault's planted load, the pending list); no input of the base layout changed,
-and the ECO ran with the scripts of cc39be4. signoff/pending is empty.
+and the ECO ran with the scripts of cc39be4. signoff/pending is empty. The release bars,
+`signoff run --release`, also give SIGNOFF PASS on both revisions of that run at 288fa85, with
+the record compared (base 31 checks, ECO revision 32; runs/release_rel23.txt,
+runs/release_eco_rel23.txt).
 
 Release 1.0 (commit 5db1374, section Release 1.0) is the last declared release. It carries
 the four defects.
