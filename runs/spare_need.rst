@@ -157,5 +157,10 @@ on the same clock nets):
 
 The tracker's need grew most (xor2 5 to 17, nand2 9 to 31); which cones
 grew was not read. The plan takes one
-and a half times each figure where the old count fell short (ac9bda2). The
-ECO has not yet run on a base with the new plan.
+and a half times each figure where the old count fell short (ac9bda2). On
+the base of ``build/rel23``, laid out with that plan, the ECO took 288 of
+the 1,039 spares and kept 80 freed gates (spare report of its sign-off,
+runs/own_checks_eco_rel23.txt): 250 for the patch's cells (43 flops, 56
+mux2, 56 nand2, 55 nor2, 38 inv, 2 xor2), the rest spare buffers and
+diodes. A trial on ``build/rel19``'s base with the same plan assigned 247
+cells (runs/boundary_labels.rst).
