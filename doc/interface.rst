@@ -287,9 +287,11 @@ Word formats
      - Candidate index, 63 when there is no foreground
    * - 13:8
      - background index
-     - Candidate index, 63 when there is no background. Where no vector
-       covers the sub-block (a hole), the background is a field-0
-       candidate whose vector differs from the sub-block's own.
+     - Candidate index, 63 when there is no background. In a hole, a
+       sub-block that its own block leaves in part or in whole, the
+       background is the field-0 neighbour on the side it leaves, whose
+       vector differs from the own block's (plan, section Foreground and
+       background).
    * - 19:14
      - foreground confidence
      - ``conf`` of the foreground vector, 0 when there is none
@@ -460,12 +462,12 @@ formats as the base revision and differs only at register address 6. Its
 takes the ``r`` of its left neighbour instead of filtering its own, under
 this rule (plan, section Functional ECO):
 
-- A sub-block is held when it has a foreground and the foreground's
-  confidence is strictly below ``conf_thr``, or when it also has a
-  background whose confidence is strictly below ``conf_thr``.
-- A sub-block without a foreground is never held. Its foreground
-  confidence reads 0, and so does its background confidence unless it is
-  a hole with a background.
+- A sub-block is held when it has a foreground whose confidence is
+  strictly below ``conf_thr``, or a background whose confidence is strictly
+  below ``conf_thr``.
+- Without a foreground only the background's confidence counts, so a hole
+  with a background can be held; a sub-block with neither is never held.
+  A missing vector's confidence reads 0 and does not count.
 - Without a background only the foreground's confidence counts.
 - The first sub-block of every row is never held, because it starts the
   row's filter afresh.

@@ -150,14 +150,42 @@ The selection takes two passes:
 A fixed top-two tree cannot give this result, because the candidate that
 wins the background can rank anywhere behind masked ones.
 
-A sub-block that no valid candidate covers is a hole. Behind a moving object
-no projected vector lands, so holes mark the area that the object leaves.
-In a hole whose own block is valid, the own block takes the foreground's
-place in the mask, and the background is the valid unmasked field-0
-candidate of lowest index. A hole has no foreground (index
-63, confidence 0). Without a background it is normal. A hole inside one
-motion, such as beyond the window's reach in a fast pan, has no unmasked
-candidate and stays normal.
+A sub-block without a background from the two passes may still lie behind a
+boundary that parts: its own block moves away from a neighbour that stays or
+moves less, and the gap between the two moved blocks opens on the sub-block.
+The own block is the field-0 candidate j = 2, k = CL. When it is valid, with
+its offset (ox, oy) as above (ox = dx - 16*hx, oy = dy - 16*hy), it leaves
+the sub-block on up to two sides:
+
+.. code-block:: text
+
+   side          leaves when   neighbour (field 0)
+   low across    ox > 0        j = 2, k = CL - 1   (the block to the left)
+   high across   ox < -16      j = 2, k = CL + 1   (the block to the right)
+   low down      oy > 0        j = 1, k = CL       (the block above)
+   high down     oy < -16      j = 3, k = CL       (the block below)
+
+The neighbour on a side that the own block leaves becomes the background
+when it is valid, its moved block does not cover the sub-block, and its
+vector differs from the own block's by more than DIFF_THR
+(``|mv_x - own.mv_x| + |mv_y - own.mv_y| > DIFF_THR``). Its moved block then
+stays short of the part that the own block leaves. Of two such neighbours
+the one of lower index is taken. The sub-block is then a hole. A hole keeps
+the foreground of the first pass; a hole that no valid candidate covers has
+no foreground (index 63, confidence 0).
+
+The rule follows the own block's motion, so a leading edge is covering and
+a trailing edge is uncovering from the same displacement of one quarter
+pixel, in each direction. A neighbour that moves with the own block is
+masked, so a hole inside one motion stays normal. The window holds the
+neighbour on both sides across at CC = 3 and 4; at CC = 2 the even half
+holds the left one only and the odd half the right one only, which are the
+sides that a displacement within half a block leaves. A sub-block whose own
+block leaves it toward a neighbour outside the window, such as inside an
+object or a pan that moves by more than half a block across at CC = 2, has
+no background and stays normal: the window cannot tell it from the inside
+of the motion. Invalid blocks and blocks outside the frame are never a
+hole's background.
 
 Growth
 ~~~~~~
@@ -170,14 +198,15 @@ With a background b and foreground f:
 
 with sgn(0) = 0 and (x, y) the positions at t-1 (section Candidates). g is
 positive when the two converge (covering) and negative when they part
-(uncovering). Nothing covers a hole, so its boundary can only part, and with
-the own block as f its growth is
+(uncovering). The boundary of a hole can only part, and with the own block
+as f its growth is
 
 .. code-block:: text
 
    g = -(|f.mv_x - b.mv_x| + |f.mv_y - b.mv_y|)
 
-which leaves the choice of b out of the sign. The positions are taken before projection, because projected
+whichever side b lies on. Elsewhere the positions are taken before
+projection, because projected
 positions pass each other once the motion exceeds their distance, and the
 sign then turns. An axis on which both positions are equal adds nothing.
 The range is within +-12,286, so 16 bits signed hold it. Without a
@@ -216,10 +245,9 @@ Classification
 A sub-block with a background, a hole's included, is covering when
 r >= T_COVER, else uncovering when r <= -T_UNCOVER. Every other sub-block is
 normal. Covering is tested first, which matters only when both thresholds
-are 0 and r = 0. A leading edge is covered by both vectors as soon as the
-moved block overlaps a sub-block, but a trailing edge is a hole only once the
-moved block has cleared a whole sub-block, so at small displacements a
-boundary shows covering before uncovering.
+are 0 and r = 0. A leading edge is covering as soon as a moved block
+overlaps a sub-block, and a trailing edge is a hole as soon as the own block
+leaves part of it, so both show from the same displacement.
 
 The label word carries the class, the foreground and background indices
 (63 for none), their confidences (0 for none) and r saturated to 14 bits. A
@@ -764,7 +792,7 @@ velocity is held:
 
 .. code-block:: text
 
-   hold[n] = has_fg and (fg.conf < CONF_THR or (has_bg and bg.conf < CONF_THR))
+   hold[n] = (has_fg and fg.conf < CONF_THR) or (has_bg and bg.conf < CONF_THR)
    r[0]    = e[0]
    r[n]    = hold[n] ? r[n-1] : r[n-1] + rsh(e[n] - r[n-1], K_ROW)
 
@@ -776,13 +804,14 @@ follow from the rule:
 
 - The row seed wins. r[0] = e[0] whatever the confidences are.
 - Without a background only the foreground's confidence counts.
-- Without a foreground nothing is held, a hole with its background
-  included, and the foreground's confidence then reads 0.
+- Without a foreground only the background's confidence counts, so a hole
+  is held when its background's confidence is below CONF_THR. A sub-block
+  with neither is never held.
 - CONF_THR = 0 never holds, so at its reset value the ECO revision gives
   exactly the labels and history of the base revision.
-- CONF_THR = 63 holds every sub-block with a foreground except row starts
-  and the sub-blocks whose foreground and, if there is one, background both
-  have confidence 63.
+- CONF_THR = 63 holds every sub-block with a foreground or a background
+  except row starts and the sub-blocks whose selected vectors all have
+  confidence 63.
 
 Settings
 ~~~~~~~~

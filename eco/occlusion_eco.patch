@@ -39,7 +39,7 @@
      end
    end
  
-@@ -332,6 +335,23 @@
+@@ -332,6 +335,24 @@
      .result (e_next)
    );
  
@@ -53,17 +53,18 @@
 +  logic bg_doubtful;
 +  logic hold_next;
 +
-+  // Without a foreground both confidences read 0 and the index reads 63. The index stands
-+  // in for rk_has_fg, whose flops the base synthesis removed, so the array gains no cells.
++  // A missing vector reads confidence 0, so each confidence counts only with its vector.
++  // The foreground index stands in for rk_has_fg, whose flops the base synthesis removed,
++  // so the array gains no cells.
 +  assign fg_present = (rk_fg_index != 6'd63);
-+  assign fg_doubtful = (rk_fg_conf < conf_thr_copy);
++  assign fg_doubtful = fg_present && (rk_fg_conf < conf_thr_copy);
 +  assign bg_doubtful = rk_has_bg && (rk_bg_conf < conf_thr_copy);
-+  assign hold_next = fg_present && !rk_row_start && (fg_doubtful || bg_doubtful);
++  assign hold_next = !rk_row_start && (fg_doubtful || bg_doubtful);
 +
    logic               e_valid;
    logic signed [15:0] e_value;
    logic [3:0]         e_k_row;
-@@ -343,6 +363,7 @@
+@@ -343,6 +364,7 @@
    logic [5:0]         e_bg_index;
    logic [5:0]         e_fg_conf;
    logic [5:0]         e_bg_conf;
@@ -71,7 +72,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -352,7 +373,7 @@
+@@ -352,7 +374,7 @@
      end
    end
  
@@ -80,7 +81,7 @@
    always_ff @(posedge clk) begin
      if (rk_valid) begin
        e_value <= e_next;
-@@ -365,14 +386,21 @@
+@@ -365,14 +387,21 @@
        e_bg_index <= rk_bg_index;
        e_fg_conf <= rk_fg_conf;
        e_bg_conf <= rk_bg_conf;

@@ -175,7 +175,6 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
     left = left_columns(cand_cols, hx)
     per_field = WINDOW_ROWS * cand_cols
     own_index = 2 * cand_cols + left
-    valid = []      # (index, mv_x, mv_y, conf, x, y), positions at t-1
     covering = []   # (cost, index, mv_x, mv_y, conf, x, y)
     for i, cand in enumerate(cands):
         if cand is None:
@@ -187,7 +186,6 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
         j, k = divmod(rest, cand_cols)
         x = 32 * k + (mv_x if field else 0)
         y = 32 * j + (mv_y if field else 0)
-        valid.append((i, mv_x, mv_y, conf, x, y))
         m = m1 if field else m0
         ox = 32 * (k - left) + project(m, mv_x) - 16 * hx
         oy = 32 * (j - 2) + project(m, mv_y) - 16 * hy
@@ -207,28 +205,42 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
         result.update(has_fg=1, fg_index=fg_i, fg_conf=fg_conf)
         # background pass over unmasked covering candidates
         unmasked = [c for c in covering if not masked(c[2:4], (fg_x, fg_y))]
-        if not unmasked:
+        if unmasked:
+            _, bg_i, bg_x, bg_y, bg_conf, bg_px, bg_py = min(unmasked)
+            growth = (sgn(bg_px - fg_px) * (fg_x - bg_x)
+                      + sgn(bg_py - fg_py) * (fg_y - bg_y))
+            result.update(has_bg=1, bg_index=bg_i, bg_conf=bg_conf, growth=growth)
             return result
-        _, bg_i, bg_x, bg_y, bg_conf, bg_px, bg_py = min(unmasked)
-    else:
-        # hole: the own block stands in for the foreground, and the background
-        # is the lowest unmasked valid field-0 candidate
-        own = [c for c in valid if c[0] == own_index]
-        if not own:
-            return result
-        _, fg_x, fg_y, _, _, _ = own[0]
-        parting = [c for c in valid
-                   if c[0] < per_field and not masked(c[1:3], (fg_x, fg_y))]
-        if not parting:
-            return result
-        bg_i, bg_x, bg_y, bg_conf, _, _ = parting[0]
-        # nothing covers a hole, so its boundary can only part
-        growth = -(abs(fg_x - bg_x) + abs(fg_y - bg_y))
-        result.update(has_bg=1, hole=1, bg_index=bg_i, bg_conf=bg_conf, growth=growth)
+
+    # hole: without a background from the two passes, the neighbour on a side that
+    # the own block leaves is the background when it differs from the own block and
+    # its moved block does not reach the sub-block
+    own = cands[own_index]
+    if own is None:
         return result
-    growth = (sgn(bg_px - fg_px) * (fg_x - bg_x)
-              + sgn(bg_py - fg_py) * (fg_y - bg_y))
-    result.update(has_bg=1, bg_index=bg_i, bg_conf=bg_conf, growth=growth)
+    own_x, own_y = own[0], own[1]
+    ox = project(m0, own_x) - 16 * hx
+    oy = project(m0, own_y) - 16 * hy
+    sides = []                      # (window row, window column) of each neighbour
+    if oy > 0:
+        sides.append((1, left))
+    if ox > 0 and left >= 1:
+        sides.append((2, left - 1))
+    if ox < -16 and left + 1 < cand_cols:
+        sides.append((2, left + 1))
+    if oy < -16:
+        sides.append((3, left))
+    covered = {c[1] for c in covering}
+    for j, k in sides:              # in index order
+        i = j * cand_cols + k
+        cand = cands[i]
+        if cand is None or i in covered or masked(cand[0:2], (own_x, own_y)):
+            continue
+        # nothing of the neighbour's motion covers the part the own block leaves,
+        # so the boundary parts
+        growth = -(abs(own_x - cand[0]) + abs(own_y - cand[1]))
+        result.update(has_bg=1, hole=1, bg_index=i, bg_conf=cand[2], growth=growth)
+        return result
     return result
 
 
@@ -323,10 +335,8 @@ def track_frame(ranks, history, setting, revision="base"):
 
 
 def _hold(result, conf_thr):
-    # CONF_THR = 0 never holds
-    if not result["has_fg"]:
-        return False
-    if result["fg_conf"] < conf_thr:
+    # CONF_THR = 0 never holds; only a selected vector counts
+    if result["has_fg"] and result["fg_conf"] < conf_thr:
         return True
     return bool(result["has_bg"]) and result["bg_conf"] < conf_thr
 

@@ -109,7 +109,8 @@ module cand_window #(
 
   for (genvar entry = 0; entry < 10; entry++) begin : projector
     vector_projector #(
-      .OLDER (entry >= 5)
+      .OLDER    (entry >= 5),
+      .SATURATE (entry == 2)
     ) u_projector (
       .digit_one      (phase_digits[4:0]),
       .digit_two      (phase_digits[9:5]),

@@ -138,6 +138,41 @@ module proj_rank #(
     end
   end
 
+  // LEAVING SIDES
+  // The own block leaves the low side of the sub-block when its offset is above 0 and the
+  // high side when it is below -16. A side counts only where the window holds its neighbour.
+  logic [1:0] leave_low_x;
+  logic [1:0] leave_high_x;
+  logic [8:0] own_dy [2];
+  logic [8:0] side_dy;
+  logic [3:0] cover_leave;   // high down, low down, high across, low across
+
+  for (genvar half = 0; half < 2; half++) begin : side
+    localparam int LEFT = half ? LEFT_ODD : LEFT_EVEN;
+    localparam int OWN = half ? OWN_ODD : OWN_EVEN;
+
+    logic [8:0] own_dx;
+
+    assign own_dx = {win_dx[8*OWN + 7], win_dx[8*OWN +: 8]};
+    assign own_dy[half] = {win_dy[8*OWN + 7], win_dy[8*OWN +: 8]};
+    if (LEFT >= 1) begin : low
+      assign leave_low_x[half] = $signed(own_dx) > $signed(9'(16 * half));
+    end else begin : no_low
+      assign leave_low_x[half] = 1'b0;
+    end
+    if (LEFT + 1 < CAND_COLS) begin : high
+      assign leave_high_x[half] = $signed(own_dx) < $signed(9'(16 * half - 16));
+    end else begin : no_high
+      assign leave_high_x[half] = 1'b0;
+    end
+  end
+
+  assign side_dy = win_hx ? own_dy[1] : own_dy[0];
+  assign cover_leave[0] = leave_low_x[win_hx];
+  assign cover_leave[1] = leave_high_x[win_hx];
+  assign cover_leave[2] = win_hy ? ($signed(side_dy) > 9'sd16) : ($signed(side_dy) > 9'sd0);
+  assign cover_leave[3] = win_hy ? ($signed(side_dy) < 9'sd0) : ($signed(side_dy) < -9'sd16);
+
   // PAIR ORDER
   // Every pair of costs is compared once here, and both minimum stages select
   // from these bits instead of comparing costs again.
@@ -153,6 +188,7 @@ module proj_rank #(
 
   logic [CANDIDATES-1:0]    cost_eligible;
   logic [FIELD_SIZE-1:0]    cost_known;
+  logic [3:0]               cost_leave;
   logic [PAIRS-1:0]         cost_order;
   logic [13*CANDIDATES-1:0] cost_mv_x;
   logic [12*CANDIDATES-1:0] cost_mv_y;
@@ -164,9 +200,11 @@ module proj_rank #(
     if (!rst_n) begin
       cost_eligible <= '0;
       cost_known <= '0;
+      cost_leave <= '0;
     end else begin
       cost_eligible <= cover_eligible;
       cost_known <= win_known;
+      cost_leave <= cover_leave;
     end
   end
 
@@ -208,24 +246,59 @@ module proj_rank #(
     .min_index (fore_min_index)
   );
 
-  // HOLE
-  // Where nothing covers, the own block takes the foreground's place in the mask and the
-  // growth. The select gives zero data then, so the own block's data is ORed in.
-  logic        cost_none;
+  // HOLE NEIGHBOURS
+  // The neighbour on each side that the own block leaves, one across and one down, with
+  // its distance from the own block's vector. The threshold is applied a cycle later,
+  // where the first sub-block of a frame meets its own DIFF_THR.
   logic [12:0] own_mv_x;
   logic [11:0] own_mv_y;
-  logic [8:0]  own_place_x;
   logic        own_known;
+  logic [5:0]  own_index;
+  logic [5:0]  across_index;
+  logic [5:0]  down_index;
 
-  assign cost_none = ~(|cost_eligible);
   assign own_mv_x = cost_tag[1] ? cost_mv_x[13*OWN_ODD +: 13] : cost_mv_x[13*OWN_EVEN +: 13];
   assign own_mv_y = cost_tag[1] ? cost_mv_y[12*OWN_ODD +: 12] : cost_mv_y[12*OWN_EVEN +: 12];
-  assign own_place_x = cost_tag[1] ? 9'(32 * LEFT_ODD) : 9'(32 * LEFT_EVEN);
   assign own_known = cost_tag[1] ? cost_known[OWN_ODD] : cost_known[OWN_EVEN];
+  assign own_index = cost_tag[1] ? 6'(OWN_ODD) : 6'(OWN_EVEN);
+  assign across_index = cost_leave[0] ? own_index - 6'd1 : own_index + 6'd1;
+  assign down_index = cost_leave[2] ? own_index - 6'(CAND_COLS) : own_index + 6'(CAND_COLS);
+
+  localparam int FIELD_BITS = $clog2(FIELD_SIZE);
+
+  logic [FIELD_SIZE-1:0] field_open;   // valid and not covering
+
+  assign field_open = cost_known & ~cost_eligible[FIELD_SIZE-1:0];
+
+  logic [1:0]  near_open;      // down, across
+  logic [27:0] near_distance;
+  logic [11:0] near_index;
+  logic [11:0] near_conf;
+
+  for (genvar way = 0; way < 2; way++) begin : near
+    logic [5:0]  index;
+    logic [12:0] mv_x;
+    logic [11:0] mv_y;
+    logic [13:0] apart_x;
+    logic [12:0] apart_y;
+    logic [12:0] size_x;
+    logic [11:0] size_y;
+
+    assign index = way ? down_index : across_index;
+    assign mv_x = cost_mv_x[13*index +: 13];
+    assign mv_y = cost_mv_y[12*index +: 12];
+    assign apart_x = {own_mv_x[12], own_mv_x} - {mv_x[12], mv_x};
+    assign apart_y = {own_mv_y[11], own_mv_y} - {mv_y[11], mv_y};
+    assign size_x = apart_x[13] ? 13'(-apart_x) : apart_x[12:0];
+    assign size_y = apart_y[12] ? 12'(-apart_y) : apart_y[11:0];
+
+    assign near_open[way] = (|cost_leave[2*way +: 2]) & own_known & field_open[index[FIELD_BITS-1:0]];
+    assign near_distance[14*way +: 14] = 14'(size_x) + 14'(size_y);
+    assign near_index[6*way +: 6] = index;
+    assign near_conf[6*way +: 6] = cost_conf[6*index +: 6];
+  end
 
   logic                     fg_found;
-  logic                     fg_none;
-  logic                     fg_hole;     // nothing covers, own block valid
   logic [5:0]               fg_index;
   logic [12:0]              fg_mv_x;
   logic [11:0]              fg_mv_y;
@@ -233,46 +306,50 @@ module proj_rank #(
   logic [8:0]               fg_place_x;
   logic [8:0]               fg_place_y;
   logic [CANDIDATES-1:0]    fore_eligible;
-  logic [FIELD_SIZE-1:0]    fore_known;
   logic [PAIRS-1:0]         fore_order;
   logic [13*CANDIDATES-1:0] fore_mv_x;
   logic [12*CANDIDATES-1:0] fore_mv_y;
   logic [6*CANDIDATES-1:0]  fore_conf;
   logic [9*CANDIDATES-1:0]  fore_place_x;
   logic [9*CANDIDATES-1:0]  fore_place_y;
+  logic [1:0]               side_open;
+  logic                     side_top;
+  logic [27:0]              side_distance;
+  logic [11:0]              side_index;
+  logic [11:0]              side_conf;
 
   // Without a foreground the select gives zero data and index 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fg_found <= 1'b0;
-      fg_none <= 1'b1;
-      fg_hole <= 1'b0;
       fg_index <= 6'd63;
       fg_conf <= '0;
       fore_eligible <= '0;
-      fore_known <= '0;
+      side_open <= '0;
     end else begin
       fg_found <= fore_found;
-      fg_none <= cost_none;
-      fg_hole <= cost_none & own_known;
       fg_index <= fore_min_index | {6{~fore_found}};
       fg_conf <= fore_min_data[23:18];
       fore_eligible <= cost_eligible;
-      fore_known <= cost_known;
+      side_open <= near_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    fg_mv_x <= fore_min_data[48:36] | ({13{cost_none}} & own_mv_x);
-    fg_mv_y <= fore_min_data[35:24] | ({12{cost_none}} & own_mv_y);
-    fg_place_x <= fore_min_data[17:9] | ({9{cost_none}} & own_place_x);
-    fg_place_y <= fore_min_data[8:0] | ({9{cost_none}} & 9'(64));
+    fg_mv_x <= fore_min_data[48:36];
+    fg_mv_y <= fore_min_data[35:24];
+    fg_place_x <= fore_min_data[17:9];
+    fg_place_y <= fore_min_data[8:0];
     fore_order <= cost_order;
     fore_mv_x <= cost_mv_x;
     fore_mv_y <= cost_mv_y;
     fore_conf <= cost_conf;
     fore_place_x <= cost_place_x;
     fore_place_y <= cost_place_y;
+    side_top <= cost_leave[2];
+    side_distance <= near_distance;
+    side_index <= near_index;
+    side_conf <= near_conf;
   end
 
   // DIFFERENCE THRESHOLD
@@ -289,19 +366,8 @@ module proj_rank #(
   end
 
   // DIFFERENCE, MASK AND GROWTH (cycle 6)
-  logic [CANDIDATES-1:0]    before_mask;
   logic [CANDIDATES-1:0]    unmasked_eligible;
   logic [15*CANDIDATES-1:0] candidate_growth;
-
-  // A hole's background need not cover, and comes from field 0 only. The choice
-  // is made from registers, so the mask's result meets a single gate.
-  for (genvar index = 0; index < CANDIDATES; index++) begin : unmasked_source
-    if (index < FIELD_SIZE) begin : newer
-      assign before_mask[index] = fg_none ? (fore_known[index] & fg_hole) : fore_eligible[index];
-    end else begin : older
-      assign before_mask[index] = ~fg_none & fore_eligible[index];
-    end
-  end
 
   for (genvar index = 0; index < CANDIDATES; index++) begin : mask
     logic [13:0] toward_x;    // fg.mv_x - mv_x
@@ -342,26 +408,43 @@ module proj_rank #(
     assign margin = 11'(diff_thr) - 11'(flipped_x[7:0]) - 11'(flipped_y[7:0]) - 11'(negative_x) - 11'(negative_y);
     assign masked = ~far & ~margin[10];
 
-    // A negated term is likewise inverted, with its carry added to the sum. In a
-    // hole both terms are negative magnitudes, since nothing covers it and its
-    // boundary can only part.
+    // A negated term is likewise inverted, with its carry added to the sum.
     assign place_x = fore_place_x[9*index +: 9];
     assign place_y = fore_place_y[9*index +: 9];
     assign greater_x = $signed(place_x) > $signed(fg_place_x);
     assign greater_y = $signed(place_y) > $signed(fg_place_y);
     assign less_x = $signed(place_x) < $signed(fg_place_x);
     assign less_y = $signed(place_y) < $signed(fg_place_y);
-    assign flip_x = fg_none ? ~negative_x : less_x;
-    assign flip_y = fg_none ? ~negative_y : less_y;
-    assign active_x = fg_none | greater_x | less_x;
-    assign active_y = fg_none | greater_y | less_y;
+    assign flip_x = less_x;
+    assign flip_y = less_y;
+    assign active_x = greater_x | less_x;
+    assign active_y = greater_y | less_y;
     assign term_x = (toward_x ^ {14{flip_x}}) & {14{active_x}};
     assign term_y = (toward_y ^ {13{flip_y}}) & {13{active_y}};
 
-    assign unmasked_eligible[index] = before_mask[index] & ~masked;
+    assign unmasked_eligible[index] = fore_eligible[index] & ~masked;
     assign candidate_growth[15*index +: 15] = {term_x[13], term_x} + {{2{term_y[12]}}, term_y}
                                              + 15'(flip_x & active_x) + 15'(flip_y & active_y);
   end
+
+  // HOLE BACKGROUND
+  // Of the two open sides the lower index wins, which puts the row above first.
+  logic [1:0]  side_apart;
+  logic        side_down;
+  logic        hole_found;
+  logic [5:0]  hole_index;
+  logic [5:0]  hole_conf;
+  logic [15:0] hole_growth;
+
+  for (genvar way = 0; way < 2; way++) begin : apart
+    assign side_apart[way] = side_open[way] & (side_distance[14*way +: 14] > 14'(diff_thr));
+  end
+
+  assign side_down = side_apart[1] & (side_top | ~side_apart[0]);
+  assign hole_found = |side_apart;
+  assign hole_index = hole_found ? side_index[6*side_down +: 6] : 6'd63;
+  assign hole_conf = {6{hole_found}} & side_conf[6*side_down +: 6];
+  assign hole_growth = {16{hole_found}} & (16'd0 - 16'(side_distance[14*side_down +: 14]));
 
   logic                     mask_fg_found;
   logic [5:0]               mask_fg_index;
@@ -370,6 +453,10 @@ module proj_rank #(
   logic [PAIRS-1:0]         mask_order;
   logic [15*CANDIDATES-1:0] mask_growth;
   logic [6*CANDIDATES-1:0]  mask_conf;
+  logic                     mask_hole_found;
+  logic [5:0]               mask_hole_index;
+  logic [5:0]               mask_hole_conf;
+  logic [15:0]              mask_hole_growth;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -377,17 +464,24 @@ module proj_rank #(
       mask_fg_index <= 6'd63;
       mask_fg_conf <= '0;
       mask_eligible <= '0;
+      mask_hole_found <= 1'b0;
+      mask_hole_index <= 6'd63;
+      mask_hole_conf <= '0;
+      mask_hole_growth <= '0;
     end else begin
       mask_fg_found <= fg_found;
       mask_fg_index <= fg_index;
       mask_fg_conf <= fg_conf;
       mask_eligible <= unmasked_eligible;
+      mask_hole_found <= hole_found;
+      mask_hole_index <= hole_index;
+      mask_hole_conf <= hole_conf;
+      mask_hole_growth <= hole_growth;
     end
   end
 
-  // In a hole every order bit is set, so the background select takes the lowest index.
   always_ff @(posedge clk) begin
-    mask_order <= fore_order | {PAIRS{fg_none}};
+    mask_order <= fore_order;
     mask_growth <= candidate_growth;
     mask_conf <= fore_conf;
   end
@@ -416,6 +510,8 @@ module proj_rank #(
   );
 
   // RESULT REGISTER
+  // The select gives zero data and index 0 when it finds nothing, so the hole's fields are
+  // ORed in then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rk_valid <= 1'b0;
@@ -439,12 +535,12 @@ module proj_rank #(
       rk_frame_start <= mask_tag[4];
       rk_frame_end <= mask_tag[5];
       rk_has_fg <= mask_fg_found;
-      rk_has_bg <= back_found;
+      rk_has_bg <= back_found | mask_hole_found;
       rk_fg_index <= mask_fg_index;
-      rk_bg_index <= back_min_index | {6{~back_found}};
+      rk_bg_index <= back_min_index | ({6{~back_found}} & mask_hole_index);
       rk_fg_conf <= mask_fg_conf;
-      rk_bg_conf <= back_min_data[5:0];
-      rk_growth <= {back_min_data[20], back_min_data[20:6]};
+      rk_bg_conf <= back_min_data[5:0] | ({6{~back_found}} & mask_hole_conf);
+      rk_growth <= {back_min_data[20], back_min_data[20:6]} | ({16{~back_found}} & mask_hole_growth);
     end
   end
 

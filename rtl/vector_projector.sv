@@ -1,6 +1,7 @@
 // Displacement of one vector over the projection phase, with a flag for the coverage range.
 module vector_projector #(
-  parameter bit OLDER = 1'b0  // older field: the multiplier is phase + 256
+  parameter bit OLDER = 1'b0,    // older field: the multiplier is phase + 256
+  parameter bit SATURATE = 1'b0  // clip dx and dy to +-127 instead of keeping the low byte
 ) (
   input  logic [4:0]  digit_one,       // radix-4 digits of the phase
   input  logic [4:0]  digit_two,
@@ -65,8 +66,20 @@ module vector_projector #(
   // RANGE
   // A displacement beyond +-127 quarter pixels never covers any sub-block of the
   // window, so the window keeps the low byte and one flag instead of a clipped value.
-  assign dx = rounded_x[7:0];
-  assign dy = rounded_y[7:0];
-  assign near = (rounded_x[14:7] == {8{rounded_x[14]}}) && (rounded_y[14:7] == {8{rounded_y[14]}});
+  // The own block's row is clipped, because a hole needs the side its block moves to.
+  logic near_x;
+  logic near_y;
+
+  assign near_x = rounded_x[14:7] == {8{rounded_x[14]}};
+  assign near_y = rounded_y[14:7] == {8{rounded_y[14]}};
+  assign near = near_x && near_y;
+
+  if (SATURATE) begin : clipped
+    assign dx = near_x ? rounded_x[7:0] : {rounded_x[14], {7{~rounded_x[14]}}};
+    assign dy = near_y ? rounded_y[7:0] : {rounded_y[14], {7{~rounded_y[14]}}};
+  end else begin : low_byte
+    assign dx = rounded_x[7:0];
+    assign dy = rounded_y[7:0];
+  end
 
 endmodule
