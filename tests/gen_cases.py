@@ -262,16 +262,18 @@ def directed(cand_cols):
     setting_list.append(settings(2, phase=128, k_frame=0, k_row=0, t_cover=8, t_uncover=8))
 
     # R8 both velocity limits: the positive one from a covering pair at PHASE 1, the
-    # negative one from a hole at PHASE 3 whose own block and background part at full range
-    for phase, first, second, growth, limit, klass in (
-            (1, (3839, 2047), (-4096, -2048), 12030, 8191, 1),
-            (3, (-4096, -2048), (4095, 2047), -12286, -8192, 2)):
+    # negative one from a hole at PHASE 3 whose own block and background part at full range.
+    # The own block leaves that sub-block on the right and at the bottom, and the block to
+    # the right, of lower index, is the background.
+    for phase, first, second, second_row, growth, limit, klass in (
+            (1, (3839, 2047), (-4096, -2048), 1, 12030, 8191, 1),
+            (3, (-4096, -2048), (4095, 2047), 0, -12286, -8192, 2)):
         field = Field(2)
         field.uniform(rng, 3, -2)
         column = 100
         field.clear(column - 2, column + 3)
         field.put(0, column, 0, *first)
-        field.put(0, column + 1, 1, *second)
+        field.put(0, column + 1, second_row, *second)
         checks.append(("R8 limit %d" % limit, len(frames), 2 * column + 1, 1,
                        {"growth": growth, "r": limit, "class": klass}))
         frames.append(field.beats())
@@ -296,13 +298,30 @@ def directed(cand_cols):
                                      t_cover=2, t_uncover=2))
 
     # Bands moving one sub-block at PHASE 128 in each direction, every nonzero r classified.
-    # The hole behind the band moving up takes its background from the row above the band.
+    # The hole behind the band moving up takes its background from the still row below it.
     bands = []
     for direction, rows, first, last in (("down", 4, 1, 2), ("up", 4, 1, 2),
                                          ("right", 2, 100, 179), ("left", 2, 100, 179)):
-        bands.append((direction, len(frames), first, last))
+        bands.append((len(frames), [(direction, first, last)]))
         frames.append(band_frame(direction, rows, first, last))
         setting_list.append(settings(rows, k_frame=0, k_row=0, t_cover=1, t_uncover=1))
+
+    # Two bands moving apart in one frame, a quarter block at PHASE 64, so each own block
+    # leaves only part of the sub-block at the trailing edge
+    for rows, pair in ((8, (("down", 1, 2), ("up", 5, 6))),
+                       (2, (("right", 100, 179), ("left", 300, 379)))):
+        bands.append((len(frames), list(pair)))
+        frames.append(bands_frame(rows, pair))
+        setting_list.append(settings(rows, phase=64, k_frame=0, k_row=0, t_cover=1, t_uncover=1))
+
+    # Boxes moving one block at PHASE 128, right and left, so the window of every sub-block
+    # inside them at both times holds still blocks above or below but no still neighbour
+    # on the side that the own block leaves
+    boxes = len(frames)
+    box_columns = ((100, 179), (300, 379))
+    frames.append(vector_frame(5, box_field(box_columns, (64, -64), 0),
+                               box_field(box_columns, (64, -64), 1)))
+    setting_list.append(settings(5, k_frame=0, k_row=0, t_cover=1, t_uncover=1))
 
     # Cases of the function review of the boundary labels. Each check takes the sets of
     # (sub-block row, column) labelled covering and uncovering.
@@ -336,25 +355,28 @@ def directed(cand_cols):
     review_case("outlier under T_UNCOVER 4095",
                 vector_frame(3, lambda col, row: (64, 0, 5) if (col, row) == (200, 1) else (0, 0)),
                 settings(3, t_uncover=4095), unlabelled)
+    # of the three rows it leaves, the third has the band itself above it and stays normal
     review_case("band passing its background", band_frame("down", 5, 1, 2, speed=48),
                 settings(5, phase=256, **every),
                 lambda covering, uncovering: (
                     covering == {(sy, sx) for sy in (6, 7, 8) for sx in range(SUB_COLS)}
-                    and uncovering == {(sy, sx) for sy in (2, 3, 4) for sx in range(SUB_COLS)}))
+                    and uncovering == {(sy, sx) for sy in (2, 3) for sx in range(SUB_COLS)}))
     review_case("object against its background",
                 object_frame(7, (0, 48), (0, 1), background=(0, -48)), settings(7, **every),
                 lambda covering, uncovering: (
                     uncovering and all(sy <= 3 for sy, _ in uncovering)
                     and all(4 <= sy <= 9 for sy, _ in covering)
                     and {(sy, sx) for sy in (7, 8) for sx in range(200, 360)} <= covering))
-    # the hole behind it takes its background from the row above, left of the hole
+    # the hole behind it takes its background from the still block right of the hole
     review_case("object moving left", object_frame(5, (-32, 0), (-1, 0)), settings(5, **every),
                 lambda covering, uncovering: (
                     covering == {(sy, 199) for sy in range(2, 8)}
                     and uncovering == {(sy, 359) for sy in range(2, 8)}))
+    # the top row is a trailing edge too, since the object moves a quarter sub-block down
     review_case("oblique object", object_frame(5, (32, 8), (1, 0)), settings(5, **every),
                 lambda covering, uncovering: (
-                    uncovering == {(sy, 200) for sy in range(2, 8)}
+                    uncovering == ({(sy, 200) for sy in range(2, 8)}
+                                   | {(2, sx) for sx in range(200, 360)})
                     and {(8, sx) for sx in range(201, 361)} <= covering
                     and {(sy, 360) for sy in range(2, 9)} <= covering))
 
@@ -397,23 +419,53 @@ def directed(cand_cols):
 
     # covering on every sub-block that a band moves onto, uncovering on every one it
     # leaves, and no other label
-    for direction, frame, first, last in bands:
-        step_x, step_y = MOTION[direction]
+    for frame, moving in bands:
+        across = MOTION[moving[0][0]][0] != 0
         rows = setting_list[frame]["rows"]
-        if step_x + step_y > 0:
-            onto, leaves = 2 * last + 2, 2 * first
-        else:
-            onto, leaves = 2 * first - 1, 2 * last + 1
+        length = 2 * rows if across else SUB_COLS
+        expected = {1: {}, 2: {}}
+        for direction, first, last in moving:
+            if sum(MOTION[direction]) > 0:
+                onto, leaves = 2 * last + 2, 2 * first
+            else:
+                onto, leaves = 2 * first - 1, 2 * last + 1
+            expected[1][onto] = length
+            expected[2][leaves] = length
         lines = {1: collections.Counter(), 2: collections.Counter()}
         for n, word in enumerate(labels[frame]):
             if word & 3:
-                lines[word & 3][n % SUB_COLS if step_x else n // SUB_COLS] += 1
-        length = 2 * rows if step_x else SUB_COLS
-        require(lines[1] == {onto: length} and lines[2] == {leaves: length},
-                "band moving %s: covering %s, uncovering %s, expected %d and %d"
-                % (direction, dict(lines[1]), dict(lines[2]), onto, leaves))
-        print("  band moving %s: covering on line %d, uncovering on line %d"
-              % (direction, onto, leaves))
+                lines[word & 3][n % SUB_COLS if across else n // SUB_COLS] += 1
+        name = " and ".join(direction for direction, _, _ in moving)
+        require(lines == expected, "band moving %s at PHASE %d: covering %s, uncovering %s, "
+                "expected %s and %s" % (name, setting_list[frame]["phase"], dict(lines[1]),
+                                        dict(lines[2]), expected[1], expected[2]))
+        print("  band moving %s at PHASE %d: covering on lines %s, uncovering on lines %s"
+              % (name, setting_list[frame]["phase"], sorted(expected[1]), sorted(expected[2])))
+
+    # Boxes moving one block: uncovering only next to the trailing edge, never on a
+    # sub-block that a box covers both at t-1 and at the output time. At CC = 2 the
+    # half next to the edge has its still neighbour outside the window.
+    halves = 1 if cand_cols == 2 else 2
+    covering, uncovering = labelled(labels[boxes])
+    wanted = {1: set(), 2: set()}
+    for (first, last), speed in zip(box_columns, (64, -64)):
+        if speed > 0:
+            leaves, onto = (2 * first, 2 * first + 1), (2 * last + 2, 2 * last + 3)
+        else:
+            leaves, onto = (2 * last + 1, 2 * last), (2 * first - 1, 2 * first - 2)
+        wanted[1] |= {(sy, sx) for sy in range(2, 8) for sx in onto[:halves]}
+        wanted[2] |= {(sy, sx) for sy in range(2, 8) for sx in leaves[:halves]}
+        shift = speed // 32
+        inside = {(sy, sx) for sy in range(2, 8)
+                  for sx in range(2 * first + max(shift, 0), 2 * last + 2 + min(shift, 0))}
+        require(not uncovering & inside, "box moving %+d: uncovering inside it at both times on %d "
+                "sub-blocks, such as %s" % (speed, len(uncovering & inside),
+                                             sorted(uncovering & inside)[:4]))
+    require(covering == wanted[1] and uncovering == wanted[2],
+            "boxes moving one block: covering columns %s, uncovering columns %s"
+            % (sorted({sx for _, sx in covering}), sorted({sx for _, sx in uncovering})))
+    print("  boxes moving one block: %d covering, %d uncovering, none inside"
+          % (len(covering), len(uncovering)))
 
     for name, frame, check in reviewed:
         covering, uncovering = labelled(labels[frame])
@@ -435,17 +487,36 @@ MOTION = {"down": (0, 1), "up": (0, -1), "right": (1, 0), "left": (-1, 0)}
 
 
 def band_frame(direction, rows, first, last, speed=32):
-    """Block rows or columns first to last moving over a still background, with
-    field 1 holding the band one block behind field 0."""
-    step_x, step_y = MOTION[direction]
+    return bands_frame(rows, [(direction, first, last)], speed)
+
+
+def bands_frame(rows, bands, speed=32):
+    """Bands of block rows or columns first to last, each moving in its direction
+    over a still background, with field 1 holding each band one block behind field 0."""
     field = Field(rows)
     for index in (0, 1):
         for row in range(rows):
             for col in range(COLS):
-                place = (col if step_x else row) + index * (step_x + step_y)
-                moving = int(first <= place <= last)
-                field.put(index, col, row, speed * step_x * moving, speed * step_y * moving)
+                mv_x = mv_y = 0
+                for direction, first, last in bands:
+                    step_x, step_y = MOTION[direction]
+                    place = (col if step_x else row) + index * (step_x + step_y)
+                    if first <= place <= last:
+                        mv_x, mv_y = speed * step_x, speed * step_y
+                field.put(index, col, row, mv_x, mv_y)
     return field.beats()
+
+
+def box_field(columns, speeds, index):
+    """Boxes of block rows 1 to 3 moving across by speed quarter pixels a frame, one
+    block a frame at PHASE 128, with field 1 a frame's motion behind."""
+    def vector(col, row):
+        for (first, last), speed in zip(columns, speeds):
+            back = col + index * speed // 32
+            if first <= back <= last and 1 <= row <= 3:
+                return (speed, 0)
+        return (0, 0)
+    return vector
 
 
 def vector_frame(rows, newer, older=None):
@@ -745,6 +816,7 @@ def hold_effects(ranks, history, setting):
             continue
         if hold:
             counts["held"] += 1
+            counts["held in a hole"] += result["hole"]
             if not result["has_bg"]:
                 counts["held without background"] += 1
             elif result["fg_conf"] >= conf_thr:
@@ -755,9 +827,9 @@ def hold_effects(ranks, history, setting):
             r = step
             if not result["has_fg"]:
                 counts["free without foreground"] += 1
-                counts["free in a hole"] += result["has_bg"]
             elif not result["has_bg"]:
                 counts["free without background"] += 1
+            counts["free in a hole"] += result["hole"]
             if result["fg_conf"] == conf_thr or (result["has_bg"] and result["bg_conf"] == conf_thr):
                 counts["free at the threshold"] += 1
     return counts
@@ -778,6 +850,9 @@ def track_mixed(ranks, history, setting, thresholds):
         labels.append(model.label_word(klass, result["fg_index"], result["bg_index"],
                                        result["fg_conf"], result["bg_conf"], r))
     return labels
+
+
+HOLE_COLUMN = 400
 
 
 def hold(cand_cols):
@@ -806,6 +881,13 @@ def hold(cand_cols):
             # no valid block at all, so no foreground
             for col in range(300, 304):
                 put_block(beats, col, row, 0, 0)
+            # An object moving half a block right over a background of confidence 20. The
+            # hole at its trailing edge takes that background and no foreground.
+            for col in range(HOLE_COLUMN - 20, HOLE_COLUMN + 20):
+                newer = int(col >= HOLE_COLUMN)
+                older = int(col >= HOLE_COLUMN - 1)
+                put_block(beats, col, row, model.vector_word(32 * newer, 0, 20 + 43 * newer),
+                          model.vector_word(32 * older, 0, 20 + 43 * older))
 
         # Frame edges: confidences that hold under one of two neighbouring frames'
         # thresholds only, so a threshold that switches a sub-block early or late shows.
@@ -841,11 +923,23 @@ def hold(cand_cols):
             require(track_mixed(ranks, history, setting, behind) != labels[index],
                     "hold case: the first sub-blocks of frame %d do not depend on its CONF_THR" % index)
 
+        # the hole is held in every frame whose CONF_THR lies above its background's confidence
+        r_values = [model.decode_label(word)["r"] for word in labels[index]]
+        for sy in range(2 * setting["rows"]):
+            n = sy * SUB_COLS + 2 * HOLE_COLUMN
+            require(ranks[n]["hole"] and not ranks[n]["has_fg"] and ranks[n]["bg_conf"] == 20,
+                    "hold case: sub-block (%d, %d) is no hole with a background of confidence 20"
+                    % (2 * HOLE_COLUMN, sy))
+            if setting["conf_thr"] > 20:
+                require(r_values[n] == r_values[n - 1],
+                        "hold case: hole (%d, %d) of frame %d not held, r %d after %d"
+                        % (2 * HOLE_COLUMN, sy, index, r_values[n], r_values[n - 1]))
+
         following = setting_list[index + 1:index + 2]
         history = model.unpack_history(words[index]) if following and following[0]["hist_en"] else None
     for name in ("held", "row seed", "held without background", "held by the background",
-                 "held by the foreground", "free without background", "free without foreground",
-                 "free in a hole", "free at the threshold"):
+                 "held by the foreground", "held in a hole", "free without background",
+                 "free without foreground", "free in a hole", "free at the threshold"):
         require(effects[name] > 0, "hold case: no sub-block where %s matters" % name)
     print("  hold effects: %s" % dict(sorted(effects.items())))
 

@@ -164,11 +164,17 @@ def test_r8_positive_limit():
     assert fields["class"] == 1
 
 
-def test_r8_negative_limit():
-    # a hole whose own block and background part at the limits of both axes
-    cands = candidates({(0, 2, 0): (-4096, -2048, 63), (0, 3, 1): (4095, 2047, 63)}, hx=1)
-    result = model.rank(cands, hx=1, hy=1, phase=256, diff_thr=8)
+@pytest.mark.parametrize("own, neighbour, half", [
+    ((-4096, -2048), (2, 1), 1), ((-4096, -2048), (3, 0), 1),
+    ((4095, 2047), (1, 0), 0), ((4095, 2047), (2, -1), 0)])
+def test_r8_negative_limit(own, neighbour, half):
+    # a hole whose own block and background part at the limits of both axes, with the
+    # background on either side that the own block leaves
+    far = (-1 - own[0], -1 - own[1])
+    cands = candidates({(0, 2, 0): own + (63,), (0,) + neighbour: far + (63,)}, hx=half)
+    result = model.rank(cands, hx=half, hy=half, phase=256, diff_thr=8)
     assert (result["has_fg"], result["hole"]) == (0, 1)
+    assert result["bg_index"] == index_of(0, *neighbour, hx=half)
     assert result["growth"] == -12286
     labels, r_values = model.track_frame([result], None, settings(k_frame=0, k_row=0))
     assert r_values == [-12286]
@@ -298,49 +304,75 @@ def test_disagreeing_older_vector_is_no_background():
 
 # HOLES
 
-def hole_rank(placements, diff_thr=8):
-    return model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=diff_thr)
+SIDES = {"above": (1, 0), "left": (2, -1), "right": (2, 1), "below": (3, 0)}
+NEIGHBOURS = [(row, offset) for row in (1, 2, 3) for offset in (-1, 0, 1) if (row, offset) != (2, 0)]
 
 
-def test_hole_takes_the_lowest_unmasked_field0_background():
-    # the own block moves away and nothing lands on the sub-block
+def hole_rank(placements, diff_thr=8, cand_cols=3, hx=0, hy=0, phase=128):
+    return model.rank(candidates(placements, cand_cols, hx=hx), hx=hx, hy=hy, phase=phase,
+                      diff_thr=diff_thr, cand_cols=cand_cols)
+
+
+def test_hole_takes_the_neighbour_that_the_own_block_leaves():
+    # (40, 0) at PHASE 128 leaves the left part of the sub-block
     own = {(0, 2, 0): (40, 0, 63)}
     result = hole_rank(own)
     assert (result["has_fg"], result["has_bg"], result["hole"], result["bg_index"]) == (0, 0, 0, 63)
 
-    # none of these cover: the first is masked, the second is the background, the third
-    # differs too but has a higher index
     placements = dict(own)
-    placements[(0, 0, 0)] = (44, 4, 63)
-    placements[(0, 1, -1)] = (0, 0, 50)
-    placements[(0, 3, 1)] = (0, 0, 20)
+    placements[(0, 2, -1)] = (0, 0, 50)
     assert hole_rank(placements) == {
-        "has_fg": 0, "has_bg": 1, "hole": 1, "fg_index": 63, "bg_index": index_of(0, 1, -1),
+        "has_fg": 0, "has_bg": 1, "hole": 1, "fg_index": 63, "bg_index": index_of(0, 2, -1),
         "fg_conf": 0, "bg_conf": 50, "growth": -40}
+
+    # still blocks on every other side and corner, of lower and of higher index, take no part
+    others = {(0, row, offset): (0, 0, 20)
+              for row, offset in NEIGHBOURS if (row, offset) != (2, -1)}
+    assert hole_rank({**placements, **others})["bg_index"] == index_of(0, 2, -1)
+    result = hole_rank({**own, **others})
+    assert (result["has_bg"], result["hole"]) == (0, 0)
 
     # an older vector of the own block that would cover but disagrees takes no part
     placements[(1, 2, 0)] = (0, 0, 63)
-    assert hole_rank(placements)["bg_index"] == index_of(0, 1, -1)
+    assert hole_rank(placements)["bg_index"] == index_of(0, 2, -1)
     del placements[(1, 2, 0)]
 
-    del placements[(0, 1, -1)]
+    # a neighbour whose moved block covers the sub-block stays the foreground
+    placements[(0, 2, -1)] = (20, 0, 50)
     result = hole_rank(placements)
-    assert (result["bg_index"], result["bg_conf"], result["growth"]) == (index_of(0, 3, 1), 20, -40)
+    assert (result["fg_index"], result["has_bg"], result["hole"]) == (index_of(0, 2, -1), 0, 0)
 
-    # within DIFF_THR of the own block everything is one motion
-    assert hole_rank(placements, diff_thr=40)["has_bg"] == 0
+    # Within DIFF_THR of the own block the neighbour is one motion with it. At (120, 0)
+    # both blocks move past the sub-block, so neither covers it.
+    moved = {(0, 2, 0): (120, 0, 63), (0, 2, -1): (124, 4, 50)}
+    assert hole_rank(moved)["has_bg"] == 0
+    assert hole_rank(moved, diff_thr=7)["bg_index"] == index_of(0, 2, -1)
 
     # a field-1 candidate never stands in, even an agreeing one that differs from the own block
-    placements = dict(own)
-    placements[(0, 0, 0)] = (44, 4, 63)
-    placements[(1, 0, 0)] = (48, 8, 63)
-    result = hole_rank(placements)
+    moved[(1, 2, -1)] = (128, 8, 63)
+    result = hole_rank(moved)
     assert (result["has_fg"], result["has_bg"], result["hole"]) == (0, 0, 0)
+    del moved[(0, 2, -1)]
+    result = hole_rank(moved)
+    assert (result["has_fg"], result["has_bg"], result["hole"]) == (0, 0, 0)
+
+
+def test_hole_keeps_the_first_pass_foreground():
+    # the right neighbour covers the sub-block alone, so the two passes find no background
+    placements = {(0, 2, 0): (40, 0, 63), (0, 2, 1): (-40, 0, 45), (0, 2, -1): (0, 0, 50)}
+    assert hole_rank(placements) == {
+        "has_fg": 1, "has_bg": 1, "hole": 1, "fg_index": index_of(0, 2, 1),
+        "bg_index": index_of(0, 2, -1), "fg_conf": 45, "bg_conf": 50, "growth": -40}
+
+    # with a background from the two passes there is no hole
+    placements[(0, 1, 0)] = (0, 20, 30)
+    result = hole_rank(placements)
+    assert (result["hole"], result["bg_index"]) == (0, index_of(0, 1, 0))
 
 
 def test_hole_is_classified_by_r():
     # g = -40 at K_FRAME 1, so r = h + rsh(-40 - h, 1) and the thresholds decide
-    placements = {(0, 2, 0): (40, 0, 63), (0, 1, -1): (0, 0, 50)}
+    placements = {(0, 2, 0): (40, 0, 63), (0, 2, -1): (0, 0, 50)}
     result = hole_rank(placements)
     for history, t_uncover, r, klass in ((0, 16, -20, 2), (0, 21, -20, 0), (300, 16, 130, 1),
                                          (-300, 16, -170, 2)):
@@ -349,28 +381,109 @@ def test_hole_is_classified_by_r():
         fields = model.decode_label(labels[0])
         assert (r_values[0], fields["class"]) == (r, klass), history
         assert (fields["fg_index"], fields["fg_conf"]) == (63, 0)
-        assert (fields["bg_index"], fields["bg_conf"]) == (index_of(0, 1, -1), 50)
+        assert (fields["bg_index"], fields["bg_conf"]) == (index_of(0, 2, -1), 50)
 
 
 def test_invalid_own_block_makes_no_hole():
+    still = {(0, row, offset): (0, 0, 63) for row, offset in SIDES.values()}
     for placements in ({}, {(0, 2, -1): (-40, 0, 63)}, {(1, 2, 0): (40, 0, 63)},
-                       {(0, 1, -1): (0, 0, 63), (0, 3, 1): (-40, 0, 63)}):
+                       {(0, 1, -1): (0, 0, 63), (0, 3, 1): (-40, 0, 63)},
+                       {**still, (1, 2, 0): (40, 0, 63)}):
         result = hole_rank(placements)
         assert (result["has_fg"], result["has_bg"], result["hole"]) == (0, 0, 0)
         labels, _ = model.track_frame([result], [300], settings(k_frame=1))
         assert model.decode_label(labels[0])["class"] == 0
 
 
-NEIGHBOURS = [(row, offset) for row in (1, 2, 3) for offset in (-1, 0, 1) if (row, offset) != (2, 0)]
+LEAVES = [((80, 0), {"left"}), ((-80, 0), {"right"}), ((0, 80), {"above"}), ((0, -80), {"below"}),
+          ((80, -40), {"left", "below"}), ((-80, 40), {"right", "above"})]
 
 
-@pytest.mark.parametrize("own", [(80, 0), (-80, 0), (0, 80), (0, -80), (80, -40), (-80, 40)])
+@pytest.mark.parametrize("own, sides", LEAVES)
 @pytest.mark.parametrize("row, offset", NEIGHBOURS)
-def test_hole_growth_is_negative_distance_on_every_side(own, row, offset):
-    # a still background on the side the own block moves to parts from it as well
+def test_hole_growth_is_negative_distance_on_every_side(own, sides, row, offset):
+    # a still neighbour is the background on each side that the own block leaves, and
+    # nowhere else: not on a side it moves to, nor at a corner
     result = hole_rank({(0, 2, 0): own + (63,), (0, row, offset): (0, 0, 63)})
-    assert (result["has_fg"], result["hole"], result["bg_index"]) == (0, 1, index_of(0, row, offset))
-    assert result["growth"] == -(abs(own[0]) + abs(own[1]))
+    if (row, offset) in [SIDES[side] for side in sides]:
+        assert (result["has_fg"], result["hole"]) == (0, 1)
+        assert result["bg_index"] == index_of(0, row, offset)
+        assert result["growth"] == -(abs(own[0]) + abs(own[1]))
+    else:
+        assert (result["has_bg"], result["hole"], result["growth"]) == (0, 0, 0)
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("side, own, hx, hy", [
+    ("left", (1, 0), 0, 0), ("right", (-1, 0), 1, 0), ("above", (0, 1), 0, 0),
+    ("below", (0, -1), 0, 1)])
+def test_hole_from_one_quarter_pixel(cand_cols, side, own, hx, hy):
+    # at PHASE 256 the own block moves by its vector, here one quarter pixel past the
+    # sub-block's edge, and keeps covering the rest of it
+    row, offset = SIDES[side]
+    neighbour = (-40 * own[0], -40 * own[1], 40)
+    for vector, hole in (((0, 0), 0), (own, 1)):
+        result = hole_rank({(0, 2, 0): vector + (63,), (0, row, offset): neighbour},
+                           cand_cols=cand_cols, hx=hx, hy=hy, phase=256)
+        assert (result["has_fg"], result["fg_index"]) == (1, index_of(0, 2, 0, cand_cols, hx))
+        assert (result["has_bg"], result["hole"]) == (hole, hole)
+        if hole:
+            assert result["bg_index"] == index_of(0, row, offset, cand_cols, hx)
+            assert (result["bg_conf"], result["growth"]) == (40, -41)
+
+
+@pytest.mark.parametrize("side, motion, hx, hy", [
+    ("left", (32, 0), 0, 0), ("right", (-32, 0), 1, 0), ("above", (0, 32), 0, 0),
+    ("below", (0, -32), 0, 1)])
+def test_both_edges_show_from_the_same_phase(side, motion, hx, hy):
+    # the trailing sub-block's own block moves away from a still neighbour, and on the
+    # leading edge the moving neighbour overlaps a still own block
+    row, offset = SIDES[side]
+    still = (0, 0, 63)
+    moving = motion + (63,)
+    shown = []
+    for phase in range(257):
+        trailing = hole_rank({(0, 2, 0): moving, (0, row, offset): still},
+                             hx=hx, hy=hy, phase=phase)
+        leading = hole_rank({(0, 2, 0): still, (0, row, offset): moving},
+                            hx=hx, hy=hy, phase=phase)
+        assert trailing["hole"] == leading["has_bg"], phase
+        assert trailing["hole"] == (model.project(phase, sum(motion)) != 0), phase
+        shown.append(trailing["hole"])
+
+    # the projection rounds halves up, so +32 moves at PHASE 4 and -32 from PHASE 5
+    assert shown.index(1) == (4 if sum(motion) > 0 else 5)
+
+
+def test_two_columns_hold_one_neighbour_across_in_each_half():
+    # Beyond half a block across, the even half leaves toward a right neighbour and the
+    # odd half toward a left one. At CC = 2 these lie outside the window, so no hole.
+    for hx, own, offset in ((1, (40, 0), -1), (0, (-40, 0), 1)):
+        result = hole_rank({(0, 2, 0): own + (63,), (0, 2, offset): (0, 0, 63)}, hx=hx, phase=256)
+        assert (result["hole"], result["bg_index"]) == (1, index_of(0, 2, offset, 3, hx))
+        result = hole_rank({(0, 2, 0): own + (63,), (0, 2, -offset): (0, 0, 63)}, cand_cols=2,
+                           hx=hx, phase=256)
+        assert (result["has_bg"], result["hole"]) == (0, 0)
+
+
+def test_hole_with_two_sides_takes_the_lower_index():
+    # (80, -40) at PHASE 128 leaves the left side and the bottom, (-80, 40) the top and the right
+    for own, first, second in (((80, -40), "left", "below"), ((-80, 40), "above", "right")):
+        placements = {(0, 2, 0): own + (63,), (0,) + SIDES[first]: (0, 0, 30),
+                      (0,) + SIDES[second]: (0, 0, 40)}
+        result = hole_rank(placements)
+        assert (result["bg_index"], result["bg_conf"]) == (index_of(0, *SIDES[first]), 30)
+        assert result["growth"] == -120
+
+        # the second side stands in when the first is masked, covers or is invalid
+        row, offset = SIDES[first]
+        for stand_in in (own + (30,), (-20 * offset, -20 * (row - 2), 30), None):
+            placements[(0, row, offset)] = stand_in
+            if stand_in is None:
+                del placements[(0, row, offset)]
+            result = hole_rank(placements)
+            assert (result["hole"], result["bg_conf"]) == (1, 40), stand_in
+            assert result["bg_index"] == index_of(0, *SIDES[second])
 
 
 def test_growth_takes_older_blocks_at_t_minus_1():
@@ -422,14 +535,15 @@ def frame_of(rows, newer, older=None):
     return beats
 
 
-def object_frame(motion, older_shift, background=(0, 0), rows=9, block_rows=(2, 5)):
-    """Object of blocks 100 to 179 (sub-blocks 200 to 359) over a background, lying
-    older_shift blocks back in field 1."""
+def object_frame(motion, older_shift, background=(0, 0), rows=9, block_rows=(2, 5),
+                 columns=(100, 179), background_conf=63):
+    """Object of block columns 100 to 179 (sub-blocks 200 to 359) unless given otherwise,
+    over a background, lying older_shift blocks back in field 1."""
     def field(shift_x, shift_y):
         def vector(col, row):
-            inside = (100 <= col + shift_x <= 179
+            inside = (columns[0] <= col + shift_x <= columns[1]
                       and block_rows[0] <= row + shift_y <= block_rows[1])
-            return (motion if inside else background) + (63,)
+            return motion + (63,) if inside else background + (background_conf,)
         return vector
     return frame_of(rows, field(0, 0), field(*older_shift))
 
@@ -567,10 +681,11 @@ def test_low_confidence_outlier_gives_no_labels(cand_cols):
 
 @pytest.mark.parametrize("cand_cols", [2, 3, 4])
 @pytest.mark.parametrize("direction, onto, leaves", [
-    ("down", {22, 23, 24}, {6, 7, 8}), ("up", {3, 4, 5}, {19, 20, 21})])
+    ("down", {22, 23, 24}, {6, 7}), ("up", {3, 4, 5}, {20, 21})])
 def test_band_passing_its_background_keeps_the_sign(cand_cols, direction, onto, leaves):
     # (0, +-48) at PHASE 256 moves three sub-block rows, so the band's projection passes
-    # that of the background block next to it
+    # that of the background block next to it. Of the three rows it leaves, the one in
+    # its second block row has the band itself as the neighbour, so it stays normal.
     frame = band_frame(direction, 14, 3, 10, speed=48)
     labels, _ = model.run_frames([frame], [label_all(settings(phase=256, rows=14))], cand_cols)
     lines = labelled_lines(labels[0], direction)
@@ -592,11 +707,13 @@ def test_object_against_opposite_background_has_no_uncovering_inside(speed):
 
 @pytest.mark.parametrize("cand_cols", [2, 3, 4])
 def test_oblique_motion_has_no_uncovering_on_its_leading_edges(cand_cols):
-    # (+32, +8) at PHASE 128 moves one sub-block right and a quarter of one down
+    # (+32, +8) at PHASE 128 moves one sub-block right and a quarter of one down, so
+    # both the left column and the top row are trailing edges
     frame = object_frame((32, 8), (1, 0))
     labels, _ = model.run_frames([frame], [label_all(settings(rows=9))], cand_cols)
     places = labelled(labels[0])
-    assert places[2] == {(row, 200) for row in range(4, 12)}
+    assert places[2] == ({(row, 200) for row in range(4, 12)}
+                         | {(4, column) for column in range(200, 360)})
     assert {(12, column) for column in range(201, 361)} <= places[1]
     assert {(row, 360) for row in range(4, 13)} <= places[1]
 
@@ -604,7 +721,7 @@ def test_oblique_motion_has_no_uncovering_on_its_leading_edges(cand_cols):
 @pytest.mark.parametrize("cand_cols", [2, 3, 4])
 def test_thin_band_moving_up_is_uncovering_where_it_leaves(cand_cols):
     # block rows 1 and 2 move up one sub-block row at PHASE 128, and the hole's
-    # background of lowest index lies above the band
+    # background is the still block below the band
     labels, _ = model.run_frames([band_frame("up", 4, 1, 2)], [label_all(settings(rows=4))],
                                  cand_cols)
     assert labelled_lines(labels[0], "up") == {1: {1: 960}, 2: {5: 960}}
@@ -612,7 +729,7 @@ def test_thin_band_moving_up_is_uncovering_where_it_leaves(cand_cols):
 
 @pytest.mark.parametrize("cand_cols", [2, 3, 4])
 def test_object_moving_left_is_uncovering_where_it_leaves(cand_cols):
-    # the trailing edge's background of lowest index lies above and left of the hole
+    # the trailing edge's background is the still block right of the hole
     frame = object_frame((-32, 0), (-1, 0))
     labels, _ = model.run_frames([frame], [label_all(settings(rows=9))], cand_cols)
     assert labelled(labels[0]) == {1: {(row, 199) for row in range(4, 12)},
@@ -620,15 +737,95 @@ def test_object_moving_left_is_uncovering_where_it_leaves(cand_cols):
 
 
 @pytest.mark.parametrize("cand_cols", [2, 3, 4])
-def test_small_motion_shows_covering_before_uncovering(cand_cols):
-    # (+16, 0) leaves no whole sub-block at PHASE 128, and one at PHASE 256
+def test_small_motion_shows_both_edges_at_once(cand_cols):
+    # (+16, 0) moves 4, 8 and 16 quarter pixels, less than a whole sub-block at the first two
     frame = object_frame((16, 0), (0, 0), rows=4, block_rows=(1, 2))
-    for phase, trailing in ((128, set()), (256, {(row, 200) for row in range(2, 6)})):
+    for phase in (64, 128, 256):
         labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=4))],
                                      cand_cols)
         places = labelled(labels[0])
-        assert {(row, 360) for row in range(2, 6)} <= places[1]
-        assert places[2] == trailing
+        assert {(row, 360) for row in range(2, 6)} <= places[1], phase
+        assert places[2] == {(row, 200) for row in range(2, 6)}, phase
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("direction, rows, onto, leaves", [
+    ("down", 14, 22, 6), ("up", 14, 5, 21), ("right", 2, 360, 200), ("left", 2, 199, 359)])
+def test_band_partly_leaving_a_sub_block_is_uncovering(cand_cols, direction, rows, onto, leaves):
+    # at PHASE 64 the band moves 8 quarter pixels, a quarter of a block
+    first, last = (3, 10) if direction in ("down", "up") else (100, 179)
+    setting = label_all(settings(phase=64, rows=rows))
+    ranks = model.frame_ranks(band_frame(direction, rows, first, last), setting, cand_cols)
+    labels, _ = model.track_frame(ranks, None, setting)
+    lines = labelled_lines(labels, direction)
+    length = 2 * rows if MOTION[direction][0] else 960
+    assert lines == {1: {onto: length}, 2: {leaves: length}}
+    assert model.track_frame(ranks, None, dict(setting, conf_thr=0), "eco")[0] == labels
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("direction", ["down", "up", "right", "left"])
+def test_band_edges_show_from_one_quarter_pixel(cand_cols, direction):
+    # 32 quarter pixels a frame moves 1 at PHASE 4 (down, right) or 5 (up, left), and
+    # 16, half a block, at PHASE 129
+    rows = 4 if direction in ("down", "up") else 1
+    first, last = (1, 2) if direction in ("down", "up") else (100, 179)
+    beats = band_frame(direction, rows, first, last)
+    step = sum(MOTION[direction])
+    onto, leaves = (2 * last + 2, 2 * first) if step > 0 else (2 * first - 1, 2 * last + 1)
+    length = 2 * rows if MOTION[direction][0] else 960
+    for phase in (3, 4, 5, 8, 129):
+        labels, _ = model.run_frames([beats], [label_all(settings(phase=phase, rows=rows))],
+                                     cand_cols)
+        lines = labelled_lines(labels[0], direction)
+        if model.project(phase, 32 * step) == 0:
+            assert lines == {1: {}, 2: {}}, phase
+        else:
+            assert lines == {1: {onto: length}, 2: {leaves: length}}, phase
+
+
+def inside_at_both_times(columns, block_rows, shift):
+    """Sub-blocks that an object of these blocks covers whole at t-1 and once moved by
+    shift quarter pixels."""
+    spans = []
+    for (first, last), move in zip((columns, block_rows), shift):
+        low = max(2 * first, -(-(32 * first + move) // 16))
+        high = min(2 * last + 1, (32 * (last + 1) + move) // 16 - 1)
+        spans.append(range(low, high + 1))
+    return {(sy, sx) for sy in spans[1] for sx in spans[0]}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("speed", [64, -64])
+def test_object_moving_a_block_is_uncovering_only_where_it_leaves(cand_cols, speed):
+    # (+-64, 0) at PHASE 128 moves one block. At CC = 2 the half next to the trailing
+    # edge has its neighbour outside the window, so only the other half shows.
+    frame = object_frame((speed, 0), (2 if speed > 0 else -2, 0), rows=14, block_rows=(3, 10))
+    labels, _ = model.run_frames([frame], [label_all(settings(rows=14))], cand_cols)
+    places = labelled(labels[0])
+    if speed > 0:
+        leaves, onto = (200, 201), (360, 361)
+    else:
+        leaves, onto = (359, 358), (199, 198)
+    halves = 1 if cand_cols == 2 else 2
+    assert places[2] == {(row, column) for row in range(6, 22) for column in leaves[:halves]}
+    assert places[1] == {(row, column) for row in range(6, 22) for column in onto[:halves]}
+    assert not places[2] & inside_at_both_times((100, 179), (3, 10), (speed // 2, 0))
+
+
+@pytest.mark.parametrize("cand_cols, motion, older_shift, columns", [
+    (2, (-64, 0), (-2, 0), (100, 198)), (2, (64, 0), (2, 0), (100, 198)),
+    (2, (-134, 0), (-2, 0), (100, 202)), (2, (134, 0), (2, 0), (100, 202)),
+    (4, (154, 190), (2, 3), (100, 179)), (4, (-154, -190), (-2, -3), (100, 179))])
+def test_object_moving_a_block_or_more_has_no_uncovering_inside(cand_cols, motion, older_shift,
+                                                                columns):
+    # at PHASE 128 these move 32, 67 and (77, 95) quarter pixels
+    frame = object_frame(motion, older_shift, rows=14, block_rows=(3, 10), columns=columns)
+    labels, _ = model.run_frames([frame], [label_all(settings(rows=14))], cand_cols)
+    shift = tuple(model.project(128, component) for component in motion)
+    uncovering = labelled(labels[0])[2]
+    assert uncovering
+    assert not uncovering & inside_at_both_times(columns, (3, 10), shift)
 
 
 # ECO REVISION: CONFIDENCE HOLD
@@ -706,8 +903,8 @@ def test_eco_hold_without_background_counts_foreground_only():
     assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:2] == [9, 3]
 
 
-def test_eco_no_foreground_never_holds():
-    # without a foreground g is 0, so e comes from history alone
+def test_eco_sub_block_without_selected_vectors_never_holds():
+    # without a foreground or a background g is 0, so e comes from history alone
     history = [0, 20, 40] + [0] * 957
     ranks = [sub_block(40), sub_block(0, has_fg=0, has_bg=0),
              sub_block(0, has_fg=0, has_bg=0)] + [sub_block(0)] * 957
@@ -715,20 +912,33 @@ def test_eco_no_foreground_never_holds():
     assert r_values[:3] == [20, 10, 20]
 
 
-def test_eco_hole_is_never_held():
-    # a hole has a background but no foreground, so even a low background confidence holds nothing
-    ranks = [sub_block(40), sub_block(-32, has_fg=0, bg_conf=3), sub_block(-24, has_fg=0, bg_conf=3)]
+def hole(growth, bg_conf, fg_conf=None):
+    result = dict(sub_block(growth, bg_conf=bg_conf, has_fg=fg_conf is not None), hole=1)
+    if fg_conf is not None:
+        result["fg_conf"] = fg_conf
+    return result
+
+
+def test_eco_hole_is_held_by_its_background_confidence():
+    # a hole without a foreground counts its background's confidence alone
+    ranks = [sub_block(40), hole(-32, 3), hole(-24, 29), hole(-16, 30), hole(-8, 63)]
     ranks += [sub_block(0)] * (960 - len(ranks))
-    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=63)[:3] == [40, -32, -24]
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:5] == [40, 40, 40, -16, -8]
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=0)[:5] == [40, -32, -24, -16, -8]
+
+    # a hole that kept the first pass's foreground counts both
+    ranks[1:4] = [hole(-32, 63, fg_conf=29), hole(-24, 29, fg_conf=63), hole(-16, 30, fg_conf=30)]
+    assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:4] == [40, 40, 40, -16]
 
 
 def test_eco_threshold_63():
     ranks = [sub_block(40), sub_block(-8), sub_block(-16, bg_conf=62),
              sub_block(-24, fg_conf=62), sub_block(-32, has_bg=0),
-             sub_block(-40, has_bg=0, fg_conf=62), sub_block(0, has_fg=0, has_bg=0)]
+             sub_block(-40, has_bg=0, fg_conf=62), sub_block(0, has_fg=0, has_bg=0),
+             hole(-48, 63), hole(-56, 62)]
     ranks += [sub_block(0)] * (960 - len(ranks))
     r_values = eco_track(ranks, k_frame=0, k_row=0, conf_thr=63)
-    assert r_values[:7] == [40, -8, -8, -8, -32, -32, 0]
+    assert r_values[:9] == [40, -8, -8, -8, -32, -32, 0, -48, -48]
 
 
 def test_eco_threshold_zero_is_the_base_revision():
@@ -772,6 +982,26 @@ def test_eco_frames_match_base_at_zero_and_carry_held_history():
     expected, _ = model.track_frame(model.frame_ranks(frames[2], plain[2]),
                                     model.unpack_history(words[1]), plain[2])
     assert labels[2] == expected
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("speed", [32, -32])
+def test_eco_hole_with_doubtful_background_is_held(cand_cols, speed):
+    # the background has confidence 20 against CONF_THR 32, the object 63
+    frame = object_frame((speed, 0), (1 if speed > 0 else -1, 0), rows=14, block_rows=(3, 10),
+                         background_conf=20)
+    setting = dict(label_all(settings(rows=14)), conf_thr=32)
+    ranks = model.frame_ranks(frame, setting, cand_cols)
+    labels, _ = model.track_frame(ranks, None, setting, "eco")
+    base, _ = model.track_frame(ranks, None, setting)
+    column = 200 if speed > 0 else 359
+    for row in range(6, 22):
+        n = 960 * row + column
+        assert (ranks[n]["hole"], ranks[n]["bg_conf"]) == (1, 20)
+        held = model.decode_label(labels[n])
+        assert (held["r"], held["class"]) == (model.decode_label(labels[n - 1])["r"], 0)
+        assert held["r"] == 0
+        assert model.decode_label(base[n])["class"] == 2
 
 
 def test_revision_is_checked():

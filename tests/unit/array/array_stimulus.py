@@ -326,23 +326,49 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
         else:
             counts["older_apart"] += 1
 
-    # Holes: nothing covers. The own block stands in for the foreground, and the
-    # background is the lowest unmasked valid field-0 candidate, covering or not.
+    # Holes: without a background from the two passes, the field-0 neighbour on a side
+    # that the own block leaves is the background when it is valid, does not cover the
+    # sub-block and lies more than DIFF_THR from the own block. The lower index wins.
     own_index = 2 * cand_cols + left_columns(cand_cols, tag["hx"])
     newer = field0_vectors(cands, cand_cols)
-    if not taking_part and own_index in newer:
+    open_to_hole = not result["has_bg"] or result["hole"]
+    if open_to_hole and own_index in newer:
         own_x, own_y = newer[own_index]
-        parting = [index for index, (x, y) in sorted(newer.items())
-                   if abs(x - own_x) + abs(y - own_y) > diff_thr]
+        sides = leaving_sides(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols)
+        qualifying = []
+        masked_neighbours = 0
+        for side, index in sides:
+            if index is None:
+                counts["hole_odd_no_left" if side == "left" else "hole_even_no_right"] += 1
+                continue
+            if index not in newer:
+                counts["hole_neighbour_invalid"] += 1
+                continue
+            x, y = newer[index]
+            apart = abs(x - own_x) + abs(y - own_y) > diff_thr
+            if index in covering:
+                counts["hole_neighbour_covers"] += apart
+            elif not apart:
+                counts["hole_neighbour_masked"] += 1
+                masked_neighbours += 1
+            else:
+                qualifying.append((index, side))
+        chosen = qualifying[0][0] if qualifying else None
+        if chosen != (result["bg_index"] if result["hole"] else None):
+            counts["hole_disagrees"] += 1
         older_parting = [index for index, (x, y) in taking_part_older(cands, cand_cols, diff_thr)
                          if abs(x - own_x) + abs(y - own_y) > diff_thr]
         counts["hole"] += result["hole"]
         counts["odd_hole"] += result["hole"] and tag["hx"]
-        counts["hole_in_one_motion"] += not parting
-        counts["hole_choice"] += len(parting) > 1
-        counts["hole_masked_first"] += bool(parting) and min(newer) < parting[0]
-        counts["hole_older_only"] += not parting and bool(older_parting)
-        counts["hole_growth"] += result["growth"] != 0
+        counts["hole_with_fg"] += result["hole"] and result["has_fg"]
+        if qualifying:
+            counts["hole_" + qualifying[0][1]] += 1
+            counts["hole_two_sides"] += len(qualifying) > 1
+            counts["hole_second_side"] += qualifying[0][1] != sides[0][0]
+        else:
+            counts["hole_in_one_motion"] += masked_neighbours > 0
+            counts["hole_older_only"] += bool(sides) and bool(older_parting)
+        counts["hole_growth"] += result["growth"] != 0 and result["hole"]
 
         # a growth signed by the positions, as for a covering pair, differs here
         if result["hole"]:
@@ -352,7 +378,7 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
             by_position = (model.sgn(bg_column - own_column) * (own_x - bg_x)
                            + model.sgn(bg_row - own_row) * (own_y - bg_y))
             counts["hole_position_sign"] += by_position != result["growth"]
-    elif not taking_part and newer:
+    elif open_to_hole and newer:
         counts["no_hole_without_own"] += 1
 
     # Growth signs that the older field's vector, or the positions at t-1 instead of
@@ -371,6 +397,25 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
                      for index, (x, y) in taking_part.items() if index != result["fg_index"]]
         counts["masked"] += any(d <= diff_thr for d in distances)
         counts["edge"] += any(abs(d - diff_thr) <= 1 or 254 <= d <= 257 for d in distances)
+
+
+def leaving_sides(cands, hx, hy, phase, cand_cols):
+    """Sides of the sub-block that the own block leaves, in index order, each with the
+    index of the field-0 neighbour there, or None when the window holds none."""
+    left = left_columns(cand_cols, hx)
+    own = model.decode_vector(cands[2 * cand_cols + left][1])
+    ox = model.project(phase, own["mv_x"]) - 16 * hx
+    oy = model.project(phase, own["mv_y"]) - 16 * hy
+    sides = []
+    if oy > 0:
+        sides.append(("above", cand_cols + left))
+    if ox > 0:
+        sides.append(("left", 2 * cand_cols + left - 1 if left > 0 else None))
+    if ox < -16:
+        sides.append(("right", 2 * cand_cols + left + 1 if left + 1 < cand_cols else None))
+    if oy < -16:
+        sides.append(("below", 3 * cand_cols + left))
+    return sides
 
 
 def taking_part_older(cands, cand_cols, diff_thr):
@@ -404,9 +449,13 @@ def main():
     expected = []
     counts = dict.fromkeys(["sub_blocks", "fg", "bg", "hole", "odd_hole", "reload", "no_entry",
                             "masked", "edge", "older_alone", "older_at_threshold",
-                            "older_over_threshold", "older_apart", "hole_in_one_motion",
-                            "hole_choice", "hole_masked_first", "hole_older_only", "hole_growth",
-                            "hole_position_sign", "no_hole_without_own", "older_vector_sign", "projection_sign"], 0)
+                            "older_over_threshold", "older_apart", "hole_with_fg", "hole_above",
+                            "hole_left", "hole_right", "hole_below", "hole_two_sides",
+                            "hole_second_side", "hole_neighbour_covers", "hole_neighbour_masked",
+                            "hole_neighbour_invalid", "hole_odd_no_left", "hole_even_no_right",
+                            "hole_in_one_motion", "hole_older_only", "hole_growth",
+                            "hole_position_sign", "hole_disagrees", "no_hole_without_own",
+                            "older_vector_sign", "projection_sign"], 0)
     for cycle, frame in zip(cycles, shown):
         word = pack_settings(settings[frame]) << 320
         if "column" in cycle:
@@ -479,27 +528,40 @@ def main():
           "at DIFF_THR + 1 %d, further apart %d"
           % (counts["older_alone"], counts["older_at_threshold"],
              counts["older_over_threshold"], counts["older_apart"]))
-    print("holes: in one motion %d, with a choice of background %d, masked before it %d, "
-          "differing in field 1 only %d, with growth %d, signed otherwise by position %d; "
-          "uncovered without an own block %d"
-          % (counts["hole_in_one_motion"], counts["hole_choice"], counts["hole_masked_first"],
-             counts["hole_older_only"], counts["hole_growth"], counts["hole_position_sign"],
-             counts["no_hole_without_own"]))
+    print("holes: with a foreground %d, by side above %d, left %d, right %d, below %d, "
+          "with two sides %d, from the second side %d"
+          % (counts["hole_with_fg"], counts["hole_above"], counts["hole_left"],
+             counts["hole_right"], counts["hole_below"], counts["hole_two_sides"],
+             counts["hole_second_side"]))
+    print("hole neighbours left out: covering %d, within DIFF_THR %d, invalid %d, outside the "
+          "window left of an odd half %d, right of an even half %d"
+          % (counts["hole_neighbour_covers"], counts["hole_neighbour_masked"],
+             counts["hole_neighbour_invalid"], counts["hole_odd_no_left"],
+             counts["hole_even_no_right"]))
+    print("holes: in one motion %d, differing in field 1 only %d, with growth %d, signed "
+          "otherwise by position %d; uncovered without an own block %d"
+          % (counts["hole_in_one_motion"], counts["hole_older_only"], counts["hole_growth"],
+             counts["hole_position_sign"], counts["no_hole_without_own"]))
     print("growth axes whose sign the older vector turns %d, that the projection would turn %d"
           % (counts["older_vector_sign"], counts["projection_sign"]))
 
     # Each case of the field agreement, the hole and the growth sign must occur. With
     # two columns every reload is of a column inside the frame.
     needed = ["hole", "odd_hole", "reload", "older_alone", "older_at_threshold",
-              "older_over_threshold", "older_apart", "hole_in_one_motion", "hole_choice",
-              "hole_masked_first", "hole_older_only", "hole_growth", "hole_position_sign",
-              "no_hole_without_own",
-              "older_vector_sign", "projection_sign"]
+              "older_over_threshold", "older_apart", "hole_with_fg", "hole_above", "hole_left",
+              "hole_right", "hole_below", "hole_two_sides", "hole_second_side",
+              "hole_neighbour_covers", "hole_neighbour_masked", "hole_neighbour_invalid",
+              "hole_in_one_motion", "hole_older_only", "hole_growth", "hole_position_sign",
+              "no_hole_without_own", "older_vector_sign", "projection_sign"]
     if cand_cols > 2:
         needed.append("no_entry")
+    else:
+        needed.extend(["hole_odd_no_left", "hole_even_no_right"])
     missing = [name for name in needed if counts[name] == 0]
     if missing:
         sys.exit("no sub-block exercises: %s" % ", ".join(missing))
+    if counts["hole_disagrees"]:
+        sys.exit("the side rule and the model differ on %d holes" % counts["hole_disagrees"])
 
 
 if __name__ == "__main__":

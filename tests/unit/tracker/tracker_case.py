@@ -28,9 +28,10 @@ def thresholds(rng):
 
 
 def rank_result(rng, hole=False):
-    """A rank result. A hole has no foreground, and a field-0 background unless it
-    lies inside one motion. Its growth is a negative distance of at most 12,286."""
-    has_fg = not hole and rng.random() < 0.9
+    """A rank result. A hole keeps the first pass's foreground if it had one, and has a
+    field-0 background unless it lies inside one motion. Its growth is a negative
+    distance of at most 12,286."""
+    has_fg = rng.random() < (0.3 if hole else 0.9)
     has_bg = rng.random() < 0.8 if hole else has_fg and rng.random() < 0.8
     result = {"has_fg": int(has_fg), "has_bg": int(has_bg), "hole": int(hole and has_bg),
               "fg_index": model.NO_INDEX, "bg_index": model.NO_INDEX,
@@ -94,7 +95,7 @@ def subblock_word(result, n, frame_length):
         (int(column == 0), 1),
         (int(n == 0), 1),
         (int(n == frame_length - 1), 1),
-        # not a port: marks a hole for the testbench's own check
+        # not a port: marks a hole without a foreground for the testbench's own check
         (int(not result["has_fg"] and result["has_bg"]), 1),
     ]
     word = 0

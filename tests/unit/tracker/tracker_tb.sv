@@ -331,8 +331,8 @@ module tracker_tb;
                    label_index, lab_sof, lab_data, labels[label_index]);
         end
       end
-      // A hole with a background has no foreground and is classified by its r against the
-      // frame's thresholds, like any sub-block with a background.
+      // A hole that the first pass left without a foreground is classified by its r against
+      // the frame's thresholds, like any sub-block with a background, and reads index 63.
       if (lab_sof) begin
         label_frame = label_frame + 1;
       end
