@@ -62,17 +62,17 @@ Candidates
 ~~~~~~~~~~
 
 ``CAND_COLS`` (CC) is the top-level parameter that sizes the design: planned
-3, accepted 2 to 4. The whole design synthesized to 39,779 cells at 2, 48,130
-at 3 and 56,800 at 4 (buffers and ties left out), so it is built with 2, the
-smallest accepted value and the one nearest the 31,000-cell estimate.
+3, accepted 2 to 4. The whole design synthesizes to 44,006 cells at 2, 58,639
+at 3 and 73,775 at 4 (buffers and ties left out; 6,570, 8,562 and 10,874
+flops), so it is built with 2, the smallest accepted value and the one
+nearest the 31,000-cell estimate (runs ``build/rel24``, ``build/size_cc3``
+and ``build/size_cc4``, commit 66b277f).
 
-The corrected size is therefore about 44,000 cells, not 31,000. The frozen
-RTL synthesizes to 43,867 cells without buffers and ties at CC = 2 (6,904
-flops, run ``build/release2``); an earlier RTL gave 44,225 (run
-``build/place_try8``). The estimate counted three columns of candidates, but
-the window and the array alone came to 27,317 cells at CC = 2, mainly from the
-20 projector multipliers (about 10,000 cells) and the per-candidate mask and
-growth logic (Sizing by CAND_COLS run record).
+The corrected size is therefore about 44,000 cells, not 31,000. The estimate
+counted three columns of candidates, but the window and the array alone came
+to 27,317 cells at CC = 2 on an earlier RTL, mainly from the 20 projector
+multipliers (about 10,000 cells) and the per-candidate mask and growth logic
+(Sizing by CAND_COLS run record).
 
 The window is centred on the sub-block: CL = (CC - hx) / 2 of its columns,
 in integer division, lie left of the sub-block's own block. With CC = 3 both

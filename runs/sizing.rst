@@ -47,3 +47,41 @@ Every value lies above the 31,000-cell estimate. ``CAND_COLS`` = 2 comes
 nearest, so the top's default is 2 and the cases are generated for it. Each
 sub-block then sees 20 candidates (five block rows by two columns in each
 field), and a sub-block row takes 961 issue cycles.
+
+RTL of the hole rule that follows the own block
+-----------------------------------------------
+
+The RTL that is laid out in run ``build/rel24`` (commit 66b277f) was
+synthesized in the same way. The value 2 comes from that run's own
+synthesis, 3 and 4 from runs ``build/size_cc3`` and ``build/size_cc4`` in a
+clone of the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CAND_COLS
+     - Cells (all)
+     - Buffers
+     - Cells without buffers and ties
+     - Flops
+   * - 2
+     - 89,211
+     - 45,203
+     - 44,006
+     - 6,570
+   * - 3
+     - 118,402
+     - 59,761
+     - 58,639
+     - 8,562
+   * - 4
+     - 148,626
+     - 74,849
+     - 73,775
+     - 10,874
+
+Since commit ``1e2a4ba`` the design has taken the centred window, the field
+agreement, the hole logic and the settings copies beside the tracker, so
+every value lies above the first table's. ``CAND_COLS`` = 2 is still the
+value nearest the estimate. The window and the array were not synthesized
+apart again.
