@@ -198,15 +198,20 @@ With a background b and foreground f:
 
 with sgn(0) = 0 and (x, y) the positions at t-1 (section Candidates). g is
 positive when the two converge (covering) and negative when they part
-(uncovering). The boundary of a hole can only part, and with the own block
-as f its growth is
+(uncovering). The boundary of a hole can only part, along the axis of the
+side that its own block leaves. With the own block as f and the neighbour as
+b, its growth is
 
 .. code-block:: text
 
-   g = -(|f.mv_x - b.mv_x| + |f.mv_y - b.mv_y|)
+   g = -|f.mv_x - b.mv_x|   for a neighbour across
+   g = -|f.mv_y - b.mv_y|   for a neighbour above or below
 
-whichever side b lies on. Elsewhere the positions are taken before
-projection, because projected
+which is the pair formula for two blocks in one row or column with its sign
+fixed, since the neighbour stays short of the part that the own block
+leaves. Motion along the boundary adds nothing, as in a pair.
+
+Elsewhere the positions are taken before projection, because projected
 positions pass each other once the motion exceeds their distance, and the
 sign then turns. An axis on which both positions are equal adds nothing.
 The range is within +-12,286, so 16 bits signed hold it. Without a

@@ -236,9 +236,12 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
         cand = cands[i]
         if cand is None or i in covered or masked(cand[0:2], (own_x, own_y)):
             continue
-        # nothing of the neighbour's motion covers the part the own block leaves,
-        # so the boundary parts
-        growth = -(abs(own_x - cand[0]) + abs(own_y - cand[1]))
+        # the neighbour stays short of the part the own block leaves, so the
+        # boundary parts, along the axis of that side only
+        if j == 2:
+            growth = -abs(own_x - cand[0])
+        else:
+            growth = -abs(own_y - cand[1])
         result.update(has_bg=1, hole=1, bg_index=i, bg_conf=cand[2], growth=growth)
         return result
     return result

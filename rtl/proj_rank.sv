@@ -248,8 +248,9 @@ module proj_rank #(
 
   // HOLE NEIGHBOURS
   // The neighbour on each side that the own block leaves, one across and one down, with
-  // its distance from the own block's vector. The threshold is applied a cycle later,
-  // where the first sub-block of a frame meets its own DIFF_THR.
+  // its distance from the own block's vector and the part of it along that side's axis.
+  // The threshold is applied a cycle later, where the first sub-block of a frame meets
+  // its own DIFF_THR.
   logic [12:0] own_mv_x;
   logic [11:0] own_mv_y;
   logic        own_known;
@@ -272,6 +273,7 @@ module proj_rank #(
 
   logic [1:0]  near_open;      // down, across
   logic [27:0] near_distance;
+  logic [25:0] near_part;
   logic [11:0] near_index;
   logic [11:0] near_conf;
 
@@ -294,6 +296,7 @@ module proj_rank #(
 
     assign near_open[way] = (|cost_leave[2*way +: 2]) & own_known & field_open[index[FIELD_BITS-1:0]];
     assign near_distance[14*way +: 14] = 14'(size_x) + 14'(size_y);
+    assign near_part[13*way +: 13] = way ? 13'(size_y) : size_x;
     assign near_index[6*way +: 6] = index;
     assign near_conf[6*way +: 6] = cost_conf[6*index +: 6];
   end
@@ -315,6 +318,7 @@ module proj_rank #(
   logic [1:0]               side_open;
   logic                     side_top;
   logic [27:0]              side_distance;
+  logic [25:0]              side_part;
   logic [11:0]              side_index;
   logic [11:0]              side_conf;
 
@@ -348,6 +352,7 @@ module proj_rank #(
     fore_place_y <= cost_place_y;
     side_top <= cost_leave[2];
     side_distance <= near_distance;
+    side_part <= near_part;
     side_index <= near_index;
     side_conf <= near_conf;
   end
@@ -444,7 +449,7 @@ module proj_rank #(
   assign hole_found = |side_apart;
   assign hole_index = hole_found ? side_index[6*side_down +: 6] : 6'd63;
   assign hole_conf = {6{hole_found}} & side_conf[6*side_down +: 6];
-  assign hole_growth = {16{hole_found}} & (16'd0 - 16'(side_distance[14*side_down +: 14]));
+  assign hole_growth = {16{hole_found}} & (16'd0 - 16'(side_part[13*side_down +: 13]));
 
   logic                     mask_fg_found;
   logic [5:0]               mask_fg_index;

@@ -261,13 +261,14 @@ def directed(cand_cols):
     frames.append(field.beats())
     setting_list.append(settings(2, phase=128, k_frame=0, k_row=0, t_cover=8, t_uncover=8))
 
-    # R8 both velocity limits: the positive one from a covering pair at PHASE 1, the
-    # negative one from a hole at PHASE 3 whose own block and background part at full range.
-    # The own block leaves that sub-block on the right and at the bottom, and the block to
-    # the right, of lower index, is the background.
+    # R8 velocity limits: the positive one from a covering pair at PHASE 1, and the largest
+    # negative growth, a hole at PHASE 3 whose own block and background part at full range
+    # across. The own block leaves that sub-block on the right and at the bottom, and the
+    # block to the right, of lower index, is the background. A hole parts along one axis,
+    # so its growth stops at -8191 and the label carries it unsaturated.
     for phase, first, second, second_row, growth, limit, klass in (
             (1, (3839, 2047), (-4096, -2048), 1, 12030, 8191, 1),
-            (3, (-4096, -2048), (4095, 2047), 0, -12286, -8192, 2)):
+            (3, (-4096, -2048), (4095, 2047), 0, -8191, -8191, 2)):
         field = Field(2)
         field.uniform(rng, 3, -2)
         column = 100

@@ -169,17 +169,19 @@ def test_r8_positive_limit():
     ((4095, 2047), (1, 0), 0), ((4095, 2047), (2, -1), 0)])
 def test_r8_negative_limit(own, neighbour, half):
     # a hole whose own block and background part at the limits of both axes, with the
-    # background on either side that the own block leaves
+    # background on either side that the own block leaves; only the axis of that side
+    # counts, so the growth reaches -8191 across and -4095 down, within the label's range
     far = (-1 - own[0], -1 - own[1])
     cands = candidates({(0, 2, 0): own + (63,), (0,) + neighbour: far + (63,)}, hx=half)
     result = model.rank(cands, hx=half, hy=half, phase=256, diff_thr=8)
     assert (result["has_fg"], result["hole"]) == (0, 1)
     assert result["bg_index"] == index_of(0, *neighbour, hx=half)
-    assert result["growth"] == -12286
+    growth = -8191 if neighbour[0] == 2 else -4095
+    assert result["growth"] == growth
     labels, r_values = model.track_frame([result], None, settings(k_frame=0, k_row=0))
-    assert r_values == [-12286]
+    assert r_values == [growth]
     fields = model.decode_label(labels[0])
-    assert fields["r"] == -8192
+    assert fields["r"] == growth
     assert fields["class"] == 2
 
 
@@ -408,7 +410,8 @@ def test_hole_growth_is_negative_distance_on_every_side(own, sides, row, offset)
     if (row, offset) in [SIDES[side] for side in sides]:
         assert (result["has_fg"], result["hole"]) == (0, 1)
         assert result["bg_index"] == index_of(0, row, offset)
-        assert result["growth"] == -(abs(own[0]) + abs(own[1]))
+        # only the axis of that side counts
+        assert result["growth"] == -abs(own[0] if row == 2 else own[1])
     else:
         assert (result["has_bg"], result["hole"], result["growth"]) == (0, 0, 0)
 
@@ -473,7 +476,7 @@ def test_hole_with_two_sides_takes_the_lower_index():
                       (0,) + SIDES[second]: (0, 0, 40)}
         result = hole_rank(placements)
         assert (result["bg_index"], result["bg_conf"]) == (index_of(0, *SIDES[first]), 30)
-        assert result["growth"] == -120
+        assert result["growth"] == -abs(own[0] if first in ("left", "right") else own[1])
 
         # the second side stands in when the first is masked, covers or is invalid
         row, offset = SIDES[first]
