@@ -256,9 +256,9 @@ fixed in the specification and the interface note.
      - Without a background the tracker's growth input, and the ECO's hold
        condition, are undefined.
      - minor
-     - g = 0 and the normal update. The class is normal. The ECO holds
-       nothing without a foreground, and only the foreground's confidence
-       counts without a background.
+     - g = 0 and the normal update. The class is normal. The ECO holds on
+       the confidences of the vectors present only, so without a background
+       only the foreground's confidence counts.
      - ``::test_uniform_motion_has_no_background``,
        ``::test_no_background_keeps_normal_class``, ``+test=directed``
 
@@ -315,9 +315,8 @@ the patched RTL.
        a sub-block without a foreground, one without a background, and the
        row start at 63, all of which the plan does not hold.
      - medium
-     - The interface note gives the whole rule: a foreground is needed, the
-       background counts only when present, strictly below, never at a row
-       start.
+     - The interface note gives the whole rule: each confidence counts only
+       when its vector is present, strictly below, never at a row start.
      - ``ECO +test=directed`` (hold case: no foreground, no background, row
        seed, confidence equal to the threshold),
        ``::test_eco_hold_without_background_counts_foreground_only``,
@@ -541,7 +540,7 @@ last column.
      - ``tests/test_model.py::test_band_labels_follow_its_motion``,
        ``::test_older_vector_needs_an_agreeing_newer_one``,
        ``::test_disagreeing_older_vector_is_no_background``,
-       ``::test_hole_takes_the_lowest_unmasked_field0_background``,
+       ``::test_hole_takes_the_neighbour_that_the_own_block_leaves``,
        ``::test_band_with_history_at_reset_settings``, ``+test=directed``
        (band frames)
    * - F2
@@ -572,19 +571,32 @@ last column.
        away from PHASE 0, 1,270,348 uncovering labels in 254 runs lie more
        than one sub-block from any uncovered area.
      - serious
-     - A hole takes a background only from a valid field-0 candidate whose
-       vector differs from its own block's by more than DIFF_THR (row F5),
-       so a hole inside one motion stays normal. The reach rule proposed
-       here was not taken.
+     - A hole takes its background only from the field-0 neighbour on a
+       side that its own block leaves (plan, section Foreground and
+       background), and only when that neighbour differs from the own block
+       by more than DIFF_THR and does not cover the sub-block. Inside one
+       motion the neighbour is masked, and where the neighbour lies outside
+       the window there is no background, so a sub-block that the window
+       cannot tell from the inside of a motion stays normal, in a pan and
+       in an object alike. The reach rule proposed here was not taken.
      - ``tests/test_model.py::test_pan_beyond_the_window_gives_no_labels``,
-       ``+test=directed`` (pan frame). Open for an object that moves beyond
-       the reach, because its holes find a background within two block
-       rows of its edges. Blocks 100 to 179 of block rows 3 to 10 moving
-       with (-32, 0) at PHASE 256 and CAND_COLS 2 (FRAME = 14, field 1 one
-       block behind, GAIN 0, both thresholds 1) get 640 uncovering labels
-       inside the area that the object covers (sub-block columns 198 to
-       357 of rows 6 to 21), and with (+48, 0) at CAND_COLS 3 they get 632
-       inside columns 203 to 362.
+       ``::test_object_moving_a_block_is_uncovering_only_where_it_leaves``,
+       ``::test_object_moving_a_block_or_more_has_no_uncovering_inside``,
+       ``::test_two_columns_hold_one_neighbour_across_in_each_half``,
+       ``+test=directed`` (pan frame, boxes moving one block), array unit
+       bench (``tests/unit/array``: the halves at CAND_COLS 2). Mended for
+       an object beyond the reach. Blocks 100 to 179 of block rows 3 to 10
+       moving with (+64, 0) at PHASE 128 and CAND_COLS 2 (FRAME = 14, field 1
+       two blocks behind, GAIN 0, both thresholds 1) had 640 uncovering
+       labels inside the area that the object covers at t-1 and at the
+       output time, and now have none, nor do the objects moving left by
+       one block, left by 67 quarter pixels, and at CAND_COLS 4 by 77
+       quarter pixels across and 95 down, each with its mirror image. The
+       cost is on the trailing edge: beyond half a block across at
+       CAND_COLS 2 the odd half's left neighbour lies outside the window,
+       so there only the even half of an uncovered block is labelled, and
+       an uncovered strip deeper than one block shows on its first row or
+       column only.
    * - F4
      - Holes also appear beside invalid vectors and at the frame edge,
        where no boundary exists. A pan with (0, +16) at PHASE 256 with
@@ -639,15 +651,18 @@ last column.
        with conf 10 moving right loses its 12 covering labels and keeps its
        12 uncovering ones.
      - serious
-     - A hole goes through the filters. Nothing covers it, so its boundary
-       can only part, and its growth is minus the distance between its own
+     - A hole goes through the filters. Its neighbour stays short of the
+       part its own block leaves, so its boundary can only part, and its
+       growth is minus the distance between its own
        block's vector and its background's,
        ``g = -(|f.mv_x - b.mv_x| + |f.mv_y - b.mv_y|)``, whichever side the
        background lies on. The class follows r against T_COVER and
        T_UNCOVER like that of any sub-block with a background, and the label
-       carries no foreground (63, confidence 0). In the ECO revision a hole
-       is never held. The own block's confidence in the hold, proposed here,
-       was not taken.
+       carries the first pass's foreground, or none (63, confidence 0) when
+       nothing covers it. In the ECO revision a hole is held, like any
+       sub-block, when a selected vector's confidence is below CONF_THR; a
+       hole without a foreground is held by its background's. The own
+       block's confidence in the hold, proposed here, was not taken.
      - ``tests/test_model.py::test_hole_is_classified_by_r``,
        ``::test_hole_growth_is_negative_distance_on_every_side``,
        ``::test_thin_band_moving_up_is_uncovering_where_it_leaves``,
@@ -655,7 +670,10 @@ last column.
        ``::test_hole_labels_follow_t_uncover_and_gain``,
        ``::test_band_with_history_at_reset_settings``,
        ``::test_low_confidence_outlier_gives_no_labels``,
-       ``::test_eco_hole_is_never_held``, ``+test=directed`` (band moving
+       ``::test_eco_hole_is_held_by_its_background_confidence``,
+       ``::test_eco_hole_with_doubtful_background_is_held``,
+       ``ECO +test=directed`` (hold case: a hole whose background has
+       confidence 20), ``+test=directed`` (band moving
        up, object moving left, band below the thresholds, band with
        history, outlier), array unit bench (``tests/unit/array``: holes
        whose growth a sign by position would change), tracker unit bench
@@ -668,13 +686,19 @@ last column.
        FRAME = 14 blocks 100 to 179 of block rows 3 to 10 moving with
        (-32, 0) labelled sub-block column 359 covering on rows 6 to 9 at
        CAND_COLS 3 and 4. The negative distance (commit 29329b0) gives row 5
-       and column 359 uncovering and nothing covering there. Open in the
-       ECO revision, where the hold still never acts on a hole. Blocks 100
-       to 105 of block rows 2 to 4 at conf 10 moving with (+32, 0),
+       and column 359 uncovering and nothing covering there. Mended in the
+       ECO revision for a hole with a doubtful background: blocks 100 to
+       179 of block rows 3 to 10 moving with (+32, 0) over a background of
+       confidence 20, FRAME = 14, PHASE 128, CONF_THR 32 (GAIN 0, both
+       thresholds 1), left sub-block 200 of rows 6 to 21 unheld at r = -32
+       and uncovering, and now hold it at r = 0, normal, at CAND_COLS 2, 3
+       and 4. Open in the ECO revision, where a hold acts on the confidence
+       of the vectors present only: blocks 100 to 105 of block rows 2 to 4
+       at conf 10 moving with (+32, 0) over a background of conf 63,
        FRAME = 7, PHASE 128, CONF_THR 32 (GAIN 0, both thresholds 1) keep
-       their 6 uncovering labels at sub-block 200, and the r held
-       through the object turns the 6 covering labels at 212 into
-       uncovering ones.
+       their 6 uncovering labels at sub-block 200, whose background is
+       sure, and the r held through the object turns the 6 covering labels
+       at 212 into uncovering ones.
    * - F7
      - Growth takes its direction from the positions at the output time,
        so the sign flips once the projections have passed each other and
@@ -717,8 +741,155 @@ last column.
        with (+16, 0) at PHASE 128 gets 12 covering labels and no
        uncovering label.
      - minor
-     - None in the rule. Section Classification states that at small
-       displacements a boundary shows covering before uncovering.
-     - ``tests/test_model.py::test_small_motion_shows_covering_before_uncovering``.
-       Open: the asymmetry stays, and an object moving with (+16, 0) at
-       PHASE 128 still gets covering labels and no uncovering label.
+     - A sub-block is a hole as soon as its own block leaves one of its
+       sides (offset above 0 or below -16 across or down) toward a
+       neighbour that differs and does not reach it, so a trailing edge is
+       uncovering from the displacement at which a leading edge is
+       covering.
+     - ``tests/test_model.py::test_small_motion_shows_both_edges_at_once``,
+       ``::test_hole_from_one_quarter_pixel``,
+       ``::test_both_edges_show_from_the_same_phase``,
+       ``::test_band_partly_leaving_a_sub_block_is_uncovering``,
+       ``::test_band_edges_show_from_one_quarter_pixel``, ``+test=directed``
+       (bands moving apart at PHASE 64 in all four directions), array unit
+       bench (``tests/unit/array``: holes with a foreground, from each
+       side). Mended. Blocks 100 to 179 moving with (+32, 0) at PHASE 64
+       (FRAME = 2, GAIN 0, both thresholds 1) gave sub-block 360 covering
+       and sub-block 200 normal, and now give 200 uncovering on all four
+       rows; the band of block rows 3 to 10 moving with (0, +32) gives row
+       22 covering and row 6 uncovering. A one-quarter-pixel displacement
+       labels both edges, in each direction, at CAND_COLS 2, 3 and 4. An
+       object on block rows 1 and 2 moving with (+16, 0) at PHASE 64, 128
+       and 256 gets sub-block 200 uncovering on all its rows beside its
+       covering labels at 360.
+
+Review of the hole rule that follows the own block
+--------------------------------------------------
+
+The hole rule of section Foreground and background (a hole takes the
+neighbour on a side that its own block leaves) and the ECO hold on every
+selected vector were reviewed in the same way, by concrete cases through the
+reference model of commit 66b277f. A reading of the new text was compared
+with the model on 800,000 random windows (213,025 holes) at CAND_COLS 2, 3
+and 4, both halves, PHASE 0 to 511, DIFF_THR 0 to 255, offsets of 0, 1,
+-16, -17 and about +-32, invalid and covering neighbours: no mismatch. Then
+184 scenes (objects in eight directions at eleven speeds, bands, moving
+backgrounds, objects meeting, objects moving the same way at different
+speeds, thin objects, pans, invalid blocks) ran at six phases, three widths
+and two settings (every sub-block labelled at thresholds of 1, and the reset
+settings), 6,624 runs a model, scored against the sub-blocks that the motion
+covers and uncovers with one sub-block of tolerance.
+
+The three faults are mended at every width. With DIFF_THR 0 every one of
+203,571 uncovered sub-blocks at displacements of 1 to 16 quarter pixels in
+eight directions is labelled, where the earlier rule labelled none below 16.
+Objects moving 32 to 96 quarter pixels at PHASE 128, 256 and 511 had 86,304,
+59,976 and 44,280 uncovering labels inside the area that they cover (CAND_COLS
+2, 3, 4) and now have none. In the ECO revision holes are held by their
+background's confidence (77,394 holds over CONF_THR 1 to 63), CONF_THR 0
+gives the base revision's labels in 72 of 72 runs, and the CONF_THR 63 rule
+and the row seed hold. Vector noise at the reset settings with history gave
+no label in 162 four-frame runs. Findings N1 to N8 follow. N2 came with the
+new rule and is fixed; the others are open with their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - An uncovered area deeper than one block is labelled one block deep.
+       The object of blocks 100 to 179 on block rows 3 to 10 moving with
+       (0, +64) at PHASE 256 (FRAME = 14, GAIN 0, both thresholds 1)
+       uncovers sub-block rows 6 to 9 and covers rows 22 to 25. Rows 22
+       to 25 are covering (640), but only rows 6 and 7 uncovering (320):
+       in block row 4 the neighbour above moves with the own block and is
+       masked. The mirror image and (0, +128) at PHASE 128 do the same.
+     - medium
+     - None taken. The proposal takes the block beyond a masked neighbour
+       (window row 0 or 4, or two columns away at CAND_COLS 4) when the own
+       block leaves on that axis alone and nothing of its motion covers the
+       sub-block; it adds a second neighbour and a comparison to each side.
+     - Open. Stated in section Foreground and background, where a sub-block
+       whose neighbour moves with the own block stays normal.
+   * - N2
+     - A hole's growth took both axes of the distance to its neighbour. The
+       same object moving with (+96, +2) at PHASE 128 at the reset settings
+       parts by 2 quarter pixels at its top edge but read g = -98 there
+       (158 uncovering labels on row 6), while its bottom edge converges by
+       2, reads g = +2 and shows nothing. Oblique objects at the reset
+       settings gave 53,006 uncovering against 26,800 covering labels.
+     - medium
+     - A hole's growth counts the axis of its side only (commit 62b093d):
+       ``g = -|f.mv_x - b.mv_x|`` across and ``-|f.mv_y - b.mv_y|`` above
+       or below, the pair formula of two blocks in one row or column.
+     - ``tests/test_model.py::test_hole_growth_is_negative_distance_on_every_side``,
+       ``::test_hole_with_two_sides_takes_the_lower_index``,
+       ``::test_r8_negative_limit``, ``+test=directed`` (oblique object:
+       166 covering and 165 uncovering labels; R8 hole at -8191)
+   * - N3
+     - In the ECO revision a held r is carried through an object and turns
+       its leading edge. Blocks 100 to 105 of block rows 2 to 4 at conf 10
+       moving with (+32, 0) over a background of conf 50, FRAME = 7,
+       PHASE 128, CONF_THR 32: the base revision gives 6 covering labels
+       at sub-block 212 and 6 uncovering at 200, the ECO revision 12
+       uncovering and none covering, at every width.
+     - medium
+     - None taken (row F6). The proposal classifies a held sub-block as
+       normal while keeping the held r for the filter and ``hist_out``.
+     - Open, as in row F6.
+   * - N4
+     - A hole's hold depends on the displacement. In the scene of N3 at
+       PHASE 64 the trailing hole keeps the own block as its first pass's
+       foreground (conf 10) and is held, and the ECO revision gives no
+       label; at PHASE 128 nothing covers the hole, it has no foreground,
+       is not held, and the revision gives 12 uncovering labels. The hole's
+       growth comes from the own block, whose confidence the hold never
+       reads.
+     - medium
+     - None taken. The proposals make the own block a hole's foreground in
+       the label and the hold, or hold a hole whose own block is below
+       CONF_THR.
+     - Open. The label's foreground of a hole is the first pass's, which
+       need not be the block that its growth comes from.
+   * - N5
+     - A field-1 candidate is checked for agreement at the block it starts
+       from, not at the block it lands on at t-1. A background moving with
+       (0, +32) under a still object at PHASE 128 and CAND_COLS 3 gives
+       covering on row 8 (160 labels) besides the true row 6: at sub-block
+       (8, 250) the background is candidate 16, the block of row 2 as it
+       was at t-2, hidden under the object at t-1. Moving-background scenes
+       give 10,944 such labels at thresholds of 1 and 4,620 at the reset
+       settings.
+     - medium
+     - None taken. The proposal checks the agreement against the field-0
+       vector of the block that the candidate lands on at t-1.
+     - Open; the same with the earlier rule.
+   * - N6
+     - PHASE 0 gives covering labels from field 1 alone (7,508 in 76 of
+       552 runs at thresholds of 1), and (-1, 0) at PHASE 128 with
+       DIFF_THR 0 rounds to 0 in field 0 yet gives 16 covering labels and
+       no uncovering.
+     - minor
+     - Section Classification and section Foreground and background say
+       that both edges show from the same field-0 displacement.
+     - Text only.
+   * - N7
+     - A trailing edge at the frame edge or beside an invalid block is never
+       uncovering. Blocks 0 to 39 of block rows 3 to 10 moving with
+       (+32, 0) at PHASE 256 uncover 32 sub-blocks and get no label at any
+       width (the earlier rule gave 336 at CAND_COLS 2, 320 of them false).
+     - minor
+     - Section Classification states it.
+     - Text only.
+   * - N8
+     - At the reset settings with history on, objects moving with (+-32, 0)
+       or (0, +32) at PHASE 128 get no label in six frames, with either
+       rule and at every width.
+     - minor
+     - None; the reset thresholds are a setting.
+     - Open.

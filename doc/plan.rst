@@ -175,8 +175,8 @@ the foreground of the first pass; a hole that no valid candidate covers has
 no foreground (index 63, confidence 0).
 
 The rule follows the own block's motion, so a leading edge is covering and
-a trailing edge is uncovering from the same displacement of one quarter
-pixel, in each direction. A neighbour that moves with the own block is
+a trailing edge is uncovering from the same field-0 displacement of one
+quarter pixel, in each direction. A neighbour that moves with the own block is
 masked, so a hole inside one motion stays normal. The window holds the
 neighbour on both sides across at CC = 3 and 4; at CC = 2 the even half
 holds the left one only and the odd half the right one only, which are the
@@ -252,7 +252,9 @@ r >= T_COVER, else uncovering when r <= -T_UNCOVER. Every other sub-block is
 normal. Covering is tested first, which matters only when both thresholds
 are 0 and r = 0. A leading edge is covering as soon as a moved block
 overlaps a sub-block, and a trailing edge is a hole as soon as the own block
-leaves part of it, so both show from the same displacement.
+leaves part of it, so both show from the same field-0 displacement of one
+quarter pixel. A trailing edge at the frame edge or beside an invalid block
+has no neighbour to part from and stays normal.
 
 The label word carries the class, the foreground and background indices
 (63 for none), their confidences (0 for none) and r saturated to 14 bits. A
