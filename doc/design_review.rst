@@ -792,6 +792,63 @@ and the row seed hold. Vector noise at the reset settings with history gave
 no label in 162 four-frame runs. Findings N1 to N8 follow. N2 came with the
 new rule and is fixed; the others are open with their cause.
 
+The fix of N2 (commit 62b093d) was reviewed again in the same way: the
+growth text against the model on 400,000 random windows (106,646 holes, about
+52,000 of them with a growth that the fix changes), no mismatch, and the same
+scored runs. At thresholds of 1 every figure equals that of 66b277f. At the
+reset settings only oblique objects change: their uncovering labels fall from
+53,006 to 24,186 against 26,800 covering ones, and uncovering misses over all
+scenes rise from 346,335 to 381,533 (covering misses 382,189), false
+uncovering labels fall from 4 to 0. The three faults stay mended and noise
+still gives no label. The second review found N9 and N10.
+
+.. list-table:: Scored runs, PHASE other than 0 and displacement up to 96
+   quarter pixels, 2,610 runs a row
+   :header-rows: 1
+
+   * - Settings, model
+     - Runs with false labels
+     - False covering
+     - False uncovering
+     - Covering misses
+     - Uncovering misses
+   * - thresholds of 1, 8e9b015
+     - 410
+     - 15,675
+     - 192,172
+     - 187,978
+     - 201,965
+   * - thresholds of 1, 66b277f
+     - 138
+     - 15,675
+     - 48
+     - 187,978
+     - 159,358
+   * - thresholds of 1, 62b093d
+     - 138
+     - 15,675
+     - 48
+     - 187,978
+     - 159,358
+   * - reset settings, 8e9b015
+     - 144
+     - 4,620
+     - 105,886
+     - 382,189
+     - 334,535
+   * - reset settings, 66b277f
+     - 34
+     - 4,620
+     - 4
+     - 382,189
+     - 346,335
+   * - reset settings, 62b093d
+     - 30
+     - 4,620
+     - 0
+     - 382,189
+     - 381,533
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 27 27
@@ -893,3 +950,26 @@ new rule and is fixed; the others are open with their cause.
      - minor
      - None; the reset thresholds are a setting.
      - Open.
+   * - N9
+     - Where the own block leaves on two sides, the neighbour of lower index
+       is taken even when it differs along the boundary only. Blocks 100 to
+       179 of block rows 3 to 10 moving with (+32, +32) and blocks 90 to 100
+       of rows 0 to 2 moving with (-64, +32) over a still background, FRAME
+       = 14, PHASE 128, thresholds of 1: sub-blocks (6, 200) and (6, 201)
+       are uncovered, but the neighbour above differs in x only, so g = 0
+       and they are normal (66b277f gave g = -96). With both thresholds 0
+       such a hole reads covering, as a pair with g = 0 does.
+     - minor
+     - None taken. The proposals take the neighbour whose axis difference is
+       larger, or sum the axis differences of the sides left.
+     - Open; two sub-blocks at such a corner.
+   * - N10
+     - A diagonal covering pair adds motion along the boundary. An object
+       moving with (+96, +2) at PHASE 128, reset settings, CAND_COLS 4 gets
+       158 covering labels on row 22 (sub-block (22, 250): foreground index
+       10, background index 4, g = +98) and no uncovering on row 6, whose
+       hole now reads g = -2.
+     - medium
+     - None taken. The proposal gives diagonal pairs a one-axis rule too,
+       which needs its own scored runs with F7's mirrored pair.
+     - Open, as the mirrored pair of row F7.

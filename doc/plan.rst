@@ -209,7 +209,7 @@ b, its growth is
 
 which is the pair formula for two blocks in one row or column with its sign
 fixed, since the neighbour stays short of the part that the own block
-leaves. Motion along the boundary adds nothing, as in a pair.
+leaves. Motion along the boundary adds nothing, as in such a pair.
 
 Elsewhere the positions are taken before projection, because projected
 positions pass each other once the motion exceeds their distance, and the
