@@ -62,11 +62,11 @@ Candidates
 ~~~~~~~~~~
 
 ``CAND_COLS`` (CC) is the top-level parameter that sizes the design: planned
-3, accepted 2 to 4. The whole design synthesizes to 44,006 cells at 2, 58,639
-at 3 and 73,775 at 4 (buffers and ties left out; 6,570, 8,562 and 10,874
+3, accepted 2 to 4. The whole design synthesizes to 43,528 cells at 2, 58,183
+at 3 and 73,902 at 4 (buffers and ties left out; 6,595, 8,587 and 10,899
 flops), so it is built with 2, the smallest accepted value and the one
-nearest the 31,000-cell estimate (runs ``build/rel24``, ``build/size_cc3``
-and ``build/size_cc4``, commit 66b277f).
+nearest the 31,000-cell estimate (runs ``build/rel25``, ``build/size_cc3``
+and ``build/size_cc4``, commit 62b093d).
 
 The corrected size is therefore about 44,000 cells, not 31,000. The estimate
 counted three columns of candidates, but the window and the array alone came

@@ -51,10 +51,13 @@ field), and a sub-block row takes 961 issue cycles.
 RTL of the hole rule that follows the own block
 -----------------------------------------------
 
-The RTL that is laid out in run ``build/rel24`` (commit 66b277f) was
+The RTL that is laid out in run ``build/rel25`` (commit 62b093d) was
 synthesized in the same way. The value 2 comes from that run's own
 synthesis, 3 and 4 from runs ``build/size_cc3`` and ``build/size_cc4`` in a
-clone of the same commit.
+clone of the same commit. Commit 66b277f, whose holes took both axes of the
+distance as growth, gave 44,006, 58,639 and 73,775 (run ``build/rel24`` and
+two runs in a clone of it); the two differ in a few hundred cells that ABC
+maps differently.
 
 .. list-table::
    :header-rows: 1
@@ -65,23 +68,23 @@ clone of the same commit.
      - Cells without buffers and ties
      - Flops
    * - 2
-     - 89,211
-     - 45,203
-     - 44,006
-     - 6,570
+     - 88,265
+     - 44,735
+     - 43,528
+     - 6,595
    * - 3
-     - 118,402
-     - 59,761
-     - 58,639
-     - 8,562
+     - 117,519
+     - 59,334
+     - 58,183
+     - 8,587
    * - 4
-     - 148,626
-     - 74,849
-     - 73,775
-     - 10,874
+     - 148,911
+     - 75,007
+     - 73,902
+     - 10,899
 
-Since commit ``1e2a4ba`` the design has taken the centred window, the field
-agreement, the hole logic and the settings copies beside the tracker, so
-every value lies above the first table's. ``CAND_COLS`` = 2 is still the
-value nearest the estimate. The window and the array were not synthesized
-apart again.
+Since commit ``1e2a4ba`` the design has taken, among other changes, the
+centred window, the field agreement, the hole logic and the settings copies
+beside the tracker, so every value lies above the first table's.
+``CAND_COLS`` = 2 is still the value nearest the estimate. The window and the
+array were not synthesized apart again.
