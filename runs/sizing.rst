@@ -56,8 +56,7 @@ synthesized in the same way. The value 2 comes from that run's own
 synthesis, 3 and 4 from runs ``build/size_cc3`` and ``build/size_cc4`` in a
 clone of the same commit. Commit 66b277f, whose holes took both axes of the
 distance as growth, gave 44,006, 58,639 and 73,775 (run ``build/rel24`` and
-two runs in a clone of it); the two differ in a few hundred cells that ABC
-maps differently.
+two runs in a clone of it).
 
 .. list-table::
    :header-rows: 1
