@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -21,8 +22,46 @@ block = db.getChip().getBlock()
 old = read_block(block, library)
 new = read_verilog(new_netlist, db, library)
 print(f"base database: {len(old.masters)} cells, new netlist: {len(new.masters)} cells")
-old_hashes = structural_hashes(old, register_key)
-old_values = simulate(old, register_key)
+
+# CLOCK GATE CLONES
+# The tree builder may split a clock gate's loads onto a copy, clone_1_NAME. A copy
+# of the same master whose enable pins have the original's hashes (the repair may
+# buffer them apart) stands for its original: its output takes the original's
+# label, so the registers behind it keep their clock pins, and it takes part in
+# no register match.
+CLONE = re.compile(r"^clone_\d+_(.+)$")
+CLOCK_PINS = {"CLK"}
+gates = {register_key(name): name for name in old.masters if old.kind(name) == "clock_gate"}
+clone_original = {}
+enable_hashes = None
+for key, name in sorted(gates.items()):
+    found = CLONE.match(key)
+    if found is None:
+        continue
+    original = gates.get(found.group(1))
+    if original is None:
+        raise SystemExit(f"clock gate {name} looks like a clone, but {found.group(1)} is not in the base")
+    if enable_hashes is None:
+        enable_hashes = structural_hashes(old, register_key)
+
+    def enables(gate):
+        return {pin: enable_hashes.get(net, "OPEN") for pin, net in old.pins[gate].items()
+                if pin not in CLOCK_PINS and old.drivers.get(net) != (gate, pin)}
+
+    if old.masters[name] != old.masters[original] or enables(name) != enables(original):
+        raise SystemExit(f"clock gate {name} differs from {original} in its master or enable: "
+                         f"{enables(name)} against {enables(original)}")
+    clone_original[key] = found.group(1)
+print(f"clock gate clones standing for their originals: {len(clone_original)}")
+
+
+def old_label(name):
+    key = register_key(name)
+    return clone_original.get(key, key)
+
+
+old_hashes = structural_hashes(old, old_label)
+old_values = simulate(old, old_label)
 
 # Scan pins of the base flops are left out, since the netlist has no scan.
 SCAN_PINS = {"SCD", "SCE"}
@@ -34,6 +73,8 @@ def sequential(netlist):
     for name in netlist.masters:
         if netlist.kind(name) in ("register", "clock_gate") and not name.startswith("spare_"):
             key = register_key(name)
+            if netlist is old and key in clone_original:
+                continue
             if key in result:
                 raise SystemExit(f"two registers share the name {key}")
             result[key] = name
@@ -118,7 +159,7 @@ for key, target in sorted(mapping.items()):
 proven = set()
 if candidates:
     pairs = [(old.pins[old_registers[mapping[key]]][pin], new.pins[new_registers[key]][pin]) for key, pin in candidates]
-    found = prove_pairs(pairs, old, register_key, new, new_label, os.path.join(os.path.dirname(changes_file), "eco_miter"))
+    found = prove_pairs(pairs, old, old_label, new, new_label, os.path.join(os.path.dirname(changes_file), "eco_miter"))
     proven = {candidates[index] for index in found}
 print(f"sparse pins proved equal: {len(proven)} of {len(candidates)}")
 
@@ -309,7 +350,7 @@ print(f"endpoints rewired: {rewired}")
 
 # Base nets taken for their values alone are proved equal before the patch is kept.
 if reused:
-    found = prove_pairs(reused, old, register_key, new, new_label, os.path.join(os.path.dirname(changes_file), "eco_reuse"))
+    found = prove_pairs(reused, old, old_label, new, new_label, os.path.join(os.path.dirname(changes_file), "eco_reuse"))
     if len(found) != len(reused):
         failed = [reused[index] for index in range(len(reused)) if index not in found]
         raise SystemExit(f"base nets taken by value are not equal to the new nets: {failed[:10]}")
