@@ -196,10 +196,14 @@ for net, value in old_values.items():
         old_by_value.setdefault(value, []).append(net)
 
 
+# A clock gate's own output is preferred to its clone's, since the spare flops hang
+# on the original gates' nets.
 def representative(nets):
     rooted = [net for net in nets if old.drivers.get(net) is None or old.drivers[net][0] == ""
               or old.kind(old.drivers[net][0]) != "buffer"]
-    return sorted(rooted or nets)[0]
+    originals = [net for net in rooted if old.drivers.get(net) is None
+                 or register_key(old.drivers[net][0]) not in clone_original]
+    return sorted(originals or rooted or nets)[0]
 
 
 # NEW REGISTERS AND RENAMES
