@@ -115,17 +115,17 @@ release 1.0 (build/rel7) the ECO revision places new cells of its own, so
 its base layers differ from those of the base revision.
 
 The LEF abstract has the same outline and pins for both revisions. The two
-LEF files of build/rel23 are identical, and the frozen check of every ECO
+LEF files of build/rel25 are identical, and the frozen check of every ECO
 sign-off holds the outline, the pins and their order.
 
 The ECO logic (the CONF_THR register, the confidence compares and the hold
 of the tracked velocity) adds no port, and every path through it starts and
 ends at a register inside the block. It therefore neither adds nor removes
 a Liberty arc, and the arcs change in value only, where the ECO's wiring
-changes a load or a route. In build/rel23 the two models of each corner hold
+changes a load or a route. In build/rel25 the two models of each corner hold
 the same pins and arcs.
 
-.. list-table:: Views of the two revisions (views/base and views/eco from run build/rel23)
+.. list-table:: Views of the two revisions (views/base and views/eco from run build/rel25)
    :header-rows: 1
    :widths: 20 35 45
 
@@ -138,23 +138,23 @@ the same pins and arcs.
    * - Liberty models
      - Pins, arcs and table structure at each corner (a comparison of the
        two files with every number masked, outside the repository's checks)
-     - 1,832, 1,832 and 1,803 of 8,822 numbers at the slow, typical and
-       fast corners, by at most 0.223, 0.114 and 0.059 in the library's
+     - 1,928, 1,902 and 1,892 of 8,822 numbers at the slow, typical and
+       fast corners, by at most 0.020, 0.015 and 0.010 in the library's
        units (ns, pF)
    * - GDS
      - Every layer below Metal1, Cont included: ``make
-       check-eco-base-layers`` on build/rel23's ECO revision found 0
-       differences (runs/own_checks_eco_rel23.txt)
-     - Metal1 to TopMetal2 and Via1 to TopVia2: the wiring of 718 nets,
-       641 changed nets routed again and 77 base nets that the router moved
-       (route report of build/rel23's ECO revision)
+       check-eco-base-layers`` on build/rel25's ECO revision found 0
+       differences (runs/own_checks_eco_rel25.txt)
+     - Metal1 to TopMetal2 and Via1 to TopVia2: the wiring of 878 nets,
+       808 changed nets routed again and 70 base nets that the router moved
+       (route report of build/rel25's ECO revision)
 
 Placement and pins
 ------------------
 
 The outline is 4,102.69 x 1,043.56 um, and the block is placed in its R0
 orientation so that each port group faces its partner. Pins are 0.2 um wide
-and reach 1 um into the block. Positions are from the LEF of build/rel23; the LEF of its ECO
+and reach 1 um into the block. Positions are from the LEF of build/rel25; the LEF of its ECO
 revision is the same file, and sign-off's frozen check keeps the pins.
 
 .. list-table::
@@ -199,8 +199,8 @@ cross them. ``VDD`` feeds the cells and the SRAM arrays (``VDDARRAY!`` is
 joined to ``VDD`` inside).
 
 The static IR-drop limit of 3% per rail covers the block from its TopMetal1
-pins down. Sign-off of build/rel23 read 0.088% (1.05 mV) with ideal supplies
-at those pins, for the base and the ECO revision alike. Drops add across levels, so the top level's grid must keep its
+pins down. Sign-off of build/rel25 read 0.129% (1.55 mV) with ideal supplies
+at those pins for the base, and 0.130% for the ECO revision. Drops add across levels, so the top level's grid must keep its
 own drop to the TopMetal1 pins within the chip budget less the block's 3%.
 
 Clocks
@@ -230,7 +230,7 @@ block's insertion delay. The models give that delay and the pin load:
 .. The tables below are generated: make view-figures (tools/view_figures.py)
    prints them from the Liberty views of each revision.
 
-.. list-table:: Clock pins in the timing models of build/rel23 (base)
+.. list-table:: Clock pins in the timing models of build/rel25 (base)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -239,23 +239,23 @@ block's insertion delay. The models give that delay and the pin load:
      - Typical
      - Fast
    * - ``core_clk`` insertion to its sinks, rising edge (ns)
-     - 2.48 to 2.85
-     - 1.60 to 1.87
-     - 1.12 to 1.32
+     - 2.48 to 2.86
+     - 1.61 to 1.86
+     - 1.12 to 1.30
    * - ``reg_clk`` insertion to its sinks, rising edge (ns)
-     - 0.79 to 0.83
-     - 0.51 to 0.54
-     - 0.36 to 0.38
+     - 0.78 to 0.82
+     - 0.51 to 0.53
+     - 0.35 to 0.37
    * - ``core_clk`` pin capacitance (pF)
-     - 0.104
-     - 0.099
-     - 0.093
+     - 0.106
+     - 0.100
+     - 0.095
    * - ``reg_clk`` pin capacitance (pF)
-     - 0.062
-     - 0.061
-     - 0.060
+     - 0.059
+     - 0.058
+     - 0.058
 
-.. list-table:: Clock pins in the timing models of build/rel23's ECO revision (ECO)
+.. list-table:: Clock pins in the timing models of build/rel25's ECO revision (ECO)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -264,21 +264,21 @@ block's insertion delay. The models give that delay and the pin load:
      - Typical
      - Fast
    * - ``core_clk`` insertion to its sinks, rising edge (ns)
-     - 2.48 to 2.85
-     - 1.60 to 1.87
-     - 1.12 to 1.32
+     - 2.48 to 2.86
+     - 1.61 to 1.86
+     - 1.12 to 1.30
    * - ``reg_clk`` insertion to its sinks, rising edge (ns)
-     - 0.79 to 0.83
-     - 0.51 to 0.54
-     - 0.36 to 0.38
+     - 0.78 to 0.82
+     - 0.51 to 0.53
+     - 0.35 to 0.37
    * - ``core_clk`` pin capacitance (pF)
-     - 0.104
-     - 0.099
-     - 0.093
+     - 0.106
+     - 0.100
+     - 0.095
    * - ``reg_clk`` pin capacitance (pF)
-     - 0.062
-     - 0.061
-     - 0.060
+     - 0.059
+     - 0.058
+     - 0.058
 
 Resets
 ------
@@ -324,7 +324,7 @@ the output registers' advance directly, so the top level must meet their
 on every output. A weaker driver or a larger load must be timed with the
 views.
 
-.. list-table:: Port timing in the models of build/rel23 (base), outputs at 20 fF (ns)
+.. list-table:: Port timing in the models of build/rel25 (base), outputs at 20 fF (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -333,31 +333,31 @@ views.
      - Typical
      - Fast
    * - ``core_clk`` to ``vec_ready``, ``lab_*``, ``hist_*`` outputs
-     - 3.21 to 4.32
-     - 2.07 to 2.75
-     - 1.46 to 1.89
+     - 3.20 to 4.10
+     - 2.07 to 2.62
+     - 1.46 to 1.82
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.30 to 1.82
-     - 0.83 to 1.13
-     - 0.57 to 0.75
+     - 1.30 to 1.68
+     - 0.83 to 1.05
+     - 0.57 to 0.70
    * - Setup of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - -1.62 to 1.50
-     - -1.07 to 0.78
-     - -0.76 to 0.37
+     - -1.61 to 1.11
+     - -1.07 to 0.59
+     - -0.75 to 0.26
    * - Hold of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - 1.14 to 1.91
-     - 0.82 to 1.26
-     - 0.64 to 0.93
+     - 1.17 to 1.78
+     - 0.80 to 1.17
+     - 0.62 to 0.83
    * - Setup of ``reg_*`` inputs
-     - -0.28 to 0.35
-     - -0.20 to 0.19
+     - -0.27 to 0.37
+     - -0.20 to 0.20
      - -0.16 to 0.11
    * - Hold of ``reg_*`` inputs
-     - -0.26 to 0.38
-     - -0.13 to 0.26
+     - -0.27 to 0.38
+     - -0.14 to 0.26
      - -0.08 to 0.20
 
-.. list-table:: Port timing in the models of build/rel23's ECO revision (ECO), outputs at 20 fF (ns)
+.. list-table:: Port timing in the models of build/rel25's ECO revision (ECO), outputs at 20 fF (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -366,28 +366,28 @@ views.
      - Typical
      - Fast
    * - ``core_clk`` to ``vec_ready``, ``lab_*``, ``hist_*`` outputs
-     - 3.21 to 4.33
-     - 2.08 to 2.76
-     - 1.46 to 1.89
+     - 3.21 to 4.11
+     - 2.07 to 2.63
+     - 1.46 to 1.83
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.30 to 1.82
-     - 0.83 to 1.13
-     - 0.57 to 0.75
+     - 1.30 to 1.68
+     - 0.83 to 1.05
+     - 0.57 to 0.70
    * - Setup of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - -1.62 to 1.52
-     - -1.07 to 0.79
-     - -0.76 to 0.38
+     - -1.63 to 1.11
+     - -1.08 to 0.59
+     - -0.76 to 0.26
    * - Hold of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - 1.14 to 1.91
-     - 0.82 to 1.26
-     - 0.64 to 0.93
+     - 1.17 to 1.79
+     - 0.81 to 1.17
+     - 0.62 to 0.83
    * - Setup of ``reg_*`` inputs
-     - -0.27 to 0.35
-     - -0.20 to 0.19
+     - -0.27 to 0.37
+     - -0.20 to 0.20
      - -0.16 to 0.11
    * - Hold of ``reg_*`` inputs
-     - -0.26 to 0.38
-     - -0.13 to 0.26
+     - -0.27 to 0.38
+     - -0.14 to 0.26
      - -0.08 to 0.20
 
 The largest setup value on ``core_clk`` belongs to ``lab_ready``, which
@@ -432,11 +432,10 @@ Not checked
   limits on their pins.
 - The LEF and Liberty views are committed under ``views/`` and each
   sign-off compares them with its build (``[[rebuilt]]``). Both copies are
-  those of run build/rel23 (base and ECO revision), and have been compared
+  those of run build/rel25 (base and ECO revision), and have been compared
   only with that run. The clock and port tables above are printed from the
   same views.
-- The ECO revision's models differ from the base's by up to 0.22 ns at the
-  slow corner in some arcs (a masked comparison of the two files, above);
-  the clock and port ranges of the tables above differ by at most 0.02 ns.
+- The ECO revision's models differ from the base's by up to 0.02 ns at the
+  slow corner in some arcs (a masked comparison of the two files, above).
   A top level closed on one revision's views has not been timed with the
   other's.

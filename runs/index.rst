@@ -498,3 +498,30 @@ are given relative to the run's checkout.
      - -
      - 0 markers (ECO route)
      - -
+   * - ``build/rel24``
+     - ``hole_rule.rst``
+     - final (superseded), ECO trial
+     - +0.095 (final)
+     - 0
+     - +0.052
+     - 0
+     - not run
+     - -
+   * - ``build/rel25``
+     - ``hole_rule.rst``
+     - sign-off: SIGNOFF PASS, 30 checks, DRC and LVS included
+     - +0.184 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,111,600 (sign-off)
+   * - ``build/rel25``, ECO revision
+     - ``hole_rule.rst``
+     - sign-off: SIGNOFF PASS, 31 checks, DRC and LVS included
+     - +0.177 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - -
+     - 0 (sign-off ``drc``)
+     - 1,111,600 (sign-off)

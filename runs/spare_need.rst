@@ -163,4 +163,9 @@ the 1,039 spares and kept 80 freed gates (spare report of its sign-off,
 runs/own_checks_eco_rel23.txt): 250 for the patch's cells (43 flops, 56
 mux2, 56 nand2, 55 nor2, 38 inv, 2 xor2), the rest spare buffers and
 diodes. A trial on ``build/rel19``'s base with the same plan assigned 247
-cells (runs/boundary_labels.rst).
+cells (runs/boundary_labels.rst). On the base of ``build/rel25``, whose
+array holds the hole rule that follows the own block, the ECO took 375 of
+the 1,039 spares and kept 106 freed gates (runs/own_checks_eco_rel25.txt):
+343 for the patch's cells (43 flops, 56 mux2, 96 nand2, 83 nor2, 48 inv,
+17 xor2), the rest spare buffers and diodes. Which cones took the extra
+gates was not read.

@@ -8,50 +8,53 @@ IHP SG13G2 with ten single-port SRAMs and a 118.8 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of the base revision in run `build/rel23`: eight band SRAMs
+The picture is the final database of the base revision in run `build/rel25`: eight band SRAMs
 and the P and U history SRAMs in two rows along the long edges, the pin gaps in the middle of
 both rows, the register port at the east end, and the logic band between the rows, filled.
 
 ## State
 
-**Both revisions of the mended design are signed off.** Verification of the released RTL found
-four defects: covering and uncovering labels that did not follow the motion of a boundary, a
-one-sided candidate window at CAND_COLS 2, `reg_ack` rising during a core reset, and the timing
-ECO stage comparing its setup trigger in the wrong unit. The specification, the reference
-model, the RTL, the testbench and the flow are mended (section RTL freeze). Run `build/rel23`,
-a clean clone of fb32f63, laid the base out from synthesis and built the metal-only ECO
-revision on its routed database; `make signoff-base` and `make signoff-eco` with
-`SIGNOFF_ARGS=--record` then gave SIGNOFF PASS on both, with every own check passing
-(runs/boundary_labels.rst, runs/signoff_rel23.txt, runs/signoff_eco_rel23.txt). The run's
-checkout was moved to later commits before the ECO and each sign-off (ECO scripts, views,
-records, one fault's planted load, the pending list); no input of the base layout changed,
-and the ECO ran with the scripts of cc39be4. signoff/pending is empty. The release bars,
-`signoff run --release`, also give SIGNOFF PASS on both revisions of that run at 288fa85, with
-the record compared (base 31 checks, ECO revision 32; runs/release_rel23.txt,
-runs/release_eco_rel23.txt).
+**Both revisions of the design with the mended boundary labels are signed off.** Verification of
+8e9b015 found three faults of the labels: a sub-block that an object had only partly left was
+never uncovering, an object moving by a block or more got uncovering labels inside the area that
+it covers, and the ECO revision never held a hole whose background was doubtful. The plan's
+section Function and section Functional ECO, the reference model, the RTL of both revisions and
+the tests are mended (section RTL freeze), and the changed function went through two rounds of
+independent review (doc/design_review.rst, Review of the hole rule that follows the own block).
+Run `build/rel25`, a clean clone of 62b093d, laid the base out from synthesis, and the metal-only
+ECO revision was built on its routed database. `make signoff-base` and `make signoff-eco` with
+`SIGNOFF_ARGS=--record` gave SIGNOFF PASS on both, with every own check passing
+(runs/hole_rule.rst, runs/signoff_rel25.txt, runs/signoff_eco_rel25.txt). The run's checkout
+was moved to later commits before each sign-off (views, records, the ECO's cone-step scripts);
+no input of the base layout changed. The ECO was made in a second clone of efb3af6 that held
+a copy of `build/rel25`'s base folder, and its folder was copied into `build/rel25` for its
+sign-off. signoff/pending is empty.
 
 Release 1.0 (commit 5db1374, section Release 1.0) is the last declared release. It carries
-the four defects.
+the four defects of the first verification and the three faults above.
+
+The new layout runs from synthesis, so it needs no ECO or metal change of an earlier base.
+The flow's metal-only ECO scripts in `flow/eco/` are those that build the ECO revision on it.
 
 ## Targets
 
-Figures of the mended RTL from run `build/rel23` (sign-off figures unless the flow is named;
+Figures of the RTL of 62b093d from run `build/rel25` (sign-off figures unless the flow is named;
 slow corner with 5% OCV for setup).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.054 ns (base), +0.075 ns (ECO revision) | `build/rel23`, fb32f63; ECO at cc39be4 |
-| Hold, every corner | >= 0 | +0.040 ns (base, shift mode, fast corner), +0.040 ns (ECO revision) | `build/rel23` |
-| Sign-off checks | SIGNOFF PASS | base: PASS, 30 checks, DRC and LVS among them (lock, frozen, levels, record not applicable); ECO revision: PASS, 31 checks, frozen and goals among them (lock, levels, record not applicable) (runs/signoff_rel23.txt, runs/signoff_eco_rel23.txt) | `build/rel23` |
-| Own checks | pass | base: all pass, skew 0.392 ns slow and 0.213 ns fast, scan shift, four-state reset, array region 47.4%, latency, SRAM inputs, spare report (runs/own_checks_rel23.txt); ECO revision: all pass, disturbance 0 of 400, scan shift, latency of the patched RTL, spare report (288 used, 80 freed), base layers (0 differences below Metal1), skew 0.392 ns slow and 0.212 ns fast, four-state reset, array region 47.4%, SRAM inputs (runs/own_checks_eco_rel23.txt) | `build/rel23` |
-| Power | no limit stated; sign-off reports it | 78.73 mW (base), 78.74 mW (ECO revision); IR drop 0.088% (base) | `build/rel23` |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | sign-off `bench` in `build/rel23` |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with the exclusions of signoff/occlusion.toml | sign-off `coverage` in `build/rel23` |
-| Mutants | 85% of all, 70% of control | 100% of all, 95% of control; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off `mutants` in `build/rel23` |
-| Model and unit tests | pass | `make ci-model` (214 tests), array unit bench at CAND_COLS 2, 3 and 4, tracker unit bench | 1358c03 |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.184 ns (base), +0.177 ns (ECO revision) | `build/rel25`, 62b093d; ECO at efb3af6 |
+| Hold, every corner | >= 0 | +0.044 ns (base, shift mode, fast corner), +0.044 ns (ECO revision) | `build/rel25` |
+| Sign-off checks | SIGNOFF PASS | base: PASS, 30 checks, DRC and LVS among them (lock, frozen, levels, record not applicable); ECO revision: PASS, 31 checks, frozen and goals among them (lock, levels, record not applicable) (runs/signoff_rel25.txt, runs/signoff_eco_rel25.txt) | `build/rel25` |
+| Own checks | pass | base: all pass, skew 0.393 ns slow and 0.185 ns fast, scan shift, four-state reset, array region 48.9%, latency, SRAM inputs, spare report (runs/own_checks_rel25.txt); ECO revision: all pass, disturbance 0 of 400, scan shift, latency of the patched RTL, spare report (375 used, 106 freed), base layers (0 differences below Metal1), skew 0.393 ns slow and 0.187 ns fast, four-state reset, array region 48.9%, SRAM inputs (runs/own_checks_eco_rel25.txt) | `build/rel25` |
+| Power | no limit stated; sign-off reports it | 79.46 mW (base), 79.47 mW (ECO revision); IR drop 0.129% (base), 0.130% (ECO revision) | `build/rel25` |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | sign-off `bench` in `build/rel25` |
+| Coverage | 90% of lines and branches | 100% of lines (802), 99.7% of branches (326 of 327), with the exclusions of signoff/occlusion.toml. The branch left is the negative limit of the label's velocity (rtl/label_formatter.sv line 96): with a hole's growth on one axis no ranking reaches below -8,191, and only a history word from the client below -8,192 would; the bench's client returns the design's own words | sign-off `coverage` in `build/rel25` |
+| Mutants | 85% of all, 70% of control | 100% of all, 95% of control; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off `mutants` in `build/rel25` |
+| Model and unit tests | pass | `make ci-model` (278 tests), array unit bench at CAND_COLS 2, 3 and 4, tracker unit bench | 62b093d |
 | Throughput | a 960-sub-block row within 1,760 cycles | A row is issued in 960 + CAND_COLS - 1 cycles, and the next row's first label follows the row's first label within 960 + CAND_COLS cycles, 962 at CAND_COLS 2 (`FIGURE row_cycles`) | bench `+test=workload` |
-| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last label of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` in `build/rel23` |
-| Size | about 31,000 cells (estimate) | 43,045 logic cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | sign-off `size` in `build/rel23`; runs/sizing.rst |
+| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last label of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` in `build/rel25` |
+| Size | about 31,000 cells (estimate) | 43,528 logic cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | synthesis of `build/rel25`; runs/sizing.rst |
 | Die area | unchanged since RTL freeze | 4,102.69 x 1,043.56 um (4.28 mm2) | `flow/config.mk` |
 
 ## Functional ECO
@@ -66,9 +69,11 @@ The ECO is made in metal and via layers only, on spare cells that the base carri
 section Metal-only ECO): `make eco` synthesizes the patch onto the spare kinds, copies the cones
 in, assigns spares, and routes the changed nets in the database among the base's wiring. The
 spare plan holds 1,039 spares, sized from the ECO's own need on the mended RTL
-(runs/spare_need.rst). On `build/rel23` the ECO took 288 spares and kept 80 freed gates, routed
-641 nets with 0 markers and 0 antenna violations, moved no cell (sign-off goals
-`eco_disturbance` 0 and `eco_cells_changed` 0), and left every layer below Metal1 as the base's.
+(runs/spare_need.rst). On `build/rel25` the ECO took 375 spares and kept 106 freed gates,
+routed 808 nets with 0 markers and 0 antenna violations (5 spare diodes), moved no cell
+(sign-off goals `eco_disturbance` 0 and `eco_cells_changed` 0), and left every layer below
+Metal1 as the base's. A clock gate that the tree builder cloned in the base stands for its
+original in the cone step (runs/hole_rule.rst).
 `make eco-all-layer` keeps the all-layer method of release 1.0.
 
 ## Release 1.1
@@ -106,8 +111,11 @@ reference model were changed first (976f4c4), then the RTL; an independent revie
 change (doc/design_review.rst, Function review of the boundary labels) found further faults in
 the first version, which 3c66dfb mends. The `reg_ack` mend is 8adb612, the flow mend fc30bdc.
 Layout runs then asked for shorter paths with the same function (24e7707, 83a7ecf, ebc1b39,
-d65bb0c); the RTL, its patches and the benches are unchanged since d65bb0c, and that RTL is
-the one signed off on `build/rel23`.
+d65bb0c), and that RTL was signed off on `build/rel23`. Verification of 8e9b015 then found the
+three faults of section State. The plan's sections Function and Functional ECO and the model
+were changed first, then the RTL and the ECO patch (66b277f); the independent review of that
+change found a hole's growth taking both axes (N2), which 62b093d mends. The RTL, its patches
+and the benches are unchanged since 62b093d, and that RTL is the one signed off on `build/rel25`.
 The die is unchanged: 4,102.69 x 1,043.56 um (4.28 mm2), with the core at 9.60, 11.34 to
 4,092.96, 1,031.94 um.
 
