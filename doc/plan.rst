@@ -1193,7 +1193,7 @@ The model and the generator take the revision as an option (``revision``
 ``tests/cases_eco/``. Their ``.cfg`` files hold six register values per
 frame, CONF_THR after FRAME. While writing them it checks that each part of
 the hold rule changes r somewhere in the case: a hold with and without a
-background, the row seed, a sub-block without a foreground or without a
+background and in a hole, the row seed, a sub-block without a foreground or without a
 background that is not held, a confidence equal to CONF_THR, and every
 frame's own threshold against the one of the frame before.
 
