@@ -110,5 +110,11 @@ these moves.
   base layers (0 differences), skew 0.393 ns slow and 0.187 ns fast,
   four-state reset, array region 48.9%, SRAM inputs.
 
+- ``signoff run --release`` on both revisions, checkout at fd655a9 (the
+  records of this run committed): SIGNOFF PASS, base 31 checks and ECO
+  revision 32, ``record`` compared and passing on both; lock and levels not
+  applicable, frozen not applicable for the base (runs/release_rel25.txt,
+  runs/release_eco_rel25.txt).
+
 The layout pictures are runs/layout.png (base) and runs/layout_eco_rel25.png
 (ECO revision); runs/signoff.csv holds both runs' records.

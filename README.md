@@ -28,7 +28,9 @@ ECO revision was built on its routed database. `make signoff-base` and `make sig
 was moved to later commits before each sign-off (views, records, the ECO's cone-step scripts);
 no input of the base layout changed. The ECO was made in a second clone of efb3af6 that held
 a copy of `build/rel25`'s base folder, and its folder was copied into `build/rel25` for its
-sign-off. signoff/pending is empty.
+sign-off. signoff/pending is empty. The release bars, `signoff run --release`, also give SIGNOFF
+PASS on both revisions of that run at fd655a9, with the record compared (base 31 checks, ECO
+revision 32; runs/release_rel25.txt, runs/release_eco_rel25.txt).
 
 Release 1.0 (commit 5db1374, section Release 1.0) is the last declared release. It carries
 the four defects of the first verification and the three faults above.
