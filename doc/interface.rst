@@ -288,9 +288,10 @@ Word formats
    * - 13:8
      - background index
      - Candidate index, 63 when there is no background. In a hole, a
-       sub-block that its own block leaves in part or in whole, the
-       background is the field-0 neighbour on the side it leaves, whose
-       vector differs from the own block's (plan, section Foreground and
+       sub-block that an object leaves in part or in whole, the
+       background is the first field-0 block beyond the object on the side
+       it leaves, whose vector differs from the own block's, and the
+       foreground is the own block (plan, section Foreground and
        background).
    * - 19:14
      - foreground confidence
@@ -465,9 +466,10 @@ this rule (plan, section Functional ECO):
 - A sub-block is held when it has a foreground whose confidence is
   strictly below ``conf_thr``, or a background whose confidence is strictly
   below ``conf_thr``.
-- Without a foreground only the background's confidence counts, so a hole
-  with a background can be held; a sub-block with neither is never held.
-  A missing vector's confidence reads 0 and does not count.
+- A hole's foreground is its own block, so a hole is held when its own
+  block's or its background's confidence is below ``conf_thr``.
+- A sub-block with neither vector is never held. A missing vector's
+  confidence reads 0 and does not count.
 - Without a background only the foreground's confidence counts.
 - The first sub-block of every row is never held, because it starts the
   row's filter afresh.

@@ -91,14 +91,34 @@ column k (0 to CC - 1):
 
 A candidate is valid when its block lies inside the frame (rows 0 to
 ``ROWS`` - 1, columns 0 to 479) and its vector's ``valid`` bit is set. Inside
-is decided from the frame counters, never from memory contents. A field-1
-candidate is valid only when, in addition, the field-0 vector of the same
-block (mv0) is valid and within DIFF_THR of it
-(``|mv_x - mv0_x| + |mv_y - mv0_y| <= DIFF_THR``). A block whose vector
-changed between the two fields was covered or uncovered in between, so its
-older vector no longer tells what lies there. Without this rule the t-2
-background just ahead of a moving object is still projected into the object,
-where it reads as a parting boundary.
+is decided from the frame counters, never from memory contents.
+
+A field-1 candidate is valid only when, in addition, it agrees with the
+field-0 vector of the block where it lies at t-1. Its t-2 block moved by its
+whole vector holds its centre in window row and column
+
+.. code-block:: text
+
+   j1 = j + ((mv_y + 16) >>> 5)
+   k1 = k + ((mv_x + 16) >>> 5)
+
+that is, the nearest block (a half block rounds toward the positive
+direction). That block must lie in the window (0 <= j1 <= 4,
+0 <= k1 <= CC - 1), and its field-0 vector mv0 must be valid (which includes
+inside the frame) and within DIFF_THR of the candidate's
+(``|mv_x - mv0_x| + |mv_y - mv0_y| <= DIFF_THR``). Content that is still
+seen at t-1 where the older vector took it moves on with that vector; where
+the block at t-1 carries another vector, the content went under something
+else or changed its motion, and the older vector no longer tells what lies
+there. Without this rule the t-2 background just ahead of a moving object
+is still projected into the object, where it reads as a parting boundary,
+and the t-2 background just ahead of a still object is projected into the
+object at t-1, where it reads as a boundary inside the object. A candidate
+whose block at t-1 is outside the window cannot be checked and takes no
+part. Only a candidate within +-127 quarter pixels of displacement can cover
+(section Projection, coverage and cost), and such a vector lies within
+4 blocks of its t-2 block, so the check needs only the window's field-0
+vectors and the low bytes of the older vector.
 
 The own block of a sub-block is candidate j = 2, k = CL of field 0. The
 position of a candidate is that of its block at t-1, in quarter pixels from
@@ -151,41 +171,69 @@ A fixed top-two tree cannot give this result, because the candidate that
 wins the background can rank anywhere behind masked ones.
 
 A sub-block without a background from the two passes may still lie behind a
-boundary that parts: its own block moves away from a neighbour that stays or
-moves less, and the gap between the two moved blocks opens on the sub-block.
-The own block is the field-0 candidate j = 2, k = CL. When it is valid, with
-its offset (ox, oy) as above (ox = dx - 16*hx, oy = dy - 16*hy), it leaves
-the sub-block on up to two sides:
+boundary that parts: the object it belonged to at t-1 moves away from a
+neighbour that stays or moves less, and the gap between the two opens on
+the sub-block. The own block is the field-0 candidate j = 2, k = CL. For a
+field-0 block of window row j and column k its offset along each axis is,
+as above,
 
 .. code-block:: text
 
-   side          leaves when   neighbour (field 0)
-   low across    ox > 0        j = 2, k = CL - 1   (the block to the left)
-   high across   ox < -16      j = 2, k = CL + 1   (the block to the right)
-   low down      oy > 0        j = 1, k = CL       (the block above)
-   high down     oy < -16      j = 3, k = CL       (the block below)
+   ox = 32*(k - CL) + dx - 16*hx
+   oy = 32*(j - 2)  + dy - 16*hy
 
-The neighbour on a side that the own block leaves becomes the background
-when it is valid, its moved block does not cover the sub-block, and its
-vector differs from the own block's by more than DIFF_THR
-(``|mv_x - own.mv_x| + |mv_y - own.mv_y| > DIFF_THR``). Its moved block then
-stays short of the part that the own block leaves. Of two such neighbours
-the one of lower index is taken. The sub-block is then a hole. A hole keeps
-the foreground of the first pass; a hole that no valid candidate covers has
-no foreground (index 63, confidence 0).
+A block leaves the sub-block on a side, and a block stays short of it on
+that side, when
 
-The rule follows the own block's motion, so a leading edge is covering and
+.. code-block:: text
+
+   side          leaves when   stays short when   neighbours (field 0), nearest first
+   low down      oy > 0        oy <= -32          j = 1, 0;  k = CL  (above)
+   low across    ox > 0        ox <= -32          j = 2;  k = CL - 1, CL - 2, ... (left)
+   high across   ox < -16      ox >= 16           j = 2;  k = CL + 1, CL + 2, ... (right)
+   high down     oy < -16      oy >= 16           j = 3, 4;  k = CL  (below)
+
+The neighbours of a side are the blocks of the window beyond the own block
+on that side, in the order given. When the own block is valid, each side is
+tested the same way. The trailing block is first the own block. While the
+trailing block leaves the sub-block on that side, the next neighbour is
+taken:
+
+- outside the window or not valid: the side gives nothing;
+- within DIFF_THR of the own block
+  (``|mv_x - own.mv_x| + |mv_y - own.mv_y| <= DIFF_THR``): it moves with
+  the own block, becomes the trailing block, and the test goes on with the
+  neighbour after it;
+- otherwise it is the side's background when it stays short of the
+  sub-block on that side, and the side gives nothing when it does not.
+
+The trailing block is the last block of the object on that side, so the
+sub-block lies in the gap that opens behind the object, wholly or in part,
+as deep as the object moves within the window's reach (two block rows up or
+down, and the window's columns across). A neighbour that stays short on
+that side's axis parts from the object along that axis; one that only
+misses the sub-block along the other axis follows the object on this one
+and opens no gap here. Of the four sides at most two give a background,
+one across and one down, and the one whose background has the lower index
+is taken: the row above before the own row, the own row before the row
+below. The sub-block is then a hole. A hole's foreground is its own block,
+with its index and confidence, whatever the first pass found, because the
+own block is the f of the hole's growth (section Growth).
+
+The rule follows the object's motion, so a leading edge is covering and
 a trailing edge is uncovering from the same field-0 displacement of one
-quarter pixel, in each direction. A neighbour that moves with the own block is
-masked, so a hole inside one motion stays normal. The window holds the
-neighbour on both sides across at CC = 3 and 4; at CC = 2 the even half
-holds the left one only and the odd half the right one only, which are the
-sides that a displacement within half a block leaves. A sub-block whose own
-block leaves it toward a neighbour outside the window, such as inside an
-object or a pan that moves by more than half a block across at CC = 2, has
-no background and stays normal: the window cannot tell it from the inside
-of the motion. Invalid blocks and blocks outside the frame are never a
-hole's background.
+quarter pixel, in each direction, and every sub-block that the object
+leaves, wholly or in part, is uncovering where its window holds the block
+beyond the object's trailing edge. A sub-block whose trailing block does
+not leave it lies inside the object at the phase and stays normal. The
+window holds neighbours on both sides across at CC = 3 and 4; at CC = 2 the
+even half holds the left one only and the odd half the right one only,
+which are the sides that a displacement within half a block leaves. A
+sub-block whose trailing block leaves it toward a neighbour outside the
+window, such as inside an object or a pan that moves by more than half a
+block across at CC = 2, has no background and stays normal: the window
+cannot tell it from the inside of the motion. Invalid blocks and blocks
+outside the frame are never a hole's background.
 
 Growth
 ~~~~~~
@@ -199,8 +247,8 @@ With a background b and foreground f:
 with sgn(0) = 0 and (x, y) the positions at t-1 (section Candidates). g is
 positive when the two converge (covering) and negative when they part
 (uncovering). The boundary of a hole can only part, along the axis of the
-side that its own block leaves. With the own block as f and the neighbour as
-b, its growth is
+side that gives its background. With the own block as f and that neighbour
+as b, its growth is
 
 .. code-block:: text
 
@@ -208,8 +256,8 @@ b, its growth is
    g = -|f.mv_y - b.mv_y|   for a neighbour above or below
 
 which is the pair formula for two blocks in one row or column with its sign
-fixed, since the neighbour stays short of the part that the own block
-leaves. Motion along the boundary adds nothing, as in such a pair.
+fixed, since the neighbour stays short of the part that the object leaves.
+Motion along the boundary adds nothing, as in such a pair.
 
 Elsewhere the positions are taken before projection, because projected
 positions pass each other once the motion exceeds their distance, and the
@@ -251,7 +299,7 @@ A sub-block with a background, a hole's included, is covering when
 r >= T_COVER, else uncovering when r <= -T_UNCOVER. Every other sub-block is
 normal. Covering is tested first, which matters only when both thresholds
 are 0 and r = 0. A leading edge is covering as soon as a moved block
-overlaps a sub-block, and a trailing edge is a hole as soon as the own block
+overlaps a sub-block, and a trailing edge is a hole as soon as the object
 leaves part of it, so both show from the same field-0 displacement of one
 quarter pixel. A trailing edge at the frame edge or beside an invalid block
 has no neighbour to part from and stays normal.
@@ -274,9 +322,8 @@ Architecture
      - Cells (est.)
    * - Vector ingest
      - ``vec_ingest``, ``frame_queue``
-     - Skid buffer, frame counters, frame copy of the settings, field
-       agreement (clears the field-1 valid bit of a block whose vectors
-       disagree), band write bus with one register stage each way
+     - Skid buffer, frame counters, frame copy of the settings, band write
+       bus with one register stage each way
      - 1,200
    * - Band buffers
      - ``band_buffer``
@@ -294,8 +341,9 @@ Architecture
      - 3,500
    * - Projection and ranking
      - ``proj_rank``
-     - Offset, coverage and cost per candidate, foreground minimum, mask and
-       growth, background minimum
+     - Field agreement of the older candidates at their blocks at t-1,
+       offset, coverage and cost per candidate, foreground minimum, hole
+       sides, mask and growth, background minimum
      - 21,000
    * - Boundary tracker
      - ``boundary_tracker``, ``tracker_loop``
@@ -811,9 +859,13 @@ follow from the rule:
 
 - The row seed wins. r[0] = e[0] whatever the confidences are.
 - Without a background only the foreground's confidence counts.
-- Without a foreground only the background's confidence counts, so a hole
-  is held when its background's confidence is below CONF_THR. A sub-block
-  with neither is never held.
+- A hole's foreground is its own block (section Foreground and
+  background), so a hole is held when its own block's or its background's
+  confidence is below CONF_THR: those are the two vectors of its growth,
+  at every displacement.
+- Without a foreground only the background's confidence counts, which no
+  sub-block of the base function has. A sub-block with neither is never
+  held.
 - CONF_THR = 0 never holds, so at its reset value the ECO revision gives
   exactly the labels and history of the base revision.
 - CONF_THR = 63 holds every sub-block with a foreground or a background

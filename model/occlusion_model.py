@@ -161,10 +161,17 @@ def left_columns(cand_cols, hx):
 
 def agrees(older, newer, diff_thr):
     """An older-field vector takes part only when the newer field's vector
-    of the same block is valid and within DIFF_THR of it."""
+    of the block where it lies at t-1 is valid and within DIFF_THR of it."""
     if older is None or newer is None:
         return False
     return abs(older[0] - newer[0]) + abs(older[1] - newer[1]) <= diff_thr
+
+
+def landing(j, k, mv_x, mv_y):
+    """Window row and column of the block that holds the centre of a field-1
+    candidate at t-1: its t-2 block moved by its whole vector, to the nearest
+    block (a half block rounds toward the positive direction)."""
+    return j + ((mv_y + 16) >> 5), k + ((mv_x + 16) >> 5)
 
 
 def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
@@ -179,11 +186,16 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
     for i, cand in enumerate(cands):
         if cand is None:
             continue
-        if i >= per_field and not agrees(cand, cands[i - per_field], diff_thr):
-            continue
         mv_x, mv_y, conf = cand
         field, rest = divmod(i, per_field)
         j, k = divmod(rest, cand_cols)
+        if field:
+            # checked against the newer vector where the older one lies at t-1,
+            # which must be a block of the window
+            lj, lk = landing(j, k, mv_x, mv_y)
+            inside = 0 <= lj < WINDOW_ROWS and 0 <= lk < cand_cols
+            if not (inside and agrees(cand, cands[lj * cand_cols + lk], diff_thr)):
+                continue
         x = 32 * k + (mv_x if field else 0)
         y = 32 * j + (mv_y if field else 0)
         m = m1 if field else m0
@@ -212,38 +224,58 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
             result.update(has_bg=1, bg_index=bg_i, bg_conf=bg_conf, growth=growth)
             return result
 
-    # hole: without a background from the two passes, the neighbour on a side that
-    # the own block leaves is the background when it differs from the own block and
-    # its moved block does not reach the sub-block
+    # hole: without a background from the two passes, a sub-block that the own block
+    # leaves on a side may lie in the gap that opens behind it; see plan, section
+    # Foreground and background
     own = cands[own_index]
     if own is None:
         return result
     own_x, own_y = own[0], own[1]
-    ox = project(m0, own_x) - 16 * hx
-    oy = project(m0, own_y) - 16 * hy
-    sides = []                      # (window row, window column) of each neighbour
-    if oy > 0:
-        sides.append((1, left))
-    if ox > 0 and left >= 1:
-        sides.append((2, left - 1))
-    if ox < -16 and left + 1 < cand_cols:
-        sides.append((2, left + 1))
-    if oy < -16:
-        sides.append((3, left))
-    covered = {c[1] for c in covering}
-    for j, k in sides:              # in index order
-        i = j * cand_cols + k
-        cand = cands[i]
-        if cand is None or i in covered or masked(cand[0:2], (own_x, own_y)):
+
+    def offsets(j, k, cand):
+        # offset of a field-0 block's moved block from the sub-block, across and down
+        return (32 * (k - left) + project(m0, cand[0]) - 16 * hx,
+                32 * (j - 2) + project(m0, cand[1]) - 16 * hy)
+
+    # (axis, step of j, step of k, low side); in index order of their neighbours
+    sides = ((1, -1, 0, True), (0, 0, -1, True), (0, 0, 1, False), (1, 1, 0, False))
+    for axis, dj, dk, low in sides:
+        def leaves(offset):
+            return offset > 0 if low else offset < -16
+
+        def short(offset):
+            return offset <= -32 if low else offset >= 16
+
+        # the trailing block: the own block, then each neighbour that moves with it
+        if not leaves(offsets(2, left, own)[axis]):
             continue
-        # the neighbour stays short of the part the own block leaves, so the
-        # boundary parts, along the axis of that side only
-        if j == 2:
-            growth = -abs(own_x - cand[0])
-        else:
-            growth = -abs(own_y - cand[1])
-        result.update(has_bg=1, hole=1, bg_index=i, bg_conf=cand[2], growth=growth)
-        return result
+        step = 1
+        while True:
+            j, k = 2 + step * dj, left + step * dk
+            if not (0 <= j < WINDOW_ROWS and 0 <= k < cand_cols):
+                break
+            i = j * cand_cols + k
+            cand = cands[i]
+            if cand is None:
+                break
+            offset = offsets(j, k, cand)[axis]
+            if masked(cand[0:2], (own_x, own_y)):
+                if not leaves(offset):
+                    break
+                step += 1
+                continue
+            if short(offset):
+                # the boundary parts along the axis of that side only; the own
+                # block is the foreground, the f of the growth
+                if axis == 0:
+                    growth = -abs(own_x - cand[0])
+                else:
+                    growth = -abs(own_y - cand[1])
+                result.update(has_fg=1, fg_index=own_index, fg_conf=own[2],
+                              has_bg=1, hole=1, bg_index=i, bg_conf=cand[2],
+                              growth=growth)
+                return result
+            break
     return result
 
 
