@@ -34,7 +34,8 @@ module cand_window #(
   output logic [120*CAND_COLS-1:0]   win_mv_y,
   output logic [60*CAND_COLS-1:0]    win_conf,
   output logic [80*CAND_COLS-1:0]    win_dx,
-  output logic [80*CAND_COLS-1:0]    win_dy
+  output logic [80*CAND_COLS-1:0]    win_dy,
+  output logic [7:0]                 win_diff_thr
 );
 
   localparam logic [14:0] PHASE_RESET_DIGITS = 15'h2110;  // 128 = 256 - 2 * 64
@@ -110,7 +111,7 @@ module cand_window #(
   for (genvar entry = 0; entry < 10; entry++) begin : projector
     vector_projector #(
       .OLDER    (entry >= 5),
-      .SATURATE (entry == 2)
+      .SATURATE (entry < 5)
     ) u_projector (
       .digit_one      (phase_digits[4:0]),
       .digit_two      (phase_digits[9:5]),
@@ -283,6 +284,17 @@ module cand_window #(
   end
 
   // SUB-BLOCK TAGS
+  // DIFF_THR moves with the first sub-block of a frame, because the older field's agreement
+  // is judged in the window stage while the last sub-blocks of the frame before may still be
+  // ahead of it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_diff_thr <= 8'd8;
+    end else if (sb_valid && sb_frame_start) begin
+      win_diff_thr <= cur_set[25:18];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;

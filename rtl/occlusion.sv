@@ -273,6 +273,7 @@ module occlusion #(
   logic [60*CAND_COLS-1:0]   win_conf;
   logic [80*CAND_COLS-1:0]   win_dx;
   logic [80*CAND_COLS-1:0]   win_dy;
+  logic [7:0]                win_diff_thr;
 
   cand_window #(
     .CAND_COLS (CAND_COLS)
@@ -303,7 +304,8 @@ module occlusion #(
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
     .win_dx          (win_dx),
-    .win_dy          (win_dy)
+    .win_dy          (win_dy),
+    .win_diff_thr    (win_diff_thr)
   );
 
   // PROJECTION AND RANKING
@@ -341,6 +343,7 @@ module occlusion #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_diff_thr    (win_diff_thr),
     .rk_valid        (rk_valid),
     .rk_hx           (rk_hx),
     .rk_hy           (rk_hy),

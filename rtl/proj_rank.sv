@@ -19,6 +19,7 @@ module proj_rank #(
   input  logic [60*CAND_COLS-1:0]    win_conf,
   input  logic [80*CAND_COLS-1:0]    win_dx,
   input  logic [80*CAND_COLS-1:0]    win_dy,
+  input  logic [7:0]                 win_diff_thr,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [58:0]                cur_set,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -80,6 +81,7 @@ module proj_rank #(
   // the window holds clamped to 8 bits. An older vector that covers is within
   // +-96, so the clamp never reaches a foreground or background.
   logic [CANDIDATES-1:0]    cover_eligible;
+  logic [CANDIDATES-1:0]    older_agree;
   logic [7*CANDIDATES-1:0]  cover_cost;
   logic [9*CANDIDATES-1:0]  cover_place_x;
   logic [9*CANDIDATES-1:0]  cover_place_y;
@@ -127,7 +129,7 @@ module proj_rank #(
       assign total[pair] = partial[pair % 2] + 7'(distance_y[pair / 2]);
     end
 
-    assign cover_eligible[index] = win_live[index] & inside_x[win_hx] & inside_y[win_hy];
+    assign cover_eligible[index] = win_live[index] & inside_x[win_hx] & inside_y[win_hy] & older_agree[index];
     assign cover_cost[7*index +: 7] = total[{win_hy, win_hx}];
     if (index < FIELD_SIZE) begin : newer_place
       assign cover_place_x[9*index +: 9] = 9'(32 * COLUMN);
@@ -138,40 +140,176 @@ module proj_rank #(
     end
   end
 
+  // OLDER-FIELD AGREEMENT (cycle 4)
+  // An older vector counts only where the newer field's block that holds its centre at t-1
+  // carries a vector within DIFF_THR of it. Only a live older vector can cover, and it lies
+  // within +-127, so its low byte gives that block, at most four blocks away.
+  assign older_agree[FIELD_SIZE-1:0] = '1;
+
+  for (genvar index = FIELD_SIZE; index < CANDIDATES; index++) begin : agreement
+    localparam int COLUMN = index % CAND_COLS;
+    localparam int ROW = (index / CAND_COLS) % 5;
+
+    logic [7:0]  mv_x;
+    logic [7:0]  mv_y;
+    logic [3:0]  step_x;      // blocks moved by t-1, (mv + 16) >>> 5
+    logic [3:0]  step_y;
+    logic [4:0]  row_hit;
+    logic [CAND_COLS-1:0] column_hit;
+    logic        landed;
+    logic [12:0] newer_x;
+    logic [11:0] newer_y;
+    logic [13:0] change_x;
+    logic [12:0] change_y;
+    logic        negative_x;
+    logic        negative_y;
+    logic [12:0] flipped_x;
+    logic [11:0] flipped_y;
+    logic        far;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0] margin;      // DIFF_THR less the distance, only its sign is used
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign mv_x = win_mv_x[13*index +: 8];
+    assign mv_y = win_mv_y[12*index +: 8];
+    assign step_x = {mv_x[7], mv_x[7:5]} + 4'(mv_x[4]);
+    assign step_y = {mv_y[7], mv_y[7:5]} + 4'(mv_y[4]);
+
+    for (genvar row = 0; row < 5; row++) begin : row_select
+      assign row_hit[row] = step_y == 4'(row - ROW);
+    end
+
+    for (genvar column = 0; column < CAND_COLS; column++) begin : column_select
+      assign column_hit[column] = step_x == 4'(column - COLUMN);
+    end
+
+    always_comb begin
+      landed = 1'b0;
+      newer_x = '0;
+      newer_y = '0;
+      for (int row = 0; row < 5; row++) begin
+        for (int column = 0; column < CAND_COLS; column++) begin
+          if (row_hit[row] && column_hit[column]) begin
+            landed = landed | win_known[row*CAND_COLS + column];
+            newer_x = newer_x | win_mv_x[13*(row*CAND_COLS + column) +: 13];
+            newer_y = newer_y | win_mv_y[12*(row*CAND_COLS + column) +: 12];
+          end
+        end
+      end
+    end
+
+    // One's complement magnitudes, their carries and DIFF_THR in one sum, as in the mask.
+    assign change_x = {{6{mv_x[7]}}, mv_x} - {newer_x[12], newer_x};
+    assign change_y = {{5{mv_y[7]}}, mv_y} - {newer_y[11], newer_y};
+    assign negative_x = change_x[13];
+    assign negative_y = change_y[12];
+    assign flipped_x = change_x[12:0] ^ {13{negative_x}};
+    assign flipped_y = change_y[11:0] ^ {12{negative_y}};
+    assign far = (|flipped_x[12:8]) | (|flipped_y[11:8]);
+    assign margin = 11'(win_diff_thr) - 11'(flipped_x[7:0]) - 11'(flipped_y[7:0])
+                  - 11'(negative_x) - 11'(negative_y);
+    assign older_agree[index] = landed & ~far & ~margin[10];
+  end
+
   // LEAVING SIDES
-  // The own block leaves the low side of the sub-block when its offset is above 0 and the
-  // high side when it is below -16. A side counts only where the window holds its neighbour.
+  // A block leaves the low side of the sub-block when its offset is above 0 and the high
+  // side when it is below -16, and stays short of it at -32 or less and at 16 or more. The
+  // own block picks one side across and one down, each tested on its first two neighbours:
+  // whether the first stays short or leaves too, and whether the second stays short. Field-0
+  // displacements are clipped to +-127, so every such test holds beyond the byte.
   logic [1:0] leave_low_x;
   logic [1:0] leave_high_x;
-  logic [8:0] own_dy [2];
-  logic [8:0] side_dy;
+  logic [1:0] across_first_leaves;
+  logic [1:0] across_first_short;
+  logic [1:0] across_second_short;
+  logic [1:0] down_leave [2][2];   // by hx and hy: high, low
+  logic [2:0] down_tests [2][2];
   logic [3:0] cover_leave;   // high down, low down, high across, low across
+  logic [5:0] cover_chain;   // down: second short, first short, first leaves; across: same
 
   for (genvar half = 0; half < 2; half++) begin : side
     localparam int LEFT = half ? LEFT_ODD : LEFT_EVEN;
     localparam int OWN = half ? OWN_ODD : OWN_EVEN;
 
     logic [8:0] own_dx;
+    logic [8:0] own_dy;
+    logic [8:0] low_dx [2];
+    logic [8:0] high_dx [2];
+    logic       low_exists [2];
+    logic       high_exists [2];
+    logic       low_x;
+    logic       high_x;
 
     assign own_dx = {win_dx[8*OWN + 7], win_dx[8*OWN +: 8]};
-    assign own_dy[half] = {win_dy[8*OWN + 7], win_dy[8*OWN +: 8]};
-    if (LEFT >= 1) begin : low
-      assign leave_low_x[half] = $signed(own_dx) > $signed(9'(16 * half));
-    end else begin : no_low
-      assign leave_low_x[half] = 1'b0;
+    assign own_dy = {win_dy[8*OWN + 7], win_dy[8*OWN +: 8]};
+
+    // neighbours across, nearest first
+    for (genvar step = 0; step < 2; step++) begin : across
+      localparam int LOW = OWN - step - 1;
+      localparam int HIGH = OWN + step + 1;
+
+      if (LEFT - step - 1 >= 0) begin : low
+        assign low_exists[step] = 1'b1;
+        assign low_dx[step] = {win_dx[8*LOW + 7], win_dx[8*LOW +: 8]};
+      end else begin : no_low
+        assign low_exists[step] = 1'b0;
+        assign low_dx[step] = '0;
+      end
+      if (LEFT + step + 1 < CAND_COLS) begin : high
+        assign high_exists[step] = 1'b1;
+        assign high_dx[step] = {win_dx[8*HIGH + 7], win_dx[8*HIGH +: 8]};
+      end else begin : no_high
+        assign high_exists[step] = 1'b0;
+        assign high_dx[step] = '0;
+      end
     end
-    if (LEFT + 1 < CAND_COLS) begin : high
-      assign leave_high_x[half] = $signed(own_dx) < $signed(9'(16 * half - 16));
-    end else begin : no_high
-      assign leave_high_x[half] = 1'b0;
+
+    assign low_x = low_exists[0] & ($signed(own_dx) > $signed(9'(16 * half)));
+    assign high_x = high_exists[0] & ($signed(own_dx) < $signed(9'(16 * half - 16)));
+    assign leave_low_x[half] = low_x;
+    assign leave_high_x[half] = high_x;
+
+    // offset = 32 * step + dx - 16 * hx, so each test moves its bound by the step
+    assign across_first_leaves[half] = low_x ? $signed(low_dx[0]) > $signed(9'(32 + 16 * half))
+                                             : $signed(high_dx[0]) < $signed(9'(16 * half - 48));
+    assign across_first_short[half] = low_x ? $signed(low_dx[0]) <= $signed(9'(16 * half))
+                                            : $signed(high_dx[0]) >= $signed(9'(16 * half - 16));
+    assign across_second_short[half] = low_x ? low_exists[1] & ($signed(low_dx[1]) <= $signed(9'(32 + 16 * half)))
+                                             : high_exists[1] & ($signed(high_dx[1]) >= $signed(9'(16 * half - 48)));
+
+    // neighbours down, nearest first, in the own column
+    logic [8:0] above_dy [2];
+    logic [8:0] below_dy [2];
+
+    for (genvar step = 0; step < 2; step++) begin : down
+      localparam int ABOVE = OWN - (step + 1) * CAND_COLS;
+      localparam int BELOW = OWN + (step + 1) * CAND_COLS;
+
+      assign above_dy[step] = {win_dy[8*ABOVE + 7], win_dy[8*ABOVE +: 8]};
+      assign below_dy[step] = {win_dy[8*BELOW + 7], win_dy[8*BELOW +: 8]};
+    end
+
+    // the vertical tests take both halves of hy, selected below
+    for (genvar row_half = 0; row_half < 2; row_half++) begin : vertical
+      logic low_y;
+
+      assign low_y = $signed(own_dy) > $signed(9'(16 * row_half));
+      assign down_leave[half][row_half] = {$signed(own_dy) < $signed(9'(16 * row_half - 16)), low_y};
+      assign down_tests[half][row_half] = low_y
+        ? {$signed(above_dy[1]) <= $signed(9'(32 + 16 * row_half)),
+           $signed(above_dy[0]) <= $signed(9'(16 * row_half)),
+           $signed(above_dy[0]) > $signed(9'(32 + 16 * row_half))}
+        : {$signed(below_dy[1]) >= $signed(9'(16 * row_half - 48)),
+           $signed(below_dy[0]) >= $signed(9'(16 * row_half - 16)),
+           $signed(below_dy[0]) < $signed(9'(16 * row_half - 48))};
     end
   end
 
-  assign side_dy = win_hx ? own_dy[1] : own_dy[0];
   assign cover_leave[0] = leave_low_x[win_hx];
   assign cover_leave[1] = leave_high_x[win_hx];
-  assign cover_leave[2] = win_hy ? ($signed(side_dy) > 9'sd16) : ($signed(side_dy) > 9'sd0);
-  assign cover_leave[3] = win_hy ? ($signed(side_dy) < 9'sd0) : ($signed(side_dy) < -9'sd16);
+  assign cover_leave[3:2] = down_leave[win_hx][win_hy];
+  assign cover_chain[2:0] = {across_second_short[win_hx], across_first_short[win_hx], across_first_leaves[win_hx]};
+  assign cover_chain[5:3] = down_tests[win_hx][win_hy];
 
   // PAIR ORDER
   // Every pair of costs is compared once here, and both minimum stages select
@@ -189,6 +327,7 @@ module proj_rank #(
   logic [CANDIDATES-1:0]    cost_eligible;
   logic [FIELD_SIZE-1:0]    cost_known;
   logic [3:0]               cost_leave;
+  logic [5:0]               cost_chain;
   logic [PAIRS-1:0]         cost_order;
   logic [13*CANDIDATES-1:0] cost_mv_x;
   logic [12*CANDIDATES-1:0] cost_mv_y;
@@ -201,10 +340,12 @@ module proj_rank #(
       cost_eligible <= '0;
       cost_known <= '0;
       cost_leave <= '0;
+      cost_chain <= '0;
     end else begin
       cost_eligible <= cover_eligible;
       cost_known <= win_known;
       cost_leave <= cover_leave;
+      cost_chain <= cover_chain;
     end
   end
 
@@ -247,58 +388,60 @@ module proj_rank #(
   );
 
   // HOLE NEIGHBOURS
-  // The neighbour on each side that the own block leaves, one across and one down, with
-  // its distance from the own block's vector and the part of it along that side's axis.
-  // The threshold is applied a cycle later, where the first sub-block of a frame meets
+  // The first two neighbours on the side across and the side down that the own block
+  // leaves, with their distance from the own block's vector and its part along the side's
+  // axis. The threshold is applied a cycle later, where the first sub-block of a frame meets
   // its own DIFF_THR.
   logic [12:0] own_mv_x;
   logic [11:0] own_mv_y;
   logic        own_known;
   logic [5:0]  own_index;
-  logic [5:0]  across_index;
-  logic [5:0]  down_index;
+  logic [5:0]  own_conf;
 
   assign own_mv_x = cost_tag[1] ? cost_mv_x[13*OWN_ODD +: 13] : cost_mv_x[13*OWN_EVEN +: 13];
   assign own_mv_y = cost_tag[1] ? cost_mv_y[12*OWN_ODD +: 12] : cost_mv_y[12*OWN_EVEN +: 12];
   assign own_known = cost_tag[1] ? cost_known[OWN_ODD] : cost_known[OWN_EVEN];
   assign own_index = cost_tag[1] ? 6'(OWN_ODD) : 6'(OWN_EVEN);
-  assign across_index = cost_leave[0] ? own_index - 6'd1 : own_index + 6'd1;
-  assign down_index = cost_leave[2] ? own_index - 6'(CAND_COLS) : own_index + 6'(CAND_COLS);
+  assign own_conf = cost_conf[6*own_index +: 6];
 
   localparam int FIELD_BITS = $clog2(FIELD_SIZE);
 
-  logic [FIELD_SIZE-1:0] field_open;   // valid and not covering
-
-  assign field_open = cost_known & ~cost_eligible[FIELD_SIZE-1:0];
-
-  logic [1:0]  near_open;      // down, across
-  logic [27:0] near_distance;
-  logic [25:0] near_part;
-  logic [11:0] near_index;
-  logic [11:0] near_conf;
+  logic [1:0]  near_leave;      // down, across
+  logic [3:0]  near_known;      // way, then step
+  logic [55:0] near_distance;
+  logic [51:0] near_part;
+  logic [23:0] near_index;
+  logic [23:0] near_conf;
 
   for (genvar way = 0; way < 2; way++) begin : near
-    logic [5:0]  index;
-    logic [12:0] mv_x;
-    logic [11:0] mv_y;
-    logic [13:0] apart_x;
-    logic [12:0] apart_y;
-    logic [12:0] size_x;
-    logic [11:0] size_y;
+    assign near_leave[way] = (|cost_leave[2*way +: 2]) & own_known;
 
-    assign index = way ? down_index : across_index;
-    assign mv_x = cost_mv_x[13*index +: 13];
-    assign mv_y = cost_mv_y[12*index +: 12];
-    assign apart_x = {own_mv_x[12], own_mv_x} - {mv_x[12], mv_x};
-    assign apart_y = {own_mv_y[11], own_mv_y} - {mv_y[11], mv_y};
-    assign size_x = apart_x[13] ? 13'(-apart_x) : apart_x[12:0];
-    assign size_y = apart_y[12] ? 12'(-apart_y) : apart_y[11:0];
+    for (genvar step = 0; step < 2; step++) begin : position
+      localparam int SLOT = 2 * way + step;
+      localparam int STRIDE = (step + 1) * (way ? CAND_COLS : 1);
 
-    assign near_open[way] = (|cost_leave[2*way +: 2]) & own_known & field_open[index[FIELD_BITS-1:0]];
-    assign near_distance[14*way +: 14] = 14'(size_x) + 14'(size_y);
-    assign near_part[13*way +: 13] = way ? 13'(size_y) : size_x;
-    assign near_index[6*way +: 6] = index;
-    assign near_conf[6*way +: 6] = cost_conf[6*index +: 6];
+      logic [5:0]  index;
+      logic [12:0] mv_x;
+      logic [11:0] mv_y;
+      logic [13:0] apart_x;
+      logic [12:0] apart_y;
+      logic [12:0] size_x;
+      logic [11:0] size_y;
+
+      assign index = cost_leave[2*way] ? own_index - 6'(STRIDE) : own_index + 6'(STRIDE);
+      assign mv_x = cost_mv_x[13*index +: 13];
+      assign mv_y = cost_mv_y[12*index +: 12];
+      assign apart_x = {own_mv_x[12], own_mv_x} - {mv_x[12], mv_x};
+      assign apart_y = {own_mv_y[11], own_mv_y} - {mv_y[11], mv_y};
+      assign size_x = apart_x[13] ? 13'(-apart_x) : apart_x[12:0];
+      assign size_y = apart_y[12] ? 12'(-apart_y) : apart_y[11:0];
+
+      assign near_known[SLOT] = cost_known[index[FIELD_BITS-1:0]];
+      assign near_distance[14*SLOT +: 14] = 14'(size_x) + 14'(size_y);
+      assign near_part[13*SLOT +: 13] = way ? 13'(size_y) : size_x;
+      assign near_index[6*SLOT +: 6] = index;
+      assign near_conf[6*SLOT +: 6] = cost_conf[6*index +: 6];
+    end
   end
 
   logic                     fg_found;
@@ -315,12 +458,15 @@ module proj_rank #(
   logic [6*CANDIDATES-1:0]  fore_conf;
   logic [9*CANDIDATES-1:0]  fore_place_x;
   logic [9*CANDIDATES-1:0]  fore_place_y;
-  logic [1:0]               side_open;
+  logic [1:0]               side_leave;
+  logic [3:0]               side_known;
+  logic [5:0]               side_chain;
   logic                     side_top;
-  logic [27:0]              side_distance;
-  logic [25:0]              side_part;
-  logic [11:0]              side_index;
-  logic [11:0]              side_conf;
+  logic [55:0]              side_distance;
+  logic [51:0]              side_part;
+  logic [23:0]              side_index;
+  logic [23:0]              side_conf;
+  logic [5:0]               side_own_conf;
 
   // Without a foreground the select gives zero data and index 0.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -329,13 +475,17 @@ module proj_rank #(
       fg_index <= 6'd63;
       fg_conf <= '0;
       fore_eligible <= '0;
-      side_open <= '0;
+      side_leave <= '0;
+      side_known <= '0;
+      side_chain <= '0;
     end else begin
       fg_found <= fore_found;
       fg_index <= fore_min_index | {6{~fore_found}};
       fg_conf <= fore_min_data[23:18];
       fore_eligible <= cost_eligible;
-      side_open <= near_open;
+      side_leave <= near_leave;
+      side_known <= near_known;
+      side_chain <= cost_chain;
     end
   end
 
@@ -355,6 +505,7 @@ module proj_rank #(
     side_part <= near_part;
     side_index <= near_index;
     side_conf <= near_conf;
+    side_own_conf <= own_conf;
   end
 
   // DIFFERENCE THRESHOLD
@@ -433,23 +584,35 @@ module proj_rank #(
   end
 
   // HOLE BACKGROUND
-  // Of the two open sides the lower index wins, which puts the row above first.
-  logic [1:0]  side_apart;
+  // On each side the first neighbour is the background when it differs and stays short. The
+  // second is when the first moves with the own block and leaves the sub-block too. Of the
+  // two sides the lower index wins, which puts the row above first.
+  logic [1:0]  side_found;
+  logic [1:0]  side_second;
   logic        side_down;
+  logic [5:0]  side_slot;
   logic        hole_found;
   logic [5:0]  hole_index;
   logic [5:0]  hole_conf;
   logic [15:0] hole_growth;
 
   for (genvar way = 0; way < 2; way++) begin : apart
-    assign side_apart[way] = side_open[way] & (side_distance[14*way +: 14] > 14'(diff_thr));
+    logic [1:0] far;
+    logic [2:0] chain;   // second short, first short, first leaves
+
+    assign far[0] = side_distance[14*(2*way) +: 14] > 14'(diff_thr);
+    assign far[1] = side_distance[14*(2*way + 1) +: 14] > 14'(diff_thr);
+    assign chain = side_chain[3*way +: 3];
+    assign side_second[way] = ~far[0] & chain[0] & side_known[2*way + 1] & far[1] & chain[2];
+    assign side_found[way] = side_leave[way] & side_known[2*way] & ((far[0] & chain[1]) | side_second[way]);
   end
 
-  assign side_down = side_apart[1] & (side_top | ~side_apart[0]);
-  assign hole_found = |side_apart;
-  assign hole_index = hole_found ? side_index[6*side_down +: 6] : 6'd63;
-  assign hole_conf = {6{hole_found}} & side_conf[6*side_down +: 6];
-  assign hole_growth = {16{hole_found}} & (16'd0 - 16'(side_part[13*side_down +: 13]));
+  assign side_down = side_found[1] & (side_top | ~side_found[0]);
+  assign side_slot = 6'({side_down, side_second[side_down]});
+  assign hole_found = |side_found;
+  assign hole_index = hole_found ? side_index[6*side_slot +: 6] : 6'd63;
+  assign hole_conf = {6{hole_found}} & side_conf[6*side_slot +: 6];
+  assign hole_growth = {16{hole_found}} & (16'd0 - 16'(side_part[13*side_slot +: 13]));
 
   logic                     mask_fg_found;
   logic [5:0]               mask_fg_index;
@@ -462,6 +625,7 @@ module proj_rank #(
   logic [5:0]               mask_hole_index;
   logic [5:0]               mask_hole_conf;
   logic [15:0]              mask_hole_growth;
+  logic [5:0]               mask_own_conf;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -489,6 +653,7 @@ module proj_rank #(
     mask_order <= fore_order;
     mask_growth <= candidate_growth;
     mask_conf <= fore_conf;
+    mask_own_conf <= side_own_conf;
   end
 
   // BACKGROUND MINIMUM (cycle 7)
@@ -516,7 +681,13 @@ module proj_rank #(
 
   // RESULT REGISTER
   // The select gives zero data and index 0 when it finds nothing, so the hole's fields are
-  // ORed in then.
+  // ORed in then. A hole's foreground is its own block.
+  logic       hole;
+  logic [5:0] own_slot;
+
+  assign hole = ~back_found & mask_hole_found;
+  assign own_slot = mask_tag[1] ? 6'(OWN_ODD) : 6'(OWN_EVEN);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rk_valid <= 1'b0;
@@ -539,11 +710,11 @@ module proj_rank #(
       rk_row_start <= mask_tag[3];
       rk_frame_start <= mask_tag[4];
       rk_frame_end <= mask_tag[5];
-      rk_has_fg <= mask_fg_found;
+      rk_has_fg <= mask_fg_found | hole;
       rk_has_bg <= back_found | mask_hole_found;
-      rk_fg_index <= mask_fg_index;
+      rk_fg_index <= hole ? own_slot : mask_fg_index;
       rk_bg_index <= back_min_index | ({6{~back_found}} & mask_hole_index);
-      rk_fg_conf <= mask_fg_conf;
+      rk_fg_conf <= hole ? mask_own_conf : mask_fg_conf;
       rk_bg_conf <= back_min_data[5:0] | ({6{~back_found}} & mask_hole_conf);
       rk_growth <= {back_min_data[20], back_min_data[20:6]} | ({16{~back_found}} & mask_hole_growth);
     end

@@ -176,61 +176,6 @@ module vec_ingest (
     end
   end
 
-  // FIELD AGREEMENT
-  // The field-1 vector of a block stays valid only when its field-0 vector is valid and within
-  // DIFF_THR of it, because a block that changed in between no longer shows what lies there.
-  // The frame's threshold comes with its first beat. Both skid entries are judged against both
-  // thresholds from their flops, so the head select and the frame start only pick a result.
-  logic [7:0] frame_diff_thr;
-  logic [1:0] agree [2];      // skid entry, then frame start (1) or within a frame (0)
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_diff_thr <= RESET_SET[25:18];
-    end else if (start_frame) begin
-      frame_diff_thr <= start_set[25:18];
-    end
-  end
-
-  for (genvar n = 0; n < 2; n++) begin : g_agreement
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] data;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [13:0] change_x;
-    logic [12:0] change_y;
-    logic        negative_x;
-    logic        negative_y;
-    logic [12:0] flipped_x;
-    logic [11:0] flipped_y;
-    logic        far;
-
-    assign data = buffer_data[n];
-    assign change_x = {data[44], data[44:32]} - {data[12], data[12:0]};
-    assign change_y = {data[56], data[56:45]} - {data[24], data[24:13]};
-    assign negative_x = change_x[13];
-    assign negative_y = change_y[12];
-
-    // One's complement magnitudes, their carries and DIFF_THR in one sum, as in the mask. A
-    // change with a higher byte set never agrees.
-    assign flipped_x = change_x[12:0] ^ {13{negative_x}};
-    assign flipped_y = change_y[11:0] ^ {12{negative_y}};
-    assign far = (|flipped_x[12:8]) | (|flipped_y[11:8]);
-
-    for (genvar start = 0; start < 2; start++) begin : g_threshold
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [10:0] margin;    // DIFF_THR less the distance, only its sign is used
-      /* verilator lint_on UNUSEDSIGNAL */
-
-      assign margin = 11'(start ? start_set[25:18] : frame_diff_thr) - 11'(flipped_x[7:0])
-                    - 11'(flipped_y[7:0]) - 11'(negative_x) - 11'(negative_y);
-      assign agree[n][start] = data[31] & ~far & ~margin[10];
-    end
-  end
-
-  logic write_agree;
-
-  assign write_agree = agree[read_pointer][start_frame];
-
   // WRITE BUS
 
   // One register stage for each half of the ring, so each bus drives only its own four macros.
@@ -256,29 +201,17 @@ module vec_ingest (
     .gated_clk (east_clk)
   );
 
-  // The agreement has a flop of its own beside its logic and clears the valid bit after the
-  // register, where the bus to the macros has time to spare.
-  logic [63:0] west_data;
-  logic [63:0] east_data;
-  logic        west_agree;
-  logic        east_agree;
-
   always_ff @(posedge west_clk) begin
     wr_west_slot <= ingest_row[2:0];
     wr_west_address <= column;
-    west_data <= head_data;
-    west_agree <= write_agree;
+    wr_west_data <= head_data;
   end
 
   always_ff @(posedge east_clk) begin
     wr_east_slot <= ingest_row[2:0];
     wr_east_address <= column;
-    east_data <= head_data;
-    east_agree <= write_agree;
+    wr_east_data <= head_data;
   end
-
-  assign wr_west_data = {west_data[63] & west_agree, west_data[62:0]};
-  assign wr_east_data = {east_data[63] & east_agree, east_data[62:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

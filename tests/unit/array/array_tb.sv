@@ -63,6 +63,7 @@ module array_tb #(
   logic [5:0]                 rk_fg_conf;
   logic [5:0]                 rk_bg_conf;
   logic [15:0]                rk_growth;
+  logic [7:0]                 win_diff_thr;
 
   cand_window #(
     .CAND_COLS (CAND_COLS)
@@ -93,7 +94,8 @@ module array_tb #(
     .win_mv_y        (win_mv_y),
     .win_conf        (win_conf),
     .win_dx          (win_dx),
-    .win_dy          (win_dy)
+    .win_dy          (win_dy),
+    .win_diff_thr    (win_diff_thr)
   );
 
   proj_rank #(
@@ -114,6 +116,7 @@ module array_tb #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_diff_thr    (win_diff_thr),
     .cur_set         (cur_set),
     .rk_valid        (rk_valid),
     .rk_hx           (rk_hx),
