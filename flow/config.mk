@@ -85,9 +85,9 @@ PLACE_TIMING_DRIVEN = 1
 # Flops on the band SRAMs' read data (8 x 64), moved beside their pins
 READ_CAPTURE_FLOPS  = 512
 # Flops moved onto the logic that drives them after global placement, and
-# their count at CAND_COLS 2 (20 eligibility flops, 2 agreement flops)
-PULL_FLOPS          = u_proj_rank.mask_eligible* u_vec_ingest.west_agree* u_vec_ingest.east_agree*
-PULL_FLOP_COUNT     = 22
+# their count at CAND_COLS 2 (the 20 eligibility flops of the mask stage)
+PULL_FLOPS          = u_proj_rank.mask_eligible*
+PULL_FLOP_COUNT     = 20
 # Flops also pulled when their D pin's setup slack (ns) after global placement
 # is below PULL_SLACK: the growth and confidence flops of the mask stage
 PULL_SLACK_FLOPS    = u_proj_rank.back_data_in*

@@ -173,8 +173,7 @@ if {$moved != $::env(READ_CAPTURE_FLOPS)} {
 # placement leaves them by their loads: the mask stage's eligibility flops
 # sat about 600 um from the mask logic beside the background select, which
 # had 2 ns to spare (build/rel15: -0.50 ns on fg_mv_x to mask_eligible, 1.6 ns
-# of it in the last wires), and the field agreement's flops feed only the
-# write bus, which has 5.6 ns to spare to the macros. Each flop of
+# of it in the last wires). Each flop of
 # PULL_FLOPS is pulled; so is each flop of PULL_SLACK_FLOPS whose D pin has
 # less than PULL_SLACK ns of setup slack at this placement (the growth
 # flops of the mask stage, which have about 5 ns to spare after them).
