@@ -185,6 +185,14 @@ module boundary_tracker (
   assign p_write_done = p_enable && p_request_write;
   assign p_unclaimed_next = p_unclaimed + {9'd0, p_write_done} - {9'd0, p_claim};
 
+  // The claim comes from the issue point at the far end of the die within the cycle, so the
+  // credit flag only selects on it instead of waiting for the count.
+  logic p_unclaimed_zero;
+  logic p_unclaimed_one;
+
+  assign p_unclaimed_zero = p_unclaimed == 10'd0;
+  assign p_unclaimed_one = p_unclaimed == 10'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_enable <= 1'b0;
@@ -208,7 +216,8 @@ module boundary_tracker (
       p_used <= p_used + {9'd0, p_write} - {9'd0, p_read};
       p_fill <= p_fill + {9'd0, p_write_done} - {9'd0, p_read};
       p_unclaimed <= p_unclaimed_next;
-      p_avail <= (p_unclaimed_next != 10'd0);
+      p_avail <= p_claim ? !(p_unclaimed_one && !p_write_done || p_unclaimed_zero && p_write_done)
+                         : !p_unclaimed_zero || p_write_done;
       fetch_count <= fetch_count + {2'd0, p_read} - {2'd0, fetch_pop};
     end
   end
@@ -413,6 +422,8 @@ module boundary_tracker (
   logic [9:0]  u_fill;        // written and not yet read
   logic [9:0]  u_free;        // neither claimed nor holding an undrained word
   logic [9:0]  u_free_next;
+  logic        u_free_zero;    // the claim selects between these, as for p_avail
+  logic        u_free_one;
   logic [2:0]  drain_count;
   logic        drain_take;
   logic        u_claim;
@@ -438,6 +449,8 @@ module boundary_tracker (
   assign u_claim = iss_valid && iss_pair;
   assign u_write_done = u_enable && u_request_write;
   assign u_free_next = u_free + {9'd0, u_read} - {9'd0, u_claim};
+  assign u_free_zero = u_free == 10'd0;
+  assign u_free_one = u_free == 10'd1;
   assign drain_take = hist_out_valid && hist_out_ready;
 
   // The ring never holds a whole frame, so at most one start of frame is in it.
@@ -468,7 +481,7 @@ module boundary_tracker (
       end
       u_fill <= u_fill + {9'd0, u_write_done} - {9'd0, u_read};
       u_free <= u_free_next;
-      u_avail <= (u_free_next != 10'd0);
+      u_avail <= u_claim ? !(u_free_one && !u_read || u_free_zero && u_read) : !u_free_zero || u_read;
       drain_count <= drain_count + {2'd0, u_read} - {2'd0, drain_take};
       if (u_write && even_frame_start) begin
         sof_pending <= 1'b1;

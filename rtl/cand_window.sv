@@ -35,6 +35,8 @@ module cand_window #(
   output logic [60*CAND_COLS-1:0]    win_conf,
   output logic [80*CAND_COLS-1:0]    win_dx,
   output logic [80*CAND_COLS-1:0]    win_dy,
+  output logic [20*CAND_COLS-1:0]    win_step_x,  // field 1: blocks moved by t-1
+  output logic [20*CAND_COLS-1:0]    win_step_y,
   output logic [7:0]                 win_diff_thr
 );
 
@@ -162,6 +164,22 @@ module cand_window #(
     end
   end
 
+  // OLDER-FIELD STEPS
+  // Blocks that an older vector moves by t-1, (mv + 16) >>> 5, from the clamped byte. Only a
+  // vector within +-127 can cover, so the clamp never changes a step that is used.
+  logic [19:0] entry_step_x;
+  logic [19:0] entry_step_y;
+
+  for (genvar entry = 5; entry < 10; entry++) begin : step
+    logic [4:0] high_x;   // bits 7 to 4 of the vector
+    logic [4:0] high_y;
+
+    assign high_x = {entry_mv_x[13*entry + 7], entry_mv_x[13*entry + 4 +: 4]};
+    assign high_y = {entry_mv_y[12*entry + 7], entry_mv_y[12*entry + 4 +: 4]};
+    assign entry_step_x[4*(entry-5) +: 4] = high_x[4:1] + 4'(high_x[0]);
+    assign entry_step_y[4*(entry-5) +: 4] = high_y[4:1] + 4'(high_y[0]);
+  end
+
   // WINDOW SHIFT
   // An entry that carries the column before it again reloads the newest window column in
   // place and the older columns hold, so the two column groups have their own clock gates.
@@ -249,6 +267,30 @@ module cand_window #(
       assign win_conf[6*INDEX +: 6] = conf_q;
       assign win_dx[8*INDEX +: 8] = dx_q;
       assign win_dy[8*INDEX +: 8] = dy_q;
+    end
+  end
+
+  for (genvar entry = 0; entry < 5; entry++) begin : step_row
+    for (genvar column = 0; column < CAND_COLS; column++) begin : step_column
+      localparam int INDEX = entry * CAND_COLS + column;
+
+      logic [3:0] step_x_q;
+      logic [3:0] step_y_q;
+
+      if (column == CAND_COLS - 1) begin : entering
+        always_ff @(posedge newest_clk) begin
+          step_x_q <= entry_step_x[4*entry +: 4];
+          step_y_q <= entry_step_y[4*entry +: 4];
+        end
+      end else begin : shifting
+        always_ff @(posedge window_clk) begin
+          step_x_q <= win_step_x[4*(INDEX+1) +: 4];
+          step_y_q <= win_step_y[4*(INDEX+1) +: 4];
+        end
+      end
+
+      assign win_step_x[4*INDEX +: 4] = step_x_q;
+      assign win_step_y[4*INDEX +: 4] = step_y_q;
     end
   end
 

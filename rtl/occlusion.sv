@@ -273,6 +273,8 @@ module occlusion #(
   logic [60*CAND_COLS-1:0]   win_conf;
   logic [80*CAND_COLS-1:0]   win_dx;
   logic [80*CAND_COLS-1:0]   win_dy;
+  logic [20*CAND_COLS-1:0]   win_step_x;
+  logic [20*CAND_COLS-1:0]   win_step_y;
   logic [7:0]                win_diff_thr;
 
   cand_window #(
@@ -305,6 +307,8 @@ module occlusion #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_step_x      (win_step_x),
+    .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr)
   );
 
@@ -343,6 +347,8 @@ module occlusion #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_step_x      (win_step_x),
+    .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr),
     .rk_valid        (rk_valid),
     .rk_hx           (rk_hx),

@@ -19,6 +19,8 @@ module proj_rank #(
   input  logic [60*CAND_COLS-1:0]    win_conf,
   input  logic [80*CAND_COLS-1:0]    win_dx,
   input  logic [80*CAND_COLS-1:0]    win_dy,
+  input  logic [20*CAND_COLS-1:0]    win_step_x,
+  input  logic [20*CAND_COLS-1:0]    win_step_y,
   input  logic [7:0]                 win_diff_thr,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [58:0]                cur_set,
@@ -143,7 +145,7 @@ module proj_rank #(
   // OLDER-FIELD AGREEMENT (cycle 4)
   // An older vector counts only where the newer field's block that holds its centre at t-1
   // carries a vector within DIFF_THR of it. Only a live older vector can cover, and it lies
-  // within +-127, so its low byte gives that block, at most four blocks away.
+  // within +-127, so that block is at most four blocks away and its low byte is the vector.
   assign older_agree[FIELD_SIZE-1:0] = '1;
 
   for (genvar index = FIELD_SIZE; index < CANDIDATES; index++) begin : agreement
@@ -152,7 +154,7 @@ module proj_rank #(
 
     logic [7:0]  mv_x;
     logic [7:0]  mv_y;
-    logic [3:0]  step_x;      // blocks moved by t-1, (mv + 16) >>> 5
+    logic [3:0]  step_x;
     logic [3:0]  step_y;
     logic [4:0]  row_hit;
     logic [CAND_COLS-1:0] column_hit;
@@ -172,8 +174,8 @@ module proj_rank #(
 
     assign mv_x = win_mv_x[13*index +: 8];
     assign mv_y = win_mv_y[12*index +: 8];
-    assign step_x = {mv_x[7], mv_x[7:5]} + 4'(mv_x[4]);
-    assign step_y = {mv_y[7], mv_y[7:5]} + 4'(mv_y[4]);
+    assign step_x = win_step_x[4*(index - FIELD_SIZE) +: 4];
+    assign step_y = win_step_y[4*(index - FIELD_SIZE) +: 4];
 
     for (genvar row = 0; row < 5; row++) begin : row_select
       assign row_hit[row] = step_y == 4'(row - ROW);
@@ -328,6 +330,7 @@ module proj_rank #(
   logic [FIELD_SIZE-1:0]    cost_known;
   logic [3:0]               cost_leave;
   logic [5:0]               cost_chain;
+  logic [7:0]               cost_diff_thr;
   logic [PAIRS-1:0]         cost_order;
   logic [13*CANDIDATES-1:0] cost_mv_x;
   logic [12*CANDIDATES-1:0] cost_mv_y;
@@ -341,11 +344,13 @@ module proj_rank #(
       cost_known <= '0;
       cost_leave <= '0;
       cost_chain <= '0;
+      cost_diff_thr <= 8'd8;
     end else begin
       cost_eligible <= cover_eligible;
       cost_known <= win_known;
       cost_leave <= cover_leave;
       cost_chain <= cover_chain;
+      cost_diff_thr <= win_diff_thr;
     end
   end
 
@@ -389,9 +394,8 @@ module proj_rank #(
 
   // HOLE NEIGHBOURS
   // The first two neighbours on the side across and the side down that the own block
-  // leaves, with their distance from the own block's vector and its part along the side's
-  // axis. The threshold is applied a cycle later, where the first sub-block of a frame meets
-  // its own DIFF_THR.
+  // leaves: whether each differs from the own block by more than DIFF_THR, and the hole's
+  // growth that it would give, the negated part of that distance along the side's axis.
   logic [12:0] own_mv_x;
   logic [11:0] own_mv_y;
   logic        own_known;
@@ -408,8 +412,8 @@ module proj_rank #(
 
   logic [1:0]  near_leave;      // down, across
   logic [3:0]  near_known;      // way, then step
-  logic [55:0] near_distance;
-  logic [51:0] near_part;
+  logic [3:0]  near_far;
+  logic [63:0] near_growth;
   logic [23:0] near_index;
   logic [23:0] near_conf;
 
@@ -425,20 +429,37 @@ module proj_rank #(
       logic [11:0] mv_y;
       logic [13:0] apart_x;
       logic [12:0] apart_y;
-      logic [12:0] size_x;
-      logic [11:0] size_y;
+      logic        negative_x;
+      logic        negative_y;
+      logic [12:0] flipped_x;
+      logic [11:0] flipped_y;
+      logic        far;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [10:0] margin;    // DIFF_THR less the distance, only its sign is used
+      /* verilator lint_on UNUSEDSIGNAL */
 
       assign index = cost_leave[2*way] ? own_index - 6'(STRIDE) : own_index + 6'(STRIDE);
       assign mv_x = cost_mv_x[13*index +: 13];
       assign mv_y = cost_mv_y[12*index +: 12];
       assign apart_x = {own_mv_x[12], own_mv_x} - {mv_x[12], mv_x};
       assign apart_y = {own_mv_y[11], own_mv_y} - {mv_y[11], mv_y};
-      assign size_x = apart_x[13] ? 13'(-apart_x) : apart_x[12:0];
-      assign size_y = apart_y[12] ? 12'(-apart_y) : apart_y[11:0];
+      assign negative_x = apart_x[13];
+      assign negative_y = apart_y[12];
+
+      // One's complement magnitudes, their carries and DIFF_THR in one sum, as in the mask.
+      assign flipped_x = apart_x[12:0] ^ {13{negative_x}};
+      assign flipped_y = apart_y[11:0] ^ {12{negative_y}};
+      assign far = (|flipped_x[12:8]) | (|flipped_y[11:8]);
+      assign margin = 11'(cost_diff_thr) - 11'(flipped_x[7:0]) - 11'(flipped_y[7:0])
+                    - 11'(negative_x) - 11'(negative_y);
 
       assign near_known[SLOT] = cost_known[index[FIELD_BITS-1:0]];
-      assign near_distance[14*SLOT +: 14] = 14'(size_x) + 14'(size_y);
-      assign near_part[13*SLOT +: 13] = way ? 13'(size_y) : size_x;
+      assign near_far[SLOT] = far | margin[10];
+      if (way == 0) begin : across
+        assign near_growth[16*SLOT +: 16] = negative_x ? {{2{apart_x[13]}}, apart_x} : 16'd0 - {{2{apart_x[13]}}, apart_x};
+      end else begin : down
+        assign near_growth[16*SLOT +: 16] = negative_y ? {{3{apart_y[12]}}, apart_y} : 16'd0 - {{3{apart_y[12]}}, apart_y};
+      end
       assign near_index[6*SLOT +: 6] = index;
       assign near_conf[6*SLOT +: 6] = cost_conf[6*index +: 6];
     end
@@ -460,10 +481,10 @@ module proj_rank #(
   logic [9*CANDIDATES-1:0]  fore_place_y;
   logic [1:0]               side_leave;
   logic [3:0]               side_known;
+  logic [3:0]               side_far;
   logic [5:0]               side_chain;
   logic                     side_top;
-  logic [55:0]              side_distance;
-  logic [51:0]              side_part;
+  logic [63:0]              side_growth;
   logic [23:0]              side_index;
   logic [23:0]              side_conf;
   logic [5:0]               side_own_conf;
@@ -477,6 +498,7 @@ module proj_rank #(
       fore_eligible <= '0;
       side_leave <= '0;
       side_known <= '0;
+      side_far <= '0;
       side_chain <= '0;
     end else begin
       fg_found <= fore_found;
@@ -485,6 +507,7 @@ module proj_rank #(
       fore_eligible <= cost_eligible;
       side_leave <= near_leave;
       side_known <= near_known;
+      side_far <= near_far;
       side_chain <= cost_chain;
     end
   end
@@ -501,8 +524,7 @@ module proj_rank #(
     fore_place_x <= cost_place_x;
     fore_place_y <= cost_place_y;
     side_top <= cost_leave[2];
-    side_distance <= near_distance;
-    side_part <= near_part;
+    side_growth <= near_growth;
     side_index <= near_index;
     side_conf <= near_conf;
     side_own_conf <= own_conf;
@@ -590,29 +612,26 @@ module proj_rank #(
   logic [1:0]  side_found;
   logic [1:0]  side_second;
   logic        side_down;
-  logic [5:0]  side_slot;
+  logic [1:0]  side_slot;
   logic        hole_found;
   logic [5:0]  hole_index;
   logic [5:0]  hole_conf;
   logic [15:0] hole_growth;
 
   for (genvar way = 0; way < 2; way++) begin : apart
-    logic [1:0] far;
     logic [2:0] chain;   // second short, first short, first leaves
 
-    assign far[0] = side_distance[14*(2*way) +: 14] > 14'(diff_thr);
-    assign far[1] = side_distance[14*(2*way + 1) +: 14] > 14'(diff_thr);
     assign chain = side_chain[3*way +: 3];
-    assign side_second[way] = ~far[0] & chain[0] & side_known[2*way + 1] & far[1] & chain[2];
-    assign side_found[way] = side_leave[way] & side_known[2*way] & ((far[0] & chain[1]) | side_second[way]);
+    assign side_second[way] = ~side_far[2*way] & chain[0] & side_known[2*way + 1] & side_far[2*way + 1] & chain[2];
+    assign side_found[way] = side_leave[way] & side_known[2*way] & ((side_far[2*way] & chain[1]) | side_second[way]);
   end
 
   assign side_down = side_found[1] & (side_top | ~side_found[0]);
-  assign side_slot = 6'({side_down, side_second[side_down]});
+  assign side_slot = {side_down, side_second[side_down]};
   assign hole_found = |side_found;
   assign hole_index = hole_found ? side_index[6*side_slot +: 6] : 6'd63;
   assign hole_conf = {6{hole_found}} & side_conf[6*side_slot +: 6];
-  assign hole_growth = {16{hole_found}} & (16'd0 - 16'(side_part[13*side_slot +: 13]));
+  assign hole_growth = {16{hole_found}} & side_growth[16*side_slot +: 16];
 
   logic                     mask_fg_found;
   logic [5:0]               mask_fg_index;
