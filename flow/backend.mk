@@ -112,13 +112,13 @@ cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_6_timing_eco.odb
 finish: $(FLOW_DIR)/6_final.gds
 
-CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl flow/margins.tcl flow/wire_rc.tcl tools/report_skew.tcl
+CTS_INPUTS = $(FLOW_DIR)/4_place.odb $(SDC_FILE) flow/load_corners.tcl flow/cts.tcl flow/unchain.tcl flow/margins.tcl flow/wire_rc.tcl tools/report_skew.tcl
 CTS_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(REPAIR_DELAY_CELLS) $(REPAIR_DELAY_SWAP) $(CTS_MIN_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SINK_BUFFER) $(CTS_TRUNK_MIN_SPAN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_BUFFER_DISTANCE) $(CTS_SRAM_BUFFER) $(CTS_SRAM_LEVELS) $(CTS_SRAM_EARLY) $(CTS_DELAY_BUFFER) \
   $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_ROUNDS) $(CTS_SPARE_PATTERNS) $(CTS_SPARE_CLUSTER_SIZE) $(CTS_MAX_FANOUT) $(CTS_PIN_SLEW) $(RESET_DELAY_CELL) \
   $(CTS_SETUP_MARGIN) $(CTS_TNS_END_PERCENT) $(CTS_REPAIR_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
 
-ROUTE_INPUTS = $(FLOW_DIR)/5_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/route.tcl flow/margins.tcl flow/spread_markers.tcl \
+ROUTE_INPUTS = $(FLOW_DIR)/5_cts.odb $(SDC_FILE) flow/load_corners.tcl flow/route.tcl flow/unchain.tcl flow/margins.tcl flow/spread_markers.tcl \
   flow/extract.tcl flow/wire_rc.tcl
 ROUTE_SETTINGS = $(WIRE_CAP_SCALE) $(FLOW_MAX_SLEW) $(ECO_LOOP_RESERVE) $(REPAIR_DONT_USE) $(REPAIR_DELAY_CELLS) $(REPAIR_DELAY_SWAP) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_UPPER) \
   $(GRT_TNS_END_PERCENT) $(GRT_REPAIR_PASSES) $(GRT_SLEW_MARGIN) $(GRT_CAP_MARGIN) $(ROUTE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ANTENNA_CELL) \

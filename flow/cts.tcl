@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load_corners.tcl
 source $::env(FLOW_SCRIPTS)/timing_groups.tcl
+source $::env(FLOW_SCRIPTS)/unchain.tcl
 read_db $flow_dir/4_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/margins.tcl
@@ -437,6 +438,7 @@ swap_delay_buffers
 report_corners 5_1_tree
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_END_PERCENT) \
   -max_passes $::env(CTS_REPAIR_PASSES)
+remove_rebuffer_chains
 repair_design
 swap_delay_buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

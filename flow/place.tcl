@@ -9,6 +9,7 @@ set ::scan_enable_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/margins.tcl
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl
+source $::env(FLOW_SCRIPTS)/unchain.tcl
 
 # Flow-only exception: scan_en is timed at 40 ns by the shift mode at sign-off
 # and held at 0 in func, so its setup paths at the core period are not repaired.
@@ -436,6 +437,7 @@ swap_delay_buffers
 
 # SETUP REPAIR
 repair_timing -setup -sequence $::env(SETUP_REPAIR_SEQUENCE) -verbose
+remove_rebuffer_chains
 
 # The unbuffer and buffer moves can leave long nets over the slew limit (one
 # sg13g2_buf_4 was left driving eight gates over 2.6 mm), so the electrical

@@ -11,6 +11,7 @@ source $::env(FLOW_SCRIPTS)/margins.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl
+source $::env(FLOW_SCRIPTS)/unchain.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start_time [clock seconds]
@@ -55,6 +56,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) \
   -max_passes $::env(GRT_REPAIR_PASSES)
+remove_rebuffer_chains
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 swap_delay_buffers
 

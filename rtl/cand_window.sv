@@ -35,6 +35,7 @@ module cand_window #(
   output logic [60*CAND_COLS-1:0]    win_conf,
   output logic [80*CAND_COLS-1:0]    win_dx,
   output logic [80*CAND_COLS-1:0]    win_dy,
+  output logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
   output logic [20*CAND_COLS-1:0]    win_step_x,  // field 1: blocks moved by t-1
   output logic [20*CAND_COLS-1:0]    win_step_y,
   output logic [7:0]                 win_diff_thr
@@ -107,13 +108,16 @@ module cand_window #(
   // COLUMN PROJECTORS
   logic [9:0]  entry_live;
   logic [9:0]  entry_near;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  entry_near_y;   // kept for field 0 only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [79:0] entry_dx;
   logic [79:0] entry_dy;
 
   for (genvar entry = 0; entry < 10; entry++) begin : projector
     vector_projector #(
       .OLDER    (entry >= 5),
-      .SATURATE (entry < 5)
+      .SATURATE (entry == 2)
     ) u_projector (
       .digit_one      (phase_digits[4:0]),
       .digit_two      (phase_digits[9:5]),
@@ -122,7 +126,8 @@ module cand_window #(
       .mv_y           (col_vec[32*entry + 13 +: 12]),
       .dx             (entry_dx[8*entry +: 8]),
       .dy             (entry_dy[8*entry +: 8]),
-      .near           (entry_near[entry])
+      .near           (entry_near[entry]),
+      .near_y         (entry_near_y[entry])
     );
 
     assign entry_live[entry] = col_inside[entry % 5] & col_vec[32*entry + 31] & entry_near[entry];
@@ -291,6 +296,29 @@ module cand_window #(
 
       assign win_step_x[4*INDEX +: 4] = step_x_q;
       assign win_step_y[4*INDEX +: 4] = step_y_q;
+    end
+  end
+
+  // FIELD-0 RANGE
+  // Only the own row's displacements are clipped, off the projector's path. A hole's
+  // neighbours above and below clip theirs in the ranking from this flag and their sign.
+  for (genvar entry = 0; entry < 5; entry++) begin : beyond_row
+    for (genvar column = 0; column < CAND_COLS; column++) begin : beyond_column
+      localparam int INDEX = entry * CAND_COLS + column;
+
+      logic beyond_q;
+
+      if (column == CAND_COLS - 1) begin : entering
+        always_ff @(posedge newest_clk) begin
+          beyond_q <= ~entry_near_y[entry];
+        end
+      end else begin : shifting
+        always_ff @(posedge window_clk) begin
+          beyond_q <= win_beyond_y[INDEX + 1];
+        end
+      end
+
+      assign win_beyond_y[INDEX] = beyond_q;
     end
   end
 

@@ -273,6 +273,7 @@ module occlusion #(
   logic [60*CAND_COLS-1:0]   win_conf;
   logic [80*CAND_COLS-1:0]   win_dx;
   logic [80*CAND_COLS-1:0]   win_dy;
+  logic [5*CAND_COLS-1:0]    win_beyond_y;
   logic [20*CAND_COLS-1:0]   win_step_x;
   logic [20*CAND_COLS-1:0]   win_step_y;
   logic [7:0]                win_diff_thr;
@@ -307,6 +308,7 @@ module occlusion #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_beyond_y    (win_beyond_y),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr)
@@ -347,6 +349,7 @@ module occlusion #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_beyond_y    (win_beyond_y),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr),

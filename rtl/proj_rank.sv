@@ -19,6 +19,7 @@ module proj_rank #(
   input  logic [60*CAND_COLS-1:0]    win_conf,
   input  logic [80*CAND_COLS-1:0]    win_dx,
   input  logic [80*CAND_COLS-1:0]    win_dy,
+  input  logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
   input  logic [20*CAND_COLS-1:0]    win_step_x,
   input  logic [20*CAND_COLS-1:0]    win_step_y,
   input  logic [7:0]                 win_diff_thr,
@@ -146,34 +147,55 @@ module proj_rank #(
   // An older vector counts only where the newer field's block that holds its centre at t-1
   // carries a vector within DIFF_THR of it. Only a live older vector can cover, and it lies
   // within +-127, so that block is at most four blocks away and its low byte is the vector.
+  // Since |a| + |b| = max(|a + b|, |a - b|), the distance test is a range test on the sum and
+  // on the difference of the two vectors. The bounds come from the older vector while the
+  // newer one is selected, so only two compares follow the select.
+  logic [10:0] newer_sum [FIELD_SIZE];          // mv_x + mv_y, clipped to +-1023
+  logic [10:0] newer_difference [FIELD_SIZE];   // mv_x - mv_y, clipped likewise
+
+  for (genvar index = 0; index < FIELD_SIZE; index++) begin : newer
+    logic [13:0] sum;
+    logic [13:0] difference;
+
+    assign sum = {win_mv_x[13*index + 12], win_mv_x[13*index +: 13]}
+               + {{2{win_mv_y[12*index + 11]}}, win_mv_y[12*index +: 12]};
+    assign difference = {win_mv_x[13*index + 12], win_mv_x[13*index +: 13]}
+                      - {{2{win_mv_y[12*index + 11]}}, win_mv_y[12*index +: 12]};
+    assign newer_sum[index] = (sum[13:10] == {4{sum[13]}}) ? sum[10:0] : {sum[13], {10{~sum[13]}}};
+    assign newer_difference[index] = (difference[13:10] == {4{difference[13]}}) ? difference[10:0]
+                                                                              : {difference[13], {10{~difference[13]}}};
+  end
+
   assign older_agree[FIELD_SIZE-1:0] = '1;
 
   for (genvar index = FIELD_SIZE; index < CANDIDATES; index++) begin : agreement
     localparam int COLUMN = index % CAND_COLS;
     localparam int ROW = (index / CAND_COLS) % 5;
 
-    logic [7:0]  mv_x;
-    logic [7:0]  mv_y;
+    logic [10:0] mv_x;
+    logic [10:0] mv_y;
+    logic [10:0] sum;
+    logic [10:0] difference;
+    logic [10:0] sum_low;
+    logic [10:0] sum_high;
+    logic [10:0] difference_low;
+    logic [10:0] difference_high;
     logic [3:0]  step_x;
     logic [3:0]  step_y;
     logic [4:0]  row_hit;
     logic [CAND_COLS-1:0] column_hit;
     logic        landed;
-    logic [12:0] newer_x;
-    logic [11:0] newer_y;
-    logic [13:0] change_x;
-    logic [12:0] change_y;
-    logic        negative_x;
-    logic        negative_y;
-    logic [12:0] flipped_x;
-    logic [11:0] flipped_y;
-    logic        far;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [10:0] margin;      // DIFF_THR less the distance, only its sign is used
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [10:0] newer_sum_at;
+    logic [10:0] newer_difference_at;
 
-    assign mv_x = win_mv_x[13*index +: 8];
-    assign mv_y = win_mv_y[12*index +: 8];
+    assign mv_x = {{3{win_mv_x[13*index + 7]}}, win_mv_x[13*index +: 8]};
+    assign mv_y = {{3{win_mv_y[12*index + 7]}}, win_mv_y[12*index +: 8]};
+    assign sum = mv_x + mv_y;
+    assign difference = mv_x - mv_y;
+    assign sum_low = sum - 11'(win_diff_thr);
+    assign sum_high = sum + 11'(win_diff_thr);
+    assign difference_low = difference - 11'(win_diff_thr);
+    assign difference_high = difference + 11'(win_diff_thr);
     assign step_x = win_step_x[4*(index - FIELD_SIZE) +: 4];
     assign step_y = win_step_y[4*(index - FIELD_SIZE) +: 4];
 
@@ -187,47 +209,55 @@ module proj_rank #(
 
     always_comb begin
       landed = 1'b0;
-      newer_x = '0;
-      newer_y = '0;
+      newer_sum_at = '0;
+      newer_difference_at = '0;
       for (int row = 0; row < 5; row++) begin
         for (int column = 0; column < CAND_COLS; column++) begin
           if (row_hit[row] && column_hit[column]) begin
             landed = landed | win_known[row*CAND_COLS + column];
-            newer_x = newer_x | win_mv_x[13*(row*CAND_COLS + column) +: 13];
-            newer_y = newer_y | win_mv_y[12*(row*CAND_COLS + column) +: 12];
+            newer_sum_at = newer_sum_at | newer_sum[row*CAND_COLS + column];
+            newer_difference_at = newer_difference_at | newer_difference[row*CAND_COLS + column];
           end
         end
       end
     end
 
-    // One's complement magnitudes, their carries and DIFF_THR in one sum, as in the mask.
-    assign change_x = {{6{mv_x[7]}}, mv_x} - {newer_x[12], newer_x};
-    assign change_y = {{5{mv_y[7]}}, mv_y} - {newer_y[11], newer_y};
-    assign negative_x = change_x[13];
-    assign negative_y = change_y[12];
-    assign flipped_x = change_x[12:0] ^ {13{negative_x}};
-    assign flipped_y = change_y[11:0] ^ {12{negative_y}};
-    assign far = (|flipped_x[12:8]) | (|flipped_y[11:8]);
-    assign margin = 11'(win_diff_thr) - 11'(flipped_x[7:0]) - 11'(flipped_y[7:0])
-                  - 11'(negative_x) - 11'(negative_y);
-    assign older_agree[index] = landed & ~far & ~margin[10];
+    assign older_agree[index] = landed
+                              & ($signed(newer_sum_at) >= $signed(sum_low))
+                              & ($signed(newer_sum_at) <= $signed(sum_high))
+                              & ($signed(newer_difference_at) >= $signed(difference_low))
+                              & ($signed(newer_difference_at) <= $signed(difference_high));
   end
 
   // LEAVING SIDES
   // A block leaves the low side of the sub-block when its offset is above 0 and the high
   // side when it is below -16, and stays short of it at -32 or less and at 16 or more. The
   // own block picks one side across and one down, each tested on its first two neighbours:
-  // whether the first stays short or leaves too, and whether the second stays short. Field-0
-  // displacements are clipped to +-127, so every such test holds beyond the byte.
-  logic [1:0] leave_low_x;
-  logic [1:0] leave_high_x;
-  logic [1:0] across_first_leaves;
-  logic [1:0] across_first_short;
-  logic [1:0] across_second_short;
-  logic [1:0] down_leave [2][2];   // by hx and hy: high, low
-  logic [2:0] down_tests [2][2];
-  logic [3:0] cover_leave;   // high down, low down, high across, low across
-  logic [5:0] cover_chain;   // down: second short, first short, first leaves; across: same
+  // whether the first stays short or leaves too, and whether the second stays short. The
+  // own row's displacements are clipped to +-127, and the rows above and below are clipped
+  // here from their beyond flags, so every such test holds beyond the byte. The vectors of
+  // those neighbours are picked here too, off the paths that end in this cycle.
+  localparam int NEIGHBOUR_WIDTH = 32;   // known, conf, mv_y, mv_x
+
+  logic [1:0]  leave_low_x;
+  logic [1:0]  leave_high_x;
+  logic [1:0]  across_first_leaves;
+  logic [1:0]  across_first_short;
+  logic [1:0]  across_second_short;
+  logic [1:0]  down_leave [2][2];   // by hx and hy: high, low
+  logic [2:0]  down_tests [2][2];
+  logic [NEIGHBOUR_WIDTH-1:0] across_vector [2][2];   // by hx and step
+  logic [NEIGHBOUR_WIDTH-1:0] down_vector [2][2][2];  // by hx, hy and step
+  logic [NEIGHBOUR_WIDTH-1:0] own_vector [2];
+  logic [3:0]  cover_leave;   // high down, low down, high across, low across
+  logic [5:0]  cover_chain;   // down: second short, first short, first leaves; across: same
+  logic [NEIGHBOUR_WIDTH-1:0] cover_own;
+  logic [4*NEIGHBOUR_WIDTH-1:0] cover_neighbours;   // across by step, then down by step
+
+  function automatic logic [NEIGHBOUR_WIDTH-1:0] neighbour_at(int index, logic exists);
+    return {exists & win_known[index], win_conf[6*index +: 6], win_mv_y[12*index +: 12],
+            win_mv_x[13*index +: 13]};
+  endfunction
 
   for (genvar half = 0; half < 2; half++) begin : side
     localparam int LEFT = half ? LEFT_ODD : LEFT_EVEN;
@@ -244,26 +274,36 @@ module proj_rank #(
 
     assign own_dx = {win_dx[8*OWN + 7], win_dx[8*OWN +: 8]};
     assign own_dy = {win_dy[8*OWN + 7], win_dy[8*OWN +: 8]};
+    assign own_vector[half] = neighbour_at(OWN, 1'b1);
 
     // neighbours across, nearest first
     for (genvar step = 0; step < 2; step++) begin : across
       localparam int LOW = OWN - step - 1;
       localparam int HIGH = OWN + step + 1;
 
+      logic [NEIGHBOUR_WIDTH-1:0] low_vector;
+      logic [NEIGHBOUR_WIDTH-1:0] high_vector;
+
       if (LEFT - step - 1 >= 0) begin : low
         assign low_exists[step] = 1'b1;
         assign low_dx[step] = {win_dx[8*LOW + 7], win_dx[8*LOW +: 8]};
+        assign low_vector = neighbour_at(LOW, 1'b1);
       end else begin : no_low
         assign low_exists[step] = 1'b0;
         assign low_dx[step] = '0;
+        assign low_vector = '0;
       end
       if (LEFT + step + 1 < CAND_COLS) begin : high
         assign high_exists[step] = 1'b1;
         assign high_dx[step] = {win_dx[8*HIGH + 7], win_dx[8*HIGH +: 8]};
+        assign high_vector = neighbour_at(HIGH, 1'b1);
       end else begin : no_high
         assign high_exists[step] = 1'b0;
         assign high_dx[step] = '0;
+        assign high_vector = '0;
       end
+
+      assign across_vector[half][step] = low_x ? low_vector : high_vector;
     end
 
     assign low_x = low_exists[0] & ($signed(own_dx) > $signed(9'(16 * half)));
@@ -287,8 +327,15 @@ module proj_rank #(
       localparam int ABOVE = OWN - (step + 1) * CAND_COLS;
       localparam int BELOW = OWN + (step + 1) * CAND_COLS;
 
-      assign above_dy[step] = {win_dy[8*ABOVE + 7], win_dy[8*ABOVE +: 8]};
-      assign below_dy[step] = {win_dy[8*BELOW + 7], win_dy[8*BELOW +: 8]};
+      logic [7:0] above_byte;
+      logic [7:0] below_byte;
+
+      assign above_byte = win_beyond_y[ABOVE] ? {win_mv_y[12*ABOVE + 11], {7{~win_mv_y[12*ABOVE + 11]}}}
+                                              : win_dy[8*ABOVE +: 8];
+      assign below_byte = win_beyond_y[BELOW] ? {win_mv_y[12*BELOW + 11], {7{~win_mv_y[12*BELOW + 11]}}}
+                                              : win_dy[8*BELOW +: 8];
+      assign above_dy[step] = {above_byte[7], above_byte};
+      assign below_dy[step] = {below_byte[7], below_byte};
     end
 
     // the vertical tests take both halves of hy, selected below
@@ -304,6 +351,12 @@ module proj_rank #(
         : {$signed(below_dy[1]) >= $signed(9'(16 * row_half - 48)),
            $signed(below_dy[0]) >= $signed(9'(16 * row_half - 16)),
            $signed(below_dy[0]) < $signed(9'(16 * row_half - 48))};
+
+      for (genvar step = 0; step < 2; step++) begin : pick
+        assign down_vector[half][row_half][step] = low_y
+          ? neighbour_at(OWN - (step + 1) * CAND_COLS, 1'b1)
+          : neighbour_at(OWN + (step + 1) * CAND_COLS, 1'b1);
+      end
     end
   end
 
@@ -312,6 +365,9 @@ module proj_rank #(
   assign cover_leave[3:2] = down_leave[win_hx][win_hy];
   assign cover_chain[2:0] = {across_second_short[win_hx], across_first_short[win_hx], across_first_leaves[win_hx]};
   assign cover_chain[5:3] = down_tests[win_hx][win_hy];
+  assign cover_own = own_vector[win_hx];
+  assign cover_neighbours = {down_vector[win_hx][win_hy][1], down_vector[win_hx][win_hy][0],
+                             across_vector[win_hx][1], across_vector[win_hx][0]};
 
   // PAIR ORDER
   // Every pair of costs is compared once here, and both minimum stages select
@@ -327,7 +383,8 @@ module proj_rank #(
   end
 
   logic [CANDIDATES-1:0]    cost_eligible;
-  logic [FIELD_SIZE-1:0]    cost_known;
+  logic [NEIGHBOUR_WIDTH-1:0]   cost_own;
+  logic [4*NEIGHBOUR_WIDTH-1:0] cost_neighbours;
   logic [3:0]               cost_leave;
   logic [5:0]               cost_chain;
   logic [7:0]               cost_diff_thr;
@@ -341,13 +398,11 @@ module proj_rank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cost_eligible <= '0;
-      cost_known <= '0;
       cost_leave <= '0;
       cost_chain <= '0;
       cost_diff_thr <= 8'd8;
     end else begin
       cost_eligible <= cover_eligible;
-      cost_known <= win_known;
       cost_leave <= cover_leave;
       cost_chain <= cover_chain;
       cost_diff_thr <= win_diff_thr;
@@ -361,6 +416,8 @@ module proj_rank #(
     cost_conf <= win_conf;
     cost_place_x <= cover_place_x;
     cost_place_y <= cover_place_y;
+    cost_own <= cover_own;
+    cost_neighbours <= cover_neighbours;
   end
 
   // FOREGROUND MINIMUM (cycle 5)
@@ -402,13 +459,11 @@ module proj_rank #(
   logic [5:0]  own_index;
   logic [5:0]  own_conf;
 
-  assign own_mv_x = cost_tag[1] ? cost_mv_x[13*OWN_ODD +: 13] : cost_mv_x[13*OWN_EVEN +: 13];
-  assign own_mv_y = cost_tag[1] ? cost_mv_y[12*OWN_ODD +: 12] : cost_mv_y[12*OWN_EVEN +: 12];
-  assign own_known = cost_tag[1] ? cost_known[OWN_ODD] : cost_known[OWN_EVEN];
+  assign own_mv_x = cost_own[12:0];
+  assign own_mv_y = cost_own[24:13];
+  assign own_conf = cost_own[30:25];
+  assign own_known = cost_own[31];
   assign own_index = cost_tag[1] ? 6'(OWN_ODD) : 6'(OWN_EVEN);
-  assign own_conf = cost_conf[6*own_index +: 6];
-
-  localparam int FIELD_BITS = $clog2(FIELD_SIZE);
 
   logic [1:0]  near_leave;      // down, across
   logic [3:0]  near_known;      // way, then step
@@ -424,7 +479,6 @@ module proj_rank #(
       localparam int SLOT = 2 * way + step;
       localparam int STRIDE = (step + 1) * (way ? CAND_COLS : 1);
 
-      logic [5:0]  index;
       logic [12:0] mv_x;
       logic [11:0] mv_y;
       logic [13:0] apart_x;
@@ -438,9 +492,8 @@ module proj_rank #(
       logic [10:0] margin;    // DIFF_THR less the distance, only its sign is used
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign index = cost_leave[2*way] ? own_index - 6'(STRIDE) : own_index + 6'(STRIDE);
-      assign mv_x = cost_mv_x[13*index +: 13];
-      assign mv_y = cost_mv_y[12*index +: 12];
+      assign mv_x = cost_neighbours[NEIGHBOUR_WIDTH*SLOT +: 13];
+      assign mv_y = cost_neighbours[NEIGHBOUR_WIDTH*SLOT + 13 +: 12];
       assign apart_x = {own_mv_x[12], own_mv_x} - {mv_x[12], mv_x};
       assign apart_y = {own_mv_y[11], own_mv_y} - {mv_y[11], mv_y};
       assign negative_x = apart_x[13];
@@ -453,15 +506,15 @@ module proj_rank #(
       assign margin = 11'(cost_diff_thr) - 11'(flipped_x[7:0]) - 11'(flipped_y[7:0])
                     - 11'(negative_x) - 11'(negative_y);
 
-      assign near_known[SLOT] = cost_known[index[FIELD_BITS-1:0]];
+      assign near_known[SLOT] = cost_neighbours[NEIGHBOUR_WIDTH*SLOT + 31];
       assign near_far[SLOT] = far | margin[10];
       if (way == 0) begin : across
         assign near_growth[16*SLOT +: 16] = negative_x ? {{2{apart_x[13]}}, apart_x} : 16'd0 - {{2{apart_x[13]}}, apart_x};
       end else begin : down
         assign near_growth[16*SLOT +: 16] = negative_y ? {{3{apart_y[12]}}, apart_y} : 16'd0 - {{3{apart_y[12]}}, apart_y};
       end
-      assign near_index[6*SLOT +: 6] = index;
-      assign near_conf[6*SLOT +: 6] = cost_conf[6*index +: 6];
+      assign near_index[6*SLOT +: 6] = cost_leave[2*way] ? own_index - 6'(STRIDE) : own_index + 6'(STRIDE);
+      assign near_conf[6*SLOT +: 6] = cost_neighbours[NEIGHBOUR_WIDTH*SLOT + 25 +: 6];
     end
   end
 

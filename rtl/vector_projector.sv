@@ -10,7 +10,8 @@ module vector_projector #(
   input  logic [11:0] mv_y,
   output logic [7:0]  dx,
   output logic [7:0]  dy,
-  output logic        near   // both displacements within +-127 quarter pixels
+  output logic        near,    // both displacements within +-127 quarter pixels
+  output logic        near_y
 );
 
   // PARTIAL PRODUCTS
@@ -68,7 +69,6 @@ module vector_projector #(
   // window, so the window keeps the low byte and one flag instead of a clipped value.
   // The own block's row is clipped, because a hole needs the side its block moves to.
   logic near_x;
-  logic near_y;
 
   assign near_x = rounded_x[14:7] == {8{rounded_x[14]}};
   assign near_y = rounded_y[14:7] == {8{rounded_y[14]}};

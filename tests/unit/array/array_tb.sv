@@ -63,6 +63,7 @@ module array_tb #(
   logic [5:0]                 rk_fg_conf;
   logic [5:0]                 rk_bg_conf;
   logic [15:0]                rk_growth;
+  logic [5*CAND_COLS-1:0]     win_beyond_y;
   logic [20*CAND_COLS-1:0]    win_step_x;
   logic [20*CAND_COLS-1:0]    win_step_y;
   logic [7:0]                 win_diff_thr;
@@ -97,6 +98,7 @@ module array_tb #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_beyond_y    (win_beyond_y),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr)
@@ -120,6 +122,7 @@ module array_tb #(
     .win_conf        (win_conf),
     .win_dx          (win_dx),
     .win_dy          (win_dy),
+    .win_beyond_y    (win_beyond_y),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr),
