@@ -36,6 +36,8 @@ module cand_window #(
   output logic [80*CAND_COLS-1:0]    win_dx,
   output logic [80*CAND_COLS-1:0]    win_dy,
   output logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
+  output logic [55*CAND_COLS-1:0]    win_sum,       // field 0: mv_x + mv_y, clipped to 11 bits
+  output logic [55*CAND_COLS-1:0]    win_difference,  // field 0: mv_x - mv_y, likewise
   output logic [20*CAND_COLS-1:0]    win_step_x,  // field 1: blocks moved by t-1
   output logic [20*CAND_COLS-1:0]    win_step_y,
   output logic [7:0]                 win_diff_thr
@@ -296,6 +298,51 @@ module cand_window #(
 
       assign win_step_x[4*INDEX +: 4] = step_x_q;
       assign win_step_y[4*INDEX +: 4] = step_y_q;
+    end
+  end
+
+  // FIELD-0 SUMS
+  // The older field's agreement compares these with bounds of its own, so they are formed
+  // at entry, out of the ranking's first cycle. Only values within +-511 can agree, so
+  // clipping to 11 bits changes no result.
+  logic [54:0] entry_sum;
+  logic [54:0] entry_difference;
+
+  for (genvar entry = 0; entry < 5; entry++) begin : sum
+    logic [13:0] mv_x;
+    logic [13:0] mv_y;
+    logic [13:0] total;
+    logic [13:0] apart;
+
+    assign mv_x = {entry_mv_x[13*entry + 12], entry_mv_x[13*entry +: 13]};
+    assign mv_y = {{2{entry_mv_y[12*entry + 11]}}, entry_mv_y[12*entry +: 12]};
+    assign total = mv_x + mv_y;
+    assign apart = mv_x - mv_y;
+    assign entry_sum[11*entry +: 11] = (total[13:10] == {4{total[13]}}) ? total[10:0] : {total[13], {10{~total[13]}}};
+    assign entry_difference[11*entry +: 11] = (apart[13:10] == {4{apart[13]}}) ? apart[10:0] : {apart[13], {10{~apart[13]}}};
+  end
+
+  for (genvar entry = 0; entry < 5; entry++) begin : sum_row
+    for (genvar column = 0; column < CAND_COLS; column++) begin : sum_column
+      localparam int INDEX = entry * CAND_COLS + column;
+
+      logic [10:0] sum_q;
+      logic [10:0] difference_q;
+
+      if (column == CAND_COLS - 1) begin : entering
+        always_ff @(posedge newest_clk) begin
+          sum_q <= entry_sum[11*entry +: 11];
+          difference_q <= entry_difference[11*entry +: 11];
+        end
+      end else begin : shifting
+        always_ff @(posedge window_clk) begin
+          sum_q <= win_sum[11*(INDEX+1) +: 11];
+          difference_q <= win_difference[11*(INDEX+1) +: 11];
+        end
+      end
+
+      assign win_sum[11*INDEX +: 11] = sum_q;
+      assign win_difference[11*INDEX +: 11] = difference_q;
     end
   end
 

@@ -274,6 +274,8 @@ module occlusion #(
   logic [80*CAND_COLS-1:0]   win_dx;
   logic [80*CAND_COLS-1:0]   win_dy;
   logic [5*CAND_COLS-1:0]    win_beyond_y;
+  logic [55*CAND_COLS-1:0]   win_sum;
+  logic [55*CAND_COLS-1:0]   win_difference;
   logic [20*CAND_COLS-1:0]   win_step_x;
   logic [20*CAND_COLS-1:0]   win_step_y;
   logic [7:0]                win_diff_thr;
@@ -309,6 +311,8 @@ module occlusion #(
     .win_dx          (win_dx),
     .win_dy          (win_dy),
     .win_beyond_y    (win_beyond_y),
+    .win_sum         (win_sum),
+    .win_difference  (win_difference),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr)
@@ -350,6 +354,8 @@ module occlusion #(
     .win_dx          (win_dx),
     .win_dy          (win_dy),
     .win_beyond_y    (win_beyond_y),
+    .win_sum         (win_sum),
+    .win_difference  (win_difference),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr),

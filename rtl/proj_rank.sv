@@ -20,6 +20,8 @@ module proj_rank #(
   input  logic [80*CAND_COLS-1:0]    win_dx,
   input  logic [80*CAND_COLS-1:0]    win_dy,
   input  logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
+  input  logic [55*CAND_COLS-1:0]    win_sum,
+  input  logic [55*CAND_COLS-1:0]    win_difference,
   input  logic [20*CAND_COLS-1:0]    win_step_x,
   input  logic [20*CAND_COLS-1:0]    win_step_y,
   input  logic [7:0]                 win_diff_thr,
@@ -148,24 +150,9 @@ module proj_rank #(
   // carries a vector within DIFF_THR of it. Only a live older vector can cover, and it lies
   // within +-127, so that block is at most four blocks away and its low byte is the vector.
   // Since |a| + |b| = max(|a + b|, |a - b|), the distance test is a range test on the sum and
-  // on the difference of the two vectors. The bounds come from the older vector while the
-  // newer one is selected, so only two compares follow the select.
-  logic [10:0] newer_sum [FIELD_SIZE];          // mv_x + mv_y, clipped to +-1023
-  logic [10:0] newer_difference [FIELD_SIZE];   // mv_x - mv_y, clipped likewise
-
-  for (genvar index = 0; index < FIELD_SIZE; index++) begin : newer
-    logic [13:0] sum;
-    logic [13:0] difference;
-
-    assign sum = {win_mv_x[13*index + 12], win_mv_x[13*index +: 13]}
-               + {{2{win_mv_y[12*index + 11]}}, win_mv_y[12*index +: 12]};
-    assign difference = {win_mv_x[13*index + 12], win_mv_x[13*index +: 13]}
-                      - {{2{win_mv_y[12*index + 11]}}, win_mv_y[12*index +: 12]};
-    assign newer_sum[index] = (sum[13:10] == {4{sum[13]}}) ? sum[10:0] : {sum[13], {10{~sum[13]}}};
-    assign newer_difference[index] = (difference[13:10] == {4{difference[13]}}) ? difference[10:0]
-                                                                              : {difference[13], {10{~difference[13]}}};
-  end
-
+  // on the difference of the two vectors. The window holds the newer vectors' sums and
+  // differences, and the bounds come from the older vector while those are selected, so
+  // only the compares follow the select.
   assign older_agree[FIELD_SIZE-1:0] = '1;
 
   for (genvar index = FIELD_SIZE; index < CANDIDATES; index++) begin : agreement
@@ -215,8 +202,8 @@ module proj_rank #(
         for (int column = 0; column < CAND_COLS; column++) begin
           if (row_hit[row] && column_hit[column]) begin
             landed = landed | win_known[row*CAND_COLS + column];
-            newer_sum_at = newer_sum_at | newer_sum[row*CAND_COLS + column];
-            newer_difference_at = newer_difference_at | newer_difference[row*CAND_COLS + column];
+            newer_sum_at = newer_sum_at | win_sum[11*(row*CAND_COLS + column) +: 11];
+            newer_difference_at = newer_difference_at | win_difference[11*(row*CAND_COLS + column) +: 11];
           end
         end
       end

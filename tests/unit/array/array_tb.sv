@@ -64,6 +64,8 @@ module array_tb #(
   logic [5:0]                 rk_bg_conf;
   logic [15:0]                rk_growth;
   logic [5*CAND_COLS-1:0]     win_beyond_y;
+  logic [55*CAND_COLS-1:0]    win_sum;
+  logic [55*CAND_COLS-1:0]    win_difference;
   logic [20*CAND_COLS-1:0]    win_step_x;
   logic [20*CAND_COLS-1:0]    win_step_y;
   logic [7:0]                 win_diff_thr;
@@ -99,6 +101,8 @@ module array_tb #(
     .win_dx          (win_dx),
     .win_dy          (win_dy),
     .win_beyond_y    (win_beyond_y),
+    .win_sum         (win_sum),
+    .win_difference  (win_difference),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr)
@@ -123,6 +127,8 @@ module array_tb #(
     .win_dx          (win_dx),
     .win_dy          (win_dy),
     .win_beyond_y    (win_beyond_y),
+    .win_sum         (win_sum),
+    .win_difference  (win_difference),
     .win_step_x      (win_step_x),
     .win_step_y      (win_step_y),
     .win_diff_thr    (win_diff_thr),
