@@ -10,7 +10,7 @@ module occlusion_tb;
   localparam int LABELS_PER_ROW = 1920;    // labels per block row
   localparam int BEATS_PER_ROW = 480;
   localparam int SLOT_CYCLES = 1760;
-  localparam int MAX_FRAMES = 24;
+  localparam int MAX_FRAMES = 32;
   localparam int MAX_BEATS = 65536;
   localparam int MAX_LABELS = 262144;
   localparam int MAX_WORDS = 131072;

@@ -356,12 +356,13 @@ def directed(cand_cols):
     review_case("outlier under T_UNCOVER 4095",
                 vector_frame(3, lambda col, row: (64, 0, 5) if (col, row) == (200, 1) else (0, 0)),
                 settings(3, t_uncover=4095), unlabelled)
-    # of the three rows it leaves, the third has the band itself above it and stays normal
+    # the third row it leaves looks past the band's first block row, which moves with it,
+    # to the still row above the band
     review_case("band passing its background", band_frame("down", 5, 1, 2, speed=48),
                 settings(5, phase=256, **every),
                 lambda covering, uncovering: (
                     covering == {(sy, sx) for sy in (6, 7, 8) for sx in range(SUB_COLS)}
-                    and uncovering == {(sy, sx) for sy in (2, 3) for sx in range(SUB_COLS)}))
+                    and uncovering == {(sy, sx) for sy in (2, 3, 4) for sx in range(SUB_COLS)}))
     review_case("object against its background",
                 object_frame(7, (0, 48), (0, 1), background=(0, -48)), settings(7, **every),
                 lambda covering, uncovering: (
@@ -380,6 +381,62 @@ def directed(cand_cols):
                                    | {(2, sx) for sx in range(200, 360)})
                     and {(8, sx) for sx in range(201, 361)} <= covering
                     and {(sy, 360) for sy in range(2, 9)} <= covering))
+
+    # Boxes leaving an area deeper than one block: (0, +-64) at PHASE 230 moves 58 and 57
+    # quarter pixels. Every sub-block row a box leaves is uncovering, as its window holds
+    # the still block row beyond the trailing edge.
+    def rows_of(first, last, columns):
+        return {(sy, sx) for sy in range(first, last + 1) for sx in range(*columns)}
+
+    review_case("boxes leaving four rows",
+                boxes_frame(8, [((20, 99), (2, 4), (0, 64), (0, 2)),
+                                ((260, 339), (3, 5), (0, -64), (0, -2))]),
+                settings(8, phase=230, **every),
+                lambda covering, uncovering: (
+                    uncovering == rows_of(4, 7, (40, 200)) | rows_of(8, 11, (520, 680))
+                    and covering == rows_of(10, 13, (40, 200)) | rows_of(2, 5, (520, 680))))
+
+    # The same at (0, +-128) and PHASE 128, 64 quarter pixels, beside two trailing corners.
+    # Each corner box moves (+-32, 32) under a block row moving (-+64, 32), and its top
+    # sub-block at the trailing edge parts from the still block beside it, not from the
+    # block above.
+    review_case("boxes leaving four rows and trailing corners",
+                boxes_frame(8, [((20, 99), (4, 5), (0, 128), (0, 4)),
+                                ((380, 459), (2, 3), (0, -128), (0, -4)),
+                                ((150, 200), (3, 6), (32, 32), (1, 1)),
+                                ((140, 150), (0, 2), (-64, 32), (-2, 1)),
+                                ((280, 330), (3, 6), (-32, 32), (-1, 1)),
+                                ((330, 340), (0, 2), (64, 32), (2, 1))]),
+                settings(8, phase=128, **every),
+                lambda covering, uncovering: (
+                    rows_of(8, 11, (40, 200)) | rows_of(4, 7, (760, 920)) <= uncovering
+                    and {(6, 300), (6, 661)} <= uncovering
+                    and not uncovering & (rows_of(12, 15, (40, 200)) | rows_of(0, 3, (760, 920)))))
+
+    # Still objects over a background moving down (left half) and up (right half), 16 and
+    # 3 quarter pixels. Covering is on the edge row that the background moves toward and
+    # uncovering on the row beyond the edge it leaves, nowhere else.
+    def vertical_background(col, row):
+        return (0, 32) if col < 240 else (0, -32)
+
+    for phase in (127, 25):
+        review_case("still objects, background moving down and up at PHASE %d" % phase,
+                    boxes_frame(8, [((60, 139), (2, 5), (0, 0), (0, 0)),
+                                    ((300, 379), (2, 5), (0, 0), (0, 0))], vertical_background),
+                    settings(8, phase=phase, **every),
+                    lambda covering, uncovering: (
+                        covering == rows_of(4, 4, (120, 280)) | rows_of(11, 11, (600, 760))
+                        and uncovering == rows_of(12, 12, (120, 280)) | rows_of(3, 3, (600, 760))))
+
+    # the same across, 6 quarter pixels right in the top half and left in the bottom half
+    review_case("still objects, background moving right and left",
+                boxes_frame(6, [((100, 179), (1, 1), (0, 0), (0, 0)),
+                                ((300, 379), (4, 4), (0, 0), (0, 0))],
+                            lambda col, row: (32, 0) if row < 3 else (-32, 0)),
+                settings(6, phase=46, **every),
+                lambda covering, uncovering: (
+                    covering == {(sy, 200) for sy in (2, 3)} | {(sy, 759) for sy in (8, 9)}
+                    and uncovering == {(sy, 360) for sy in (2, 3)} | {(sy, 599) for sy in (8, 9)}))
 
     labels, words = model.run_frames(frames, setting_list, cand_cols)
 
@@ -543,6 +600,19 @@ def object_frame(rows, motion, older_shift, background=(0, 0)):
     return vector_frame(rows, field(0, 0), field(*older_shift))
 
 
+def boxes_frame(rows, boxes, background=lambda col, row: (0, 0)):
+    """Boxes over a background, the first listed on top. Each box is (columns, block
+    rows, motion, shift) and lies shift blocks back in field 1."""
+    def field(index):
+        def vector(col, row):
+            for (first, last), (top, bottom), motion, (shift_x, shift_y) in boxes:
+                if first <= col + index * shift_x <= last and top <= row + index * shift_y <= bottom:
+                    return motion
+            return background(col, row)
+        return vector
+    return vector_frame(rows, field(0), field(1))
+
+
 def labelled(labels):
     """(sub-block row, column) of every covering and of every uncovering label."""
     places = {1: set(), 2: set()}
@@ -636,8 +706,14 @@ def coherent_field(rng, field, index, m, full_share, diff_thr):
             col += width
 
 
+def landing_block(col, row, mv_x, mv_y):
+    """Block that holds the centre of a field-1 block at t-1."""
+    return col + ((mv_x + 16) >> 5), row + ((mv_y + 16) >> 5)
+
+
 def follow_older_field(rng, field, share, diff_thr):
-    """Field-0 blocks that repeat the field-1 vector, so older candidates take part.
+    """Field-0 blocks that repeat the field-1 vector of the block that lands on them at
+    t-1, so older candidates take part.
 
     Half of them lie exactly DIFF_THR or DIFF_THR + 1 away, where the older
     vector just takes part or just drops out.
@@ -646,11 +722,15 @@ def follow_older_field(rng, field, share, diff_thr):
         older = model.decode_vector(word)
         if not older["valid"] or rng.random() >= share:
             continue
+        row, col = divmod(index, COLS)
+        col, row = landing_block(col, row, older["mv_x"], older["mv_y"])
+        if not (0 <= col < COLS and 0 <= row < field.rows):
+            continue
         distance = diff_thr + rng.randint(0, 1) if rng.random() < 0.5 else rng.randint(0, diff_thr)
         part = rng.randint(0, distance)
         x = max(-4096, min(4095, older["mv_x"] + rng.choice([-1, 1]) * part))
         y = max(-2048, min(2047, older["mv_y"] + rng.choice([-1, 1]) * (distance - part)))
-        field.words[0][index] = model.vector_word(x, y, rng.randint(0, 63))
+        field.words[0][row * COLS + col] = model.vector_word(x, y, rng.randint(0, 63))
 
 
 def rounding_edge(m, edges, limit):
@@ -666,8 +746,9 @@ def rounding_frame(phase, wanted):
     """Lone vectors one rounding step from a coverage edge, each the only
     candidate of the sub-block that tests it at full confidence.
 
-    A field-1 vector takes part only beside the same vector in field 0, which
-    is given confidence 0 so that it never wins over the probe.
+    A field-1 vector takes part only where the same vector lies in field 0 at
+    the block that holds it at t-1. That copy is given confidence 0 so that it
+    never wins over the probe.
     """
     field = Field(3)
     field.clear(0, COLS - 1)
@@ -705,7 +786,7 @@ def rounding_frame(phase, wanted):
         k, half, mv_x, mv_y = found
         field.put(index, column, block_row, mv_x, mv_y, 63)
         if index == 1:
-            field.put(0, column, block_row, mv_x, mv_y, 0)
+            field.put(0, *landing_block(column, block_row, mv_x, mv_y), mv_x, mv_y, 0)
         placed.append(((index, j, axis), 2 * (column - k) + half, 2 * (block_row - j + 2) + half))
         column += 6
     return field, placed
@@ -818,6 +899,8 @@ def hold_effects(ranks, history, setting):
         if hold:
             counts["held"] += 1
             counts["held in a hole"] += result["hole"]
+            if result["hole"] and result["fg_conf"] < conf_thr <= result["bg_conf"]:
+                counts["held in a hole by its own block"] += 1
             if not result["has_bg"]:
                 counts["held without background"] += 1
             elif result["fg_conf"] >= conf_thr:
@@ -854,6 +937,7 @@ def track_mixed(ranks, history, setting, thresholds):
 
 
 HOLE_COLUMN = 400
+DOUBTFUL_HOLES = ((435, 32), (460, 20))   # first column of the object, speed
 
 
 def hold(cand_cols):
@@ -865,6 +949,7 @@ def hold(cand_cols):
         settings(2, hist_en=1, k_frame=1, k_row=2, t_cover=8, t_uncover=8, conf_thr=0),
         settings(2, hist_en=1, k_frame=0, k_row=1, t_cover=6, t_uncover=10, conf_thr=63),
         settings(2, hist_en=1, k_frame=2, k_row=0, t_cover=8, t_uncover=8, conf_thr=45),
+        settings(2, hist_en=1, phase=159, k_frame=1, k_row=0, t_cover=8, t_uncover=8, conf_thr=32),
     ]
     thresholds = [setting["conf_thr"] for setting in setting_list]
     frames = []
@@ -882,13 +967,24 @@ def hold(cand_cols):
             # no valid block at all, so no foreground
             for col in range(300, 304):
                 put_block(beats, col, row, 0, 0)
-            # An object moving half a block right over a background of confidence 20. The
-            # hole at its trailing edge takes that background and no foreground.
+            # An object moving right by 16 quarter pixels (20 at PHASE 159) over a
+            # background of confidence 20. The hole at its trailing edge takes that
+            # background, and its own block of confidence 63 as the foreground.
             for col in range(HOLE_COLUMN - 20, HOLE_COLUMN + 20):
                 newer = int(col >= HOLE_COLUMN)
                 older = int(col >= HOLE_COLUMN - 1)
                 put_block(beats, col, row, model.vector_word(32 * newer, 0, 20 + 43 * newer),
                           model.vector_word(32 * older, 0, 20 + 43 * older))
+            # Objects of confidence 25 in field 0 and 63 in field 1 over a background of
+            # 45, moving 16 and 10 quarter pixels (20 and 12 at PHASE 159). The hole at the
+            # trailing edge has the own block as its foreground, whose 25 holds it,
+            # although at 10 and 12 an older block of the object covers it at less cost.
+            for first, speed in DOUBTFUL_HOLES:
+                for col in range(first - 15, first + 15):
+                    newer = int(col >= first)
+                    older = int(col >= first - 1)
+                    put_block(beats, col, row, model.vector_word(speed * newer, 0, 45 - 20 * newer),
+                              model.vector_word(speed * older, 0, 45 + 18 * older))
 
         # Frame edges: confidences that hold under one of two neighbouring frames'
         # thresholds only, so a threshold that switches a sub-block early or late shows.
@@ -928,19 +1024,29 @@ def hold(cand_cols):
         r_values = [model.decode_label(word)["r"] for word in labels[index]]
         for sy in range(2 * setting["rows"]):
             n = sy * SUB_COLS + 2 * HOLE_COLUMN
-            require(ranks[n]["hole"] and not ranks[n]["has_fg"] and ranks[n]["bg_conf"] == 20,
-                    "hold case: sub-block (%d, %d) is no hole with a background of confidence 20"
+            require(ranks[n]["hole"] and (ranks[n]["fg_conf"], ranks[n]["bg_conf"]) == (63, 20),
+                    "hold case: sub-block (%d, %d) is no hole of confidences 63 and 20"
                     % (2 * HOLE_COLUMN, sy))
             if setting["conf_thr"] > 20:
                 require(r_values[n] == r_values[n - 1],
                         "hold case: hole (%d, %d) of frame %d not held, r %d after %d"
                         % (2 * HOLE_COLUMN, sy, index, r_values[n], r_values[n - 1]))
+            for first, _ in DOUBTFUL_HOLES:
+                n = sy * SUB_COLS + 2 * first
+                require(ranks[n]["hole"] and (ranks[n]["fg_conf"], ranks[n]["bg_conf"]) == (25, 45),
+                        "hold case: sub-block (%d, %d) is no hole of confidences 25 and 45"
+                        % (2 * first, sy))
+                if setting["conf_thr"] > 25:
+                    require(r_values[n] == r_values[n - 1],
+                            "hold case: hole (%d, %d) of frame %d not held, r %d after %d"
+                            % (2 * first, sy, index, r_values[n], r_values[n - 1]))
 
         following = setting_list[index + 1:index + 2]
         history = model.unpack_history(words[index]) if following and following[0]["hist_en"] else None
     for name in ("held", "row seed", "held without background", "held by the background",
-                 "held by the foreground", "held in a hole", "free without background",
-                 "free without foreground", "free in a hole", "free at the threshold"):
+                 "held by the foreground", "held in a hole", "held in a hole by its own block",
+                 "free without background", "free without foreground", "free in a hole",
+                 "free at the threshold"):
         require(effects[name] > 0, "hold case: no sub-block where %s matters" % name)
     print("  hold effects: %s" % dict(sorted(effects.items())))
 

@@ -170,11 +170,13 @@ def test_r8_positive_limit():
 def test_r8_negative_limit(own, neighbour, half):
     # a hole whose own block and background part at the limits of both axes, with the
     # background on either side that the own block leaves; only the axis of that side
-    # counts, so the growth reaches -8191 across and -4095 down, within the label's range
+    # counts, so the growth reaches -8191 across and -4095 down, within the label's range.
+    # The own block is carried far out of the window, yet it is the hole's foreground.
     far = (-1 - own[0], -1 - own[1])
     cands = candidates({(0, 2, 0): own + (63,), (0,) + neighbour: far + (63,)}, hx=half)
     result = model.rank(cands, hx=half, hy=half, phase=256, diff_thr=8)
-    assert (result["has_fg"], result["hole"]) == (0, 1)
+    own_index = index_of(0, 2, 0, hx=half)
+    assert (result["has_fg"], result["fg_index"], result["hole"]) == (1, own_index, 1)
     assert result["bg_index"] == index_of(0, *neighbour, hx=half)
     growth = -8191 if neighbour[0] == 2 else -4095
     assert result["growth"] == growth
@@ -183,6 +185,7 @@ def test_r8_negative_limit(own, neighbour, half):
     fields = model.decode_label(labels[0])
     assert fields["r"] == growth
     assert fields["class"] == 2
+    assert (fields["fg_index"], fields["fg_conf"]) == (own_index, 63)
 
 
 def test_label_word_layout():
@@ -304,6 +307,31 @@ def test_disagreeing_older_vector_is_no_background():
     assert (result["has_bg"], result["bg_index"], result["growth"]) == (0, 63, 0)
 
 
+def test_older_vector_is_checked_where_it_lies_at_t_minus_1():
+    # (0, +32) from window row 1 lies at t-1 in the own block's row. At PHASE 0 it covers
+    # the sub-block as the own block does, at the same cost.
+    older = {(1, 1, 0): (0, 32, 63)}
+
+    # The block it came from still carries its vector, but the own block holds a still
+    # object. It takes no part, so it is not the background of that object.
+    placements = {**older, (0, 1, 0): (0, 32, 63), (0, 2, 0): (0, 0, 63)}
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=0, diff_thr=8)
+    assert (result["fg_index"], result["has_bg"], result["bg_index"]) == (index_of(0, 2, 0), 0, 63)
+
+    # the content it carried is still seen in the own block, though the block it came from changed
+    placements = {**older, (0, 1, 0): (0, 0, 63), (0, 2, 0): (0, 32, 20)}
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=0, diff_thr=8)
+    assert result["fg_index"] == index_of(1, 1, 0)
+
+    # a half block rounds toward the positive side: +16 lies in the next row, -16 in its own
+    for row, mv_y, hy, lands in ((1, 16, 0, 2), (3, -16, 1, 3), (3, -17, 1, 2)):
+        for newer in (2, 3):
+            placements = {(1, row, 0): (0, mv_y, 63), (0, newer, 0): (0, mv_y, 20)}
+            result = model.rank(candidates(placements), hx=0, hy=hy, phase=0, diff_thr=0)
+            taken = result["fg_index"] == index_of(1, row, 0)
+            assert taken == (newer == lands), (row, mv_y, newer)
+
+
 # HOLES
 
 SIDES = {"above": (1, 0), "left": (2, -1), "right": (2, 1), "below": (3, 0)}
@@ -316,7 +344,8 @@ def hole_rank(placements, diff_thr=8, cand_cols=3, hx=0, hy=0, phase=128):
 
 
 def test_hole_takes_the_neighbour_that_the_own_block_leaves():
-    # (40, 0) at PHASE 128 leaves the left part of the sub-block
+    # (40, 0) at PHASE 128 moves 20 quarter pixels, so it leaves the left part of the
+    # sub-block and covers none of it. It is still the hole's foreground.
     own = {(0, 2, 0): (40, 0, 63)}
     result = hole_rank(own)
     assert (result["has_fg"], result["has_bg"], result["hole"], result["bg_index"]) == (0, 0, 0, 63)
@@ -324,8 +353,8 @@ def test_hole_takes_the_neighbour_that_the_own_block_leaves():
     placements = dict(own)
     placements[(0, 2, -1)] = (0, 0, 50)
     assert hole_rank(placements) == {
-        "has_fg": 0, "has_bg": 1, "hole": 1, "fg_index": 63, "bg_index": index_of(0, 2, -1),
-        "fg_conf": 0, "bg_conf": 50, "growth": -40}
+        "has_fg": 1, "has_bg": 1, "hole": 1, "fg_index": index_of(0, 2, 0),
+        "bg_index": index_of(0, 2, -1), "fg_conf": 63, "bg_conf": 50, "growth": -40}
 
     # still blocks on every other side and corner, of lower and of higher index, take no part
     others = {(0, row, offset): (0, 0, 20)
@@ -344,11 +373,17 @@ def test_hole_takes_the_neighbour_that_the_own_block_leaves():
     result = hole_rank(placements)
     assert (result["fg_index"], result["has_bg"], result["hole"]) == (index_of(0, 2, -1), 0, 0)
 
-    # Within DIFF_THR of the own block the neighbour is one motion with it. At (120, 0)
-    # both blocks move past the sub-block, so neither covers it.
+    # Within DIFF_THR of the own block the neighbour is one motion with it, and it does not
+    # leave the sub-block itself. One more than DIFF_THR apart it parts from the own block.
+    slow = {(0, 2, 0): (8, 0, 63), (0, 2, -1): (0, 0, 50)}
+    assert hole_rank(slow)["has_bg"] == 0
+    assert hole_rank(slow, diff_thr=7)["bg_index"] == index_of(0, 2, -1)
+
+    # At (120, 0) both blocks move past the sub-block. Apart by more than DIFF_THR, the
+    # neighbour still does not stay short of it, so no gap opens there.
     moved = {(0, 2, 0): (120, 0, 63), (0, 2, -1): (124, 4, 50)}
     assert hole_rank(moved)["has_bg"] == 0
-    assert hole_rank(moved, diff_thr=7)["bg_index"] == index_of(0, 2, -1)
+    assert hole_rank(moved, diff_thr=7)["has_bg"] == 0
 
     # a field-1 candidate never stands in, even an agreeing one that differs from the own block
     moved[(1, 2, -1)] = (128, 8, 63)
@@ -359,12 +394,21 @@ def test_hole_takes_the_neighbour_that_the_own_block_leaves():
     assert (result["has_fg"], result["has_bg"], result["hole"]) == (0, 0, 0)
 
 
-def test_hole_keeps_the_first_pass_foreground():
-    # the right neighbour covers the sub-block alone, so the two passes find no background
+def test_hole_foreground_is_the_own_block_over_the_first_pass():
+    # The right neighbour covers the sub-block alone, so the two passes find it as the
+    # foreground and no background. The hole takes the own block instead, since its
+    # growth is measured from the own block.
     placements = {(0, 2, 0): (40, 0, 63), (0, 2, 1): (-40, 0, 45), (0, 2, -1): (0, 0, 50)}
+    first_pass = hole_rank({(0, 2, 0): (40, 0, 63), (0, 2, 1): (-40, 0, 45)})
+    assert (first_pass["fg_index"], first_pass["has_bg"]) == (index_of(0, 2, 1), 0)
     assert hole_rank(placements) == {
-        "has_fg": 1, "has_bg": 1, "hole": 1, "fg_index": index_of(0, 2, 1),
-        "bg_index": index_of(0, 2, -1), "fg_conf": 45, "bg_conf": 50, "growth": -40}
+        "has_fg": 1, "has_bg": 1, "hole": 1, "fg_index": index_of(0, 2, 0),
+        "bg_index": index_of(0, 2, -1), "fg_conf": 63, "bg_conf": 50, "growth": -40}
+
+    # the own block's confidence travels with it
+    placements[(0, 2, 0)] = (40, 0, 12)
+    result = hole_rank(placements)
+    assert (result["fg_index"], result["fg_conf"], result["bg_conf"]) == (index_of(0, 2, 0), 12, 50)
 
     # with a background from the two passes there is no hole
     placements[(0, 1, 0)] = (0, 20, 30)
@@ -382,7 +426,7 @@ def test_hole_is_classified_by_r():
             [result], [history], settings(k_frame=1, t_uncover=t_uncover))
         fields = model.decode_label(labels[0])
         assert (r_values[0], fields["class"]) == (r, klass), history
-        assert (fields["fg_index"], fields["fg_conf"]) == (63, 0)
+        assert (fields["fg_index"], fields["fg_conf"]) == (index_of(0, 2, 0), 63)
         assert (fields["bg_index"], fields["bg_conf"]) == (index_of(0, 2, -1), 50)
 
 
@@ -408,7 +452,7 @@ def test_hole_growth_is_negative_distance_on_every_side(own, sides, row, offset)
     # nowhere else: not on a side it moves to, nor at a corner
     result = hole_rank({(0, 2, 0): own + (63,), (0, row, offset): (0, 0, 63)})
     if (row, offset) in [SIDES[side] for side in sides]:
-        assert (result["has_fg"], result["hole"]) == (0, 1)
+        assert (result["has_fg"], result["fg_index"], result["hole"]) == (1, index_of(0, 2, 0), 1)
         assert result["bg_index"] == index_of(0, row, offset)
         # only the axis of that side counts
         assert result["growth"] == -abs(own[0] if row == 2 else own[1])
@@ -489,19 +533,102 @@ def test_hole_with_two_sides_takes_the_lower_index():
             assert result["bg_index"] == index_of(0, *SIDES[second])
 
 
+DEEP = {
+    # side: own vector, cand_cols, hx, hy, the neighbour that moves with the own block,
+    # the block beyond it
+    "above": ((0, 80), 3, 0, 0, (1, 0), (0, 0)),
+    "left": ((80, 0), 4, 0, 0, (2, -1), (2, -2)),
+    "right": ((-80, 0), 4, 1, 0, (2, 1), (2, 2)),
+    "below": ((0, -80), 3, 0, 1, (3, 0), (4, 0)),
+}
+
+
+@pytest.mark.parametrize("side", sorted(DEEP))
+def test_hole_follows_the_object_to_the_block_beyond(side):
+    # At PHASE 128 the own block and its neighbour move 40 quarter pixels, so both leave
+    # the sub-block. The still block beyond them stays short of it and parts from both.
+    own, cand_cols, hx, hy, with_own, beyond = DEEP[side]
+    axis = 0 if side in ("left", "right") else 1
+
+    def rank(beyond_vector, diff_thr=8):
+        placements = {(0, 2, 0): own + (63,), (0,) + with_own: own[:axis] + (own[axis] + 4,)
+                      + own[axis + 1:] + (63,)}
+        if beyond_vector is not None:
+            placements[(0,) + beyond] = beyond_vector + (50,)
+        return hole_rank(placements, diff_thr, cand_cols, hx, hy)
+
+    result = rank((0, 0))
+    assert result == {"has_fg": 1, "has_bg": 1, "hole": 1,
+                      "fg_index": index_of(0, 2, 0, cand_cols, hx),
+                      "bg_index": index_of(0, *beyond, cand_cols, hx),
+                      "fg_conf": 63, "bg_conf": 50, "growth": -80}
+
+    # The block beyond moves on. It still parts while it stays short of the sub-block,
+    # and once it reaches into the sub-block there is no hole.
+    moving = [0, 0]
+    moving[axis] = own[axis] * 3 // 4
+    result = rank(tuple(moving))
+    assert (result["hole"], result["growth"]) == (1, -abs(own[axis] // 4))
+    moving[axis] = own[axis] * 7 // 8
+    assert rank(tuple(moving))["hole"] == 0
+
+    # The side gives nothing at an invalid block, at a neighbour apart from the own block
+    # that does not stay short, or at one within DIFF_THR that does not leave the sub-block.
+    assert rank(None)["has_bg"] == 0
+    assert rank((0, 0), diff_thr=3)["has_bg"] == 0
+    assert rank((0, 0), diff_thr=80)["has_bg"] == 0
+
+    # a window one column narrower ends at the neighbour
+    if axis == 0:
+        narrower = hole_rank({(0, 2, 0): own + (63,), (0,) + with_own: own + (63,)}, 8, 3, hx, hy)
+        assert narrower["has_bg"] == 0
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("own, above, across, hx", [
+    ((32, 32), (-64, 32), (2, -1), 0), ((-32, 32), (64, 32), (2, 1), 1)])
+def test_trailing_corner_takes_the_side_that_parts(cand_cols, own, above, across, hx):
+    # (+-32, 32) at PHASE 128 leaves the sub-block across and at the top. The block above
+    # moves down as fast as the own block, so it misses the sub-block only across and
+    # opens no gap along y. The still block beside it parts across.
+    placements = {(0, 2, 0): own + (63,), (0, 1, 0): above + (63,), (0,) + across: (0, 0, 40)}
+    result = hole_rank(placements, cand_cols=cand_cols, hx=hx)
+    assert (result["hole"], result["fg_index"]) == (1, index_of(0, 2, 0, cand_cols, hx))
+    assert (result["bg_index"], result["bg_conf"]) == (index_of(0, *across, cand_cols, hx), 40)
+    assert result["growth"] == -32
+
+    # the same corner at the bottom, with the block below moving up as fast
+    flipped = {(0, 2, 0): (own[0], -32, 63), (0, 3, 0): (above[0], -32, 63),
+               (0,) + across: (0, 0, 40)}
+    result = hole_rank(flipped, cand_cols=cand_cols, hx=hx, hy=1)
+    assert (result["bg_index"], result["growth"]) == (index_of(0, *across, cand_cols, hx), -32)
+
+    # without the still block nothing parts
+    del placements[(0,) + across]
+    assert hole_rank(placements, cand_cols=cand_cols, hx=hx)["has_bg"] == 0
+
+
 def test_growth_takes_older_blocks_at_t_minus_1():
-    # an older block right of the own block that moved 24 quarter pixels left still lies
-    # right of it at t-1, though its projection lies left: converging
+    # An older block right of the own block that moved half a block left still lies
+    # right of it at t-1, since a half block rounds toward the positive side, and agrees
+    # with its own newer vector there. At PHASE 300 its projection lies left of the own
+    # block's: converging.
+    cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, 1): (-16, 0, 63), (1, 2, 1): (-16, 0, 63)})
+    result = model.rank(cands, hx=0, hy=0, phase=300, diff_thr=8)
+    assert (result["fg_index"], result["bg_index"]) == (index_of(1, 2, 1), index_of(0, 2, 0))
+    assert result["growth"] == 16
+
+    # moved 24 left it lies mostly over the own block at t-1, whose vector differs
     cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, 1): (-24, 0, 63), (1, 2, 1): (-24, 0, 63)})
     result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
-    assert (result["fg_index"], result["bg_index"]) == (index_of(1, 2, 1), index_of(0, 2, 0))
-    assert result["growth"] == 24
+    assert (result["fg_index"], result["has_bg"]) == (index_of(0, 2, 0), 0)
 
-    # moved 40 left it has passed the own block by t-1: parting
-    cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, 1): (-40, 0, 40), (1, 2, 1): (-40, 0, 63)})
-    result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
+    # moved 49 left it has passed the own block by t-1 and lies in the block left of it,
+    # which carries the same vector: parting
+    cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, -1): (-49, 0, 40), (1, 2, 1): (-49, 0, 63)})
+    result = model.rank(cands, hx=0, hy=0, phase=1, diff_thr=8)
     assert (result["fg_index"], result["bg_index"]) == (index_of(0, 2, 0), index_of(1, 2, 1))
-    assert result["growth"] == -40
+    assert result["growth"] == -49
 
 
 # BOUNDARY MOTION
@@ -684,11 +811,12 @@ def test_low_confidence_outlier_gives_no_labels(cand_cols):
 
 @pytest.mark.parametrize("cand_cols", [2, 3, 4])
 @pytest.mark.parametrize("direction, onto, leaves", [
-    ("down", {22, 23, 24}, {6, 7}), ("up", {3, 4, 5}, {20, 21})])
+    ("down", {22, 23, 24}, {6, 7, 8}), ("up", {3, 4, 5}, {19, 20, 21})])
 def test_band_passing_its_background_keeps_the_sign(cand_cols, direction, onto, leaves):
     # (0, +-48) at PHASE 256 moves three sub-block rows, so the band's projection passes
-    # that of the background block next to it. Of the three rows it leaves, the one in
-    # its second block row has the band itself as the neighbour, so it stays normal.
+    # that of the background block next to it. The third row it leaves lies in the band's
+    # second block row. Its window looks past the band's first block row, which moves
+    # with it and leaves the row too, to the still block row beyond, so it is uncovering.
     frame = band_frame(direction, 14, 3, 10, speed=48)
     labels, _ = model.run_frames([frame], [label_all(settings(phase=256, rows=14))], cand_cols)
     lines = labelled_lines(labels[0], direction)
@@ -831,6 +959,107 @@ def test_object_moving_a_block_or_more_has_no_uncovering_inside(cand_cols, motio
     assert not uncovering & inside_at_both_times(columns, (3, 10), shift)
 
 
+# UNCOVERED AREAS AND STILL OBJECTS
+
+@pytest.mark.parametrize("cand_cols", [2, 4])
+@pytest.mark.parametrize("speed, phase", [(64, 130), (64, 230), (-64, 187), (-64, 255),
+                                          (128, 66), (-128, 94), (128, 128)])
+def test_box_leaves_uncovering_as_deep_as_it_moves(cand_cols, speed, phase):
+    # These move the box by 33 to 64 quarter pixels, up to four sub-block rows. Each row
+    # it leaves, wholly or in part, lies in block row 4 or 5 (7 or 6 moving up), whose
+    # window holds the still block row beyond the box's trailing edge.
+    frame = object_frame((0, speed), (0, speed // 32), rows=12, block_rows=(4, 7))
+    labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=12))], cand_cols)
+    shift = model.project(phase, speed)
+    depth = -(-abs(shift) // 16)
+    assert 33 <= abs(shift) <= 64
+    if speed > 0:
+        leaves, onto = range(8, 8 + depth), range(16, 16 + depth)
+    else:
+        leaves, onto = range(16 - depth, 16), range(8 - depth, 8)
+    places = labelled(labels[0])
+    inner = range(204, 356)
+    assert {(row, column) for row in leaves for column in inner} <= places[2]
+    assert {row for row, column in places[2] if column in inner} == set(leaves)
+    assert {row for row, column in places[1] if column in inner} == set(onto)
+    assert not places[2] & inside_at_both_times((100, 179), (4, 7), (0, shift))
+
+
+@pytest.mark.parametrize("speed, phase", [(64, 142), (64, 190), (-64, 143), (-64, 191)])
+def test_box_leaves_three_sub_blocks_across_at_four_columns(speed, phase):
+    # 36 and 48 quarter pixels across. The third sub-block it leaves is the even half of
+    # the box's second column (the odd half moving left), whose four-column window holds
+    # the still block beyond the box's trailing edge.
+    frame = object_frame((speed, 0), (speed // 32, 0), rows=10, block_rows=(3, 6))
+    labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=10))], 4)
+    columns = (200, 201, 202) if speed > 0 else (357, 358, 359)
+    assert labelled(labels[0])[2] == {(row, column) for row in range(6, 14) for column in columns}
+
+
+STILL_OBJECT_CASES = (
+    [(direction, cand_cols, phase) for direction in ("down", "up") for cand_cols in (2, 4)
+     for phase in (5, 46, 127)]
+    + [(direction, cand_cols, phase) for direction in ("right", "left") for cand_cols in (2, 3, 4)
+       for phase in (5, 46)]
+    + [("right", 4, 127), ("left", 4, 127)])
+
+
+@pytest.mark.parametrize("direction, cand_cols, phase", STILL_OBJECT_CASES)
+def test_still_object_over_moving_background(direction, cand_cols, phase):
+    # The background moves 32 quarter pixels a frame, alike in both fields, so it moves
+    # 1, 6 and 16 at these phases. It covers the object's edge sub-blocks on the side it
+    # moves toward and uncovers those beyond the side it leaves, and nothing else. An
+    # older background block that lies under the object at t-1 takes no part.
+    step = MOTION[direction]
+    rows, block_rows = (6, (1, 4)) if step[0] else (8, (2, 5))
+    columns = (73, 150)
+    background = (32 * step[0], 32 * step[1])
+    frame = object_frame((0, 0), (0, 0), background, rows, block_rows, columns)
+    labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=rows))], cand_cols)
+    shift = model.project(phase, 32 * sum(step))
+    assert abs(shift) in (1, 6, 16)
+    first, last = columns if step[0] else block_rows
+    onto, leaves = (2 * first, 2 * last + 2) if shift > 0 else (2 * last + 1, 2 * first - 1)
+    along = block_rows if step[0] else columns
+    span = range(2 * along[0], 2 * along[1] + 2)
+
+    def line(number):
+        return {(place, number) if step[0] else (number, place) for place in span}
+
+    assert labelled(labels[0]) == {1: line(onto), 2: line(leaves)}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("side", ["left", "right"])
+def test_trailing_corner_is_uncovering(cand_cols, side):
+    # A box moving (+-32, 32) under a block row of another moving (-+64, 32): its top
+    # sub-block at the trailing edge parts from the still block beside it, not from the
+    # block above, which moves down as fast.
+    sign = 1 if side == "left" else -1
+    box = (156, 244) if sign > 0 else (141, 264)
+    corner = box[0] if sign > 0 else box[1]
+    other = (146, 156) if sign > 0 else (264, 274)
+
+    def field(back):
+        def vector(col, row):
+            if box[0] <= col + back * sign <= box[1] and 3 <= row + back <= 8:
+                return (32 * sign, 32, 63)
+            if other[0] <= col - 2 * back * sign <= other[1] and 0 <= row + back <= 2:
+                return (-64 * sign, 32, 63)
+            return (0, 0, 63)
+        return vector
+
+    setting = label_all(settings(rows=10))
+    beats = frame_of(10, field(0), field(1))
+    ranks = model.frame_ranks(beats, setting, cand_cols)
+    labels, _ = model.track_frame(ranks, None, setting)
+    hx = 0 if sign > 0 else 1
+    n = 6 * 960 + 2 * corner + hx
+    assert (ranks[n]["hole"], ranks[n]["growth"]) == (1, -32)
+    assert ranks[n]["bg_index"] == index_of(0, 2, -sign, cand_cols, hx)
+    assert model.decode_label(labels[n])["class"] == 2
+
+
 # ECO REVISION: CONFIDENCE HOLD
 
 def sub_block(growth, fg_conf=63, bg_conf=63, has_fg=1, has_bg=1):
@@ -923,13 +1152,14 @@ def hole(growth, bg_conf, fg_conf=None):
 
 
 def test_eco_hole_is_held_by_its_background_confidence():
-    # a hole without a foreground counts its background's confidence alone
+    # a background without a foreground counts alone, although the ranking gives a hole
+    # its own block as the foreground
     ranks = [sub_block(40), hole(-32, 3), hole(-24, 29), hole(-16, 30), hole(-8, 63)]
     ranks += [sub_block(0)] * (960 - len(ranks))
     assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:5] == [40, 40, 40, -16, -8]
     assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=0)[:5] == [40, -32, -24, -16, -8]
 
-    # a hole that kept the first pass's foreground counts both
+    # with the own block as its foreground a hole counts both
     ranks[1:4] = [hole(-32, 63, fg_conf=29), hole(-24, 29, fg_conf=63), hole(-16, 30, fg_conf=30)]
     assert eco_track(ranks, k_frame=0, k_row=0, conf_thr=30)[:4] == [40, 40, 40, -16]
 
@@ -1005,6 +1235,40 @@ def test_eco_hole_with_doubtful_background_is_held(cand_cols, speed):
         assert (held["r"], held["class"]) == (model.decode_label(labels[n - 1])["r"], 0)
         assert held["r"] == 0
         assert model.decode_label(base[n])["class"] == 2
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("speed", [32, -32])
+def test_eco_hole_with_doubtful_own_block_is_held(cand_cols, speed):
+    # The object has confidence 25 against CONF_THR 32 in field 0 and 63 in field 1, its
+    # background 45. At PHASE 159 it moves 20 quarter pixels and covers none of its
+    # trailing sub-block. At PHASE 96 it moves 12, and its older block behind the own block
+    # covers that sub-block at less cost. At both the hole's foreground is the own block,
+    # whose confidence holds it.
+    def field(back, conf):
+        def vector(col, row):
+            if 100 <= col + back * speed // 32 <= 179 and 1 <= row <= 4:
+                return (speed, 0, conf)
+            return (0, 0, 45)
+        return vector
+
+    beats = frame_of(6, field(0, 25), field(1, 63))
+    column = 200 if speed > 0 else 359
+    for phase, shift in ((159, 20), (96, 12)):
+        assert abs(model.project(phase, speed)) == shift
+        setting = dict(settings(phase=phase, k_frame=1, k_row=0, t_cover=1, t_uncover=1, rows=6),
+                       conf_thr=32)
+        ranks = model.frame_ranks(beats, setting, cand_cols)
+        labels, _ = model.track_frame(ranks, None, setting, "eco")
+        base, _ = model.track_frame(ranks, None, setting)
+        for row in range(2, 10):
+            n = 960 * row + column
+            own = index_of(0, 2, 0, cand_cols, column & 1)
+            assert (ranks[n]["hole"], ranks[n]["fg_index"], ranks[n]["fg_conf"]) == (1, own, 25)
+            assert ranks[n]["bg_conf"] == 45
+            held = model.decode_label(labels[n])
+            assert (held["r"], held["class"]) == (model.decode_label(labels[n - 1])["r"], 0)
+            assert model.decode_label(base[n])["class"] == 2
 
 
 def test_revision_is_checked():

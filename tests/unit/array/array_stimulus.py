@@ -2,6 +2,7 @@
 """Random column entries for cand_window and proj_rank, with the model's ranking of every sub-block."""
 
 import argparse
+import collections
 import random
 import sys
 from pathlib import Path
@@ -111,24 +112,22 @@ def random_block(rng, row, setting, cand_cols):
     return [random_word(rng, motion) for motion in motions]
 
 
-def band_words(words, diff_thr):
-    """The two words as the ingest writes them, field-1 valid only where the fields agree."""
-    newer = model.decode_vector(words[0])
-    older = model.decode_vector(words[1])
-    distance = abs(older["mv_x"] - newer["mv_x"]) + abs(older["mv_y"] - newer["mv_y"])
-    if newer["valid"] and distance <= diff_thr:
-        return words
-    return [words[0], words[1] & ~(1 << 31)]
-
-
 def random_column(rng, setting, cand_cols):
-    """Inside bit, vector word and band word of every window row of both fields."""
+    """Inside bit and vector word of every window row of both fields."""
     # Inside-frame belongs to the block row, so both fields share it.
     inside = [1 if rng.random() < 0.9 else 0 for _ in range(5)]
     words = [random_block(rng, row, setting, cand_cols) for row in range(5)]
-    band = [band_words(pair, setting["diff_thr"]) for pair in words]
-    return [(inside[entry % 5], words[entry % 5][entry // 5], band[entry % 5][entry // 5])
-            for entry in range(ENTRIES)]
+
+    # Some field-0 vectors repeat the field-1 vector that lands on their block at t-1,
+    # within the same column, so moved older candidates take part.
+    for row in range(5):
+        older = model.decode_vector(words[row][1])
+        landing_row, landing_column = block_at_t1(row, 0, (older["mv_x"], older["mv_y"]))
+        if landing_column == 0 and 0 <= landing_row < 5 and rng.random() < 0.4:
+            motion = related_motion(rng, (older["mv_x"], older["mv_y"]), setting["diff_thr"])
+            if motion:
+                words[landing_row][0] = random_word(rng, motion)
+    return [(inside[entry % 5], words[entry % 5][entry // 5]) for entry in range(ENTRIES)]
 
 
 def pan_motion(rng, setting, cand_cols):
@@ -155,25 +154,107 @@ def pan_column(rng, setting, pan):
             older = (clip(newer[0] + away, -4096, 4095), pan[1])
         conf = rng.randrange(64)
         words.append([model.vector_word(*newer, conf), model.vector_word(*older, conf)])
-    band = [band_words(pair, diff_thr) for pair in words]
-    return [(inside[entry % 5], words[entry % 5][entry // 5], band[entry % 5][entry // 5])
-            for entry in range(ENTRIES)]
+    return [(inside[entry % 5], words[entry % 5][entry // 5]) for entry in range(ENTRIES)]
+
+
+def object_scene(rng, setting, cand_cols, start):
+    """A box of one motion over a background of another, as motion, background, window
+    rows and block columns. Each moves up to 80 quarter pixels at the phase."""
+    phase = setting["phase"]
+
+    def component(limit):
+        if phase == 0 or rng.random() < 0.3:
+            return rng.randrange(-8, 9)
+        return clip(round(rng.randrange(-80, 81) * 256 / phase), -limit, limit - 1)
+
+    def motion():
+        return component(4096), component(2048)
+
+    box = motion()
+    background = (0, 0) if rng.random() < 0.5 else motion()
+    # at times a still box over a moving background
+    if rng.random() < 0.3:
+        box, background = (0, 0), box
+
+    # A background that moves with the box along one axis and parts from it across the
+    # other. Behind a box whose blocks spread within DIFF_THR, a hole's growth then
+    # differs from the sign of the two blocks' positions.
+    if rng.random() < 0.2:
+        axis = rng.randrange(2)
+        apart = rng.choice([-1, 1]) * (setting["diff_thr"] + 1 + rng.randrange(16))
+        along = rng.randrange(3) * (1 if box[axis] >= 0 else -1)
+        background = [0, 0]
+        background[axis] = box[axis] + along
+        background[1 - axis] = box[1 - axis] + apart
+        background = (clip(background[0], -4096, 4095), clip(background[1], -2048, 2047))
+    top = rng.randrange(5)
+    rows = (top, rng.randrange(top, 5))
+    first = start + rng.randrange(cand_cols + 2)
+    return box, background, rows, (first, first + rng.randrange(cand_cols + 2))
+
+
+def object_column(rng, setting, scene, number):
+    """Window column of a box scene. Field 1 holds the box one frame's motion back, found
+    through the block where each field-1 block lies at t-1."""
+    box, background, (top, bottom), (first, last) = scene
+    diff_thr = setting["diff_thr"]
+
+    def in_box(column, row):
+        return first <= column <= last and top <= row <= bottom
+
+    inside = [1 if rng.random() < 0.95 else 0 for _ in range(5)]
+    words = []
+    for row in range(5):
+        landing_row, landing_column = block_at_t1(row, number, box)
+        pair = []
+        for motion in (box if in_box(number, row) else background,
+                       box if in_box(landing_column, landing_row) else background):
+            if rng.random() < 0.4:
+                motion = related_motion(rng, motion, diff_thr) or motion
+            pair.append(random_word(rng, motion))
+        words.append(pair)
+    return [(inside[entry % 5], words[entry % 5][entry // 5]) for entry in range(ENTRIES)]
+
+
+def chain_column(rng, setting, cand_cols):
+    """A column whose own block moves a little down (or up), the block above (below) it
+    more but within DIFF_THR, and the block beyond that as far as the own block or a
+    little further, but apart across. A hole of the own block then takes the block beyond
+    as its background, with a growth whose sign the positions would turn."""
+    phase = max(setting["phase"], 1)
+    diff_thr = setting["diff_thr"]
+    sign = rng.choice([-1, 1])
+
+    def down(target):
+        return clip(sign * round(target * 256 / phase), -2048, 2047)
+
+    own = (0, down(rng.randrange(17, 25)))
+    chain = (rng.randrange(-2, 3), down(rng.randrange(49, 56)))
+    beyond = (own[0] + rng.choice([-1, 1]) * (diff_thr + 1 + rng.randrange(8)),
+              down(rng.randrange(25, 32)))
+    order = [beyond, chain, own] if sign > 0 else [own, chain, beyond]
+    inside = [1] * 5
+    words = [random_block(rng, row, setting, cand_cols) for row in range(5)]
+    for row, motion in zip((0, 1, 2) if sign > 0 else (2, 3, 4), order):
+        words[row][0] = model.vector_word(clip(motion[0], -4096, 4095), motion[1], rng.randrange(64))
+    return [(inside[entry % 5], words[entry % 5][entry // 5]) for entry in range(ENTRIES)]
 
 
 def outside_column(rng):
     # No SRAM read, so the vector bus carries whatever it held.
-    words = [rng.getrandbits(32) for _ in range(ENTRIES)]
-    return [(0, word, word) for word in words]
+    return [(0, rng.getrandbits(32)) for _ in range(ENTRIES)]
 
 
 # ENTRY SEQUENCE
 
 def row_entries(rng, setting, cand_cols, hy, blocks):
     """Column entries of one sub-block row of blocks 0 to blocks - 1, some with a
-    run of columns of one motion."""
+    run of columns of one motion or a box scene."""
     read = {}
     pan = pan_motion(rng, setting, cand_cols) if rng.random() < 0.3 else None
     pan_start = rng.randrange(-cand_cols, blocks)
+    scene_start = rng.randrange(-cand_cols, blocks)
+    scene = object_scene(rng, setting, cand_cols, scene_start) if rng.random() < 0.5 else None
 
     def column(number):
         if not 0 <= number < model.BLOCK_COLS:
@@ -181,6 +262,10 @@ def row_entries(rng, setting, cand_cols, hy, blocks):
         if number not in read:
             if pan and pan_start <= number < pan_start + cand_cols + 3:
                 read[number] = pan_column(rng, setting, pan)
+            elif scene and scene_start <= number < scene_start + 2 * cand_cols + 4:
+                read[number] = object_column(rng, setting, scene, number)
+            elif rng.random() < 0.05:
+                read[number] = chain_column(rng, setting, cand_cols)
             else:
                 read[number] = random_column(rng, setting, cand_cols)
         return read[number]
@@ -256,41 +341,73 @@ def schedule(rng, frames, cand_cols):
 
 # EXPECTED RESULTS
 
-def covering_vectors(cands, hx, hy, phase, cand_cols):
-    """Valid candidates that cover the sub-block, before the field agreement."""
+def block_at_t1(row, column, vector):
+    """Window row and column of the block that holds a field-1 block's centre at t-1."""
+    return row + ((vector[1] + 16) >> 5), column + ((vector[0] + 16) >> 5)
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def offsets(index, vector, hx, hy, phase, cand_cols):
+    """Offset of a candidate's projected block from the sub-block, across and down."""
     left = left_columns(cand_cols, hx)
+    field, rest = divmod(index, 5 * cand_cols)
+    row, column = divmod(rest, cand_cols)
+    multiplier = phase + 256 * field
+    return (32 * (column - left) + model.project(multiplier, vector[0]) - 16 * hx,
+            32 * (row - 2) + model.project(multiplier, vector[1]) - 16 * hy)
+
+
+def covering_vectors(cands, hx, hy, phase, cand_cols):
+    """Valid candidates that cover the sub-block, before the field agreement, with their
+    vectors and costs."""
     found = {}
     for index, (inside, word) in enumerate(cands):
         vector = model.decode_vector(word)
         if not (inside and vector["valid"]):
             continue
-        field, rest = divmod(index, 5 * cand_cols)
-        row, column = divmod(rest, cand_cols)
-        multiplier = phase + 256 * field
-        ox = 32 * (column - left) + model.project(multiplier, vector["mv_x"]) - 16 * hx
-        oy = 32 * (row - 2) + model.project(multiplier, vector["mv_y"]) - 16 * hy
+        motion = (vector["mv_x"], vector["mv_y"])
+        ox, oy = offsets(index, motion, hx, hy, phase, cand_cols)
         if -32 < ox < 16 and -32 < oy < 16:
-            found[index] = (vector["mv_x"], vector["mv_y"])
+            found[index] = (motion, abs(ox + 8) + abs(oy + 8) + 63 - vector["conf"])
     return found
 
 
-def field_distance(cands, index, cand_cols):
-    """Distance of a field-1 candidate from the field-0 vector of its block, None without one."""
-    inside, word = cands[index - 5 * cand_cols]
-    newer = model.decode_vector(word)
-    if not (inside and newer["valid"]):
+def newer_vector(cands, row, column, cand_cols):
+    """Valid field-0 vector of a window block, None outside the window or without one."""
+    if not (0 <= row < 5 and 0 <= column < cand_cols):
         return None
-    older = model.decode_vector(cands[index][1])
-    return abs(older["mv_x"] - newer["mv_x"]) + abs(older["mv_y"] - newer["mv_y"])
+    inside, word = cands[row * cand_cols + column]
+    vector = model.decode_vector(word)
+    if not (inside and vector["valid"]):
+        return None
+    return vector["mv_x"], vector["mv_y"]
+
+
+def older_distances(cands, index, cand_cols):
+    """Distances of a field-1 candidate from the field-0 vectors of the block where it
+    lies at t-1 and of the block it came from, each None without one, and whether the
+    two blocks differ."""
+    vector = model.decode_vector(cands[index][1])
+    older = (vector["mv_x"], vector["mv_y"])
+    row, column = divmod(index - 5 * cand_cols, cand_cols)
+    at_t1 = block_at_t1(row, column, older)
+    found = []
+    for place in (at_t1, (row, column)):
+        newer = newer_vector(cands, *place, cand_cols)
+        found.append(None if newer is None else distance(older, newer))
+    return found[0], found[1], at_t1 != (row, column)
 
 
 def field0_vectors(cands, cand_cols):
     """Valid field-0 candidates by index, whether they cover or not."""
     found = {}
-    for index, (inside, word) in enumerate(cands[:5 * cand_cols]):
-        vector = model.decode_vector(word)
-        if inside and vector["valid"]:
-            found[index] = (vector["mv_x"], vector["mv_y"])
+    for index in range(5 * cand_cols):
+        vector = newer_vector(cands, *divmod(index, cand_cols), cand_cols)
+        if vector is not None:
+            found[index] = vector
     return found
 
 
@@ -307,67 +424,118 @@ def positions(cands, index, hx, hy, phase, cand_cols):
     return block, moved, projected
 
 
+# side, axis, step of window row and column, low side
+SIDES = (("above", 1, -1, 0, True), ("left", 0, 0, -1, True), ("right", 0, 0, 1, False),
+         ("below", 1, 1, 0, False))
+
+
+def hole_sides(cands, hx, hy, phase, cand_cols, diff_thr):
+    """What each side that the own block leaves gives, in index order: (side, outcome,
+    index of the block where the walk stopped, its depth). The walk follows field-0
+    neighbours that move with the own block while they leave the sub-block too."""
+    left = left_columns(cand_cols, hx)
+    own = newer_vector(cands, 2, left, cand_cols)
+    found = []
+    for side, axis, step_row, step_column, low in SIDES:
+        def leaves(offset):
+            return offset > 0 if low else offset < -16
+
+        def short(offset):
+            return offset <= -32 if low else offset >= 16
+
+        if not leaves(offsets(2 * cand_cols + left, own, hx, hy, phase, cand_cols)[axis]):
+            continue
+        depth = 1
+        while True:
+            row, column = 2 + depth * step_row, left + depth * step_column
+            index = row * cand_cols + column
+            vector = newer_vector(cands, row, column, cand_cols)
+            if not (0 <= row < 5 and 0 <= column < cand_cols):
+                found.append((side, "window_ends", None, depth))
+                break
+            if vector is None:
+                found.append((side, "invalid", index, depth))
+                break
+            offset = offsets(index, vector, hx, hy, phase, cand_cols)
+            if distance(vector, own) <= diff_thr:
+                if leaves(offset[axis]):
+                    depth += 1
+                    continue
+                found.append((side, "one_motion", index, depth))
+            elif short(offset[axis]):
+                found.append((side, "background", index, depth))
+            elif -32 < offset[1 - axis] < 16:
+                found.append((side, "covers", index, depth))
+            else:
+                found.append((side, "misses_across", index, depth))
+            break
+    return found
+
+
 def count_cases(counts, cands, tag, setting, result, cand_cols):
     diff_thr = setting["diff_thr"]
     covering = covering_vectors(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols)
+
+    # Field agreement at the block where an older candidate lies at t-1, and the cases
+    # where the block it came from would decide otherwise
     taking_part = {}
-    for index, vector in covering.items():
+    for index, found in covering.items():
         if index < 5 * cand_cols:
-            taking_part[index] = vector
+            taking_part[index] = found
             continue
-        distance = field_distance(cands, index, cand_cols)
-        if distance is None:
+        at_t1, at_start, moved = older_distances(cands, index, cand_cols)
+        if at_t1 is None:
             counts["older_alone"] += 1
-        elif distance <= diff_thr:
-            counts["older_at_threshold"] += distance == diff_thr
-            taking_part[index] = vector
-        elif distance == diff_thr + 1:
+        elif at_t1 <= diff_thr:
+            counts["older_at_threshold"] += at_t1 == diff_thr
+            counts["older_moved"] += moved
+            taking_part[index] = found
+        elif at_t1 == diff_thr + 1:
             counts["older_over_threshold"] += 1
         else:
             counts["older_apart"] += 1
+        takes = at_t1 is not None and at_t1 <= diff_thr
+        by_start = at_start is not None and at_start <= diff_thr
+        counts["older_start_disagrees"] += takes and not by_start
+        counts["older_start_agrees"] += by_start and not takes
 
-    # Holes: without a background from the two passes, the field-0 neighbour on a side
-    # that the own block leaves is the background when it is valid, does not cover the
-    # sub-block and lies more than DIFF_THR from the own block. The lower index wins.
+    # Holes: without a background from the two passes, the walk of each side that the own
+    # block leaves may end at a background. The lower index wins, and the own block is
+    # the foreground.
     own_index = 2 * cand_cols + left_columns(cand_cols, tag["hx"])
     newer = field0_vectors(cands, cand_cols)
     open_to_hole = not result["has_bg"] or result["hole"]
     if open_to_hole and own_index in newer:
         own_x, own_y = newer[own_index]
-        sides = leaving_sides(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols)
-        qualifying = []
-        masked_neighbours = 0
-        for side, index in sides:
-            if index is None:
-                counts["hole_odd_no_left" if side == "left" else "hole_even_no_right"] += 1
-                continue
-            if index not in newer:
-                counts["hole_neighbour_invalid"] += 1
-                continue
-            x, y = newer[index]
-            apart = abs(x - own_x) + abs(y - own_y) > diff_thr
-            if index in covering:
-                counts["hole_neighbour_covers"] += apart
-            elif not apart:
-                counts["hole_neighbour_masked"] += 1
-                masked_neighbours += 1
-            else:
-                qualifying.append((index, side))
-        chosen = qualifying[0][0] if qualifying else None
-        if chosen != (result["bg_index"] if result["hole"] else None):
+        sides = hole_sides(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols, diff_thr)
+        backgrounds = [found for found in sides if found[1] == "background"]
+        chosen = backgrounds[0] if backgrounds else None
+        if (chosen[2] if chosen else None) != (result["bg_index"] if result["hole"] else None):
             counts["hole_disagrees"] += 1
-        older_parting = [index for index, (x, y) in taking_part_older(cands, cand_cols, diff_thr)
-                         if abs(x - own_x) + abs(y - own_y) > diff_thr]
+        if result["hole"] and (result["fg_index"], result["fg_conf"]) != (
+                own_index, model.decode_vector(cands[own_index][1])["conf"]):
+            counts["hole_disagrees"] += 1
+        for side, outcome, _, depth in sides:
+            if outcome == "window_ends" and cand_cols == 2 and depth == 1:
+                outcome = "odd_no_left" if side == "left" else "even_no_right"
+            counts["hole_" + outcome] += 1
+        if chosen:
+            counts["hole_" + chosen[0]] += 1
+            counts["hole_deep"] += chosen[3] > 1
+            counts["hole_two_sides"] += len(backgrounds) > 1
+            counts["hole_second_side"] += chosen[0] != sides[0][0]
+            if taking_part:
+                first_pass = min((cost, index) for index, (_, cost) in taking_part.items())[1]
+                counts["hole_fg_replaced"] += first_pass != own_index
+            else:
+                counts["hole_uncovered"] += 1
+        elif sides:
+            older = taking_part_older(cands, cand_cols, diff_thr)
+            older_parting = [index for index, vector in older
+                             if distance(vector, (own_x, own_y)) > diff_thr]
+            counts["hole_older_only"] += bool(older_parting)
         counts["hole"] += result["hole"]
         counts["odd_hole"] += result["hole"] and tag["hx"]
-        counts["hole_with_fg"] += result["hole"] and result["has_fg"]
-        if qualifying:
-            counts["hole_" + qualifying[0][1]] += 1
-            counts["hole_two_sides"] += len(qualifying) > 1
-            counts["hole_second_side"] += qualifying[0][1] != sides[0][0]
-        else:
-            counts["hole_in_one_motion"] += masked_neighbours > 0
-            counts["hole_older_only"] += bool(sides) and bool(older_parting)
         counts["hole_growth"] += result["growth"] != 0 and result["hole"]
 
         # a growth signed by the positions, as for a covering pair, differs here
@@ -391,43 +559,27 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
             counts["older_vector_sign"] += signs[1] != signs[0]
             counts["projection_sign"] += signs[1] != signs[2]
 
-    if result["has_fg"]:
-        fg_x, fg_y = taking_part[result["fg_index"]]
-        distances = [abs(x - fg_x) + abs(y - fg_y)
-                     for index, (x, y) in taking_part.items() if index != result["fg_index"]]
+    if result["has_fg"] and not result["hole"] and result["fg_index"] not in taking_part:
+        counts["agreement_disagrees"] += 1
+    elif result["has_fg"] and not result["hole"]:
+        fg_vector = taking_part[result["fg_index"]][0]
+        distances = [distance(vector, fg_vector)
+                     for index, (vector, _) in taking_part.items() if index != result["fg_index"]]
         counts["masked"] += any(d <= diff_thr for d in distances)
         counts["edge"] += any(abs(d - diff_thr) <= 1 or 254 <= d <= 257 for d in distances)
 
 
-def leaving_sides(cands, hx, hy, phase, cand_cols):
-    """Sides of the sub-block that the own block leaves, in index order, each with the
-    index of the field-0 neighbour there, or None when the window holds none."""
-    left = left_columns(cand_cols, hx)
-    own = model.decode_vector(cands[2 * cand_cols + left][1])
-    ox = model.project(phase, own["mv_x"]) - 16 * hx
-    oy = model.project(phase, own["mv_y"]) - 16 * hy
-    sides = []
-    if oy > 0:
-        sides.append(("above", cand_cols + left))
-    if ox > 0:
-        sides.append(("left", 2 * cand_cols + left - 1 if left > 0 else None))
-    if ox < -16:
-        sides.append(("right", 2 * cand_cols + left + 1 if left + 1 < cand_cols else None))
-    if oy < -16:
-        sides.append(("below", 3 * cand_cols + left))
-    return sides
-
-
 def taking_part_older(cands, cand_cols, diff_thr):
-    """Valid field-1 candidates that agree with the field-0 vector of their block."""
+    """Valid field-1 candidates that agree with the field-0 vector of the block where they
+    lie at t-1."""
     found = []
     for index in range(5 * cand_cols, 10 * cand_cols):
         inside, word = cands[index]
         vector = model.decode_vector(word)
         if not (inside and vector["valid"]):
             continue
-        distance = field_distance(cands, index, cand_cols)
-        if distance is not None and distance <= diff_thr:
+        at_t1, _, _ = older_distances(cands, index, cand_cols)
+        if at_t1 is not None and at_t1 <= diff_thr:
             found.append((index, (vector["mv_x"], vector["mv_y"])))
     return found
 
@@ -444,23 +596,15 @@ def main():
     rng = random.Random(args.seed * 10 + cand_cols)
     settings, cycles, shown = schedule(rng, args.frames, cand_cols)
 
-    window = [(None, [(0, 0, 0)] * ENTRIES)] * cand_cols
+    window = [(None, [(0, 0)] * ENTRIES)] * cand_cols
     stimulus = []
     expected = []
-    counts = dict.fromkeys(["sub_blocks", "fg", "bg", "hole", "odd_hole", "reload", "no_entry",
-                            "masked", "edge", "older_alone", "older_at_threshold",
-                            "older_over_threshold", "older_apart", "hole_with_fg", "hole_above",
-                            "hole_left", "hole_right", "hole_below", "hole_two_sides",
-                            "hole_second_side", "hole_neighbour_covers", "hole_neighbour_masked",
-                            "hole_neighbour_invalid", "hole_odd_no_left", "hole_even_no_right",
-                            "hole_in_one_motion", "hole_older_only", "hole_growth",
-                            "hole_position_sign", "hole_disagrees", "no_hole_without_own",
-                            "older_vector_sign", "projection_sign"], 0)
+    counts = collections.Counter()
     for cycle, frame in zip(cycles, shown):
         word = pack_settings(settings[frame]) << 320
         if "column" in cycle:
             inside = 0
-            for entry, (row_inside, _, vector) in enumerate(cycle["column"]):
+            for entry, (row_inside, vector) in enumerate(cycle["column"]):
                 word |= vector << (32 * entry)
                 inside |= row_inside << (entry % 5)
             word |= inside << 379 | 1 << 384 | cycle.get("frame_start", 0) << 385
@@ -489,7 +633,8 @@ def main():
         assert [number for number, _ in window] == wanted, "window %s, sub-block needs %s" % (
             [number for number, _ in window], wanted)
 
-        # The model ranks the vectors as they arrived, before the ingest's field agreement.
+        # The band buffers hold the vectors as they arrived, and the ranking checks the
+        # field agreement.
         setting = settings[cycle["frame"]]
         cands = [window[column][1][entry][:2]
                  for entry in range(ENTRIES) for column in range(cand_cols)]
@@ -524,35 +669,42 @@ def main():
              counts["hole"], counts["odd_hole"], counts["reload"], counts["no_entry"]))
     print("with another candidate masked %d, with a distance at the threshold or near 256 %d"
           % (counts["masked"], counts["edge"]))
-    print("covering field-1 candidates: without a field-0 vector %d, at DIFF_THR %d, "
-          "at DIFF_THR + 1 %d, further apart %d"
-          % (counts["older_alone"], counts["older_at_threshold"],
-             counts["older_over_threshold"], counts["older_apart"]))
-    print("holes: with a foreground %d, by side above %d, left %d, right %d, below %d, "
-          "with two sides %d, from the second side %d"
-          % (counts["hole_with_fg"], counts["hole_above"], counts["hole_left"],
-             counts["hole_right"], counts["hole_below"], counts["hole_two_sides"],
-             counts["hole_second_side"]))
-    print("hole neighbours left out: covering %d, within DIFF_THR %d, invalid %d, outside the "
-          "window left of an odd half %d, right of an even half %d"
-          % (counts["hole_neighbour_covers"], counts["hole_neighbour_masked"],
-             counts["hole_neighbour_invalid"], counts["hole_odd_no_left"],
+    print("covering field-1 candidates, checked where they lie at t-1: without a field-0 "
+          "vector %d, at DIFF_THR %d, at DIFF_THR + 1 %d, further apart %d, taking part from "
+          "another block %d; decided otherwise by the block they came from: taking part %d, "
+          "left out %d"
+          % (counts["older_alone"], counts["older_at_threshold"], counts["older_over_threshold"],
+             counts["older_apart"], counts["older_moved"], counts["older_start_disagrees"],
+             counts["older_start_agrees"]))
+    print("holes: by side above %d, left %d, right %d, below %d, beyond a block that moves "
+          "with the own block %d, with two sides %d, from the second side %d, replacing the "
+          "first pass's foreground %d, where nothing covers %d"
+          % (counts["hole_above"], counts["hole_left"], counts["hole_right"],
+             counts["hole_below"], counts["hole_deep"], counts["hole_two_sides"],
+             counts["hole_second_side"], counts["hole_fg_replaced"], counts["hole_uncovered"]))
+    print("sides that give nothing: at a block that covers %d, that misses the sub-block along "
+          "the other axis only %d, in one motion %d, invalid %d, where the window ends %d, "
+          "left of an odd half %d, right of an even half %d"
+          % (counts["hole_covers"], counts["hole_misses_across"], counts["hole_one_motion"],
+             counts["hole_invalid"], counts["hole_window_ends"], counts["hole_odd_no_left"],
              counts["hole_even_no_right"]))
-    print("holes: in one motion %d, differing in field 1 only %d, with growth %d, signed "
-          "otherwise by position %d; uncovered without an own block %d"
-          % (counts["hole_in_one_motion"], counts["hole_older_only"], counts["hole_growth"],
-             counts["hole_position_sign"], counts["no_hole_without_own"]))
+    print("holes: differing in field 1 only %d, with growth %d, signed otherwise by position %d; "
+          "uncovered without an own block %d"
+          % (counts["hole_older_only"], counts["hole_growth"], counts["hole_position_sign"],
+             counts["no_hole_without_own"]))
     print("growth axes whose sign the older vector turns %d, that the projection would turn %d"
           % (counts["older_vector_sign"], counts["projection_sign"]))
 
     # Each case of the field agreement, the hole and the growth sign must occur. With
     # two columns every reload is of a column inside the frame.
     needed = ["hole", "odd_hole", "reload", "older_alone", "older_at_threshold",
-              "older_over_threshold", "older_apart", "hole_with_fg", "hole_above", "hole_left",
-              "hole_right", "hole_below", "hole_two_sides", "hole_second_side",
-              "hole_neighbour_covers", "hole_neighbour_masked", "hole_neighbour_invalid",
-              "hole_in_one_motion", "hole_older_only", "hole_growth", "hole_position_sign",
-              "no_hole_without_own", "older_vector_sign", "projection_sign"]
+              "older_over_threshold", "older_apart", "older_moved", "older_start_disagrees",
+              "older_start_agrees", "hole_above", "hole_left", "hole_right", "hole_below",
+              "hole_deep", "hole_two_sides", "hole_second_side", "hole_fg_replaced",
+              "hole_uncovered", "hole_covers", "hole_misses_across", "hole_one_motion",
+              "hole_invalid", "hole_window_ends", "hole_older_only", "hole_growth",
+              "hole_position_sign", "no_hole_without_own", "older_vector_sign",
+              "projection_sign"]
     if cand_cols > 2:
         needed.append("no_entry")
     else:
@@ -560,9 +712,11 @@ def main():
     missing = [name for name in needed if counts[name] == 0]
     if missing:
         sys.exit("no sub-block exercises: %s" % ", ".join(missing))
+    if counts["agreement_disagrees"]:
+        sys.exit("the field agreement and the model differ on %d foregrounds"
+                 % counts["agreement_disagrees"])
     if counts["hole_disagrees"]:
         sys.exit("the side rule and the model differ on %d holes" % counts["hole_disagrees"])
-
 
 if __name__ == "__main__":
     main()

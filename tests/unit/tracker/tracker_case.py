@@ -28,9 +28,11 @@ def thresholds(rng):
 
 
 def rank_result(rng, hole=False):
-    """A rank result. A hole keeps the first pass's foreground if it had one, and has a
-    field-0 background unless it lies inside one motion. Its growth is minus a distance
-    along one axis, at most 8,191, and larger values are driven too, for the saturation."""
+    """A rank result. A hole has its own block as foreground and a field-0 background
+    unless it lies inside one motion; results with a background and no foreground, which
+    the ranking never gives, are driven too, since the tracker takes its inputs as they
+    come. A hole's growth is minus a distance along one axis, at most 8,191, and larger
+    values are driven too, for the saturation."""
     has_fg = rng.random() < (0.3 if hole else 0.9)
     has_bg = rng.random() < 0.8 if hole else has_fg and rng.random() < 0.8
     result = {"has_fg": int(has_fg), "has_bg": int(has_bg), "hole": int(hole and has_bg),
