@@ -94,31 +94,32 @@ A candidate is valid when its block lies inside the frame (rows 0 to
 is decided from the frame counters, never from memory contents.
 
 A field-1 candidate is valid only when, in addition, it agrees with the
-field-0 vector of the block where it lies at t-1. Its t-2 block moved by its
-whole vector holds its centre in window row and column
+field-0 vectors of the blocks where it lies at t-1. Its t-2 block, moved by
+its whole vector, overlaps one or two window rows and one or two window
+columns at t-1:
 
 .. code-block:: text
 
-   j1 = j + ((mv_y + 16) >>> 5)
-   k1 = k + ((mv_x + 16) >>> 5)
+   rows    j + (mv_y >>> 5), and the next one when mv_y mod 32 != 0
+   columns k + (mv_x >>> 5), and the next one when mv_x mod 32 != 0
 
-that is, the nearest block (a half block rounds toward the positive
-direction). That block must lie in the window (0 <= j1 <= 4,
-0 <= k1 <= CC - 1), and its field-0 vector mv0 must be valid (which includes
-inside the frame) and within DIFF_THR of the candidate's
+Every block of those rows and columns must lie in the window (rows 0 to 4,
+columns 0 to CC - 1), and its field-0 vector mv0 must be valid (which
+includes inside the frame) and within DIFF_THR of the candidate's
 (``|mv_x - mv0_x| + |mv_y - mv0_y| <= DIFF_THR``). Content that is still
-seen at t-1 where the older vector took it moves on with that vector; where
-the block at t-1 carries another vector, the content went under something
-else or changed its motion, and the older vector no longer tells what lies
-there. Without this rule the t-2 background just ahead of a moving object
-is still projected into the object, where it reads as a parting boundary,
-and the t-2 background just ahead of a still object is projected into the
-object at t-1, where it reads as a boundary inside the object. A candidate
-whose block at t-1 is outside the window cannot be checked and takes no
-part. Only a candidate within +-127 quarter pixels of displacement can cover
-(section Projection, coverage and cost), and such a vector lies within
-4 blocks of its t-2 block, so the check needs only the window's field-0
-vectors and the low bytes of the older vector.
+seen at t-1 where the older vector took it moves on with that vector. Where
+any block under it at t-1 carries another vector, part of it went under
+something else or changed its motion, and the older vector no longer tells
+what lies there. Without this rule the t-2 background just ahead of a
+moving object is still projected into the object, where it reads as a
+parting boundary, and the t-2 background just ahead of a still object is
+projected into the object by two frames' motion, where it reads as a
+boundary inside the object. A candidate with a block at t-1 outside the
+window cannot be checked and takes no part. Only a candidate within +-127
+quarter pixels of displacement can cover (section Projection, coverage and
+cost), and such a vector lies within 4 blocks of its t-2 block, so the
+check needs only the window's field-0 vectors and the low bytes of the
+older vector.
 
 The own block of a sub-block is candidate j = 2, k = CL of field 0. The
 position of a candidate is that of its block at t-1, in quarter pixels from
@@ -384,11 +385,15 @@ No stage after the issue point ever stalls.
    * - 3
      - Projector multiply, new column in the window
    * - 4
-     - Offset, coverage and cost of every candidate
+     - Offset, coverage and cost of every candidate, older-field agreement,
+       the sides that the own block leaves and the vectors of their first
+       two neighbours
    * - 5
-     - Foreground minimum in 4:1 nodes, P read for the pair
+     - Foreground minimum in 4:1 nodes, the hole neighbours' distances and
+       growths, P read for the pair
    * - 6
-     - Difference, mask and growth of every candidate
+     - Difference, mask and growth of every candidate, the hole's
+       background
    * - 7
      - Background minimum, registered at the tracker
    * - 8

@@ -160,18 +160,19 @@ def left_columns(cand_cols, hx):
 
 
 def agrees(older, newer, diff_thr):
-    """An older-field vector takes part only when the newer field's vector
-    of the block where it lies at t-1 is valid and within DIFF_THR of it."""
+    """An older-field vector takes part only when the newer field's vectors
+    of the blocks where it lies at t-1 are valid and within DIFF_THR of it."""
     if older is None or newer is None:
         return False
     return abs(older[0] - newer[0]) + abs(older[1] - newer[1]) <= diff_thr
 
 
 def landing(j, k, mv_x, mv_y):
-    """Window row and column of the block that holds the centre of a field-1
-    candidate at t-1: its t-2 block moved by its whole vector, to the nearest
-    block (a half block rounds toward the positive direction)."""
-    return j + ((mv_y + 16) >> 5), k + ((mv_x + 16) >> 5)
+    """Window rows and columns of the blocks that a field-1 candidate's t-2
+    block, moved by its whole vector, overlaps at t-1: one or two of each."""
+    rows = [j + (mv_y >> 5)] + ([j + (mv_y >> 5) + 1] if mv_y & 31 else [])
+    columns = [k + (mv_x >> 5)] + ([k + (mv_x >> 5) + 1] if mv_x & 31 else [])
+    return rows, columns
 
 
 def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
@@ -190,11 +191,13 @@ def _rank(cands, hx, hy, diff_thr, cand_cols, m0, m1):
         field, rest = divmod(i, per_field)
         j, k = divmod(rest, cand_cols)
         if field:
-            # checked against the newer vector where the older one lies at t-1,
-            # which must be a block of the window
-            lj, lk = landing(j, k, mv_x, mv_y)
-            inside = 0 <= lj < WINDOW_ROWS and 0 <= lk < cand_cols
-            if not (inside and agrees(cand, cands[lj * cand_cols + lk], diff_thr)):
+            # checked against the newer vectors of every block that the older one
+            # overlaps at t-1, all of which must be blocks of the window
+            rows, columns = landing(j, k, mv_x, mv_y)
+            inside = (all(0 <= row < WINDOW_ROWS for row in rows)
+                      and all(0 <= column < cand_cols for column in columns))
+            if not (inside and all(agrees(cand, cands[row * cand_cols + column], diff_thr)
+                                   for row in rows for column in columns)):
                 continue
         x = 32 * k + (mv_x if field else 0)
         y = 32 * j + (mv_y if field else 0)

@@ -38,8 +38,8 @@ module cand_window #(
   output logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
   output logic [55*CAND_COLS-1:0]    win_sum,       // field 0: mv_x + mv_y, clipped to 11 bits
   output logic [55*CAND_COLS-1:0]    win_difference,  // field 0: mv_x - mv_y, likewise
-  output logic [20*CAND_COLS-1:0]    win_step_x,  // field 1: blocks moved by t-1
-  output logic [20*CAND_COLS-1:0]    win_step_y,
+  output logic [25*CAND_COLS-1:0]    win_step_x,  // field 1: whole blocks moved by t-1, part flag
+  output logic [25*CAND_COLS-1:0]    win_step_y,
   output logic [7:0]                 win_diff_thr
 );
 
@@ -172,19 +172,17 @@ module cand_window #(
   end
 
   // OLDER-FIELD STEPS
-  // Blocks that an older vector moves by t-1, (mv + 16) >>> 5, from the clamped byte. Only a
-  // vector within +-127 can cover, so the clamp never changes a step that is used.
-  logic [19:0] entry_step_x;
-  logic [19:0] entry_step_y;
+  // Whole blocks that an older vector moves by t-1, mv >>> 5, and whether it moves a part
+  // of a block too, from the clamped byte. Only a vector within +-127 can cover, so the
+  // clamp never changes a step that is used.
+  logic [24:0] entry_step_x;
+  logic [24:0] entry_step_y;
 
   for (genvar entry = 5; entry < 10; entry++) begin : step
-    logic [4:0] high_x;   // bits 7 to 4 of the vector
-    logic [4:0] high_y;
-
-    assign high_x = {entry_mv_x[13*entry + 7], entry_mv_x[13*entry + 4 +: 4]};
-    assign high_y = {entry_mv_y[12*entry + 7], entry_mv_y[12*entry + 4 +: 4]};
-    assign entry_step_x[4*(entry-5) +: 4] = high_x[4:1] + 4'(high_x[0]);
-    assign entry_step_y[4*(entry-5) +: 4] = high_y[4:1] + 4'(high_y[0]);
+    assign entry_step_x[5*(entry-5) +: 5] = {|entry_mv_x[13*entry +: 5], entry_mv_x[13*entry + 7],
+                                             entry_mv_x[13*entry + 5 +: 3]};
+    assign entry_step_y[5*(entry-5) +: 5] = {|entry_mv_y[12*entry +: 5], entry_mv_y[12*entry + 7],
+                                             entry_mv_y[12*entry + 5 +: 3]};
   end
 
   // WINDOW SHIFT
@@ -281,23 +279,23 @@ module cand_window #(
     for (genvar column = 0; column < CAND_COLS; column++) begin : step_column
       localparam int INDEX = entry * CAND_COLS + column;
 
-      logic [3:0] step_x_q;
-      logic [3:0] step_y_q;
+      logic [4:0] step_x_q;
+      logic [4:0] step_y_q;
 
       if (column == CAND_COLS - 1) begin : entering
         always_ff @(posedge newest_clk) begin
-          step_x_q <= entry_step_x[4*entry +: 4];
-          step_y_q <= entry_step_y[4*entry +: 4];
+          step_x_q <= entry_step_x[5*entry +: 5];
+          step_y_q <= entry_step_y[5*entry +: 5];
         end
       end else begin : shifting
         always_ff @(posedge window_clk) begin
-          step_x_q <= win_step_x[4*(INDEX+1) +: 4];
-          step_y_q <= win_step_y[4*(INDEX+1) +: 4];
+          step_x_q <= win_step_x[5*(INDEX+1) +: 5];
+          step_y_q <= win_step_y[5*(INDEX+1) +: 5];
         end
       end
 
-      assign win_step_x[4*INDEX +: 4] = step_x_q;
-      assign win_step_y[4*INDEX +: 4] = step_y_q;
+      assign win_step_x[5*INDEX +: 5] = step_x_q;
+      assign win_step_y[5*INDEX +: 5] = step_y_q;
     end
   end
 

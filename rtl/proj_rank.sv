@@ -22,8 +22,8 @@ module proj_rank #(
   input  logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
   input  logic [55*CAND_COLS-1:0]    win_sum,
   input  logic [55*CAND_COLS-1:0]    win_difference,
-  input  logic [20*CAND_COLS-1:0]    win_step_x,
-  input  logic [20*CAND_COLS-1:0]    win_step_y,
+  input  logic [25*CAND_COLS-1:0]    win_step_x,
+  input  logic [25*CAND_COLS-1:0]    win_step_y,
   input  logic [7:0]                 win_diff_thr,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [58:0]                cur_set,
@@ -146,13 +146,17 @@ module proj_rank #(
   end
 
   // OLDER-FIELD AGREEMENT (cycle 4)
-  // An older vector counts only where the newer field's block that holds its centre at t-1
-  // carries a vector within DIFF_THR of it. Only a live older vector can cover, and it lies
-  // within +-127, so that block is at most four blocks away and its low byte is the vector.
-  // Since |a| + |b| = max(|a + b|, |a - b|), the distance test is a range test on the sum and
-  // on the difference of the two vectors. The window holds the newer vectors' sums and
-  // differences, and the bounds come from the older vector while those are selected, so
-  // only the compares follow the select.
+  // An older vector counts only where every newer-field block that it overlaps at t-1, one
+  // or two rows by one or two columns, carries a vector within DIFF_THR of it. Only a live
+  // older vector can cover, and it lies within +-127, so those blocks are at most four
+  // blocks away and its low byte is the vector. Since |a| + |b| = max(|a + b|, |a - b|),
+  // the distance test is a range test on the sum and on the difference of the two vectors.
+  // The window holds the newer vectors' sums and differences, and the bounds come from the
+  // older vector while those are selected, so only the compares follow the select.
+  function automatic logic in_range(logic [10:0] value, logic [10:0] low, logic [10:0] high);
+    return ($signed(value) >= $signed(low)) && ($signed(value) <= $signed(high));
+  endfunction
+
   assign older_agree[FIELD_SIZE-1:0] = '1;
 
   for (genvar index = FIELD_SIZE; index < CANDIDATES; index++) begin : agreement
@@ -169,11 +173,13 @@ module proj_rank #(
     logic [10:0] difference_high;
     logic [3:0]  step_x;
     logic [3:0]  step_y;
-    logic [4:0]  row_hit;
-    logic [CAND_COLS-1:0] column_hit;
-    logic        landed;
-    logic [10:0] newer_sum_at;
-    logic [10:0] newer_difference_at;
+    logic        part_x;
+    logic        part_y;
+    logic [4:0]  row_first;
+    logic [4:0]  row_second;
+    logic [CAND_COLS-1:0] column_first;
+    logic [CAND_COLS-1:0] column_second;
+    logic [CAND_COLS-1:0] column_agrees;
 
     assign mv_x = {{3{win_mv_x[13*index + 7]}}, win_mv_x[13*index +: 8]};
     assign mv_y = {{3{win_mv_y[12*index + 7]}}, win_mv_y[12*index +: 8]};
@@ -183,37 +189,58 @@ module proj_rank #(
     assign sum_high = sum + 11'(win_diff_thr);
     assign difference_low = difference - 11'(win_diff_thr);
     assign difference_high = difference + 11'(win_diff_thr);
-    assign step_x = win_step_x[4*(index - FIELD_SIZE) +: 4];
-    assign step_y = win_step_y[4*(index - FIELD_SIZE) +: 4];
+    assign step_x = win_step_x[5*(index - FIELD_SIZE) +: 4];
+    assign step_y = win_step_y[5*(index - FIELD_SIZE) +: 4];
+    assign part_x = win_step_x[5*(index - FIELD_SIZE) + 4];
+    assign part_y = win_step_y[5*(index - FIELD_SIZE) + 4];
 
     for (genvar row = 0; row < 5; row++) begin : row_select
-      assign row_hit[row] = step_y == 4'(row - ROW);
+      assign row_first[row] = step_y == 4'(row - ROW);
+      assign row_second[row] = part_y && step_y == 4'(row - ROW - 1);
     end
 
     for (genvar column = 0; column < CAND_COLS; column++) begin : column_select
-      assign column_hit[column] = step_x == 4'(column - COLUMN);
-    end
+      logic        first_known;
+      logic        second_known;
+      logic [10:0] first_sum;
+      logic [10:0] first_difference;
+      logic [10:0] second_sum;
+      logic [10:0] second_difference;
 
-    always_comb begin
-      landed = 1'b0;
-      newer_sum_at = '0;
-      newer_difference_at = '0;
-      for (int row = 0; row < 5; row++) begin
-        for (int column = 0; column < CAND_COLS; column++) begin
-          if (row_hit[row] && column_hit[column]) begin
-            landed = landed | win_known[row*CAND_COLS + column];
-            newer_sum_at = newer_sum_at | win_sum[11*(row*CAND_COLS + column) +: 11];
-            newer_difference_at = newer_difference_at | win_difference[11*(row*CAND_COLS + column) +: 11];
+      assign column_first[column] = step_x == 4'(column - COLUMN);
+      assign column_second[column] = part_x && step_x == 4'(column - COLUMN - 1);
+
+      always_comb begin
+        first_known = 1'b0;
+        second_known = 1'b0;
+        first_sum = '0;
+        first_difference = '0;
+        second_sum = '0;
+        second_difference = '0;
+        for (int row = 0; row < 5; row++) begin
+          if (row_first[row]) begin
+            first_known = first_known | win_known[row*CAND_COLS + column];
+            first_sum = first_sum | win_sum[11*(row*CAND_COLS + column) +: 11];
+            first_difference = first_difference | win_difference[11*(row*CAND_COLS + column) +: 11];
+          end
+          if (row_second[row]) begin
+            second_known = second_known | win_known[row*CAND_COLS + column];
+            second_sum = second_sum | win_sum[11*(row*CAND_COLS + column) +: 11];
+            second_difference = second_difference | win_difference[11*(row*CAND_COLS + column) +: 11];
           end
         end
       end
+
+      assign column_agrees[column] = ~(column_first[column] | column_second[column])
+        | (first_known & in_range(first_sum, sum_low, sum_high)
+           & in_range(first_difference, difference_low, difference_high)
+           & (~part_y | (second_known & in_range(second_sum, sum_low, sum_high)
+                         & in_range(second_difference, difference_low, difference_high))));
     end
 
-    assign older_agree[index] = landed
-                              & ($signed(newer_sum_at) >= $signed(sum_low))
-                              & ($signed(newer_sum_at) <= $signed(sum_high))
-                              & ($signed(newer_difference_at) >= $signed(difference_low))
-                              & ($signed(newer_difference_at) <= $signed(difference_high));
+    assign older_agree[index] = (|row_first) & (~part_y | (|row_second))
+                              & (|column_first) & (~part_x | (|column_second))
+                              & (&column_agrees);
   end
 
   // LEAVING SIDES

@@ -66,8 +66,8 @@ module array_tb #(
   logic [5*CAND_COLS-1:0]     win_beyond_y;
   logic [55*CAND_COLS-1:0]    win_sum;
   logic [55*CAND_COLS-1:0]    win_difference;
-  logic [20*CAND_COLS-1:0]    win_step_x;
-  logic [20*CAND_COLS-1:0]    win_step_y;
+  logic [25*CAND_COLS-1:0]    win_step_x;
+  logic [25*CAND_COLS-1:0]    win_step_y;
   logic [7:0]                 win_diff_thr;
 
   cand_window #(
