@@ -124,6 +124,14 @@ module boundary_tracker (
   assign skid_discard = skid_valid && !skid_sof && (writer_state != WRITER_TAKE);
   assign skid_take = skid_valid && ((writer_state == WRITER_TAKE) || ((writer_state == WRITER_SEEK) && skid_sof));
   assign p_write = skid_take && !p_read && (p_used != 10'(RING_WORDS));
+
+  // The writer's state comes from the hist_in skid at the pins, so a write only selects the
+  // ring's count, which is formed beside the P macro.
+  logic [9:0] p_used_up;
+  logic [9:0] p_used_down;
+
+  assign p_used_up = p_used + 10'd1;
+  assign p_used_down = p_used - 10'd1;
   assign skid_pop = skid_discard || p_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,7 +221,7 @@ module boundary_tracker (
       if (p_read) begin
         p_read_pointer <= p_read_pointer + 9'd1;
       end
-      p_used <= p_used + {9'd0, p_write} - {9'd0, p_read};
+      p_used <= p_write ? p_used_up : p_read ? p_used_down : p_used;
       p_fill <= p_fill + {9'd0, p_write_done} - {9'd0, p_read};
       p_unclaimed <= p_unclaimed_next;
       p_avail <= p_claim ? !(p_unclaimed_one && !p_write_done || p_unclaimed_zero && p_write_done)
