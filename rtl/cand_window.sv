@@ -36,8 +36,8 @@ module cand_window #(
   output logic [80*CAND_COLS-1:0]    win_dx,
   output logic [80*CAND_COLS-1:0]    win_dy,
   output logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
-  output logic [55*CAND_COLS-1:0]    win_sum,       // field 0: mv_x + mv_y, clipped to 11 bits
-  output logic [55*CAND_COLS-1:0]    win_difference,  // field 0: mv_x - mv_y, likewise
+  output logic [110*CAND_COLS-1:0]   win_sum,         // mv_x + mv_y, clipped to 11 bits
+  output logic [110*CAND_COLS-1:0]   win_difference,  // mv_x - mv_y, likewise
   output logic [25*CAND_COLS-1:0]    win_step_x,  // field 1: whole blocks moved by t-1, part flag
   output logic [25*CAND_COLS-1:0]    win_step_y,
   output logic [7:0]                 win_diff_thr
@@ -299,14 +299,15 @@ module cand_window #(
     end
   end
 
-  // FIELD-0 SUMS
-  // The older field's agreement compares these with bounds of its own, so they are formed
-  // at entry, out of the ranking's first cycle. Only values within +-511 can agree, so
-  // clipping to 11 bits changes no result.
-  logic [54:0] entry_sum;
-  logic [54:0] entry_difference;
+  // SUMS AND DIFFERENCES
+  // The older field's agreement compares the newer field's with bounds formed from the
+  // older field's, so both are formed at entry, out of the ranking's first cycle. Only
+  // values within +-511 can agree, so clipping to 11 bits changes no result, and the older
+  // field's clamped vectors give exact sums wherever they can cover.
+  logic [109:0] entry_sum;
+  logic [109:0] entry_difference;
 
-  for (genvar entry = 0; entry < 5; entry++) begin : sum
+  for (genvar entry = 0; entry < 10; entry++) begin : sum
     logic [13:0] mv_x;
     logic [13:0] mv_y;
     logic [13:0] total;
@@ -320,7 +321,7 @@ module cand_window #(
     assign entry_difference[11*entry +: 11] = (apart[13:10] == {4{apart[13]}}) ? apart[10:0] : {apart[13], {10{~apart[13]}}};
   end
 
-  for (genvar entry = 0; entry < 5; entry++) begin : sum_row
+  for (genvar entry = 0; entry < 10; entry++) begin : sum_row
     for (genvar column = 0; column < CAND_COLS; column++) begin : sum_column
       localparam int INDEX = entry * CAND_COLS + column;
 

@@ -274,8 +274,8 @@ module occlusion #(
   logic [80*CAND_COLS-1:0]   win_dx;
   logic [80*CAND_COLS-1:0]   win_dy;
   logic [5*CAND_COLS-1:0]    win_beyond_y;
-  logic [55*CAND_COLS-1:0]   win_sum;
-  logic [55*CAND_COLS-1:0]   win_difference;
+  logic [110*CAND_COLS-1:0]  win_sum;
+  logic [110*CAND_COLS-1:0]  win_difference;
   logic [25*CAND_COLS-1:0]   win_step_x;
   logic [25*CAND_COLS-1:0]   win_step_y;
   logic [7:0]                win_diff_thr;

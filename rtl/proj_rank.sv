@@ -20,8 +20,8 @@ module proj_rank #(
   input  logic [80*CAND_COLS-1:0]    win_dx,
   input  logic [80*CAND_COLS-1:0]    win_dy,
   input  logic [5*CAND_COLS-1:0]     win_beyond_y,  // field 0: dy beyond +-127
-  input  logic [55*CAND_COLS-1:0]    win_sum,
-  input  logic [55*CAND_COLS-1:0]    win_difference,
+  input  logic [110*CAND_COLS-1:0]   win_sum,
+  input  logic [110*CAND_COLS-1:0]   win_difference,
   input  logic [25*CAND_COLS-1:0]    win_step_x,
   input  logic [25*CAND_COLS-1:0]    win_step_y,
   input  logic [7:0]                 win_diff_thr,
@@ -151,8 +151,8 @@ module proj_rank #(
   // older vector can cover, and it lies within +-127, so those blocks are at most four
   // blocks away and its low byte is the vector. Since |a| + |b| = max(|a + b|, |a - b|),
   // the distance test is a range test on the sum and on the difference of the two vectors.
-  // The window holds the newer vectors' sums and differences, and the bounds come from the
-  // older vector while those are selected, so only the compares follow the select.
+  // The window holds the sums and differences of both fields, and the bounds come from the
+  // older vector while the newer ones are selected, so only the compares follow the select.
   function automatic logic in_range(logic [10:0] value, logic [10:0] low, logic [10:0] high);
     return ($signed(value) >= $signed(low)) && ($signed(value) <= $signed(high));
   endfunction
@@ -163,8 +163,6 @@ module proj_rank #(
     localparam int COLUMN = index % CAND_COLS;
     localparam int ROW = (index / CAND_COLS) % 5;
 
-    logic [10:0] mv_x;
-    logic [10:0] mv_y;
     logic [10:0] sum;
     logic [10:0] difference;
     logic [10:0] sum_low;
@@ -181,10 +179,8 @@ module proj_rank #(
     logic [CAND_COLS-1:0] column_second;
     logic [CAND_COLS-1:0] column_agrees;
 
-    assign mv_x = {{3{win_mv_x[13*index + 7]}}, win_mv_x[13*index +: 8]};
-    assign mv_y = {{3{win_mv_y[12*index + 7]}}, win_mv_y[12*index +: 8]};
-    assign sum = mv_x + mv_y;
-    assign difference = mv_x - mv_y;
+    assign sum = win_sum[11*index +: 11];
+    assign difference = win_difference[11*index +: 11];
     assign sum_low = sum - 11'(win_diff_thr);
     assign sum_high = sum + 11'(win_diff_thr);
     assign difference_low = difference - 11'(win_diff_thr);

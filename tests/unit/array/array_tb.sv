@@ -64,8 +64,8 @@ module array_tb #(
   logic [5:0]                 rk_bg_conf;
   logic [15:0]                rk_growth;
   logic [5*CAND_COLS-1:0]     win_beyond_y;
-  logic [55*CAND_COLS-1:0]    win_sum;
-  logic [55*CAND_COLS-1:0]    win_difference;
+  logic [110*CAND_COLS-1:0]   win_sum;
+  logic [110*CAND_COLS-1:0]   win_difference;
   logic [25*CAND_COLS-1:0]    win_step_x;
   logic [25*CAND_COLS-1:0]    win_step_y;
   logic [7:0]                 win_diff_thr;
