@@ -86,7 +86,8 @@ module proj_rank #(
   // the window holds clamped to 8 bits. An older vector that covers is within
   // +-96, so the clamp never reaches a foreground or background.
   logic [CANDIDATES-1:0]    cover_eligible;
-  logic [CANDIDATES-1:0]    older_agree;
+  logic [CANDIDATES-1:FIELD_SIZE] older_inside;    // every block under it at t-1 is in the window
+  logic [CAND_COLS*CANDIDATES-1:CAND_COLS*FIELD_SIZE] older_agree;   // by column, the blocks there agree
   logic [7*CANDIDATES-1:0]  cover_cost;
   logic [9*CANDIDATES-1:0]  cover_place_x;
   logic [9*CANDIDATES-1:0]  cover_place_y;
@@ -134,7 +135,7 @@ module proj_rank #(
       assign total[pair] = partial[pair % 2] + 7'(distance_y[pair / 2]);
     end
 
-    assign cover_eligible[index] = win_live[index] & inside_x[win_hx] & inside_y[win_hy] & older_agree[index];
+    assign cover_eligible[index] = win_live[index] & inside_x[win_hx] & inside_y[win_hy];
     assign cover_cost[7*index +: 7] = total[{win_hy, win_hx}];
     if (index < FIELD_SIZE) begin : newer_place
       assign cover_place_x[9*index +: 9] = 9'(32 * COLUMN);
@@ -157,7 +158,6 @@ module proj_rank #(
     return ($signed(value) >= $signed(low)) && ($signed(value) <= $signed(high));
   endfunction
 
-  assign older_agree[FIELD_SIZE-1:0] = '1;
 
   for (genvar index = FIELD_SIZE; index < CANDIDATES; index++) begin : agreement
     localparam int COLUMN = index % CAND_COLS;
@@ -177,7 +177,6 @@ module proj_rank #(
     logic [4:0]  row_second;
     logic [CAND_COLS-1:0] column_first;
     logic [CAND_COLS-1:0] column_second;
-    logic [CAND_COLS-1:0] column_agrees;
 
     assign sum = win_sum[11*index +: 11];
     assign difference = win_difference[11*index +: 11];
@@ -227,16 +226,15 @@ module proj_rank #(
         end
       end
 
-      assign column_agrees[column] = ~(column_first[column] | column_second[column])
+      assign older_agree[CAND_COLS*index + column] = ~(column_first[column] | column_second[column])
         | (first_known & in_range(first_sum, sum_low, sum_high)
            & in_range(first_difference, difference_low, difference_high)
            & (~part_y | (second_known & in_range(second_sum, sum_low, sum_high)
                          & in_range(second_difference, difference_low, difference_high))));
     end
 
-    assign older_agree[index] = (|row_first) & (~part_y | (|row_second))
-                              & (|column_first) & (~part_x | (|column_second))
-                              & (&column_agrees);
+    assign older_inside[index] = (|row_first) & (~part_y | (|row_second))
+                               & (|column_first) & (~part_x | (|column_second));
   end
 
   // LEAVING SIDES
@@ -393,6 +391,9 @@ module proj_rank #(
   end
 
   logic [CANDIDATES-1:0]    cost_eligible;
+  logic [CANDIDATES-1:FIELD_SIZE] cost_inside;
+  logic [CAND_COLS*CANDIDATES-1:CAND_COLS*FIELD_SIZE] cost_agree;
+  logic [CANDIDATES-1:0]    cost_taking;   // eligible and, in field 1, agreeing
   logic [NEIGHBOUR_WIDTH-1:0]   cost_own;
   logic [4*NEIGHBOUR_WIDTH-1:0] cost_neighbours;
   logic [3:0]               cost_leave;
@@ -408,11 +409,15 @@ module proj_rank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cost_eligible <= '0;
+      cost_inside <= '0;
+      cost_agree <= '0;
       cost_leave <= '0;
       cost_chain <= '0;
       cost_diff_thr <= 8'd8;
     end else begin
       cost_eligible <= cover_eligible;
+      cost_inside <= older_inside;
+      cost_agree <= older_agree;
       cost_leave <= cover_leave;
       cost_chain <= cover_chain;
       cost_diff_thr <= win_diff_thr;
@@ -428,6 +433,13 @@ module proj_rank #(
     cost_place_y <= cover_place_y;
     cost_own <= cover_own;
     cost_neighbours <= cover_neighbours;
+  end
+
+  // The agreement's last AND is taken here, where the foreground select has time to spare.
+  assign cost_taking[FIELD_SIZE-1:0] = cost_eligible[FIELD_SIZE-1:0];
+
+  for (genvar index = FIELD_SIZE; index < CANDIDATES; index++) begin : taking
+    assign cost_taking[index] = cost_eligible[index] & cost_inside[index] & (&cost_agree[CAND_COLS*index +: CAND_COLS]);
   end
 
   // FOREGROUND MINIMUM (cycle 5)
@@ -451,7 +463,7 @@ module proj_rank #(
     .INPUTS     (CANDIDATES),
     .DATA_WIDTH (FG_WIDTH)
   ) u_fore_select (
-    .eligible  (cost_eligible),
+    .eligible  (cost_taking),
     .order     (cost_order),
     .data      (fore_data_in),
     .found     (fore_found),
@@ -567,7 +579,7 @@ module proj_rank #(
       fg_found <= fore_found;
       fg_index <= fore_min_index | {6{~fore_found}};
       fg_conf <= fore_min_data[23:18];
-      fore_eligible <= cost_eligible;
+      fore_eligible <= cost_taking;
       side_leave <= near_leave;
       side_known <= near_known;
       side_far <= near_far;
