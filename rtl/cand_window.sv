@@ -301,24 +301,25 @@ module cand_window #(
 
   // SUMS AND DIFFERENCES
   // The older field's agreement compares the newer field's with bounds formed from the
-  // older field's, so both are formed at entry, out of the ranking's first cycle. Only
-  // values within +-511 can agree, so clipping to 11 bits changes no result, and the older
-  // field's clamped vectors give exact sums wherever they can cover.
+  // older field's, so both are formed at entry, out of the ranking's first cycle. A vector
+  // beyond +-511 on either axis agrees with no older vector within +-128, so each axis is
+  // clipped to 10 bits first, and the 11-bit sums then change no result. The older field's
+  // clamped vectors give exact sums wherever they can cover.
   logic [109:0] entry_sum;
   logic [109:0] entry_difference;
 
   for (genvar entry = 0; entry < 10; entry++) begin : sum
-    logic [13:0] mv_x;
-    logic [13:0] mv_y;
-    logic [13:0] total;
-    logic [13:0] apart;
+    logic [12:0] mv_x;
+    logic [11:0] mv_y;
+    logic [10:0] near_x;
+    logic [10:0] near_y;
 
-    assign mv_x = {entry_mv_x[13*entry + 12], entry_mv_x[13*entry +: 13]};
-    assign mv_y = {{2{entry_mv_y[12*entry + 11]}}, entry_mv_y[12*entry +: 12]};
-    assign total = mv_x + mv_y;
-    assign apart = mv_x - mv_y;
-    assign entry_sum[11*entry +: 11] = (total[13:10] == {4{total[13]}}) ? total[10:0] : {total[13], {10{~total[13]}}};
-    assign entry_difference[11*entry +: 11] = (apart[13:10] == {4{apart[13]}}) ? apart[10:0] : {apart[13], {10{~apart[13]}}};
+    assign mv_x = entry_mv_x[13*entry +: 13];
+    assign mv_y = entry_mv_y[12*entry +: 12];
+    assign near_x = (mv_x[12:9] == {4{mv_x[12]}}) ? {mv_x[9], mv_x[9:0]} : {{2{mv_x[12]}}, {9{~mv_x[12]}}};
+    assign near_y = (mv_y[11:9] == {3{mv_y[11]}}) ? {mv_y[9], mv_y[9:0]} : {{2{mv_y[11]}}, {9{~mv_y[11]}}};
+    assign entry_sum[11*entry +: 11] = near_x + near_y;
+    assign entry_difference[11*entry +: 11] = near_x - near_y;
   end
 
   for (genvar entry = 0; entry < 10; entry++) begin : sum_row
