@@ -134,6 +134,16 @@ def edge_sensitive(beats, setting, cand_cols):
     phase = setting["phase"]
     diff_thr = setting["diff_thr"]
     counts = collections.Counter()
+
+    # the directed frames repeat one window along most of a row, so results are kept
+    known = {}
+
+    def rank(cands, hx, hy):
+        key = (tuple(cands), hx, hy)
+        if key not in known:
+            known[key] = model.rank(cands, hx, hy, phase, diff_thr, cand_cols)
+        return known[key]
+
     for sy in range(2 * rows):
         for sx in range(SUB_COLS):
             block_col, block_row = sx >> 1, sy >> 1
@@ -154,11 +164,11 @@ def edge_sensitive(beats, setting, cand_cols):
                         sides.append("top" if row < 0 else "bottom" if row >= rows
                                      else "left" if col < 0 else "right" if col >= COLS
                                      else None)
-            expected = model.rank(honest, sx & 1, sy & 1, phase, diff_thr, cand_cols)
+            expected = rank(honest, sx & 1, sy & 1)
             for side in set(sides) - {None}:
                 leaky = [(inside or place == side, word)
                          for (inside, word), place in zip(honest, sides)]
-                if model.rank(leaky, sx & 1, sy & 1, phase, diff_thr, cand_cols) != expected:
+                if rank(leaky, sx & 1, sy & 1) != expected:
                     counts[side] += 1
     return counts
 
@@ -220,7 +230,7 @@ def directed(cand_cols):
     column = 40
     field.clear(column - 2, column + 3)
     field.put(0, column, 1, 0, 0, 59)
-    field.put(0, column + 1, 1, -3, 0, 62)
+    field.put(0, column + 1, 1, -2, 0, 63)
     field.put(1, column, 1, 2, 0, 44)
     field.put(0, column, 0, -10, 20, 35)
     frames.append(field.beats())
@@ -243,13 +253,15 @@ def directed(cand_cols):
     checks.append(("R2 converging", 1, 2 * column + 1, 0,
                    {"fg_index": index_of(0, 2, 0, cand_cols, 1),
                     "bg_index": index_of(0, 2, 1, cand_cols, 1), "growth": 32, "class": 1}))
+    # the right block's older vector overlaps the own block at t-1, which parts from it,
+    # so the pair is the two newer vectors at equal cost
     column = 200
     field.clear(column - 2, column + 3)
     field.put_both(column, 0, -24, 0)
     field.put_both(column + 1, 0, -8, 0)
     checks.append(("R2 diverging", 1, 2 * column + 1, 0,
-                   {"fg_index": index_of(1, 2, 1, cand_cols, 1),
-                    "bg_index": index_of(0, 2, 0, cand_cols, 1), "growth": -16, "class": 2}))
+                   {"fg_index": index_of(0, 2, 0, cand_cols, 1),
+                    "bg_index": index_of(0, 2, 1, cand_cols, 1), "growth": -16, "class": 2}))
     # the older vector of a block that changed takes no part, so no pair
     column = 360
     field.clear(column - 2, column + 3)
@@ -280,19 +292,22 @@ def directed(cand_cols):
         frames.append(field.beats())
         setting_list.append(settings(2, phase=phase, k_frame=0, k_row=0))
 
-    # mirrored motion g = +15 and -15 with both gains 4, history on after the first
+    # Mirrored motion g = +15 and -15 with both gains 4, history on after the first. Block
+    # rows 0 and 1 move toward each other by 8 and 7 quarter pixels a frame, or away from
+    # each other, so both sub-block rows next to their boundary hold the pair or the hole.
+    # Each older vector overlaps the other block row at t-1 and takes no part.
     mirrored_frames = []
     for hist_en in (0, 1, 1):
         field = Field(2)
         for col in range(COLS):
             if 40 <= col < 200:
-                upper = 0
+                upper, lower = 8, -7
             elif 280 <= col < 440:
-                upper = -30
+                upper, lower = -8, 7
             else:
-                upper = -15
+                upper, lower = -15, -15
             field.put_both(col, 0, 0, upper)
-            field.put_both(col, 1, 0, -15)
+            field.put_both(col, 1, 0, lower)
         mirrored_frames.append(len(frames))
         frames.append(field.beats())
         setting_list.append(settings(2, hist_en=hist_en, phase=128, k_frame=4, k_row=4,
@@ -428,6 +443,30 @@ def directed(cand_cols):
                         covering == rows_of(4, 4, (120, 280)) | rows_of(11, 11, (600, 760))
                         and uncovering == rows_of(12, 12, (120, 280)) | rows_of(3, 3, (600, 760))))
 
+    # Backgrounds that move part of a block, at PHASE 256. On the left a still box of one
+    # block row lies over a background moving (0, +15). On the right a box moves (0, +32)
+    # over a background moving (0, +20), one block row back in field 1. The older
+    # background block next to a box's edge lies partly under the box at t-1 and takes no
+    # part. So the still box is covering on its top row only, and the moving one on the
+    # second row ahead of it, since the first was hidden at t-1 already. The frame is short
+    # because the directed case nearly fills the bench's storage, and the ECO revision's
+    # directed run comes close to the bench's watchdog.
+    def part_of_a_block(back):
+        def vector(col, row):
+            if 300 <= col <= 379 and 0 <= row + back <= 1:
+                return (0, 32)
+            if 60 <= col <= 139 and row == 1:
+                return (0, 0)
+            return (0, 15) if col < 240 else (0, 20)
+        return vector
+
+    review_case("boxes over backgrounds moving part of a block",
+                vector_frame(3, part_of_a_block(0), part_of_a_block(1)),
+                settings(3, phase=256, **every),
+                lambda covering, uncovering: (
+                    covering == rows_of(2, 2, (120, 280)) | rows_of(5, 5, (600, 760))
+                    and uncovering == rows_of(4, 4, (120, 280))))
+
     # the same across, 6 quarter pixels right in the top half and left in the bottom half
     review_case("still objects, background moving right and left",
                 boxes_frame(6, [((100, 179), (1, 1), (0, 0), (0, 0)),
@@ -457,14 +496,14 @@ def directed(cand_cols):
     # mirrored rows: equal and opposite r, one step per frame
     for step, frame in enumerate(mirrored_frames):
         r_values = [model.decode_label(word)["r"] for word in labels[frame]]
-        for sy in (0, 1):
+        for sy in (1, 2):
             base = sy * SUB_COLS
             for t in range(400):
                 require(r_values[base + 80 + t] == -r_values[base + 560 + t],
                         "mirrored r differs at frame %d row %d offset %d" % (frame, sy, t))
             require(r_values[base + 200] == step + 1, "covering r of frame %d" % frame)
         print("  mirrored motion frame %d: r %d and %d" % (
-            frame, r_values[200], r_values[640]))
+            frame, r_values[SUB_COLS + 200], r_values[SUB_COLS + 680]))
 
     # uniform motion has no background
     for frame in mirrored_frames:
@@ -706,31 +745,45 @@ def coherent_field(rng, field, index, m, full_share, diff_thr):
             col += width
 
 
-def landing_block(col, row, mv_x, mv_y):
-    """Block that holds the centre of a field-1 block at t-1."""
-    return col + ((mv_x + 16) >> 5), row + ((mv_y + 16) >> 5)
+def landing_blocks(col, row, mv_x, mv_y):
+    """Blocks that a field-1 block overlaps at t-1: one or two columns by one or two rows."""
+    cols = [col + (mv_x >> 5)] + ([col + (mv_x >> 5) + 1] if mv_x & 31 else [])
+    rows = [row + (mv_y >> 5)] + ([row + (mv_y >> 5) + 1] if mv_y & 31 else [])
+    return [(c, r) for r in rows for c in cols]
 
 
 def follow_older_field(rng, field, share, diff_thr):
-    """Field-0 blocks that repeat the field-1 vector of the block that lands on them at
-    t-1, so older candidates take part.
+    """Field-0 blocks that repeat the field-1 vector of a block that overlaps them at
+    t-1, in every block it overlaps, so older candidates take part.
 
-    Half of them lie exactly DIFF_THR or DIFF_THR + 1 away, where the older
-    vector just takes part or just drops out.
+    In half of them one of those blocks lies exactly DIFF_THR or DIFF_THR + 1
+    away, where the older vector just takes part or just drops out. A copy is
+    never more confident than the older vector, which competes with up to four
+    copies of itself and would otherwise seldom be the background.
     """
+    # a block copied once is not overwritten, or neighbouring copies would undo each other
+    copied = set()
     for index, word in enumerate(field.words[1]):
         older = model.decode_vector(word)
         if not older["valid"] or rng.random() >= share:
             continue
         row, col = divmod(index, COLS)
-        col, row = landing_block(col, row, older["mv_x"], older["mv_y"])
-        if not (0 <= col < COLS and 0 <= row < field.rows):
+        blocks = landing_blocks(col, row, older["mv_x"], older["mv_y"])
+        if not all(0 <= c < COLS and 0 <= r < field.rows for c, r in blocks):
             continue
-        distance = diff_thr + rng.randint(0, 1) if rng.random() < 0.5 else rng.randint(0, diff_thr)
-        part = rng.randint(0, distance)
-        x = max(-4096, min(4095, older["mv_x"] + rng.choice([-1, 1]) * part))
-        y = max(-2048, min(2047, older["mv_y"] + rng.choice([-1, 1]) * (distance - part)))
-        field.words[0][row * COLS + col] = model.vector_word(x, y, rng.randint(0, 63))
+        if copied & set(blocks):
+            continue
+        copied.update(blocks)
+        edge = rng.randrange(len(blocks)) if rng.random() < 0.5 else None
+        for number, (c, r) in enumerate(blocks):
+            if number == edge:
+                distance = diff_thr + rng.randint(0, 1)
+            else:
+                distance = rng.randint(0, diff_thr)
+            part = rng.randint(0, distance)
+            x = max(-4096, min(4095, older["mv_x"] + rng.choice([-1, 1]) * part))
+            y = max(-2048, min(2047, older["mv_y"] + rng.choice([-1, 1]) * (distance - part)))
+            field.words[0][r * COLS + c] = model.vector_word(x, y, rng.randint(0, older["conf"]))
 
 
 def rounding_edge(m, edges, limit):
@@ -742,13 +795,23 @@ def rounding_edge(m, edges, limit):
     return None
 
 
+def copies_fit(j, k, block_row, mv_x, mv_y):
+    """Whether a field-1 probe of window row j and column k overlaps at t-1 only blocks
+    of a two-column window that lie inside the three-row frame."""
+    shift_x, shift_y = mv_x >> 5, mv_y >> 5
+    columns = [k + shift_x] + ([k + shift_x + 1] if mv_x & 31 else [])
+    rows = [shift_y] + ([shift_y + 1] if mv_y & 31 else [])
+    return (all(0 <= column <= 1 for column in columns)
+            and all(0 <= j + row <= 4 and 0 <= block_row + row <= 2 for row in rows))
+
+
 def rounding_frame(phase, wanted):
     """Lone vectors one rounding step from a coverage edge, each the only
     candidate of the sub-block that tests it at full confidence.
 
-    A field-1 vector takes part only where the same vector lies in field 0 at
-    the block that holds it at t-1. That copy is given confidence 0 so that it
-    never wins over the probe.
+    A field-1 vector takes part only where the same vector lies in field 0 in
+    every block that it overlaps at t-1. Those copies are given confidence 0 so
+    that they never win over the probe.
     """
     field = Field(3)
     field.clear(0, COLS - 1)
@@ -758,10 +821,11 @@ def rounding_frame(phase, wanted):
         m = phase + 256 * index
         block_row = (0, 0, 1, 2, 2)[j]
         found = None
-        for k in (0, 1):
+        for k in (0, 1, -1):
             for half in (0, 1):
-                # the left half of a two-column window ends at the sub-block's own block
-                if k > half:
+                # a two-column window holds the own block and its left neighbour for the
+                # left half, its right neighbour for the right half
+                if not half - 1 <= k <= half:
                     continue
 
                 # ox (or oy) of -32 and 15 are the last values outside and inside
@@ -769,24 +833,32 @@ def rounding_frame(phase, wanted):
                 centre_y = -32 * (j - 2) + 16 * half - 8
                 if axis == "x":
                     edges = (-32 - 32 * k + 16 * half, 15 - 32 * k + 16 * half)
-                    mv_x = rounding_edge(m, edges, 4096)
-                    mv_y = aim(m, centre_y, 2048)
-                    if abs(model.project(m, mv_y) - centre_y) > 8:
-                        mv_y = None
                 else:
                     edges = (-32 - 32 * (j - 2) + 16 * half, 15 - 32 * (j - 2) + 16 * half)
-                    mv_x = aim(m, centre_x, 4096)
-                    mv_y = rounding_edge(m, edges, 2048)
-                    if abs(model.project(m, mv_x) - centre_x) > 8:
-                        mv_x = None
-                if found is None and mv_x is not None and mv_y is not None:
-                    found = (k, half, mv_x, mv_y)
+
+                # A field-1 probe tries each edge on its own, because the one that moves it
+                # toward the end of its window overlaps a column outside it at t-1.
+                for edge_set in [edges] if index == 0 else [(edge,) for edge in edges]:
+                    if axis == "x":
+                        mv_x = rounding_edge(m, edge_set, 4096)
+                        mv_y = aim(m, centre_y, 2048)
+                        if abs(model.project(m, mv_y) - centre_y) > 8:
+                            mv_y = None
+                    else:
+                        mv_x = aim(m, centre_x, 4096)
+                        mv_y = rounding_edge(m, edge_set, 2048)
+                        if abs(model.project(m, mv_x) - centre_x) > 8:
+                            mv_x = None
+                    if found is None and mv_x is not None and mv_y is not None:
+                        if index == 0 or copies_fit(j, 1 - half + k, block_row, mv_x, mv_y):
+                            found = (k, half, mv_x, mv_y)
         if found is None:
             continue
         k, half, mv_x, mv_y = found
         field.put(index, column, block_row, mv_x, mv_y, 63)
         if index == 1:
-            field.put(0, *landing_block(column, block_row, mv_x, mv_y), mv_x, mv_y, 0)
+            for col, row in landing_blocks(column, block_row, mv_x, mv_y):
+                field.put(0, col, row, mv_x, mv_y, 0)
         placed.append(((index, j, axis), 2 * (column - k) + half, 2 * (block_row - j + 2) + half))
         column += 6
     return field, placed
@@ -817,7 +889,7 @@ def random_frames(cand_cols):
         for index in (0, 1):
             m = phase + 256 * index
             coherent_field(rng, field, index, m, full_share, diff_thr)
-        follow_older_field(rng, field, 0.4, diff_thr)
+        follow_older_field(rng, field, 0.6, diff_thr)
         frames.append(field.beats())
         setting_list.append(settings(3, hist_en=1, phase=phase, k_frame=k_frame, k_row=k_row,
                                      diff_thr=diff_thr, t_cover=rng.randint(1, 60),
@@ -989,10 +1061,13 @@ def hold(cand_cols):
         # Frame edges: confidences that hold under one of two neighbouring frames'
         # thresholds only, so a threshold that switches a sub-block early or late shows.
         # Each pair comes from two blocks, since the two fields of one block never form one.
+        # Block 1 moves 7 px left, so that its newer vector, not the block below block 0,
+        # is the second sub-block's background and the pair differs from the row start's.
+        # Its older vector overlaps block 0 at t-1 and takes no part.
         if time > 0:
             head = min(thresholds[time - 1], thresholds[time])
             put_block(beats, 0, 0, model.vector_word(0, 0, head), model.vector_word(0, 0, head))
-            put_block(beats, 1, 0, model.vector_word(-12, 0, head), model.vector_word(-12, 0, head))
+            put_block(beats, 1, 0, model.vector_word(-28, 0, head), model.vector_word(-28, 0, head))
         if time + 1 < len(setting_list):
             tail = min(thresholds[time], thresholds[time + 1])
             put_block(beats, COLS - 1, 1, model.vector_word(-30, 4, tail), model.vector_word(-30, 4, tail))

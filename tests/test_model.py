@@ -71,11 +71,11 @@ def test_filters_reach_input_without_overshoot():
 # REVIEW R1: BACKGROUND ONLY BY THE TWO-PASS RULE
 
 def test_r1_two_pass_background():
-    # costs 20, 30, 31, 50 at PHASE 256 for vectors (0,0), (3,0), (-2,0), (10,20);
-    # the older (-2,0) lies in the foreground's own block, within DIFF_THR of it
+    # costs 20, 30, 31, 50 at PHASE 256 for vectors (0,0), (2,0), (-2,0), (10,20); the
+    # older (-2,0) overlaps the own block and the left one at t-1, within DIFF_THR of both
     cands = candidates({
         (0, 2, 0): (0, 0, 59),
-        (0, 2, -1): (3, 0, 62),
+        (0, 2, -1): (2, 0, 63),
         (1, 2, 0): (-2, 0, 44),
         (0, 1, 0): (10, 20, 35),
     })
@@ -91,7 +91,7 @@ def test_r1_two_pass_background():
 def test_r1_mirrored_at_every_width(cand_cols):
     cands = candidates({
         (0, 2, 0): (0, 0, 59),
-        (0, 2, 1): (-3, 0, 62),
+        (0, 2, 1): (-2, 0, 63),
         (1, 2, 0): (2, 0, 44),
         (0, 1, 0): (-10, 20, 35),
     }, cand_cols, hx=1)
@@ -118,6 +118,9 @@ def test_r2_converging_is_covering():
 
 
 def test_r2_diverging_is_uncovering():
+    # The left block moves 2 px a frame and the own block 6 px, so they part. The left
+    # block's older vector overlaps the own block at t-1, which moves apart from it, and
+    # takes no part. The pair is the two newer vectors, of equal cost, the lower index first.
     cands = candidates({
         (0, 2, -1): (8, 0, 63),
         (1, 2, -1): (8, 0, 63),
@@ -125,21 +128,27 @@ def test_r2_diverging_is_uncovering():
         (1, 2, 0): (24, 0, 63),
     })
     result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
-    assert result["fg_index"] == index_of(1, 2, -1)
+    assert result["fg_index"] == index_of(0, 2, -1)
     assert result["bg_index"] == index_of(0, 2, 0)
     assert result["growth"] == -16
 
 
 def test_r2_same_block_in_both_fields():
-    # the two fields of one block are never a pair: apart they drop the older
-    # vector, within DIFF_THR they mask each other
-    cands = candidates({(0, 2, 0): (0, 0, 63), (1, 2, 0): (-8, 0, 63)})
-    result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=4)
+    # The two fields of one block are never a pair: apart they drop the older vector,
+    # within DIFF_THR they mask each other. Moved 2 px left, the older vector also
+    # overlaps the left block at t-1, which carries it.
+    placements = {(0, 2, 0): (0, 0, 63), (1, 2, 0): (-8, 0, 63), (0, 2, -1): (-8, 0, 63)}
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=4)
     assert result["fg_index"] == index_of(0, 2, 0)
     assert (result["has_bg"], result["bg_index"], result["growth"]) == (0, 63, 0)
-    result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
     assert result["fg_index"] == index_of(1, 2, 0)
     assert (result["has_bg"], result["bg_index"], result["growth"]) == (0, 63, 0)
+
+    # without the left block's vector the older one is dropped at any DIFF_THR
+    del placements[(0, 2, -1)]
+    result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=255)
+    assert result["fg_index"] == index_of(0, 2, 0)
 
 
 def test_equal_axis_adds_nothing():
@@ -280,21 +289,34 @@ def test_window_is_centred_on_the_sub_block():
 # OLDER FIELD
 
 def test_older_vector_needs_an_agreeing_newer_one():
-    # the left block's older vector covers the sub-block, its newer one does not
-    placements = {(0, 2, -1): (-4, 0, 63), (1, 2, -1): (4, 0, 63)}
+    # The left block's older vector covers the sub-block, its newer one does not. Moved
+    # 1 px right it overlaps the left block and the own block at t-1, and both newer
+    # vectors must agree with it. The own block's low confidence keeps it behind.
+    older = index_of(1, 2, -1)
+    placements = {(0, 2, -1): (-4, 0, 63), (0, 2, 0): (0, 0, 20), (1, 2, -1): (4, 0, 63)}
     result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
-    assert result["fg_index"] == index_of(1, 2, -1)
+    assert result["fg_index"] == older
     result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=7)
-    assert (result["has_fg"], result["fg_index"]) == (0, 63)
+    assert result["fg_index"] == index_of(0, 2, 0)
 
     # both axes count toward the distance
     placements[(1, 2, -1)] = (4, 1, 63)
     result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
-    assert (result["has_fg"], result["fg_index"]) == (0, 63)
+    assert result["fg_index"] == index_of(0, 2, 0)
 
-    # an invalid newer vector drops the older one too
-    result = model.rank(candidates({(1, 2, -1): (4, 0, 63)}), hx=0, hy=0,
-                        phase=128, diff_thr=255)
+    # the own block counts as much as the left one
+    placements.update({(0, 2, -1): (4, 0, 63), (1, 2, -1): (4, 0, 63)})
+    for own_x, taken in ((-4, True), (-5, False)):
+        placements[(0, 2, 0)] = (own_x, 0, 20)
+        result = model.rank(candidates(placements), hx=0, hy=0, phase=128, diff_thr=8)
+        assert (result["fg_index"] == older) == taken, own_x
+
+    # an invalid newer vector under either part drops the older one too
+    for newer in ((0, 2, -1), (0, 2, 0)):
+        result = model.rank(candidates({(1, 2, -1): (4, 0, 63), newer: (4, 0, 20)}), hx=0, hy=0,
+                            phase=128, diff_thr=255)
+        assert result["fg_index"] != older, newer
+    result = model.rank(candidates({(1, 2, -1): (4, 0, 63)}), hx=0, hy=0, phase=128, diff_thr=255)
     assert (result["has_fg"], result["fg_index"]) == (0, 63)
 
 
@@ -323,13 +345,24 @@ def test_older_vector_is_checked_where_it_lies_at_t_minus_1():
     result = model.rank(candidates(placements), hx=0, hy=0, phase=0, diff_thr=8)
     assert result["fg_index"] == index_of(1, 1, 0)
 
-    # a half block rounds toward the positive side: +16 lies in the next row, -16 in its own
-    for row, mv_y, hy, lands in ((1, 16, 0, 2), (3, -16, 1, 3), (3, -17, 1, 2)):
-        for newer in (2, 3):
-            placements = {(1, row, 0): (0, mv_y, 63), (0, newer, 0): (0, mv_y, 20)}
+    # A part of a block overlaps two rows at t-1 and needs the newer vector in both, a whole
+    # block lies in one. From row 1, +1 and +16 overlap rows 1 and 2, +32 row 2 only; from
+    # row 3, -16 and -17 overlap rows 2 and 3, -32 row 2 only.
+    for row, mv_y, hy, under in ((1, 1, 0, {1, 2}), (1, 16, 0, {1, 2}), (1, 32, 0, {2}),
+                                 (3, -16, 1, {2, 3}), (3, -17, 1, {2, 3}), (3, -32, 1, {2})):
+        for newer in ({1}, {2}, {3}, {1, 2}, {2, 3}, {1, 2, 3}):
+            placements = {(1, row, 0): (0, mv_y, 63)}
+            placements.update({(0, place, 0): (0, mv_y, 20) for place in newer})
             result = model.rank(candidates(placements), hx=0, hy=hy, phase=0, diff_thr=0)
             taken = result["fg_index"] == index_of(1, row, 0)
-            assert taken == (newer == lands), (row, mv_y, newer)
+            assert taken == (under <= newer), (row, mv_y, newer)
+
+    # across alike: -8 from the right block overlaps the own block and the right one
+    for newer in ({0}, {1}, {0, 1}):
+        placements = {(1, 2, 1): (-8, 0, 63)}
+        placements.update({(0, 2, offset): (-8, 0, 20) for offset in newer})
+        result = model.rank(candidates(placements, hx=1), hx=1, hy=0, phase=0, diff_thr=0)
+        assert (result["fg_index"] == index_of(1, 2, 1, hx=1)) == (newer == {0, 1}), newer
 
 
 # HOLES
@@ -609,26 +642,41 @@ def test_trailing_corner_takes_the_side_that_parts(cand_cols, own, above, across
 
 
 def test_growth_takes_older_blocks_at_t_minus_1():
-    # An older block right of the own block that moved half a block left still lies
-    # right of it at t-1, since a half block rounds toward the positive side, and agrees
-    # with its own newer vector there. At PHASE 300 its projection lies left of the own
-    # block's: converging.
+    # An older block right of the own block that moved half a block left overlaps the own
+    # block at t-1, which is still. Part of it went under the own block, so it takes no
+    # part, and the pair is the two newer vectors: converging.
     cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, 1): (-16, 0, 63), (1, 2, 1): (-16, 0, 63)})
     result = model.rank(cands, hx=0, hy=0, phase=300, diff_thr=8)
-    assert (result["fg_index"], result["bg_index"]) == (index_of(1, 2, 1), index_of(0, 2, 0))
+    assert (result["fg_index"], result["bg_index"]) == (index_of(0, 2, 0), index_of(0, 2, 1))
     assert result["growth"] == 16
+
+    # When the own block moves with it too, it lies between the two at t-1 and takes part.
+    # The left block moving right is the background. At PHASE 300 its projection has
+    # passed the older block's, but at t-1 it lies left of it: converging.
+    cands = candidates({(0, 2, 0): (-16, 0, 63), (0, 2, 1): (-16, 0, 63), (1, 2, 1): (-16, 0, 63),
+                        (0, 2, -1): (32, 0, 63)})
+    result = model.rank(cands, hx=0, hy=0, phase=300, diff_thr=8)
+    assert (result["fg_index"], result["bg_index"]) == (index_of(1, 2, 1), index_of(0, 2, -1))
+    assert result["growth"] == 48
 
     # moved 24 left it lies mostly over the own block at t-1, whose vector differs
     cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, 1): (-24, 0, 63), (1, 2, 1): (-24, 0, 63)})
     result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
     assert (result["fg_index"], result["has_bg"]) == (index_of(0, 2, 0), 0)
 
-    # moved 49 left it has passed the own block by t-1 and lies in the block left of it,
-    # which carries the same vector: parting
+    # Moved 49 left it has passed the own block's left edge by t-1, but still overlaps
+    # the own block, so the left block's like vector does not make it a parting background.
     cands = candidates({(0, 2, 0): (0, 0, 63), (0, 2, -1): (-49, 0, 40), (1, 2, 1): (-49, 0, 63)})
     result = model.rank(cands, hx=0, hy=0, phase=1, diff_thr=8)
-    assert (result["fg_index"], result["bg_index"]) == (index_of(0, 2, 0), index_of(1, 2, 1))
-    assert result["growth"] == -49
+    assert (result["fg_index"], result["has_bg"]) == (index_of(0, 2, 0), 0)
+
+    # Moved a whole block left it lies exactly on the own block, which carries it. The
+    # right block comes faster from the right, level with the older block at t-2 but
+    # right of it at t-1: converging.
+    cands = candidates({(0, 2, 0): (-32, 0, 60), (0, 2, 1): (-48, 0, 63), (1, 2, 1): (-32, 0, 63)})
+    result = model.rank(cands, hx=0, hy=0, phase=128, diff_thr=8)
+    assert (result["fg_index"], result["bg_index"]) == (index_of(1, 2, 1), index_of(0, 2, 1))
+    assert result["growth"] == 16
 
 
 # BOUNDARY MOTION
@@ -1058,6 +1106,95 @@ def test_trailing_corner_is_uncovering(cand_cols, side):
     assert (ranks[n]["hole"], ranks[n]["growth"]) == (1, -32)
     assert ranks[n]["bg_index"] == index_of(0, 2, -sign, cand_cols, hx)
     assert model.decode_label(labels[n])["class"] == 2
+
+
+# OLDER BLOCKS PARTLY UNDER AN OBJECT AT T-1
+
+def rows_of(rows, columns):
+    return {(sy, sx) for sy in rows for sx in columns}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+@pytest.mark.parametrize("phase, down, up", [(256, 15, -16), (128, 12, -12)])
+def test_still_object_over_background_moving_part_of_a_block(cand_cols, phase, down, up):
+    # Still boxes of blocks 73 to 150 and 313 to 390, block rows 2 to 5, over a background
+    # moving down on the left half of the frame and up on the right. The older background
+    # block next to a box's edge lies partly under the box at t-1, so it takes no part.
+    # Projected from t-2 it would reach the box's second sub-block row.
+    def vector(col, row):
+        if (73 <= col <= 150 or 313 <= col <= 390) and 2 <= row <= 5:
+            return (0, 0, 63)
+        return (0, down if col < 240 else up, 63)
+
+    labels, _ = model.run_frames([frame_of(8, vector)],
+                                 [label_all(settings(phase=phase, rows=8))], cand_cols)
+    left, right = range(146, 302), range(626, 782)
+    assert labelled(labels[0]) == {1: rows_of([4], left) | rows_of([11], right),
+                                   2: rows_of([12], left) | rows_of([3], right)}
+
+
+@pytest.mark.parametrize("cand_cols", [3, 4])
+@pytest.mark.parametrize("phase, speed", [(256, -16), (256, 15), (128, -12), (128, 12)])
+def test_still_object_over_background_moving_part_of_a_block_across(cand_cols, phase, speed):
+    # The same across. At CC = 2 the window of the box's edge sub-block ends at its own
+    # block on the side of the background, so the older block never is a candidate there.
+    frame = object_frame((0, 0), (0, 0), (speed, 0), rows=4, block_rows=(1, 2), columns=(73, 150))
+    labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=4))], cand_cols)
+    onto, leaves = (146, 302) if speed > 0 else (301, 145)
+    assert labelled(labels[0]) == {1: rows_of(range(2, 6), [onto]),
+                                   2: rows_of(range(2, 6), [leaves])}
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_box_over_slower_background_covers_past_its_edge(cand_cols):
+    # Blocks 121 to 256 of block row 1 move (+32, 0) over a background moving (+20, 0),
+    # and blocks 300 to 435 of block row 2 move (-32, 0) over one moving (-20, 0). The
+    # older background block ahead of a box lies partly under it at t-1 and takes no part.
+    # At PHASE 128 a box moves one sub-block, onto 514 (599 moving left). At PHASE 256 it
+    # moves a block and the background 20 quarter pixels, so the background that it hides
+    # after t-1 lies in the second sub-block ahead (515 or 598). The first was hidden at
+    # t-1 already. At CC = 2 the second one's window does not reach the box.
+    def field(back):
+        def vector(col, row):
+            sign = 1 if row < 2 else -1
+            first = 121 if sign > 0 else 300
+            if first <= col + back * sign <= first + 135 and row == (1 if sign > 0 else 2):
+                return (32 * sign, 0, 63)
+            return (20 * sign, 0, 63)
+        return vector
+
+    frame = frame_of(4, field(0), field(1))
+    for phase, ahead in ((128, 1), (256, 2)):
+        labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=4))],
+                                     cand_cols)
+        covering = rows_of([2, 3], [513 + ahead]) | rows_of([4, 5], [600 - ahead])
+        if phase == 256 and cand_cols == 2:
+            covering = set()
+        assert labelled(labels[0]) == {1: covering, 2: set()}, phase
+
+
+@pytest.mark.parametrize("cand_cols", [2, 3, 4])
+def test_box_over_slower_background_covers_past_its_edge_down_and_up(cand_cols):
+    # Block rows 2 to 4 of blocks 121 to 200 move (0, +32) over a background moving
+    # (0, +20), and those of blocks 300 to 379 move (0, -32) over one moving (0, -20).
+    # Covering lies on the first sub-block row ahead at PHASE 128 and on the second one
+    # at PHASE 256, as across, and the window holds the box at every width.
+    def field(back):
+        def vector(col, row):
+            sign = 1 if col < 240 else -1
+            first = 121 if sign > 0 else 300
+            if first <= col <= first + 79 and 2 <= row + back * sign <= 4:
+                return (0, 32 * sign, 63)
+            return (0, 20 * sign, 63)
+        return vector
+
+    frame = frame_of(7, field(0), field(1))
+    for phase, ahead in ((128, 1), (256, 2)):
+        labels, _ = model.run_frames([frame], [label_all(settings(phase=phase, rows=7))],
+                                     cand_cols)
+        assert labelled(labels[0]) == {
+            1: rows_of([9 + ahead], range(242, 402)) | rows_of([4 - ahead], range(600, 760)),
+            2: set()}, phase
 
 
 # ECO REVISION: CONFIDENCE HOLD

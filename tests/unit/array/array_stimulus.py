@@ -118,15 +118,23 @@ def random_column(rng, setting, cand_cols):
     inside = [1 if rng.random() < 0.9 else 0 for _ in range(5)]
     words = [random_block(rng, row, setting, cand_cols) for row in range(5)]
 
-    # Some field-0 vectors repeat the field-1 vector that lands on their block at t-1,
-    # within the same column, so moved older candidates take part.
+    # Some field-0 vectors repeat the field-1 vector of a block that overlaps theirs at
+    # t-1, so moved older candidates take part. An older vector that moves by a part of
+    # a block across is made to stay in its column for some of them.
     for row in range(5):
         older = model.decode_vector(words[row][1])
-        landing_row, landing_column = block_at_t1(row, 0, (older["mv_x"], older["mv_y"]))
-        if landing_column == 0 and 0 <= landing_row < 5 and rng.random() < 0.4:
-            motion = related_motion(rng, (older["mv_x"], older["mv_y"]), setting["diff_thr"])
-            if motion:
-                words[landing_row][0] = random_word(rng, motion)
+        motion = (older["mv_x"], older["mv_y"])
+        if rng.random() < 0.3:
+            motion = (0, motion[1])
+            words[row][1] = model.vector_word(0, motion[1], older["conf"], older["valid"])
+        under = blocks_at_t1(row, 0, motion)
+        if {column for _, column in under} != {0} or rng.random() >= 0.5:
+            continue
+        for landing_row, _ in under:
+            if 0 <= landing_row < 5:
+                related = related_motion(rng, motion, setting["diff_thr"])
+                if related:
+                    words[landing_row][0] = random_word(rng, related)
     return [(inside[entry % 5], words[entry % 5][entry // 5]) for entry in range(ENTRIES)]
 
 
@@ -195,7 +203,9 @@ def object_scene(rng, setting, cand_cols, start):
 
 def object_column(rng, setting, scene, number):
     """Window column of a box scene. Field 1 holds the box one frame's motion back, found
-    through the block where each field-1 block lies at t-1."""
+    through the blocks that each field-1 block overlaps at t-1. Where those blocks lie
+    both in the box and outside it, the block straddles the box's edge and takes either
+    motion."""
     box, background, (top, bottom), (first, last) = scene
     diff_thr = setting["diff_thr"]
 
@@ -205,10 +215,12 @@ def object_column(rng, setting, scene, number):
     inside = [1 if rng.random() < 0.95 else 0 for _ in range(5)]
     words = []
     for row in range(5):
-        landing_row, landing_column = block_at_t1(row, number, box)
+        covered = {in_box(column, landing_row)
+                   for landing_row, column in blocks_at_t1(row, number, box)}
+        straddles = len(covered) > 1 and rng.random() < 0.5
+        older = box if covered == {True} or straddles else background
         pair = []
-        for motion in (box if in_box(number, row) else background,
-                       box if in_box(landing_column, landing_row) else background):
+        for motion in (box if in_box(number, row) else background, older):
             if rng.random() < 0.4:
                 motion = related_motion(rng, motion, diff_thr) or motion
             pair.append(random_word(rng, motion))
@@ -341,8 +353,18 @@ def schedule(rng, frames, cand_cols):
 
 # EXPECTED RESULTS
 
-def block_at_t1(row, column, vector):
-    """Window row and column of the block that holds a field-1 block's centre at t-1."""
+def blocks_at_t1(row, column, vector):
+    """Window rows and columns of the blocks that a field-1 block overlaps at t-1: one
+    or two rows by one or two columns."""
+    first_row, first_column = row + (vector[1] >> 5), column + (vector[0] >> 5)
+    rows = [first_row] + ([first_row + 1] if vector[1] & 31 else [])
+    columns = [first_column] + ([first_column + 1] if vector[0] & 31 else [])
+    return [(landing_row, landing_column) for landing_row in rows for landing_column in columns]
+
+
+def centre_at_t1(row, column, vector):
+    """Window row and column of the block that holds a field-1 block's centre at t-1,
+    the one block that an agreement check of the centre alone would read."""
     return row + ((vector[1] + 16) >> 5), column + ((vector[0] + 16) >> 5)
 
 
@@ -387,18 +409,21 @@ def newer_vector(cands, row, column, cand_cols):
 
 
 def older_distances(cands, index, cand_cols):
-    """Distances of a field-1 candidate from the field-0 vectors of the block where it
-    lies at t-1 and of the block it came from, each None without one, and whether the
-    two blocks differ."""
+    """Distances of a field-1 candidate from the field-0 vectors of the blocks it overlaps
+    at t-1 (the largest, None when one is missing), of the block that holds its centre
+    there, and of the block it came from, each None without one, and the blocks it
+    overlaps."""
     vector = model.decode_vector(cands[index][1])
     older = (vector["mv_x"], vector["mv_y"])
     row, column = divmod(index - 5 * cand_cols, cand_cols)
-    at_t1 = block_at_t1(row, column, older)
+    under = blocks_at_t1(row, column, older)
     found = []
-    for place in (at_t1, (row, column)):
+    for place in under + [centre_at_t1(row, column, older), (row, column)]:
         newer = newer_vector(cands, *place, cand_cols)
         found.append(None if newer is None else distance(older, newer))
-    return found[0], found[1], at_t1 != (row, column)
+    overlap = found[:len(under)]
+    largest = None if None in overlap else max(overlap)
+    return largest, found[-2], found[-1], under
 
 
 def field0_vectors(cands, cand_cols):
@@ -476,19 +501,27 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
     diff_thr = setting["diff_thr"]
     covering = covering_vectors(cands, tag["hx"], tag["hy"], setting["phase"], cand_cols)
 
-    # Field agreement at the block where an older candidate lies at t-1, and the cases
-    # where the block it came from would decide otherwise
+    # Field agreement at every block that an older candidate overlaps at t-1, and the
+    # cases where the block it came from, or the block of its centre alone, would decide
+    # otherwise
     taking_part = {}
     for index, found in covering.items():
         if index < 5 * cand_cols:
             taking_part[index] = found
             continue
-        at_t1, at_start, moved = older_distances(cands, index, cand_cols)
+        at_t1, at_centre, at_start, under = older_distances(cands, index, cand_cols)
+        rows = {row for row, _ in under}
+        columns = {column for _, column in under}
         if at_t1 is None:
             counts["older_alone"] += 1
+            inside = [0 <= row < 5 and 0 <= column < cand_cols for row, column in under]
+            counts["older_part_outside"] += any(inside) and not all(inside)
         elif at_t1 <= diff_thr:
             counts["older_at_threshold"] += at_t1 == diff_thr
-            counts["older_moved"] += moved
+            counts["older_moved"] += under != [divmod(index - 5 * cand_cols, cand_cols)]
+            counts["older_two_rows"] += len(rows) > 1
+            counts["older_two_columns"] += len(columns) > 1
+            counts["older_four_blocks"] += len(under) == 4
             taking_part[index] = found
         elif at_t1 == diff_thr + 1:
             counts["older_over_threshold"] += 1
@@ -496,8 +529,10 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
             counts["older_apart"] += 1
         takes = at_t1 is not None and at_t1 <= diff_thr
         by_start = at_start is not None and at_start <= diff_thr
+        by_centre = at_centre is not None and at_centre <= diff_thr
         counts["older_start_disagrees"] += takes and not by_start
         counts["older_start_agrees"] += by_start and not takes
+        counts["older_centre_agrees"] += by_centre and not takes
 
     # Holes: without a background from the two passes, the walk of each side that the own
     # block leaves may end at a background. The lower index wins, and the own block is
@@ -559,9 +594,16 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
             counts["older_vector_sign"] += signs[1] != signs[0]
             counts["projection_sign"] += signs[1] != signs[2]
 
-    if result["has_fg"] and not result["hole"] and result["fg_index"] not in taking_part:
+    # Outside a hole the least cost of the candidates that take part by this walk, the
+    # lower index first, must be the model's foreground.
+    if result["hole"]:
+        return
+    first_pass = None
+    if taking_part:
+        first_pass = min((cost, index) for index, (_, cost) in taking_part.items())[1]
+    if first_pass != (result["fg_index"] if result["has_fg"] else None):
         counts["agreement_disagrees"] += 1
-    elif result["has_fg"] and not result["hole"]:
+    elif result["has_fg"]:
         fg_vector = taking_part[result["fg_index"]][0]
         distances = [distance(vector, fg_vector)
                      for index, (vector, _) in taking_part.items() if index != result["fg_index"]]
@@ -570,15 +612,15 @@ def count_cases(counts, cands, tag, setting, result, cand_cols):
 
 
 def taking_part_older(cands, cand_cols, diff_thr):
-    """Valid field-1 candidates that agree with the field-0 vector of the block where they
-    lie at t-1."""
+    """Valid field-1 candidates that agree with the field-0 vectors of every block they
+    overlap at t-1."""
     found = []
     for index in range(5 * cand_cols, 10 * cand_cols):
         inside, word = cands[index]
         vector = model.decode_vector(word)
         if not (inside and vector["valid"]):
             continue
-        at_t1, _, _ = older_distances(cands, index, cand_cols)
+        at_t1, _, _, _ = older_distances(cands, index, cand_cols)
         if at_t1 is not None and at_t1 <= diff_thr:
             found.append((index, (vector["mv_x"], vector["mv_y"])))
     return found
@@ -669,13 +711,16 @@ def main():
              counts["hole"], counts["odd_hole"], counts["reload"], counts["no_entry"]))
     print("with another candidate masked %d, with a distance at the threshold or near 256 %d"
           % (counts["masked"], counts["edge"]))
-    print("covering field-1 candidates, checked where they lie at t-1: without a field-0 "
-          "vector %d, at DIFF_THR %d, at DIFF_THR + 1 %d, further apart %d, taking part from "
-          "another block %d; decided otherwise by the block they came from: taking part %d, "
-          "left out %d"
-          % (counts["older_alone"], counts["older_at_threshold"], counts["older_over_threshold"],
-             counts["older_apart"], counts["older_moved"], counts["older_start_disagrees"],
-             counts["older_start_agrees"]))
+    print("covering field-1 candidates, checked at every block they overlap at t-1: without "
+          "a field-0 vector %d (partly outside the window %d), at DIFF_THR %d, at DIFF_THR + 1 "
+          "%d, further apart %d, taking part from another block %d, over two rows %d, over two "
+          "columns %d, over four blocks %d; decided otherwise by the block they came from: "
+          "taking part %d, left out %d; left out although the block of their centre agrees %d"
+          % (counts["older_alone"], counts["older_part_outside"], counts["older_at_threshold"],
+             counts["older_over_threshold"], counts["older_apart"], counts["older_moved"],
+             counts["older_two_rows"], counts["older_two_columns"], counts["older_four_blocks"],
+             counts["older_start_disagrees"], counts["older_start_agrees"],
+             counts["older_centre_agrees"]))
     print("holes: by side above %d, left %d, right %d, below %d, beyond a block that moves "
           "with the own block %d, with two sides %d, from the second side %d, replacing the "
           "first pass's foreground %d, where nothing covers %d"
@@ -696,19 +741,21 @@ def main():
           % (counts["older_vector_sign"], counts["projection_sign"]))
 
     # Each case of the field agreement, the hole and the growth sign must occur. With
-    # two columns every reload is of a column inside the frame.
+    # two columns every reload is of a column inside the frame, and only there can a
+    # covering older block reach past the window at t-1.
     needed = ["hole", "odd_hole", "reload", "older_alone", "older_at_threshold",
-              "older_over_threshold", "older_apart", "older_moved", "older_start_disagrees",
-              "older_start_agrees", "hole_above", "hole_left", "hole_right", "hole_below",
-              "hole_deep", "hole_two_sides", "hole_second_side", "hole_fg_replaced",
-              "hole_uncovered", "hole_covers", "hole_misses_across", "hole_one_motion",
-              "hole_invalid", "hole_window_ends", "hole_older_only", "hole_growth",
-              "hole_position_sign", "no_hole_without_own", "older_vector_sign",
+              "older_over_threshold", "older_apart", "older_moved", "older_two_rows",
+              "older_two_columns", "older_four_blocks", "older_start_disagrees",
+              "older_start_agrees", "older_centre_agrees", "hole_above", "hole_left",
+              "hole_right", "hole_below", "hole_deep", "hole_two_sides", "hole_second_side",
+              "hole_fg_replaced", "hole_uncovered", "hole_covers", "hole_misses_across",
+              "hole_one_motion", "hole_invalid", "hole_window_ends", "hole_older_only",
+              "hole_growth", "hole_position_sign", "no_hole_without_own", "older_vector_sign",
               "projection_sign"]
     if cand_cols > 2:
         needed.append("no_entry")
     else:
-        needed.extend(["hole_odd_no_left", "hole_even_no_right"])
+        needed.extend(["hole_odd_no_left", "hole_even_no_right", "older_part_outside"])
     missing = [name for name in needed if counts[name] == 0]
     if missing:
         sys.exit("no sub-block exercises: %s" % ", ".join(missing))
