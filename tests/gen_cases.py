@@ -682,8 +682,46 @@ def short(cand_cols):
     setting_list = [settings(1, hist_en=1, k_frame=1, k_row=1, t_cover=8, t_uncover=8),
                     settings(2, hist_en=0, k_frame=1, k_row=1, t_cover=8, t_uncover=8)]
     frames = [scene.frame(0, 1), scene.frame(1, 2)]
+
+    # An older-field window follows here, because the directed case is close to the bench's
+    # storage limit and the ECO revision's directed run close to its watchdog.
+    older, (name, sx, sy, expected) = older_background(cand_cols)
+    frames.append(older)
+    setting_list.append(settings(4, phase=64, k_frame=0, k_row=0))
     labels, words = model.run_frames(frames, setting_list, cand_cols)
+
+    result = model.frame_ranks(older, setting_list[2], cand_cols)[sy * SUB_COLS + sx]
+    for key, value in expected.items():
+        require(result[key] == value, "%s: %s is %s, expected %s" % (name, key, result[key], value))
+    print("  %s, sub-block (%d, %d): fg %d bg %d growth %d"
+          % (name, sx, sy, result["fg_index"], result["bg_index"], result["growth"]))
     return frames, setting_list, labels, words
+
+
+def older_background(cand_cols):
+    """Four block rows over a still background, with one directed window in a cleared
+    patch, and the check of its sub-block (hx = 1, hy = 0) in block row 1."""
+    field = Field(4)
+    for row in range(4):
+        for col in range(COLS):
+            field.put_both(col, row, 0, 0)
+
+    # The foreground is a newer block above, cheaper than the background and masked by
+    # itself, so the background select passes over a cheaper candidate of lower index.
+    # The background is an older block two rows down and one column right that moves 31
+    # quarter pixels left, so at t-1 it lies one quarter pixel right of the foreground
+    # and the growth takes the across term. The newer blocks that it lies over at t-1
+    # repeat its vector at a lower confidence.
+    column = 100
+    field.clear(column - 3, column + 4)
+    field.put(0, column, 0, 32, 96)
+    field.put(1, column + 1, 3, -31, -58)
+    for col, row in landing_blocks(column + 1, 3, -31, -58):
+        field.put(0, col, row, -31, -58, 40)
+    check = ("older background a quarter pixel right", 2 * column + 1, 2,
+             {"fg_index": index_of(0, 1, 0, cand_cols, 1),
+              "bg_index": index_of(1, 4, 1, cand_cols, 1), "growth": 63 + 154})
+    return field.beats(), check
 
 
 def random_vector(rng):
