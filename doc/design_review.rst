@@ -790,7 +790,8 @@ background's confidence (77,394 holds over CONF_THR 1 to 63), CONF_THR 0
 gives the base revision's labels in 72 of 72 runs, and the CONF_THR 63 rule
 and the row seed hold. Vector noise at the reset settings with history gave
 no label in 162 four-frame runs. Findings N1 to N8 follow. N2 came with the
-new rule and is fixed; the others are open with their cause.
+new rule and is fixed by 62b093d; N1, N4, N5 and N9 are fixed by the rule of
+the next section; the others are open with their cause.
 
 The fix of N2 (commit 62b093d) was reviewed again in the same way: the
 growth text against the model on 400,000 random windows (106,646 holes, about
@@ -866,13 +867,17 @@ still gives no label. The second review found N9 and N10.
        to 25 are covering (640), but only rows 6 and 7 uncovering (320):
        in block row 4 the neighbour above moves with the own block and is
        masked. The mirror image and (0, +128) at PHASE 128 do the same.
-     - medium
-     - None taken. The proposal takes the block beyond a masked neighbour
-       (window row 0 or 4, or two columns away at CAND_COLS 4) when the own
-       block leaves on that axis alone and nothing of its motion covers the
-       sub-block; it adds a second neighbour and a comparison to each side.
-     - Open. Stated in section Foreground and background, where a sub-block
-       whose neighbour moves with the own block stays normal.
+     - serious
+     - A hole's side is followed through the neighbours that move with the
+       own block while that trailing block leaves the sub-block, to the
+       first that differs (section Foreground and background). The case
+       now gives rows 6 to 9 uncovering and rows 22 to 25 covering, 640
+       each, at CAND_COLS 2, 3 and 4.
+     - ``tests/test_model.py::test_box_leaves_uncovering_as_deep_as_it_moves``,
+       ``::test_box_leaves_three_sub_blocks_across_at_four_columns``,
+       ``::test_hole_follows_the_object_to_the_block_beyond``,
+       ``::test_band_passing_its_background_keeps_the_sign``,
+       ``+test=directed`` (frames 24 and 25)
    * - N2
      - A hole's growth took both axes of the distance to its neighbour. The
        same object moving with (+96, +2) at PHASE 128 at the reset settings
@@ -908,11 +913,13 @@ still gives no label. The second review found N9 and N10.
        growth comes from the own block, whose confidence the hold never
        reads.
      - medium
-     - None taken. The proposals make the own block a hole's foreground in
-       the label and the hold, or hold a hole whose own block is below
-       CONF_THR.
-     - Open. The label's foreground of a hole is the first pass's, which
-       need not be the block that its growth comes from.
+     - A hole's foreground is its own block, the f of its growth, in the
+       label and therefore in the hold (section Foreground and background,
+       section Functional ECO). The case gives no label in the ECO revision
+       at PHASE 64 and at PHASE 128.
+     - ``tests/test_model.py::test_eco_hole_with_doubtful_own_block_is_held``,
+       ``::test_hole_foreground_is_the_own_block_over_the_first_pass``,
+       ECO bench ``hold`` case (fifth frame)
    * - N5
      - A field-1 candidate is checked for agreement at the block it starts
        from, not at the block it lands on at t-1. A background moving with
@@ -922,10 +929,17 @@ still gives no label. The second review found N9 and N10.
        was at t-2, hidden under the object at t-1. Moving-background scenes
        give 10,944 such labels at thresholds of 1 and 4,620 at the reset
        settings.
-     - medium
-     - None taken. The proposal checks the agreement against the field-0
-       vector of the block that the candidate lands on at t-1.
-     - Open; the same with the earlier rule.
+     - serious
+     - The agreement is checked against the field-0 vectors of every window
+       block that the candidate's moved t-2 block overlaps at t-1 (section
+       Candidates). The case gives covering on row 6 and uncovering on row
+       22 only, 160 labels each, at CAND_COLS 2, 3 and 4.
+     - ``tests/test_model.py::test_still_object_over_moving_background``,
+       ``::test_still_object_over_background_moving_part_of_a_block``,
+       ``::test_older_vector_is_checked_where_it_lies_at_t_minus_1``,
+       ``::test_growth_takes_older_blocks_at_t_minus_1``,
+       ``+test=directed`` (frames 26 to 28 and the frame of boxes over
+       backgrounds moving part of a block)
    * - N6
      - PHASE 0 gives covering labels from field 1 alone (7,508 in 76 of
        552 runs at thresholds of 1), and (-1, 0) at PHASE 128 with
@@ -960,9 +974,14 @@ still gives no label. The second review found N9 and N10.
        and they are normal (66b277f gave g = -96). With both thresholds 0
        such a hole reads covering, as a pair with g = 0 does.
      - minor
-     - None taken. The proposals take the neighbour whose axis difference is
-       larger, or sum the axis differences of the sides left.
-     - Open; two sub-blocks at such a corner.
+     - A side's neighbour must stay short of the sub-block along that
+       side's axis, so the block above, which follows the own block down,
+       gives nothing and the still block on the left is the background.
+       Sub-block (6, 200) is uncovering with g = -32. Sub-block (6, 201),
+       which the own block leaves downward only, stays normal (row B4).
+     - ``tests/test_model.py::test_trailing_corner_is_uncovering``,
+       ``::test_trailing_corner_takes_the_side_that_parts``,
+       ``+test=directed`` (frame 25)
    * - N10
      - A diagonal covering pair adds motion along the boundary. An object
        moving with (+96, +2) at PHASE 128, reset settings, CAND_COLS 4 gets
@@ -973,3 +992,162 @@ still gives no label. The second review found N9 and N10.
      - None taken. The proposal gives diagonal pairs a one-axis rule too,
        which needs its own scored runs with F7's mirrored pair.
      - Open, as the mirrored pair of row F7.
+
+Review of the hole rule that follows the object
+-----------------------------------------------
+
+The mend of N1, N4, N5 and N9 (commit a7d41ed: the hole's side followed
+through the neighbours that move with the own block, neighbours that stay
+short on the side's axis, the own block as a hole's foreground, and the
+older field's agreement at the block of its centre at t-1) was reviewed in
+the same way, by concrete cases through the reference model. The four
+failing cases of the verification report are mended at CAND_COLS 2, 3 and
+4: every one of 99,864 sub-blocks that boxes moving (0, +-64) and (0, +-128)
+uncover within the window's reach is uncovering (42,360 were missed before);
+still objects over a background moving 32 quarter pixels a frame in four
+directions give no false label in 2,034 runs (26,676 before); the trailing
+corner and its mirror are uncovering with g = -32; and in the ECO revision
+29,760 holes with a doubtful own block are all held. The cases fixed by the
+earlier mend stay fixed (4,773 uncovered and 4,947 covered sub-blocks at 1
+to 8 quarter pixels all labelled; no uncovering inside objects moving 32 to
+96 quarter pixels). The review found B1 to B5. B1 showed that the block of
+the centre is not enough: commit 95ab51a checks every block that the moved
+t-2 block overlaps at t-1, and the second round of review below covers
+that rule.
+
+The second round reviewed the overlap rule of 95ab51a on the model, with
+the same checks and two scored sweeps (23,472 and 10,512 runs of boxes over
+moving backgrounds, invalid rows and columns, frame edges, small motion and
+adjacent objects), scored per sub-block against the motion. The cases of B1
+give no false label at CAND_COLS 2, 3 and 4 (3,548 false covering labels with
+the centre rule), the 54 exact checks of the verification report pass, and
+the earlier sweeps give the same results as above. Against the centre rule
+the overlap rule removes 66,404 false covering and 15,170 false uncovering
+labels and 10,366 uncovering misses in the first sweep, and adds 12 false
+covering, 1,024 false uncovering, 262 covering misses and 644 uncovering
+misses, which B6 to B9 explain. B2 to B5 are unchanged by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The block of the centre is not enough. Both fields: blocks 73 to 150
+       of block rows 3 to 10 carry (0, 0), all others (0, +15), PHASE 256:
+       rows 6 and 7 covering, where only row 6 is within the displacement;
+       the t-2 background block lies 15 quarter pixels under the object at
+       t-1, its centre still in its own block, and two frames' projection
+       carries it into row 7. A box (+32, 0) over a background (+20, 0) at
+       PHASE 128 gave covering at columns 513 and 514 instead of 514.
+     - medium
+     - Commit 95ab51a: every block under the older vector at t-1 must lie in
+       the window and agree (section Candidates). Row 6, row 21 for
+       (0, -16), column 514 for the box.
+     - ``tests/test_model.py::test_still_object_over_background_moving_part_of_a_block``
+       and ``..._across``,
+       ``::test_box_over_slower_background_covers_past_its_edge`` and
+       ``..._down_and_up``, ``+test=directed`` (boxes over backgrounds
+       moving part of a block)
+   * - B2
+     - A hole needs its neighbour to stay short on the side's axis, so a
+       background that follows the object more slowly never makes one. The
+       box of B1 at PHASE 128: sub-block column 242, rows 6 to 21, is normal
+       although the strip from 3,882 to 3,888 quarter pixels opens there;
+       at PHASE 256 and CAND_COLS 3 and 4 column 243 likewise.
+     - medium
+     - None taken. The proposal tests the gap against the trailing block's
+       offset: low side o_n + 32 < min(16, o_t), high side
+       o_n > max(0, o_t + 32). In the reviewer's sweep it cut uncovering
+       misses from 88,177 to 67,541 and added 275 false uncovering labels.
+     - Open. Section Foreground and background states the stay-short test.
+   * - B3
+     - A hole overrides a first-pass foreground of another motion that
+       covers the whole sub-block. Field 0: blocks 121 to 256 of rows 4 to 9
+       carry (0, +64), others (+20, 0), field 1 the box two rows higher,
+       PHASE 256: sub-blocks (242, 8) to (242, 11) are uncovering with
+       r = -64, where the background coming in from the left covers them.
+     - minor
+     - None taken. The proposal makes no hole when the first pass's
+       foreground differs from the own block by more than DIFF_THR and its
+       moved block contains the sub-block.
+     - Open.
+   * - B4
+     - A trailing corner is uncovering only from 16 quarter pixels. The
+       corner of the verification report at PHASE 32, 64 and 100 (4, 8 and
+       13 quarter pixels): (312, 6) is normal, since the block above still
+       overlaps the corner and the first pass pairs it with the own block at
+       g = 0. Its odd neighbour (201, 6) in the frame of row N9, which the
+       own block leaves downward only, stays normal at any displacement.
+     - minor
+     - None taken. The proposal tries the hole rule when the pair from the
+       two passes gives g = 0.
+     - Open.
+   * - B5
+     - Of two sides that each give a background the lower index wins even
+       when it parts least. Field 0: blocks 156 to 244 of rows 3 to 10 carry
+       (+32, +4), blocks 146 to 156 of rows 0 to 2 carry (-64, 0), PHASE
+       128, both thresholds 16: (312, 6) is normal with r = -4 from the
+       block above, while the still block on its left parts by 32.
+     - minor
+     - None taken. The proposal takes the side with the larger axis
+       difference, the lower index on a tie.
+     - Open.
+   * - B6
+     - The overlap rule drops an older pair that labelled a slow trailing
+       edge, and B2 then leaves the edge normal. Field 0: blocks 121 to 256
+       of rows 3 to 10 carry (+20, 0), others (+8, 0), field 1 the box one
+       block left, PHASE 200: column 242 rows 6 to 21 is normal at every
+       width (the centre rule gave 16 uncovering labels); the mirror image
+       likewise.
+     - medium
+     - None taken; B2's proposal mends it at every width and both phases.
+     - Open, with B2.
+   * - B7
+     - An older foreground placed off the block grid adds motion along the
+       boundary. Field 0: blocks 20 to 27 of rows 4 to 9 carry (+24, +8),
+       others (-6, +4), field 1 the box one block left, PHASE 64: row 20,
+       columns 40 to 56, alternates uncovering and covering (7 false
+       uncovering, 9 covering misses); at (42, 20) r = -26, the foreground
+       being the older background block 6 quarter pixels left of the column.
+     - medium
+     - None taken. The proposal places an older block at t-1 on the block
+       grid for the growth's signs. It shares its root with row N10.
+     - Open, as row N10.
+   * - B8
+     - A hole is taken where covering candidates of other motions fill the
+       part that the own block leaves. Field 0: blocks 20 to 27 of rows 4 to
+       9 carry (+20, 0), others (0, +40), field 1 the box one block left,
+       PHASE 256: (40, 8) and (40, 9) are uncovering with r = -20 where the
+       background above fills them (the centre rule gave false covering).
+     - minor
+     - None taken; it needs its own scored runs.
+     - Open.
+   * - B9
+     - An older vector that lies partly over an invalid block at t-1 is
+       dropped. Block row 10 invalid, blocks 20 to 27 of rows 4 to 9 carry
+       (0, +12), others (0, -12), PHASE 200: no covering where box and
+       background converge on row 20 (the centre rule gave 32 labels).
+     - minor
+     - None. Skipping invalid blocks other than the centre recovered 474
+       covering misses in the sweep and added 560 false covering labels.
+       Section Candidates requires every block under the vector to be
+       valid.
+     - Text only.
+   * - B10
+     - At CAND_COLS 2 a leading edge across is lost beyond the window's
+       reach. A still object under a background moving (32, 0) at PHASE 400
+       (50 quarter pixels): edge sub-block 146 is normal and nothing is
+       covering; the box of B1 at PHASE 256 gives no covering label at
+       CAND_COLS 2 (514 is hidden at t-1, and 515's window does not hold the
+       box). An older vector in the own column that moves part of a block
+       toward the window's open side is always dropped (2,154 times in the
+       array unit stimulus at CAND_COLS 2, never at 3 or 4).
+     - minor
+     - None. The window of the built width holds two columns (section
+       Candidates); CAND_COLS 3 and 4 hold these edges.
+     - Open; window reach.

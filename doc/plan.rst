@@ -62,17 +62,21 @@ Candidates
 ~~~~~~~~~~
 
 ``CAND_COLS`` (CC) is the top-level parameter that sizes the design: planned
-3, accepted 2 to 4. The whole design synthesizes to 43,528 cells at 2, 58,183
-at 3 and 73,902 at 4 (buffers and ties left out; 6,595, 8,587 and 10,899
+3, accepted 2 to 4. The whole design synthesizes to 56,033 cells at 2, 82,578
+at 3 and 113,904 at 4 (buffers and ties left out; 7,186, 9,369 and 12,027
 flops), so it is built with 2, the smallest accepted value and the one
-nearest the 31,000-cell estimate (runs ``build/rel25``, ``build/size_cc3``
-and ``build/size_cc4``, commit 62b093d).
+nearest the 31,000-cell estimate (runs ``build/rel34``, ``build/size_cc3``
+and ``build/size_cc4``, commit 9c6b19a).
 
-The corrected size is therefore about 44,000 cells, not 31,000. The estimate
+The corrected size is therefore about 56,000 cells, not 31,000. The estimate
 counted three columns of candidates, but the window and the array alone came
 to 27,317 cells at CC = 2 on an earlier RTL, mainly from the 20 projector
 multipliers (about 10,000 cells) and the per-candidate mask and growth logic
-(Sizing by CAND_COLS run record).
+(Sizing by CAND_COLS run record). The older field's agreement at t-1 and the
+hole's two neighbours on each side added about 12,500 cells at CC = 2 to the
+43,528 of the rule before them: each older candidate selects two rows of the
+newer sums and differences in every window column and range-tests each, and
+the window holds those sums for both fields.
 
 The window is centred on the sub-block: CL = (CC - hx) / 2 of its columns,
 in integer division, lie left of the sub-block's own block. With CC = 3 both

@@ -87,3 +87,16 @@ centred window, the field agreement, the hole logic and the settings copies
 beside the tracker, so every value lies above the first table's.
 ``CAND_COLS`` = 2 is still the value nearest the estimate. The window and the
 array were not synthesized apart again.
+
+RTL of the hole rule that follows the object
+--------------------------------------------
+
+The RTL that is laid out in run ``build/rel34`` (commit 9c6b19a) was
+synthesized in the same way: 56,033 cells at 2 (7,186 flops) from that run's
+own synthesis, 82,578 at 3 (9,369 flops) and 113,904 at 4 (12,027 flops) from
+runs ``build/size_cc3`` and ``build/size_cc4`` in clones of the same commit.
+The values 3 and 4 lie above the locked limit of 62,000 cells, which applies to the
+built value 2. Most of the growth over commit 62b093d (43,528 at 2) is the
+older field's agreement, which grows with the square of ``CAND_COLS``: each of
+the 5 x CC older candidates selects the newer field's sums and differences
+from two rows in each of the CC window columns.
