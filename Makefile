@@ -120,7 +120,7 @@ check-setup: $(FLOW_DIR)/4_place.odb
 	  echo "check-setup: the constraints raised the messages above"; exit 1; fi
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
-	$(OPENROAD_PYTHON) tools/check_floorplan.py $(FLOW_DIR)/4_place.odb flow/config.mk \
+	$(OPENROAD_PYTHON) tools/check_floorplan.py $(FLOW_DIR)/4_place.odb flow/config.mk --pending signoff/pending \
 	  --floorplan-db $(FLOW_DIR)/2_floorplan.odb 2>&1 | tee $(REPORT_DIR)/check_floorplan.txt
 
 ci-flow: place check-setup check-floorplan

@@ -326,7 +326,7 @@ check-sram-inputs: views
 # shares with its base.
 FLOORPLAN_DB ?= $(FLOW_DIR)/2_floorplan.odb
 check-utilization: $(FLOW_DIR)/6_final.odb
-	$(OPENROAD_PYTHON) tools/check_floorplan.py $(FLOW_DIR)/6_final.odb flow/config.mk \
+	$(OPENROAD_PYTHON) tools/check_floorplan.py $(FLOW_DIR)/6_final.odb flow/config.mk --pending signoff/pending \
 	  --floorplan-db $(FLOORPLAN_DB) --decap-cells "$(DECAP_CELLS)" 2>&1 | tee $(REPORT_DIR)/check_floorplan_final.txt
 
 check-xprop: $(FLOW_DIR)/6_final.odb

@@ -10,6 +10,7 @@ parser.add_argument("placed_db")
 parser.add_argument("config", help="flow/config.mk")
 parser.add_argument("--floorplan-db", help="database at the floorplan, for the starting utilization")
 parser.add_argument("--decap-cells", default="", help="decap cells and their capacitance in pF, in pairs")
+parser.add_argument("--pending", help="signoff/pending: a target that misses and has a row there is open, not failed")
 arguments = parser.parse_args()
 
 # TARGETS
@@ -38,8 +39,30 @@ config = read_config(arguments.config)
 failures = 0
 
 
+# PENDING ROWS
+# A miss that stands in the pending list under the target's name, spaces
+# written as underscores, is printed as OPEN and does not fail the check, as
+# sign-off treats its own rows. A row whose target passes fails the check.
+pending = {}
+if arguments.pending:
+    for line in open(arguments.pending):
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            if ":" not in key:
+                pending[key] = reason.strip()
+open_items = set()
+passed_items = set()
+
+
 def report(name, passed, detail):
     global failures
+    key = name.replace(" ", "_")
+    if passed:
+        passed_items.add(key)
+    if not passed and key in pending:
+        print(f"OPEN {name}: {detail} (pending: {pending[key]})")
+        open_items.add(key)
+        return
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
     if not passed:
         failures += 1
@@ -92,7 +115,7 @@ if arguments.floorplan_db:
     report("starting utilization", START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
            f"{start:.1f}% of the core (cells and macros)")
 else:
-    report("starting utilization", False, "no floorplan database given")
+    report("starting utilization read", False, "no floorplan database given")
 print(f"INFO placed utilization {utilization(db):.1f}%")
 
 # MACROS
@@ -370,5 +393,8 @@ print(f"INFO decap total {sum(value[0] for value in regions.values())} cells {to
 if decap_pf and total_pf == 0.0:
     report("decap cells", False, "no decap placed")
 
-print(f"{'FAIL' if failures else 'PASS'} check_floorplan: {failures} failures")
+for key in sorted(set(pending) & passed_items):
+    report(f"pending row {key}", False, "the target passes; remove the row")
+verdict = "FAIL" if failures else "OPEN" if open_items else "PASS"
+print(f"{verdict} check_floorplan: {failures} failures, {len(open_items)} open")
 sys.exit(1 if failures else 0)
