@@ -105,6 +105,39 @@ if {1e12 * $setup_before < $::env(ECO_SETUP_TRIGGER)} {
   repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ROUTE_SETUP_PASSES)
 }
 
+# LATER CAPTURE AT THE LAST SETUP MISSES
+# Sizing leaves some endpoints under the margin where the clock reaches the
+# capturing flop early (build/rel34: win_dx to cost_order, capture 0.36 ns
+# before launch). Such a flop gets a buffer of its own on its clock pin when
+# the paths it starts and the hold at its D pin can take the later edge.
+set skewed 0
+set late {}
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+  lappend late [get_property $path endpoint]
+}
+foreach pin $late {
+  set clock_pin ""
+  set output ""
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    switch [get_property $other lib_pin_name] {
+      CLK {set clock_pin $other}
+      Q {set output $other}
+    }
+  }
+  if {$clock_pin eq "" || $output eq ""} {
+    continue
+  }
+  if {[get_property $output slack_max] < $::env(ECO_SKEW_AHEAD) || [get_property $pin slack_min] < $::env(ECO_SKEW_HOLD)} {
+    puts "no later capture at [get_full_name $pin]"
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $clock_pin \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+  puts "later capture at [get_full_name $pin]"
+  incr skewed
+}
+puts $report "capture_buffers $skewed"
+
 # BUFFERS IN FRONT OF SLOW SRAM PINS
 # Each gets a buffer of its own, placed just outside the macro's halo.
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
