@@ -106,13 +106,13 @@ if {1e12 * $setup_before < $::env(ECO_SETUP_TRIGGER)} {
 }
 
 # LATER CAPTURE AT THE LAST SETUP MISSES
-# Sizing leaves some endpoints under the margin where the clock reaches the
+# Sizing leaves some endpoints near 0 where the clock reaches the
 # capturing flop early (build/rel34: win_dx to cost_order, capture 0.36 ns
 # before launch). Such a flop gets a buffer of its own on its clock pin when
 # the paths it starts and the hold at its D pin can take the later edge.
 set skewed 0
 set late {}
-foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SKEW_BELOW) -group_path_count 1000 -endpoint_path_count 1] {
   lappend late [get_property $path endpoint]
 }
 foreach pin $late {
