@@ -796,8 +796,11 @@ timing.
      - 2.0 ns
    * - Offset, coverage, cost (cycle 4)
      - 7.02 ns
-     - 3.5 ns (est.)
-     - 3.5 ns
+     - 3.5 ns (est.); the older field's agreement (step decode, two-row
+       select, 11-bit range compares) read 7.1 ns with its wires at
+       placement in run ``build/rel34``, its last AND in cycle 5
+     - +0.095 ns routed (``build/rel34``, the agreement into
+       ``cost_agree``)
    * - Foreground minimum (cycle 5)
      - 7.02 ns
      - three levels of 4:1 nodes at 1.8 ns (est.)
