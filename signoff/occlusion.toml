@@ -158,7 +158,7 @@ needs = ["build/flow/6_final.odb", "build/flow/views/occlusion_slow.spef"]
 [[fault]]
 name = "array_crowded"
 build = "openroad -no_init -exit -threads 1 -python tests/faults/crowd_array.py build/flow/6_final.odb --strip 300"
-command = "openroad -no_init -exit -threads 1 -python tools/check_floorplan.py build/flow/6_final.odb flow/config.mk --floorplan-db build/flow/2_floorplan.odb"
+command = "openroad -no_init -exit -threads 1 -python tools/check_floorplan.py build/flow/6_final.odb flow/config.mk --floorplan-db build/flow/2_floorplan.odb --pending signoff/pending"
 says = "FAIL array region density"
 needs = ["build/flow/6_final.odb", "build/flow/2_floorplan.odb"]
 
