@@ -525,3 +525,84 @@ are given relative to the run's checkout.
      - -
      - 0 (sign-off ``drc``)
      - 1,111,600 (sign-off)
+   * - ``build/rel26``
+     - ``object_holes.rst``
+     - tree (stopped)
+     - -2.844
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel27``
+     - ``object_holes.rst``
+     - tree (stopped)
+     - -1.764
+     - -28.6
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel28``
+     - ``object_holes.rst``
+     - placement (stopped)
+     - -2.711
+     - -8.470
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel29``
+     - ``object_holes.rst``
+     - tree (stopped)
+     - -0.502
+     - -1.189
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel30``
+     - ``object_holes.rst``
+     - placement (stopped)
+     - -0.255
+     - -0.597
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel31``
+     - ``object_holes.rst``
+     - placement (stopped)
+     - -0.447
+     - -0.786
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel32``
+     - ``object_holes.rst``
+     - placement (stopped)
+     - -0.573
+     - -1.140
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel33``
+     - ``object_holes.rst``
+     - placement (stopped)
+     - -1.015
+     - -10.439
+     - -
+     - -
+     - -
+     - -
+   * - ``build/rel34``
+     - ``object_holes.rst``
+     - sign-off: SIGNOFF OPEN, 29 checks passed, faults open (pending list)
+     - +0.095 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,312,319 (sign-off)

@@ -114,3 +114,24 @@ endpoint, ``cost_agree[36]``, was left for its hold), and the stage ends at
 Only the timing ECO stage and what follows it were run again in
 ``build/rel34``; the stages before it are those of 9c6b19a, whose base
 inputs are unchanged in the later commits.
+
+Sign-off of build/rel34
+-----------------------
+
+``make signoff-base SIGNOFF_ARGS=--record`` with the checkout at 148bb37
+(views of the run committed, the pending rows below): **SIGNOFF OPEN**, 29
+checks passed, faults open, lock, frozen, levels and record not applicable
+(runs/signoff_rel34.txt). Setup +0.095 ns, hold +0.021 ns (shift mode, fast
+corner), power 87.80 mW, IR drop 0.120%, cell area 1,312,319 um2; DRC and
+LVS pass. Own checks (runs/own_checks_rel34.txt): skew 0.409 ns slow and
+0.230 ns fast, scan shift through the eight chains, four-state reset,
+latency 11 cycles at the last labels of a row and 10 elsewhere, SRAM inputs
+at three corners, spare report (1,039 spares); the floorplan check prints
+two targets OPEN: the starting utilization, 56.4% against 50%, and the array
+region's density, 51.3% against 50% (48.9% in build/rel25). The first
+sign-off at b4417a5 read SIGNOFF FAIL (29 passed, faults failing) and
+check-utilization failing: the fault ``array_crowded`` ran the floorplan
+check on the clean design, which already misses both targets, so the
+command failed without the fault. Both misses and the fault stand in
+signoff/pending with their causes; the checkout moved only by views, the
+pending list and the fault's command, no input of the layout.
