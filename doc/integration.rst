@@ -115,17 +115,17 @@ release 1.0 (build/rel7) the ECO revision places new cells of its own, so
 its base layers differ from those of the base revision.
 
 The LEF abstract has the same outline and pins for both revisions. The two
-LEF files of build/rel25 are identical, and the frozen check of every ECO
+LEF files of build/rel34 are identical, and the frozen check of every ECO
 sign-off holds the outline, the pins and their order.
 
 The ECO logic (the CONF_THR register, the confidence compares and the hold
 of the tracked velocity) adds no port, and every path through it starts and
 ends at a register inside the block. It therefore neither adds nor removes
 a Liberty arc, and the arcs change in value only, where the ECO's wiring
-changes a load or a route. In build/rel25 the two models of each corner hold
+changes a load or a route. In build/rel34 the two models of each corner hold
 the same pins and arcs.
 
-.. list-table:: Views of the two revisions (views/base and views/eco from run build/rel25)
+.. list-table:: Views of the two revisions (views/base and views/eco from run build/rel34)
    :header-rows: 1
    :widths: 20 35 45
 
@@ -138,23 +138,24 @@ the same pins and arcs.
    * - Liberty models
      - Pins, arcs and table structure at each corner (a comparison of the
        two files with every number masked, outside the repository's checks)
-     - 1,928, 1,902 and 1,892 of 8,822 numbers at the slow, typical and
-       fast corners, by at most 0.020, 0.015 and 0.010 in the library's
+     - 2,644, 2,601 and 2,586 of 7,572 numbers at the slow, typical and
+       fast corners, by at most 0.048, 0.027 and 0.020 in the library's
        units (ns, pF)
    * - GDS
      - Every layer below Metal1, Cont included: ``make
-       check-eco-base-layers`` on build/rel25's ECO revision found 0
-       differences (runs/own_checks_eco_rel25.txt)
-     - Metal1 to TopMetal2 and Via1 to TopVia2: the wiring of 878 nets,
-       808 changed nets routed again and 70 base nets that the router moved
-       (route report of build/rel25's ECO revision)
+       check-eco-base-layers`` on build/rel34's ECO revision found 0
+       differences
+       (runs/own_checks_eco_rel34.txt)
+     - Metal1 to TopMetal2 and Via1 to TopVia2: the wiring of 740 nets,
+       655 changed nets routed again and 85 base nets that the router moved
+       (route report of build/rel34's ECO revision)
 
 Placement and pins
 ------------------
 
 The outline is 4,102.69 x 1,043.56 um, and the block is placed in its R0
 orientation so that each port group faces its partner. Pins are 0.2 um wide
-and reach 1 um into the block. Positions are from the LEF of build/rel25; the LEF of its ECO
+and reach 1 um into the block. Positions are from the LEF of build/rel34; the LEF of its ECO
 revision is the same file, and sign-off's frozen check keeps the pins.
 
 .. list-table::
@@ -199,8 +200,8 @@ cross them. ``VDD`` feeds the cells and the SRAM arrays (``VDDARRAY!`` is
 joined to ``VDD`` inside).
 
 The static IR-drop limit of 3% per rail covers the block from its TopMetal1
-pins down. Sign-off of build/rel25 read 0.129% (1.55 mV) with ideal supplies
-at those pins for the base, and 0.130% for the ECO revision. Drops add across levels, so the top level's grid must keep its
+pins down. Sign-off of build/rel34 read 0.120% (1.44 mV) with ideal supplies
+at those pins for the base, and 0.120% for the ECO revision. Drops add across levels, so the top level's grid must keep its
 own drop to the TopMetal1 pins within the chip budget less the block's 3%.
 
 Clocks
@@ -230,7 +231,7 @@ block's insertion delay. The models give that delay and the pin load:
 .. The tables below are generated: make view-figures (tools/view_figures.py)
    prints them from the Liberty views of each revision.
 
-.. list-table:: Clock pins in the timing models of build/rel25 (base)
+.. list-table:: Clock pins in the timing models of build/rel34 (base)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -239,23 +240,23 @@ block's insertion delay. The models give that delay and the pin load:
      - Typical
      - Fast
    * - ``core_clk`` insertion to its sinks, rising edge (ns)
-     - 2.48 to 2.86
-     - 1.61 to 1.86
-     - 1.12 to 1.30
+     - 3.43 to 3.82
+     - 2.22 to 2.48
+     - 1.55 to 1.76
    * - ``reg_clk`` insertion to its sinks, rising edge (ns)
-     - 0.78 to 0.82
-     - 0.51 to 0.53
-     - 0.35 to 0.37
+     - 0.79 to 0.86
+     - 0.51 to 0.56
+     - 0.35 to 0.40
    * - ``core_clk`` pin capacitance (pF)
-     - 0.106
-     - 0.100
-     - 0.095
+     - 0.105
+     - 0.099
+     - 0.094
    * - ``reg_clk`` pin capacitance (pF)
-     - 0.059
-     - 0.058
-     - 0.058
+     - 0.063
+     - 0.062
+     - 0.061
 
-.. list-table:: Clock pins in the timing models of build/rel25's ECO revision (ECO)
+.. list-table:: Clock pins in the timing models of build/rel34's ECO revision (ECO)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -264,21 +265,21 @@ block's insertion delay. The models give that delay and the pin load:
      - Typical
      - Fast
    * - ``core_clk`` insertion to its sinks, rising edge (ns)
-     - 2.48 to 2.86
-     - 1.61 to 1.86
-     - 1.12 to 1.30
+     - 3.43 to 3.83
+     - 2.22 to 2.48
+     - 1.55 to 1.76
    * - ``reg_clk`` insertion to its sinks, rising edge (ns)
-     - 0.78 to 0.82
-     - 0.51 to 0.53
-     - 0.35 to 0.37
+     - 0.80 to 0.87
+     - 0.52 to 0.56
+     - 0.36 to 0.40
    * - ``core_clk`` pin capacitance (pF)
-     - 0.106
-     - 0.100
-     - 0.095
+     - 0.105
+     - 0.099
+     - 0.094
    * - ``reg_clk`` pin capacitance (pF)
-     - 0.059
-     - 0.058
-     - 0.058
+     - 0.067
+     - 0.065
+     - 0.064
 
 Resets
 ------
@@ -324,7 +325,7 @@ the output registers' advance directly, so the top level must meet their
 on every output. A weaker driver or a larger load must be timed with the
 views.
 
-.. list-table:: Port timing in the models of build/rel25 (base), outputs at 20 fF (ns)
+.. list-table:: Port timing in the models of build/rel34 (base), outputs at 20 fF (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -333,31 +334,31 @@ views.
      - Typical
      - Fast
    * - ``core_clk`` to ``vec_ready``, ``lab_*``, ``hist_*`` outputs
-     - 3.20 to 4.10
-     - 2.07 to 2.62
-     - 1.46 to 1.82
+     - 4.13 to 5.25
+     - 2.66 to 3.38
+     - 1.87 to 2.37
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.30 to 1.68
-     - 0.83 to 1.05
-     - 0.57 to 0.70
+     - 1.32 to 1.91
+     - 0.84 to 1.18
+     - 0.57 to 0.77
    * - Setup of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - -1.61 to 1.11
-     - -1.07 to 0.59
-     - -0.75 to 0.26
+     - -2.61 to 0.07
+     - -1.71 to -0.05
+     - -1.20 to -0.15
    * - Hold of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - 1.17 to 1.78
-     - 0.80 to 1.17
-     - 0.62 to 0.83
+     - 2.19 to 2.70
+     - 1.42 to 1.75
+     - 1.05 to 1.24
    * - Setup of ``reg_*`` inputs
-     - -0.27 to 0.37
+     - -0.28 to 0.37
      - -0.20 to 0.20
      - -0.16 to 0.11
    * - Hold of ``reg_*`` inputs
-     - -0.27 to 0.38
-     - -0.14 to 0.26
-     - -0.08 to 0.20
+     - -0.28 to 0.39
+     - -0.15 to 0.26
+     - -0.09 to 0.19
 
-.. list-table:: Port timing in the models of build/rel25's ECO revision (ECO), outputs at 20 fF (ns)
+.. list-table:: Port timing in the models of build/rel34's ECO revision (ECO), outputs at 20 fF (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -366,29 +367,29 @@ views.
      - Typical
      - Fast
    * - ``core_clk`` to ``vec_ready``, ``lab_*``, ``hist_*`` outputs
-     - 3.21 to 4.11
-     - 2.07 to 2.63
-     - 1.46 to 1.83
+     - 4.12 to 5.25
+     - 2.66 to 3.38
+     - 1.87 to 2.37
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.30 to 1.68
-     - 0.83 to 1.05
-     - 0.57 to 0.70
+     - 1.32 to 1.93
+     - 0.85 to 1.19
+     - 0.57 to 0.77
    * - Setup of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - -1.63 to 1.11
-     - -1.08 to 0.59
-     - -0.76 to 0.26
+     - -2.61 to 0.07
+     - -1.71 to -0.05
+     - -1.20 to -0.15
    * - Hold of ``vec_*``, ``lab_ready``, ``hist_*`` inputs
-     - 1.17 to 1.79
-     - 0.81 to 1.17
-     - 0.62 to 0.83
+     - 2.19 to 2.70
+     - 1.42 to 1.75
+     - 1.05 to 1.24
    * - Setup of ``reg_*`` inputs
-     - -0.27 to 0.37
+     - -0.28 to 0.36
      - -0.20 to 0.20
      - -0.16 to 0.11
    * - Hold of ``reg_*`` inputs
-     - -0.27 to 0.38
+     - -0.27 to 0.39
      - -0.14 to 0.26
-     - -0.08 to 0.20
+     - -0.08 to 0.19
 
 The largest setup value on ``core_clk`` belongs to ``lab_ready``, which
 drives the output register's enable logic.
@@ -432,10 +433,10 @@ Not checked
   limits on their pins.
 - The LEF and Liberty views are committed under ``views/`` and each
   sign-off compares them with its build (``[[rebuilt]]``). Both copies are
-  those of run build/rel25 (base and ECO revision), and have been compared
+  those of run build/rel34 (base and ECO revision), and have been compared
   only with that run. The clock and port tables above are printed from the
   same views.
-- The ECO revision's models differ from the base's by up to 0.02 ns at the
+- The ECO revision's models differ from the base's by up to 0.05 ns at the
   slow corner in some arcs (a masked comparison of the two files, above).
   A top level closed on one revision's views has not been timed with the
   other's.

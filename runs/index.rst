@@ -606,3 +606,12 @@ are given relative to the run's checkout.
      - 0
      - 0 (sign-off ``drc``)
      - 1,312,319 (sign-off)
+   * - ``build/rel34``, ECO revision
+     - ``object_holes.rst``
+     - sign-off: SIGNOFF PASS, 31 checks, DRC and LVS included
+     - +0.094 (sign-off)
+     - 0
+     - +0.024 (sign-off)
+     - -
+     - 0 (sign-off ``drc``)
+     - 1,312,319 (sign-off)

@@ -135,3 +135,28 @@ check on the clean design, which already misses both targets, so the
 command failed without the fault. Both misses and the fault stand in
 signoff/pending with their causes; the checkout moved only by views, the
 pending list and the fault's command, no input of the layout.
+
+ECO revision on build/rel34
+---------------------------
+
+``make eco views-eco`` at 90d4725 in a second clone that held a copy of
+``build/rel34``'s base folder, at 7 threads, so that the base's sign-off
+and the ECO ran side by side without two makes on one checkout. The ECO took
+298 spares (43 flops, 60 nand2, 60 nor2, 54 mux2, 37 inverters, 2 xor2)
+and kept 82 freed gates; 715 changed nets, 655 routed with 0 markers in one
+round, 60 single-pin nets, 8 spare diodes, 0 antenna violations, 85 base
+nets moved by the router; final setup +0.094 ns and hold +0.087 ns at the
+slow corner (flow figures).
+
+``make signoff-eco SIGNOFF_ARGS=--record`` in that clone at fc4cc30 (ECO
+views committed): **SIGNOFF PASS, 31 checks** (runs/signoff_eco_rel34.txt;
+lock, levels and record not applicable). Setup +0.094 ns, hold +0.024 ns,
+87.79 mW, IR drop 0.120%, ``eco_disturbance`` 0, ``eco_cells_changed`` 0.
+Own checks (runs/own_checks_eco_rel34.txt): disturbance 0 of 400, scan
+shift, latency of the patched RTL (11 cycles), spare report (298 used, 82
+freed), base layers 0 differences below Metal1, skew 0.416 ns slow and
+0.230 ns fast, four-state reset, SRAM inputs; the floorplan check prints the
+same two targets OPEN as the base's.
+
+The layout pictures are runs/layout.png (base) and runs/layout_eco_rel34.png
+(ECO revision).

@@ -8,75 +8,85 @@ IHP SG13G2 with ten single-port SRAMs and a 118.8 MHz core clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the final database of the base revision in run `build/rel25`: eight band SRAMs
+The picture is the final database of the base revision in run `build/rel34`: eight band SRAMs
 and the P and U history SRAMs in two rows along the long edges, the pin gaps in the middle of
 both rows, the register port at the east end, and the logic band between the rows, filled.
 
 ## State
 
-**Both revisions of the design with the mended boundary labels are signed off.** Verification of
-8e9b015 found three faults of the labels: a sub-block that an object had only partly left was
-never uncovering, an object moving by a block or more got uncovering labels inside the area that
-it covers, and the ECO revision never held a hole whose background was doubtful. The plan's
-section Function and section Functional ECO, the reference model, the RTL of both revisions and
-the tests are mended (section RTL freeze), and the changed function went through two rounds of
-independent review (doc/design_review.rst, Review of the hole rule that follows the own block).
-Run `build/rel25`, a clean clone of 62b093d, laid the base out from synthesis, and the metal-only
-ECO revision was built on its routed database. `make signoff-base` and `make signoff-eco` with
-`SIGNOFF_ARGS=--record` gave SIGNOFF PASS on both, with every own check passing
-(runs/hole_rule.rst, runs/signoff_rel25.txt, runs/signoff_eco_rel25.txt). The run's checkout
-was moved to later commits before each sign-off (views, records, the ECO's cone-step scripts);
-no input of the base layout changed. The ECO was made in a second clone of efb3af6 that held
-a copy of `build/rel25`'s base folder, and its folder was copied into `build/rel25` for its
-sign-off. signoff/pending is empty. The release bars, `signoff run --release`, also give SIGNOFF
-PASS on both revisions of that run at fd655a9, with the record compared (base 31 checks, ECO
-revision 32; runs/release_rel25.txt, runs/release_eco_rel25.txt).
+**The ECO revision is signed off; the base revision reads SIGNOFF OPEN.** Run `build/rel34`,
+a clean clone of 9c6b19a, laid the base out from synthesis (its timing ECO stage and what follows
+it were run again at b4417a5), and the metal-only ECO revision was built on its routed database
+in a second clone that held a copy of the base folder. `make signoff-eco SIGNOFF_ARGS=--record`
+gave SIGNOFF PASS with 31 checks and every own check passing or open
+(runs/signoff_eco_rel34.txt, runs/own_checks_eco_rel34.txt). `make signoff-base
+SIGNOFF_ARGS=--record` gave SIGNOFF OPEN: 29 checks passed, DRC and LVS among them, and the
+faults check is open, because the planted crowding of the array region cannot be told from the
+clean design while that region misses its density target (runs/signoff_rel34.txt,
+runs/own_checks_rel34.txt, runs/object_holes.rst). signoff/pending lists the array density, the
+starting utilization and that fault with their causes. The run's checkout was moved to later
+commits before each sign-off (views, records, the pending list); no input of the layout
+changed.
 
-Release 1.0 (commit 5db1374, section Release 1.0) is the last declared release. It carries
-the four defects of the first verification and the three faults above.
+The labels follow the plan's section Function. A hole's side is followed from the own block
+through the neighbours that move with it to the first block beyond the object, a hole's
+foreground is its own block, and an older vector takes part only where every block under it at
+t-1 agrees with it. The independent review of that function (doc/design_review.rst, Review of
+the hole rule that follows the object) leaves B2 to B10 open, each with its case and proposal,
+besides the open rows of the reviews before it.
 
-The new layout runs from synthesis, so it needs no ECO or metal change of an earlier base.
-The flow's metal-only ECO scripts in `flow/eco/` are those that build the ECO revision on it.
+The starting utilization misses its target. The floorplan check reads 56.4% of the core at the
+floorplan (cells, ties and macros; the floorplan step reports 53.9%) against 50%, since the mended
+ranking added about 12,500 logic cells and the locked limits cap the die at 4,281,500 um2.
+signoff/pending lists it, and `tools/check_floorplan.py` prints it as OPEN.
+
+Release 1.0 (commit 5db1374, section Release 1.0) is the last declared release. Its labels
+carry the faults that the later rows of doc/design_review.rst mend.
+
+The layout runs from synthesis, so it needs no ECO or metal change of an earlier base. The
+flow's metal-only ECO scripts in `flow/eco/` are those that build the ECO revision on it.
 
 ## Targets
 
-Figures of the RTL of 62b093d from run `build/rel25` (sign-off figures unless the flow is named;
+Figures of the RTL of 9c6b19a from run `build/rel34` (sign-off figures unless the flow is named;
 slow corner with 5% OCV for setup).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.184 ns (base), +0.177 ns (ECO revision) | `build/rel25`, 62b093d; ECO at efb3af6 |
-| Hold, every corner | >= 0 | +0.044 ns (base, shift mode, fast corner), +0.044 ns (ECO revision) | `build/rel25` |
-| Sign-off checks | SIGNOFF PASS | base: PASS, 30 checks, DRC and LVS among them (lock, frozen, levels, record not applicable); ECO revision: PASS, 31 checks, frozen and goals among them (lock, levels, record not applicable) (runs/signoff_rel25.txt, runs/signoff_eco_rel25.txt) | `build/rel25` |
-| Own checks | pass | base: all pass, skew 0.393 ns slow and 0.185 ns fast, scan shift, four-state reset, array region 48.9%, latency, SRAM inputs, spare report (runs/own_checks_rel25.txt); ECO revision: all pass, disturbance 0 of 400, scan shift, latency of the patched RTL, spare report (375 used, 106 freed), base layers (0 differences below Metal1), skew 0.393 ns slow and 0.187 ns fast, four-state reset, array region 48.9%, SRAM inputs (runs/own_checks_eco_rel25.txt) | `build/rel25` |
-| Power | no limit stated; sign-off reports it | 79.46 mW (base), 79.47 mW (ECO revision); IR drop 0.129% (base), 0.130% (ECO revision) | `build/rel25` |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | sign-off `bench` in `build/rel25` |
-| Coverage | 90% of lines and branches | 100% of lines (802), 99.7% of branches (326 of 327), with the exclusions of signoff/occlusion.toml. The branch left is the negative limit of the label's velocity (rtl/label_formatter.sv line 96): with a hole's growth on one axis no ranking reaches below -8,191, and only a history word from the client below -8,192 would; the bench's client returns the design's own words | sign-off `coverage` in `build/rel25` |
-| Mutants | 85% of all, 70% of control | 100% of all, 95% of control; the survivor (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading` | sign-off `mutants` in `build/rel25` |
-| Model and unit tests | pass | `make ci-model` (278 tests), array unit bench at CAND_COLS 2, 3 and 4, tracker unit bench | 62b093d |
+| Core clock, slow corner | 8.42 ns, setup slack >= 0 | +0.095 ns (base), +0.094 ns (ECO revision) | `build/rel34` |
+| Hold, every corner | >= 0 | +0.021 ns (base, shift mode, fast corner), +0.024 ns (ECO revision) | `build/rel34` |
+| Sign-off checks | SIGNOFF PASS | base: SIGNOFF OPEN, 29 checks passed, DRC and LVS among them, faults open: the planted crowding of the array cannot be told from the clean design while the array density misses (signoff/pending; lock, frozen, levels, record not applicable; runs/signoff_rel34.txt); ECO revision: SIGNOFF PASS, 31 checks, frozen and goals among them (lock, levels, record not applicable) (runs/signoff_eco_rel34.txt) | `build/rel34` |
+| Own checks | pass | base: all pass or open, skew 0.409 ns slow and 0.230 ns fast, scan shift, four-state reset, latency, SRAM inputs, spare report; the floorplan check prints the starting utilization and the array region density (51.3% against 50%) OPEN (runs/own_checks_rel34.txt); ECO revision: all pass or open, disturbance 0 of 400, scan shift, latency of the patched RTL, spare report (298 used, 82 freed), base layers (0 differences below Metal1), skew 0.416 ns slow and 0.230 ns fast, four-state reset, SRAM inputs; the same two floorplan targets OPEN (runs/own_checks_eco_rel34.txt) | `build/rel34` |
+| Starting utilization | 50% | 56.4% of the core by the floorplan check (cells, ties and macros), 53.9% by the floorplan step's report; open in signoff/pending | `build/rel34`, CI placement |
+| Power | no limit stated; sign-off reports it | 87.80 mW (base), 87.79 mW (ECO revision); IR drop 0.120% (base), 0.120% (ECO revision) | `build/rel34` |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 items, base and ECO revisions | sign-off `bench` |
+| Coverage | 90% of lines and branches | 100% of lines (869), 99.7% of branches (346 of 347), with the exclusions of signoff/occlusion.toml. The branch left is the negative limit of the label's velocity (rtl/label_formatter.sv line 96): no ranking reaches below -8,191, and only a history word from the client below -8,192 would; the bench's client returns the design's own words | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 96.7% of all (29 of 30), 95% of control (19 of 20). Survivor 94 (`preloading` never reset) is proved unobservable at the ports by `make -C formal prove-preloading`. Survivor 21 forces bit 3 of older candidate 15's second-row sum, which is read only for mv_y from -63 to -33, where that candidate, with a multiplier of at least 256, never covers the sub-block; shown on the model over every PHASE, no proof run | sign-off `mutants` |
+| Model and unit tests | pass | `make ci-model` (365 tests), array unit bench at CAND_COLS 2, 3 and 4, tracker unit bench | b4417a5 |
 | Throughput | a 960-sub-block row within 1,760 cycles | A row is issued in 960 + CAND_COLS - 1 cycles, and the next row's first label follows the row's first label within 960 + CAND_COLS cycles, 962 at CAND_COLS 2 (`FIGURE row_cycles`) | bench `+test=workload` |
-| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last label of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` in `build/rel25` |
-| Size | about 31,000 cells (estimate) | 43,528 logic cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | synthesis of `build/rel25`; runs/sizing.rst |
-| Die area | unchanged since RTL freeze | 4,102.69 x 1,043.56 um (4.28 mm2) | `flow/config.mk` |
+| Band read to label | at most 12 cycles at CAND_COLS 2 and 3, 13 at the last labels of a row at 4 | 11 at the last labels of a row, 10 elsewhere (CAND_COLS 2) | `make check-latency` in `build/rel34` |
+| Size | about 31,000 cells (estimate) | 56,033 logic cells without buffers and ties at CAND_COLS 2, the smallest accepted value; the specification states the corrected size and its reason | synthesis of `build/rel34`; runs/sizing.rst |
+| Die area | within the locked 4,281,500 um2 | 4,102.69 x 1,043.56 um (4.28 mm2), unchanged | `flow/config.mk` |
 
 ## Functional ECO
 
 The ECO revision `occlusion_eco` (CONF_THR at address 6) is specified (doc/plan.rst, section
 Functional ECO; doc/interface.rst), reviewed (doc/design_review.rst, ECO review), and written as
 an RTL patch (`eco/occlusion_eco.patch`, applied by `make eco-rtl` to a copy) with its testbench
-patch (`eco/occlusion_eco_tb.patch`) and cases (`tests/cases_eco/`). On the mended RTL both
-patches apply and the ECO bench passes 12 of 12.
+patch (`eco/occlusion_eco_tb.patch`) and cases (`tests/cases_eco/`). Both patches apply to the
+current RTL and the ECO bench passes 12 of 12. A hole's foreground is its own block, so the
+hold of a hole reads the confidences of both vectors of its growth.
 
 The ECO is made in metal and via layers only, on spare cells that the base carries (doc/plan.rst,
 section Metal-only ECO): `make eco` synthesizes the patch onto the spare kinds, copies the cones
 in, assigns spares, and routes the changed nets in the database among the base's wiring. The
-spare plan holds 1,039 spares, sized from the ECO's own need on the mended RTL
-(runs/spare_need.rst). On `build/rel25` the ECO took 375 spares and kept 106 freed gates,
-routed 808 nets with 0 markers and 0 antenna violations (5 spare diodes), moved no cell
-(sign-off goals `eco_disturbance` 0 and `eco_cells_changed` 0), and left every layer below
-Metal1 as the base's. A clock gate that the tree builder cloned in the base stands for its
-original in the cone step (runs/hole_rule.rst).
-`make eco-all-layer` keeps the all-layer method of release 1.0.
+spare plan holds 1,039 spares, sized from the ECO's own need (runs/spare_need.rst). On
+`build/rel34` the ECO took 298 spares and kept 82 freed gates, routed 655 nets with 0 markers and
+0 antenna violations (8 spare diodes), moved no cell (sign-off goals `eco_disturbance` 0 and
+`eco_cells_changed` 0), and left every layer below Metal1 as the base's.
+
+`make eco-all-layer` keeps the all-layer method of release 1.0. It is outside the build and CI,
+and runs as `make eco` at commit 5db1374, on that release's base.
 
 ## Release 1.1
 
@@ -101,25 +111,16 @@ release bars, `signoff run --release`, give SIGNOFF PASS on both revisions: on t
 of `build/eco5` (30 checks, runs/release_eco5.txt). The ECO revision's disturbance is 2 by
 sign-off's goal (cells moved plus cells resized) and 1 instance by the own check, against 400.
 To build it, check out that commit and run `make signoff` there. It carries the four defects
-named in section State.
+of the first verification (doc/design_review.rst, Function review of the boundary labels).
 
 ## RTL freeze
 
-RTL freeze was declared at commit 5f5dcf4 and reopened for four defects found by verification
-of 4e62e44: covering and uncovering labels that did not follow the motion of a boundary, a
-one-sided candidate window at CAND_COLS 2, `reg_ack` rising during a core reset, and the timing
-ECO stage comparing its setup trigger in the wrong unit. The plan's section Function and the
-reference model were changed first (976f4c4), then the RTL; an independent review of that
-change (doc/design_review.rst, Function review of the boundary labels) found further faults in
-the first version, which 3c66dfb mends. The `reg_ack` mend is 8adb612, the flow mend fc30bdc.
-Layout runs then asked for shorter paths with the same function (24e7707, 83a7ecf, ebc1b39,
-d65bb0c), and that RTL was signed off on `build/rel23`. Verification of 8e9b015 then found the
-three faults of section State. The plan's sections Function and Functional ECO and the model
-were changed first, then the RTL and the ECO patch (66b277f); the independent review of that
-change found a hole's growth taking both axes (N2), which 62b093d mends. The RTL, its patches
-and the benches are unchanged since 62b093d, and that RTL is the one signed off on `build/rel25`.
-The die is unchanged: 4,102.69 x 1,043.56 um (4.28 mm2), with the core at 9.60, 11.34 to
-4,092.96, 1,031.94 um.
+RTL freeze was declared at commit 5f5dcf4. Since then the RTL has changed only for faults that
+verification or review found and for shorter paths that layout runs asked for, each change
+naming its reason in its commit message. The RTL, its patches and the benches that are signed
+off are those of commit 9c6b19a (RTL) and b4417a5 (benches and flow), laid out in run
+`build/rel34`. The die is unchanged: 4,102.69 x 1,043.56 um (4.28 mm2), with the core at 9.60,
+11.34 to 4,092.96, 1,031.94 um.
 
 After freeze an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit message, and it reruns the whole flow and sign-off.
