@@ -42,7 +42,9 @@ failures = 0
 # PENDING ROWS
 # A miss that stands in the pending list under the target's name, spaces
 # written as underscores, is printed as OPEN and does not fail the check, as
-# sign-off treats its own rows. A row whose target passes fails the check.
+# sign-off treats its own rows. The placed and the final database share the
+# list, and a target can miss on one of them only, so a row whose target
+# passes here is printed and left standing.
 pending = {}
 if arguments.pending:
     for line in open(arguments.pending):
@@ -394,7 +396,7 @@ if decap_pf and total_pf == 0.0:
     report("decap cells", False, "no decap placed")
 
 for key in sorted(set(pending) & passed_items):
-    report(f"pending row {key}", False, "the target passes; remove the row")
+    print(f"NOTE pending row {key}: the target passes on this database")
 verdict = "FAIL" if failures else "OPEN" if open_items else "PASS"
 print(f"{verdict} check_floorplan: {failures} failures, {len(open_items)} open")
 sys.exit(1 if failures else 0)
